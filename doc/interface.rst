@@ -1,0 +1,458 @@
+BICHIR-PLS interface
+====================
+
+This page gives what is seen at the ports and registers of ``pls_top``, and at the
+ports of ``pls_part``, in enough detail to verify the design from it. Clocking,
+floorplan and the pipeline are in *BICHIR-PLS specification*.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - ``clk``
+     - in
+     - core clock, 0.943 ns
+   * - ``rst_n``
+     - in
+     - core reset, active low, any timing; synchronized inside
+   * - ``axil_rst_n``
+     - in
+     - register-interface reset, active low, any timing; synchronized inside
+   * - ``axil_clk``
+     - out
+     - ``clk`` divided by 2 (``clk`` itself when ``test_mode`` is 1), held low while the
+       core domain is in reset; the AXI4-Lite master outside must run on it
+   * - ``scan_en``
+     - in
+     - scan shift enable, 0 in functional operation
+   * - ``test_mode``
+     - in
+     - 1 during scan test, 0 in functional operation
+   * - ``scan_in[11:0]``
+     - in
+     - scan chain inputs; chains 0 to 7 run through ``u_part0`` to ``u_part3`` (two each),
+       8 to 11 through the top's own registers
+   * - ``scan_out[11:0]``
+     - out
+     - scan chain outputs
+
+A reset is asserted for at least four cycles of the clock it belongs to
+(``clk`` for ``rst_n``, ``axil_clk`` for ``axil_rst_n``). Both reset inputs pass
+through two-stage synchronizers, so a domain leaves reset two or three of its clock
+cycles after its pin rises.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect
+   * - ``rst_n`` low, ``axil_rst_n`` high
+     - Every request and response held in the core is dropped, and no response is returned for
+       them. The in-flight counts return to 0. A running tile job ends: STATUS.busy falls,
+       STATUS.aborted rises, and the job is never restarted. Descriptors, BUF_SEL and the
+       tile-job registers keep their values. ``sh_req_ready``, ``m_axi_arvalid``,
+       ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_rready``, ``m_axi_bready``,
+       ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low while the
+       core domain is in reset. ``rst_n`` is the ARESETn of the L2 link, so the L2 side must
+       be reset with it and drop its outstanding transfers.
+   * - ``axil_rst_n`` low, ``rst_n`` high
+     - Descriptors, BUF_SEL, the tile-job registers and STATUS return to their reset values.
+       A transfer in progress on the AXI4-Lite port is dropped, and the master outside must be
+       reset with it. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low.
+       The core finishes every request that it has accepted, each with the descriptor and
+       buffer that it was accepted with, and a running tile job runs to its end with the
+       parameters it started with. Requests accepted while the descriptors read invalid
+       return ``sh_rsp_err``.
+
+After a reset ends, the first cycle in which a ready is high may carry a transfer, and it is
+served normally.
+
+Shader request port
+-------------------
+
+All signals are on ``clk``. A transfer takes place on a rising edge where ``sh_req_valid``
+and ``sh_req_ready`` are both 1. Once ``sh_req_valid`` is 1 it must stay 1, with the other
+request signals unchanged, until the transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - meaning
+   * - ``sh_req_valid``
+     - 1
+     - a request is offered
+   * - ``sh_req_ready``
+     - 1
+     - out: the request is taken at this edge
+   * - ``sh_req_write``
+     - 1
+     - 1 write, 0 read
+   * - ``sh_req_quad``
+     - 8
+     - quad index: column in bits 3:0, row in bits 7:4
+   * - ``sh_req_cov``
+     - 4
+     - coverage, bit ``l`` for lane ``l``
+   * - ``sh_req_var``
+     - 4
+     - variable, the index of its descriptor
+   * - ``sh_req_tag``
+     - 8
+     - returned unchanged with the response
+   * - ``sh_req_data``
+     - 512
+     - write data; lane ``l`` channel ``c`` is bits ``128*l + 32*c + 31`` to ``128*l + 32*c``
+
+Lane ``l`` of quad ``q`` is the pixel ``x = 2*q[3:0] + l[0]``, ``y = 2*q[7:4] + l[1]``.
+Each channel is an FP32 value for the UNORM, SNORM, FLOAT and packed formats, and an
+unsigned or two's-complement 32-bit integer for UINT and SINT.
+
+Shader response port
+--------------------
+
+Every accepted request returns exactly one response, in the order of acceptance. A write's
+response carries zero data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - meaning
+   * - ``sh_rsp_valid``
+     - 1
+     - a response is offered; it stays with its signals unchanged until taken
+   * - ``sh_rsp_ready``
+     - 1
+     - in: the response is taken at this edge
+   * - ``sh_rsp_quad``, ``sh_rsp_cov``, ``sh_rsp_var``, ``sh_rsp_tag``
+     - 8, 4, 4, 8
+     - the request's values
+   * - ``sh_rsp_err``
+     - 1
+     - the variable's descriptor was invalid when the request was accepted; no storage was
+       changed and the data is zero
+   * - ``sh_rsp_data``
+     - 512
+     - read data, laid out as the request's; zero for a write, for an uncovered lane, and for
+       channels that the format does not have (R11G11B10F gives 1.0, 0x3F800000, in channel 3)
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+With ``sh_rsp_ready`` held at 1 and no tile traffic on the same partition bank, a read
+accepted at edge 0 is offered as a response from edge 9 on (10 for a four-channel
+format when ``CONV_CH`` is below 4), never later than edge 11. The port takes one quad read
+or one whole-word write per cycle (every variable of 8 or 16 bytes), and one narrower write
+(a read-modify-write) every two cycles, for any mix of pixels. At ``CONV_CH`` below 4 a
+four-channel format takes two cycles per quad.
+
+Requests on one pixel
+~~~~~~~~~~~~~~~~~~~~~
+
+Requests take effect in the order of acceptance. A read returns the data of every write
+accepted before it, and of none accepted after it. Two writes to overlapping bytes of one
+pixel leave the later one's bytes. Bytes outside a variable are never changed by a write to
+it.
+
+Descriptors and the shading-buffer select
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request is bound at acceptance to the descriptor of ``sh_req_var`` and to the shading
+buffer, as they stand in that cycle. A descriptor or BUF_SEL write takes effect for the
+requests accepted in the cycle after its B response is offered on ``s_axil_bvalid`` and
+later. Requests accepted earlier, including those still waiting in the port's registers, use
+the old values. In the cycles between the register write and its B response, the binding of a
+newly accepted request is free (old or new).
+
+Pixel format rules
+------------------
+
+.. list-table:: Format codes
+   :header-rows: 1
+
+   * - code
+     - format
+     - bytes a channel
+     - shader side
+   * - 0
+     - UNORM8
+     - 1
+     - FP32
+   * - 1
+     - SNORM8
+     - 1
+     - FP32
+   * - 2
+     - UNORM16
+     - 2
+     - FP32
+   * - 3
+     - FLOAT16
+     - 2
+     - FP32
+   * - 4
+     - FLOAT32
+     - 4
+     - FP32
+   * - 5
+     - UINT8
+     - 1
+     - uint32
+   * - 6
+     - UINT16
+     - 2
+     - uint32
+   * - 7
+     - UINT32
+     - 4
+     - uint32
+   * - 8
+     - SINT8
+     - 1
+     - int32
+   * - 9
+     - SINT16
+     - 2
+     - int32
+   * - 10
+     - SINT32
+     - 4
+     - int32
+   * - 11
+     - R11G11B10F
+     - 4 bytes in all
+     - FP32
+   * - 12
+     - RGB10A2 (unorm)
+     - 4 bytes in all
+     - FP32
+
+Codes 13 to 15 are invalid. The channel count code is 0, 1 or 2 for 1, 2 or 4 channels; 3 is
+invalid. Formats 11 and 12 must use code 2. A variable's size is its channel count times its
+bytes a channel (4 for formats 11 and 12), so 1, 2, 4, 8 or 16 bytes. It lies at byte offset
+``offset`` of the 16-byte pixel, which must be a multiple of the size. Channel ``c`` lies at
+byte ``offset + c * bytes``, least significant byte first. R11G11B10F holds R in bits 10:0,
+G in 21:11 and B in 31:22; RGB10A2 holds R in 9:0, G in 19:10, B in 29:20 and A in 31:30.
+
+Pack (shader to storage). Rounding is to nearest, ties to even, wherever the result is not
+exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - format
+     - rule
+   * - UNORM8, UNORM16, RGB10A2
+     - NaN gives 0. Clamp to [0, 1], then ``round(x * (2^n - 1))`` for an n-bit field.
+   * - SNORM8
+     - NaN gives 0. Clamp to [-1, 1], then ``round(x * 127)``; -128 is never written.
+   * - FLOAT16
+     - IEEE conversion: a finite value that rounds beyond 65504 gives infinity of its sign,
+       results below the normal range are subnormal or zero, any NaN gives 0x7E00.
+   * - R11G11B10F
+     - Unsigned 11-bit (5-bit exponent, 6-bit mantissa) and 10-bit (5, 5) floats. Negative
+       values and negative zero give 0, NaN gives exponent 31 with the top mantissa bit set
+       and the rest clear, a finite value that rounds beyond the largest finite gives
+       infinity, and small values become subnormal or zero. Channel 3 is ignored.
+   * - FLOAT32, UINT32, SINT32
+     - bits unchanged
+   * - UINT8, UINT16
+     - the uint32 is clamped to ``2^n - 1``
+   * - SINT8, SINT16
+     - the int32 is clamped to ``[-2^(n-1), 2^(n-1) - 1]``
+
+FP32 subnormal inputs are taken at their value. Unpack (storage to shader):
+
+.. list-table::
+   :header-rows: 1
+
+   * - format
+     - rule
+   * - UNORM8, UNORM16, RGB10A2
+     - ``c / (2^n - 1)`` rounded to FP32
+   * - SNORM8
+     - ``c / 127`` rounded to FP32; -128 gives -1.0
+   * - FLOAT16, R11G11B10F
+     - exact value in FP32; infinities stay infinite, any NaN gives 0x7FC00000; channel 3
+       of R11G11B10F is 1.0
+   * - UINT8, UINT16
+     - zero extension
+   * - SINT8, SINT16
+     - sign extension
+   * - FLOAT32, UINT32, SINT32
+     - bits unchanged
+
+L2 port (AXI4 master)
+---------------------
+
+All signals are on ``clk``; ``rst_n`` is the link's ARESETn. Data is 128 bits, addresses
+are 40 bits, and every burst is INCR (``m_axi_axburst`` 1) of full beats (``m_axi_axsize``
+4), 1 to 16 beats, within a 4 KB page. Reads use ID 0 and writes ID 1 (``m_axi_arid``,
+``m_axi_awid``). Write strobes are all ones. A response whose ID differs from the one issued
+is taken and sets STATUS.error. The master never holds ``m_axi_rready`` low outside reset,
+because load-queue space is reserved before each read burst is issued.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - ports
+   * - read address
+     - ``m_axi_arvalid``, ``m_axi_arready``, ``m_axi_arid[3:0]``, ``m_axi_araddr[39:0]``,
+       ``m_axi_arlen[7:0]``, ``m_axi_arsize[2:0]``, ``m_axi_arburst[1:0]``
+   * - read data
+     - ``m_axi_rvalid``, ``m_axi_rready``, ``m_axi_rid[3:0]``, ``m_axi_rdata[127:0]``,
+       ``m_axi_rresp[1:0]``, ``m_axi_rlast``
+   * - write address
+     - ``m_axi_awvalid``, ``m_axi_awready``, ``m_axi_awid[3:0]``, ``m_axi_awaddr[39:0]``,
+       ``m_axi_awlen[7:0]``, ``m_axi_awsize[2:0]``, ``m_axi_awburst[1:0]``
+   * - write data
+     - ``m_axi_wvalid``, ``m_axi_wready``, ``m_axi_wdata[127:0]``, ``m_axi_wstrb[15:0]``,
+       ``m_axi_wlast``
+   * - write response
+     - ``m_axi_bvalid``, ``m_axi_bready``, ``m_axi_bid[3:0]``, ``m_axi_bresp[1:0]``
+
+Register interface (AXI4-Lite slave)
+------------------------------------
+
+All signals are on ``axil_clk``, and ``axil_rst_n`` is the link's ARESETn. Addresses are
+8 bits, data 32 bits. Write strobes other than all ones are refused with SLVERR. The slave
+takes one write (address and data together) and one read at a time. An unmapped address
+gives DECERR, reads return 0 then.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x00
+     - ID
+     - read
+     - 0x504C5301
+   * - 0x04
+     - BUF_SEL
+     - read, write
+     - bit 0: the shading buffer (reset 0)
+   * - 0x08
+     - STATUS
+     - read
+     - bit 0 busy, bit 1 done, bit 2 error, bit 3 aborted, bit 16 buffer 0 has requests
+       in flight, bit 17 buffer 1 has requests in flight (reset 0)
+   * - 0x0C
+     - TILE_CTRL
+     - read, write
+     - bit 0 start (reads 0), bit 1 direction (0 store: tile to memory, 1 load: memory to
+       tile), bit 2 buffer, bit 3 whole pixel, bits 7:4 variable, bits 11:8 surface format
+       code, bits 13:12 surface channel count code (reset 0)
+   * - 0x10
+     - TILE_BASE_LO
+     - read, write
+     - bits 31:4 address bits 31:4; bits 3:0 read 0 (reset 0)
+   * - 0x14
+     - TILE_BASE_HI
+     - read, write
+     - bits 7:0 address bits 39:32 (reset 0)
+   * - 0x18
+     - TILE_PITCH
+     - read, write
+     - bits 15:4 row pitch in bytes; bits 3:0 read 0 (reset 0)
+   * - 0x40 + 4v
+     - DESC v (v = 0 to 15)
+     - read, write
+     - bits 3:0 format code, bits 5:4 channel count code, bits 11:8 byte offset, bit 31
+       valid (reset 0)
+
+A DESC write with bit 31 set and a bad format code, a bad channel code, an offset that is not
+a multiple of the size or a variable that runs past byte 15 is refused with SLVERR and
+changes nothing. A DESC write with bit 31 clear is always taken. Writes to BUF_SEL,
+TILE_BASE_LO, TILE_BASE_HI and TILE_PITCH while STATUS.busy is 1 are refused with SLVERR, as
+is a TILE_CTRL write with start set while busy, or with start set and an invalid surface
+format or (without whole pixel) an invalid descriptor for its variable. A TILE_CTRL write
+with start clear only stores the fields.
+
+Tile jobs
+~~~~~~~~~
+
+A job starts when TILE_CTRL is written with start set: STATUS.busy rises and done, error and
+aborted fall, all in the cycle of the B response. The job binds at that write the direction,
+buffer, the variable's descriptor (unless whole pixel), the surface format, the base address
+and the pitch. It moves no data until the named buffer has no shader request in flight
+(STATUS bit 16 or 17 clear). A store reads the 1,024 pixels of the buffer; a load writes
+them. The surface holds pixel ``(x, y)`` at ``base + y * pitch + x * bpp``, where ``bpp`` is
+the surface format's size (16 with whole pixel).
+
+Without whole pixel, a store writes for each pixel the pack into the surface format of what a
+shader read of the variable would return, and a load writes the variable with what a shader
+write would, given the unpack of the surface pixel. Other bytes of the pixel are kept. With
+whole pixel, the 16 bytes are copied unchanged. When every write burst has its B response
+(store) or every pixel is written (load), busy falls and done rises. An error response on
+the L2 port sets error; the job still runs to its end.
+
+Shader requests to the buffer of a running job are served, and their order against the
+job's accesses to the same pixel is free. A tile job's result is defined only when no
+shader write reaches its buffer while it runs.
+
+Partition ports (``pls_part``)
+------------------------------
+
+Every input is sampled by a register and every output comes from a register, so the four
+placements share one set of constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - meaning
+   * - clock, reset, test
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - ``rst_n`` is synchronous to ``clk``
+   * - request link
+     - ``rq_valid``, ``rq_write``, ``rq_en``, ``rq_buf``, ``rq_quad[7:0]``, ``rq_fmt[3:0]``,
+       ``rq_chan[1:0]``, ``rq_offset[3:0]``, ``rq_data[127:0]``
+     - one lane of a quad, sent only with a credit; ``rq_en`` 0 makes no access and returns
+       a zero response
+   * - request credit
+     - ``rq_credit`` out
+     - one pulse for each input-queue entry that is freed; the sender starts with
+       ``RQ_CREDITS``
+   * - response link
+     - ``rs_valid``, ``rs_data[127:0]`` out
+     - one response for each request, in order, already unpacked
+   * - response credit
+     - ``rs_credit`` in
+     - one pulse for each response that the top takes from its buffer; the partition starts
+       with ``RS_CREDITS``
+   * - tile command
+     - ``tc_valid``, ``tc_quad[7:0]``, ``tc_data[63:0]``
+     - a pixel read takes one beat; a pixel write takes two beats (bits 63:0, then 127:64),
+       each with its quad
+   * - tile command credit
+     - ``tc_credit`` out
+     - one pulse for each pixel that leaves the tile queue; the sender starts with
+       ``TC_CREDITS``
+   * - tile response
+     - ``tr_valid``, ``tr_data[63:0]`` out
+     - a read returns two beats (bits 63:0, then 127:64), a write one acknowledge beat of zero
+       once it is written
+   * - tile response credit
+     - ``tr_credit`` in
+     - one pulse for each pixel that the top takes; the partition starts with ``TR_CREDITS``
+   * - tile job
+     - ``tile_write``, ``tile_buf``, ``tile_mask[15:0]``
+     - held for the whole job: direction (1 writes the buffer), buffer, byte mask of a write
+
+The credit counts are in the package ``pls_pkg``.
