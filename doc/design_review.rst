@@ -1,0 +1,132 @@
+BICHIR-PLS design review
+========================
+
+The plan was reviewed before design work by reviewers who had no part in it and were given
+only the requirements and the plan. Each finding below was shown with a failing case and
+fixed in the plan before the RTL was written. A second set of cases (S1 to S4) was found
+later by reading the plan and the requirements. The last column names the test or run of
+this repository that covers the finding; the results of those runs are in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - 3,100 um2 of cells and 2,809 um2 of SRAM in 97 x 88 um is 69% utilization, not
+       54%, once macros are counted.
+     - blocker
+     - Utilization counts cells and macros over the core; the partition is sized from the
+       first synthesis.
+     - floorplan check in CI (utilization at the floorplan)
+   * - R2
+     - A core reset with W and R beats owed lets the L2 take the next burst's beats as the
+       old burst's tail.
+     - blocker
+     - ``rst_n`` is the L2 link's ARESETn and ``axil_rst_n`` the register link's; both ends
+       reset together and drop outstanding transfers.
+     - testbench run ``test=reset_core`` (L2 model reset with the core, tile job in
+       flight, access in the first cycle after reset)
+   * - R3
+     - An issue register in front of the SRAM and two unpack passes at ``CONV_CH`` 2 push
+       read latency to 12.
+     - blocker
+     - Issue logic drives the SRAM pins; no repeater registers; issue holds one cycle after
+       a four-channel read at ``CONV_CH`` below 4. Count: 9 edges, 10 at ``CONV_CH``
+       below 4.
+     - workload run (``FIGURE rd_latency_cycles``); partition bench at ``CONV_CH`` 4 and 2
+   * - R4
+     - Raster order visits a partition 1 to 6 cycles apart, so a 32-bit four-beat tile link
+       falls behind at 1.32 cycles a pixel.
+     - major
+     - 64-bit links with the quad index, two beats a pixel, partition-order issue of each
+       aligned group of four, two-pixel queues with credits at both ends.
+     - workload run (``FIGURE tile_cycles_per_pixel``, shading at full rate)
+   * - R5
+     - Back-to-back RMWs to one pixel ran at one every three cycles.
+     - major
+     - Merge on the SRAM output, write back in the next cycle, busy per pixel and bank.
+     - workload run (``FIGURE rmw_cycles_per_quad``, same pixel and distinct pixels);
+       issue-pipeline model
+   * - R6
+     - The last write of a tile waits in a partition queue while the select flips, and the
+       store of the old buffer misses it.
+     - major
+     - Buffer bit bound at acceptance; per-buffer in-flight counts; a select write applies
+       after its B response; a tile pass starts only when its buffer has nothing in flight.
+     - testbench run ``test=swap`` (store started with responses held back)
+   * - R7
+     - A quad with coverage 0001 writing RGBA8 overwrote lanes 1 to 3.
+     - major
+     - Each lane carries an enable (coverage and descriptor valid); a disabled lane makes no
+       access but keeps its response slot; uncovered lanes return zero.
+     - testbench run ``test=random`` (partial coverage, invalid variables)
+   * - R8
+     - The response lacked quad, coverage and variable, and the pin counts were wrong.
+     - major
+     - ``sh_rsp_quad``, ``sh_rsp_cov`` and ``sh_rsp_var`` return from the tag queue; 539
+       inputs and 539 outputs.
+     - every testbench run checks all response fields; shader-port pin order in the hand-off
+   * - R9
+     - L2 pins east of the notch corner force 330 wires round the notch through a band at
+       100% of its tracks.
+     - major
+     - L2 and register pins west of the notch corner, crossing partitions on M7; band height
+       from a counted wire list at no more than 60% of M4 and M6 tracks.
+     - top floorplan (*BICHIR-PLS floorplan*); global-route congestion of the top at the
+       first full pass
+   * - R10
+     - The lane rotation by the plain digit sum of the quad index fetched the wrong pixel
+       (quad 1 needs rotation 2).
+     - minor
+     - ``s = (2q0 + q1 + 2q2 + q3 + q4 + 2q5 + q6 + 2q7) mod 4``, one function for steering,
+       merge and tile engine.
+     - testbench run ``test=mapping`` (all 1,024 pixels through a store)
+   * - R11
+     - UNORM8 1 is 1/255, which FP32 cannot hold.
+     - minor
+     - Unpack of UNORM, SNORM and RGB10A2 rounds to nearest even; SNORM -128 reads -1.0.
+     - converter unit test (every 8- and 10-bit code, sampled 16-bit codes);
+       testbench run ``test=formats``
+   * - R12
+     - RMW write-backs at t10 and t11 delay a tile access that has waited 8 cycles to t12.
+     - minor
+     - After 6 cycles of waiting, new shader issues to that bank are blocked; the bound
+       is 8.
+     - partition bench assertion on the tile wait under a full-rate RMW stream; issue
+       model
+   * - S1
+     - Two writes wait in the request skid buffer under response back-pressure while BUF_SEL
+       flips; bound at steering they would go to the new buffer and be missed by the in-flight
+       count of the old one.
+     - major
+     - The buffer bit and the descriptor fields are bound at acceptance and travel through
+       the skid buffer; in-flight counts start at acceptance.
+     - testbench run ``test=swap`` (requests waiting in the skid buffer during the switch and
+       during a descriptor rewrite)
+   * - S2
+     - The top's IR analysis given only the four staging macros' power leaves out the
+       partitions' 48 mW of SRAM and most of the cells.
+     - major
+     - The top's analysis loads each placed partition with the power of its own sign-off run
+       at its M6 pins (the sign-off default for a hardened block).
+     - top sign-off, check ``ir``, at the first full pass
+   * - S3
+     - A core reset alone during a tile job leaves the job undefined, and the register port
+       could accept a start while the engine is in reset.
+     - major
+     - A core reset ends the job with STATUS.aborted and never restarts it;
+       ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low while the core is
+       in reset.
+     - testbench run ``test=reset_core``
+   * - S4
+     - In scan capture the bypassed register-interface clock arrives earlier than in
+       ``func``, so a path repaired to a few picoseconds of hold in ``func`` fails in capture.
+     - major
+     - A third timing mode ``capture`` (``test_mode`` 1, ``scan_en`` 0) is held to hold at
+       SS and FF, in repair and in flat timing.
+     - sign-off timing in mode ``capture`` at the first full pass

@@ -1,0 +1,264 @@
+BICHIR-PLS specification
+========================
+
+BICHIR-PLS is the pixel local storage (PLS) and format engine of one shader core of a
+tile-based GPU. It holds two tile buffers of 32 x 32 pixels with 128 bits a pixel, converts
+between the shader's FP32 or int32 channels and the stored formats, and moves tiles between
+the buffers and the L2 over AXI4 while shading goes on in the other buffer. It is built in
+ASAP7 for 1.06 GHz as two levels: the top ``pls_top`` and the partition ``pls_part``, which
+is placed four times as ``u_part0`` to ``u_part3``. Each partition owns one pixel of every
+2 x 2 quad.
+
+The ports, registers and format rules are given in *BICHIR-PLS interface*. The units are
+described in *BICHIR-PLS partition*, *BICHIR-PLS top*, *BICHIR-PLS tile engine* and
+*BICHIR-PLS format converters*. The floorplan is in *BICHIR-PLS floorplan* and the port
+budgets of the partition in *BICHIR-PLS partition budgets*.
+
+Block diagram
+-------------
+
+A quad request enters at the west edge, is registered, bound to its descriptor and shading
+buffer, and is steered lane by lane to the four partitions over registered links. Each
+partition packs its lane into the stored format, checks the pixel's busy state, arbitrates
+for the bank, reads or writes its SRAM, unpacks a read, and queues the response. The top
+merges the four lanes back into one response at the west edge. The tile engine reads or
+writes whole buffers through the same partitions over their tile ports, converts each pixel
+between the variable's format and the surface format, and moves the surface over AXI4.
+
+.. list-table:: Main units
+   :header-rows: 1
+
+   * - unit
+     - level
+     - contents
+   * - shader port
+     - top
+     - port registers, two-entry skid buffers on request and response, descriptor lookup
+   * - steering, tag queue
+     - top
+     - lane rotation, lane enables, buffer bit, request credits, fan-out
+   * - merge
+     - top
+     - per-partition response buffers, rotation back, response register
+   * - register file
+     - top
+     - AXI4-Lite slave, 16 descriptors, BUF_SEL, tile-job registers, STATUS
+   * - tile engine
+     - top
+     - sequencer, framebuffer converter, reorder, gearbox, store and load queues on four
+       ``fakeregfile_128x64``, AXI4 master
+   * - partition
+     - ``pls_part``
+     - input queue, pack, issue with busy check and bank arbiter, four ``fakeram_256x64``,
+       RMW merge and write-back, unpack, output queue, tile port
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - used by
+   * - ``clk``
+     - input port
+     - 0.943 ns
+     - everything but the register interface
+   * - ``clk_lite``
+     - ``clk`` divided by 2 in ``pls_clock_div``, bypassed to ``clk`` when ``test_mode`` is 1
+     - 1.886 ns
+     - AXI4-Lite slave and register file
+   * - ``axil_clk``
+     - ``clk_lite`` forwarded to the output port ``axil_clk``
+     - 1.886 ns
+     - the AXI4-Lite master outside, whose port budget counts against it
+
+``clk_lite`` is synchronous to ``clk``. Paths between the two are timed as single-clock
+paths over one ``clk`` period and need no synchronizer. The divider is held in its low
+phase while the core domain is in reset, so the two clocks always start in the same phase.
+
+There are two reset domains, each entered through a two-flop synchronizer
+(``pls_reset_sync``) and distributed as a registered synchronous reset, because ASAP7 has no
+scan flop with an asynchronous reset. ``rst_n`` resets the core domain and is the ARESETn of
+the L2 link. ``axil_rst_n`` resets the register interface and is the ARESETn of the register
+link. What each does alone is given in *BICHIR-PLS interface*, section "Reset of one domain
+alone". In scan test (``test_mode`` 1) the synchronizers are bypassed and the reset comes
+from its pin.
+
+.. list-table:: Timing modes
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+     - checked
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 0.943 ns, ``clk_lite`` and ``axil_clk`` 1.886 ns
+     - setup and hold
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk`` 10 ns, divider bypassed
+     - setup and hold
+   * - ``capture``
+     - 0
+     - 1
+     - ``clk`` 10 ns, divider bypassed
+     - hold
+
+The capture mode is needed because the bypass makes the register interface's clock arrive
+earlier than in ``func``. A path from a register-file flop to a core flop that meets hold in
+``func`` by a few picoseconds can then fail hold in the capture cycle of a scan test. Hold is
+repaired and signed off in all three modes at the SS and FF corners.
+
+Every flop is on a scan chain. Clock gates are ASAP7 integrated clock-gating cells behind
+``pls_clock_gate``, with the test enable driven by ``scan_en``.
+
+Pixel mapping
+-------------
+
+The shader addresses a quad by ``q[7:0]`` (column in bits 3:0, row in bits 7:4) and a lane
+by ``l = x[0] + 2*y[0]``. Pixel ``(x, y)`` belongs to partition ``p = (sum of the base-4
+digits of 32*y + x) mod 4``, after the conflict-free memory partition scheme of *FFT
+Processor Design for OFDM Systems*, section 3.1. Every quad and every aligned run of four
+pixels in a row then falls on four different partitions. For lane ``l`` of quad ``q``:
+
+.. code-block:: text
+
+   s = (2*q[0] + q[1] + 2*q[2] + q[3] + q[4] + 2*q[5] + q[6] + 2*q[7]) mod 4
+   p = (l + s) mod 4
+
+Steering rotates the lanes by ``s`` and the merge rotates them back. The tile engine uses the
+same function (``pls_pkg::quad_rotation``). Inside a partition a pixel is addressed by its
+quad index, and bank ``2*b + h`` holds bits ``64*h + 63`` to ``64*h`` of buffer ``b``.
+
+Request pipeline and latency
+----------------------------
+
+Edges are counted from the acceptance edge of a read on the shader port (edge 0, which loads
+the port register), with ``sh_rsp_ready`` at 1 and no tile access on the bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - level
+   * - 0
+     - port register, with the descriptor and shading buffer bound
+     - top
+   * - 1
+     - steering register, which drives the request link
+     - top
+   * - 2
+     - partition input register
+     - partition
+   * - 3, 4
+     - pack stages A and B (a read passes through)
+     - partition
+   * - 5
+     - SRAM input latch, driven by the issue logic directly
+     - partition
+   * - 6
+     - SRAM read data
+     - partition
+   * - 7, 8
+     - unpack stages A and B; B is the output-queue head, which drives the response link
+     - partition
+   * - 9
+     - response register at the port, with the merge in front of it
+     - top
+
+A read is therefore offered at edge 9, or at edge 10 for a four-channel format when
+``CONV_CH`` is below 4. The limit is 11. The longest link, from the west strip to
+``u_part3``, is buffered and not registered.
+
+A write that covers whole 64-bit words (a variable of 8 or 16 bytes) is a plain write. A
+narrower write is a read-modify-write (RMW): the word is read at issue, merged on the SRAM
+output with the packed bytes, and written back in the next cycle, which the RMW reserves on
+its bank. The pixel and bank of an RMW whose write-back is pending are busy, and any later
+request to that word is held at issue. The busy check and the grant it gates finish in one
+cycle. Per bank and cycle the arbiter grants an RMW write-back, then the shader pipeline,
+then the tile port. Once the tile port has waited 6 cycles, new shader issues to that bank
+are blocked, so a tile access waits at most 8 cycles.
+
+Throughput
+----------
+
+At ``CONV_CH`` = 4 the port takes one quad read or plain write per cycle for every format,
+and one quad RMW every two cycles, to one pixel or to many. At ``CONV_CH`` below 4 a
+four-channel format takes two cycles per quad, since pack and unpack each make two passes.
+Tile traffic moves one 128-bit pixel per cycle alongside shading in the other buffer, because
+the tile engine issues each aligned group of four pixels in partition order and each
+partition sees one pixel every four cycles.
+
+Buffer ownership
+----------------
+
+The top counts the requests in flight for each buffer, from acceptance to the response
+handshake. The shading buffer is BUF_SEL as it stands at acceptance. A BUF_SEL or
+descriptor write applies to requests accepted after its B response. A tile pass on buffer
+``b`` moves no data until ``b`` has no request in flight, and a store or load of one buffer
+runs while shading continues on the other.
+
+Error behaviour
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - outcome
+   * - request to a variable whose descriptor is invalid
+     - ``sh_rsp_err``, zero data, no storage change
+   * - descriptor write with a bad format, channel code, alignment or overrun
+     - SLVERR, register unchanged
+   * - AXI4-Lite write with a partial strobe
+     - SLVERR, nothing changed
+   * - AXI4-Lite access to an unmapped address
+     - DECERR, reads return 0
+   * - tile start while busy, or with an invalid surface format or descriptor
+     - SLVERR, no job
+   * - L2 response with an error code or an unexpected ID
+     - STATUS.error; the job runs to its end
+   * - core reset during a tile job
+     - the job ends, STATUS.aborted, never restarted
+
+Power and layers
+----------------
+
+Partitions route signals on M1 to M6 and carry their grid up to M6, with power pins on M6.
+The top routes signals up to M7 and owns the M8 and M9 grid, which joins the partitions'
+M6 pins through M7. The static IR-drop limit of 3% is shared out as 1% within a partition
+and 2% at the top, since the drops add. IR analysis assumes 3.0 mW for each
+``fakeram_256x64`` and 2.0 mW for each ``fakeregfile_128x64``. The top's analysis loads each
+placed partition with the power of its own sign-off run, SRAMs, logic and clock included,
+at its M6 pins, so the top grid carries the whole block's current.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - ceiling
+     - SLVT share
+   * - ``pls_part``
+     - 22,000 cells
+     - 44,000
+     - at most 28%
+   * - ``pls_top`` (own logic)
+     - 18,000 cells
+     - 36,000
+     - at most 28%
+
+The number of channels converted per cycle in each partition, ``CONV_CH``, sets the
+partition's size. It is planned at 4 and may be 2 to 4. Its value and the measured cell
+counts are recorded in the run records.
