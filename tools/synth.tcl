@@ -1,0 +1,66 @@
+set top [lindex $argv 0]
+set out [lindex $argv 1]
+set sdc [lindex $argv 2]
+set sources [lrange $argv 3 end]
+set blackboxes {}
+if {[lindex $sources 0] eq "-blackbox"} {
+  lappend blackboxes [lindex $sources 1]
+  set sources [lrange $sources 2 end]
+}
+file mkdir $out
+set_thread_count 8
+
+# slow corner libraries; RVT comes first, so it sets the units and gives the flops,
+# and LVT and SLVT are mixed in where the clock needs them
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+  foreach group {INVBUF SIMPLE AO OA} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+
+# macros last, since their views are in ns
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeregfile_128x64.lib
+
+# DFFHQx4 and the low-active flops have no scan twin, the flow swaps every flop for
+# an SDFH after the floorplan, clock gates come only from the RTL, and the smallest
+# sizes are barred as in the platform, to ease pin access
+set_dont_use {
+  DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQN*_ASAP7_75t_*
+  DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*
+  SDF*_ASAP7_75t_* ICG*_ASAP7_75t_*
+  *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+}
+unset_dont_use ICGx2_ASAP7_75t_R
+
+# every register of the RTL keeps its name and stored value, for the equivalence
+# and register checks of sign-off
+read_rtl -top $top {*}[concat {*}[lmap box $blackboxes { list -blackbox $box }]] $sources
+set_reset_inputs [expr {$top eq "pls_top" ? {rst_n axil_rst_n} : {rst_n}}]
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_sdc -read_dir /opt/signoff $sdc
+
+# instantiated clock gates stay, even where their enable looks constant, and the
+# divider's output net keeps its name, which the constraints look up
+set_dont_touch [get_cells -quiet -hierarchical *u_icg]
+set divider_nets [get_nets -quiet -hierarchical *.clk_div]
+if {[llength $divider_nets]} {
+  set_dont_touch $divider_nets
+}
+
+synthesize -stages $out/stages
+
+# the constraints are read again, so that the reports find the clocks on mapped cells
+read_sdc -read_dir /opt/signoff $sdc
+
+report_results > $out/results.txt
+report_cell_usage > $out/cells.txt
+report_estimate > $out/estimate.txt
+report_checks -path_count 20 > $out/paths.txt
+write_register_record $out/registers.tsv
+write_netlist $out/$top.v
