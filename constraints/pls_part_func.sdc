@@ -1,0 +1,29 @@
+# times in ps and loads in fF, as the kit's libraries give them
+
+# clocks
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+
+# functional mode: scan shift off
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# link budgets, one set for all four placements
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set link_inputs [get_ports {rst_n rq_* rs_credit tc_* tr_credit tile_* scan_in*} -filter "direction == input"]
+set link_outputs [get_ports {rq_credit rs_* tc_credit tr_* scan_out*} -filter "direction == output"]
+set_input_delay {*}$outside -max 520 $link_inputs
+set_input_delay {*}$outside -min 0 $link_inputs
+set_output_delay {*}$outside -max 520 $link_outputs
+set_output_delay {*}$outside -min 0 $link_outputs
