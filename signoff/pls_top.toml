@@ -1,0 +1,83 @@
+include = "signoff/pls_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/pls_top/synth/pls_top.v"
+def = "build/pnr/pls_top/final.def"
+gds = "build/pnr/pls_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pls_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pls_top_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/pls_top_capture.sdc"]
+
+# scan capture runs on the tester clock, as shift does
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# scan pins in functional mode, where the chains end in ordinary flops
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "pls_part"
+lef = "build/pnr/pls_part/abstract/pls_part.lef"
+gds = "build/pnr/pls_part/final.gds"
+lib = { slow = "build/pnr/pls_part/abstract/pls_part_SS.lib", typical = "build/pnr/pls_part/abstract/pls_part_TT.lib", fast = "build/pnr/pls_part/abstract/pls_part_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arid", "m_axi_awid", "m_axi_arsize", "m_axi_awsize", "m_axi_arburst", "m_axi_awburst", "m_axi_wstrb"]
+reason = "reads use ID 0 and writes ID 1, every burst is INCR of full 16-byte beats, and write strobes are all ones"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out"]
+reason = "the RTL ties the scan outputs low until the flow stitches the chains"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "outside pins of any timing, each entering its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift", "capture"]
+reason = "scan test bypasses the synchronizers and the tester drives both resets on clk"
