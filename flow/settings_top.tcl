@@ -1,0 +1,77 @@
+# inputs and results
+set design pls_top
+set netlist [setting NETLIST build/pls_top/synth/pls_top.v]
+set constraints [setting SDC constraints/pls_top_func.sdc]
+set results [setting RESULTS build/pnr/pls_top]
+set partition_views [setting PARTITION_VIEWS build/pnr/pls_part/abstract]
+
+# kit and partition views
+set threshold_flavors {R L SL}
+set partition_master pls_part
+set regfile_master fakeregfile_128x64
+set macro_lefs [list $platform/lef/$regfile_master.lef $partition_views/$partition_master.lef]
+proc macro_libs {corner} {
+  list $::lib_dir/$::regfile_master.lib $::partition_views/${::partition_master}_$corner.lib
+}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+
+# repair must not bring back plain flops, which would leave the scan chains
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL*}
+
+# floorplan
+set aspect_ratio 1.5
+set core_margin 2.16
+set site_width 0.054
+set macro_y_grid 2.16
+set x_grid 0.864
+set y_grid 4.32
+set strip_width 20.0
+set partition_channel 2.16
+set partition_channel_limit 12.0
+set partition_halo 1.08
+set band_track_share 0.6
+set band_pitches {M4 0.048 M6 0.064}
+set regfile_halo 1.08
+set regfile_pin_channel 4.32
+set regfile_orientation R0
+set tap_distance 25
+
+# partitions and their orientation, found by instance name
+set partition_orientation {u_part0 MX u_part1 R0 u_part2 R0 u_part3 R0}
+
+# pins
+set west_layers {M4 M6}
+set west_pitches {M4 0.048 M6 0.064}
+set west_offsets {M4 0.012 M6 0.016}
+set south_layer M7
+set south_pitch 0.064
+set south_offset 0.016
+set pin_end_margin 4.32
+set west_middle {clk rst_n}
+set south_order {scan_in* scan_out* scan_en test_mode axil_clk axil_rst_n s_axil_* m_axi_*}
+
+# power grid
+set rail_layers {M1 M2}
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.096 pitch 10.8 offset 1.0}
+set strap_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 2.0}
+set strap_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 2.0}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+set supply_top_layer M9
+set supply_layers {M8 M9}
+
+# the platform leaves M8 and M9 without resistance
+set extra_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# placement
+set place_density 0.55
+set cell_padding 1
+set setup_repair 1
