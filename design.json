@@ -59,13 +59,27 @@
   "bench": {
     "top": "pls_tb",
     "files": [
+      "tb/pls_tb_ref.sv",
+      "tb/pls_tb_l2.sv",
+      "tb/pls_tb_lite.sv",
+      "tb/pls_tb_shader.sv",
       "tb/pls_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=formats",
+      "+test=swap",
+      "+test=core_reset",
+      "+test=lite_reset",
+      "+test=errors",
+      "+test=mapping",
+      "+test=order"
     ]
   },
   "spec": "doc/spec.rst",

@@ -21,7 +21,7 @@ set_load 10 [all_outputs]
 # link budgets, one set for all four placements
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set link_inputs [get_ports {rst_n rq_* rs_credit tc_* tr_credit tile_* scan_in*} -filter "direction == input"]
+set link_inputs [get_ports {rst_n test_mode rq_* rs_credit tc_* tr_credit tile_* scan_in*} -filter "direction == input"]
 set link_outputs [get_ports {rq_credit rs_* tc_credit tr_* scan_out*} -filter "direction == output"]
 set_input_delay {*}$outside -max 520 $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs

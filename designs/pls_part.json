@@ -38,7 +38,11 @@
     "data": [],
     "seconds": 15,
     "plusargs": [
-      ""
+      "+run=rate",
+      "+run=random +seed=1",
+      "+run=tile",
+      "+run=reset",
+      "+run=formats"
     ]
   },
   "spec": "doc/spec.rst",

@@ -89,7 +89,7 @@ margins.
      - mode
      - input delay (min, max)
      - output delay (min, max)
-   * - ``rst_n``, ``rq_*``, ``rs_credit``, ``tc_*``, ``tr_credit``, ``tile_*``,
+   * - ``rst_n``, ``test_mode``, ``rq_*``, ``rs_credit``, ``tc_*``, ``tr_credit``, ``tile_*``,
        ``scan_in*``
      - ``func``
      - 0, 520 ps
