@@ -1,0 +1,116 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+
+include tools/tools.mk
+-include flow/flow.mk
+-include $(wildcard scripts/*.mk)
+-include model/model.mk
+
+VERILATOR ?= verilator
+SIGNOFF ?= signoff
+FORCE:
+.PHONY: FORCE ci signoff synth-part synth-top eq-part early early-part early-top \
+  check-placed-part check-design-files function-part function-top
+
+PART_RTL := $(shell python3 scripts/rtl_files.py pls_part 2>/dev/null)
+TOP_RTL := $(shell python3 scripts/rtl_files.py pls_top 2>/dev/null)
+
+# results of the layout flow
+PART_PLACE_DIR ?= build/pnr/pls_part
+PART_PLACED ?= $(PART_PLACE_DIR)/place_global.odb
+PART_PLACED_DEF ?= $(PART_PLACE_DIR)/place_global.def
+
+# stages that the layout flow brings; until it is there they fail
+ifeq ($(wildcard flow/flow.mk),)
+place-part place-top abstract-part check-floorplan:
+	@echo "$@: the layout flow (flow/flow.mk) is not there yet"
+	@exit 1
+endif
+
+# synthesis, redone when a source, a constraint, the script or the tool changes
+synth-part: build/pls_part/synth/pls_part.v
+synth-top: build/pls_top/synth/pls_top.v
+
+build/pls_part/synth/inputs.sha: FORCE
+	@test -n "$(PART_RTL)" || { echo "synth-part: rtl/pls_part.sv is not there yet"; exit 1; }
+	@scripts/stamp.sh $@ -s "$(SYNTH_VERSION)" $(PART_RTL) constraints/pls_part_func.sdc tools/synth.tcl tools/tools.mk
+
+build/pls_part/synth/pls_part.v: build/pls_part/synth/inputs.sha
+	mkdir -p $(@D)
+	$(call synthesize,pls_part,$(@D),constraints/pls_part_func.sdc,$(PART_RTL))
+
+build/pls_top/synth/inputs.sha: FORCE
+	@test -n "$(TOP_RTL)" || { echo "synth-top: rtl/pls_top.sv is not there yet"; exit 1; }
+	@scripts/stamp.sh $@ -s "$(SYNTH_VERSION)" $(TOP_RTL) constraints/pls_top_func.sdc tools/synth.tcl tools/tools.mk
+
+build/pls_top/synth/pls_top.v: build/pls_top/synth/inputs.sha
+	mkdir -p $(@D)
+	$(call synthesize,pls_top,$(@D),constraints/pls_top_func.sdc,$(TOP_RTL),pls_part)
+
+# the placed partition against the RTL, scan held off, before the chains are stitched
+eq-part: build/pls_part/eq/equivalent
+
+build/pls_part/eq.sha: FORCE | place-part
+	@scripts/stamp.sh $@ -s "$(EQCHECK_VERSION) $(SYNTH_VERSION)" $(PART_PLACED) $(PART_RTL) \
+	  tools/eqcheck/job.yaml tools/eqcheck/prove.sh tools/tools.mk
+
+build/pls_part/eq/equivalent: build/pls_part/eq.sha build/pls_part/synth/pls_part.v
+	mkdir -p build/pls_part/placed
+	DB=$(PART_PLACED) NETLIST=build/pls_part/placed/pls_part.v \
+	  $(call run_layout,scripts/write_netlist.tcl,build/pls_part/placed/write_netlist.log)
+	$(call prove_equal,pls_part,build/pls_part/eq,build/pls_part/placed/pls_part.v,build/pls_part/synth/stages,$(PART_RTL))
+
+# constraints, macros and supplies of the placed partition
+check-placed-part: | place-part
+	mkdir -p build/pls_part/check
+	for mode in func shift capture; do \
+	  DB=$(PART_PLACED) SDC=constraints/pls_part_$$mode.sdc \
+	    $(call run_layout,scripts/check_placed.tcl,build/pls_part/check/$$mode.log) || exit 1; \
+	done
+	scripts/placed_faults.sh build/pls_part/check/func.log build/pls_part/check/shift.log build/pls_part/check/capture.log
+
+# the design files of both levels list exactly the RTL that each top reaches
+check-design-files:
+	python3 scripts/rtl_files.py pls_top --check design.json
+	python3 scripts/rtl_files.py pls_part --check designs/pls_part.json
+
+# sign-off checks that need only the sources
+function-top:
+	$(SIGNOFF) run signoff/pls_top.toml --only lock,design,bench
+
+function-part:
+	$(SIGNOFF) run signoff/pls_part.toml --only lock,design,bench
+
+# constraints of each level before routing: the partition as placed, the top as synthesized
+early: early-part early-top
+
+early-part: | place-part
+	$(SIGNOFF) run signoff/pls_part.toml --early $(PART_PLACED_DEF)
+
+early-top: build/pls_top/synth/pls_top.v
+	$(SIGNOFF) run signoff/pls_top.toml --early build/pls_top/synth/pls_top.v
+
+# what CI runs; every step runs, and the summary line counts them
+CI_STEPS = check-design-files function-top function-part synth-part place-part check-placed-part \
+  eq-part early-part synth-top early-top check-floorplan conv-test part-test tile-test
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; \
+	  fi; \
+	done; \
+	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# every level from a clean checkout, then the whole sign-off of each, outside CI
+signoff:
+	rm -rf build/pls_part build/pls_top $(PART_PLACE_DIR)
+	$(MAKE) place-part abstract-part place-top
+	$(SIGNOFF) run signoff/pls_part.toml
+	$(SIGNOFF) run signoff/pls_top.toml
