@@ -10,7 +10,7 @@ of *BICHIR-PLS interface*, section "Pixel format rules", bit for bit.
 Each converter has two register stages, A and B, with logic in front of A and between A and
 B. The output comes straight from the B register. Both registers are clock-gated through
 ``pls_clock_gate``, A by ``load_a`` and B by ``load_b``, with ``scan_en`` as the test
-enable. A register that is not loaded holds its value, so the user can stall either stage.
+enable. A register that is not loaded holds its value, so either stage can be stalled.
 The A register holds everything the second half needs, so ``fmt`` and ``index`` need only be
 valid with ``load_a``. The converters have no reset, because they hold only data.
 
