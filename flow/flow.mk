@@ -14,7 +14,8 @@ OPENROAD ?= openroad -no_init -no_splash -exit
 
 place-part: $(PART_PLACE_DIR)/place_detail.odb
 place-top: $(TOP_PLACE_DIR)/place_detail.odb
-abstract-part: $(PART_VIEWS)/pls_part.lef $(PART_VIEWS)/pls_part_SS.lib $(PART_VIEWS)/pls_part_FF.lib
+abstract-part: $(PART_VIEWS)/pls_part.lef $(PART_VIEWS)/pls_part_SS.lib $(PART_VIEWS)/pls_part_TT.lib \
+  $(PART_VIEWS)/pls_part_FF.lib
 
 PART_FLOW = flow/common.tcl flow/settings_part.tcl
 TOP_FLOW = flow/common.tcl flow/settings_top.tcl
@@ -41,8 +42,8 @@ $(PART_PLACE_DIR)/place_detail.odb: $(PART_PLACE_DIR)/place_global.odb flow/plac
 $(PART_VIEWS)/pls_part.lef $(PART_VIEWS)/pls_part_SS.lib: $(PART_PLACE_DIR)/place_detail.odb flow/part_abstract.tcl
 	$(call layout_stage,CORNER=SS $(PART_ENV),flow/part_abstract.tcl,$(PART_PLACE_DIR)/logs/abstract_SS.log)
 
-$(PART_VIEWS)/pls_part_FF.lib: $(PART_PLACE_DIR)/place_detail.odb flow/part_abstract.tcl
-	$(call layout_stage,CORNER=FF $(PART_ENV),flow/part_abstract.tcl,$(PART_PLACE_DIR)/logs/abstract_FF.log)
+$(PART_VIEWS)/pls_part_%.lib: $(PART_PLACE_DIR)/place_detail.odb flow/part_abstract.tcl
+	$(call layout_stage,CORNER=$* $(PART_ENV),flow/part_abstract.tcl,$(PART_PLACE_DIR)/logs/abstract_$*.log)
 
 # top
 $(TOP_PLACE_DIR)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW) flow/top_floorplan.tcl flow/scan_swap.tcl \
@@ -94,3 +95,10 @@ layout-pictures: place-part place-top
 	$(call picture,$(TOP_LEFS),$(TOP_PLACE_DIR)/place_detail.def,$(TOP_PLACE_DIR)/place_detail.png,2400)
 	$(call picture,$(PART_LEFS),$(PART_PLACE_DIR)/place_detail.def,$(PART_PLACE_DIR)/place_detail_small.png,400)
 	$(call picture,$(TOP_LEFS),$(TOP_PLACE_DIR)/place_detail.def,$(TOP_PLACE_DIR)/place_detail_small.png,600)
+
+# static drop on the placed grid, from the placement's own power
+.PHONY: ir-estimate
+ir-estimate: place-part place-top
+	$(call layout_stage,$(PART_ENV),flow/ir_estimate.tcl,$(PART_PLACE_DIR)/logs/ir_estimate.log)
+	$(call layout_stage,$(TOP_ENV),flow/ir_estimate.tcl,$(TOP_PLACE_DIR)/logs/ir_estimate.log)
+	@grep -H "Percentage drop" $(PART_PLACE_DIR)/logs/ir_estimate.log $(TOP_PLACE_DIR)/logs/ir_estimate.log

@@ -12,6 +12,7 @@ read_def $::env(PICTURE_DEF)
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Detailed view" visible true
 set die [[ord::get_db_block] getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
   [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]

@@ -42,12 +42,16 @@ set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set power_pin_layer M6
 set supply_top_layer M6
+set supply_voltage 0.63
 
 # routing layers
 set signal_layers M2-M6
 set clock_layers M4-M6
 
 # placement
+# spreading leaves the netlist alone: its own buffering added about 9,000 repeaters at the top
+# and lost slack, where repair after spreading needs a third of them
+set spreading_resize_overflow 0
 set place_density 0.68
 set cell_padding 1
 set setup_repair 1

@@ -49,20 +49,25 @@ set south_pitch 0.064
 set south_offset 0.016
 set pin_end_margin 4.32
 set west_middle {clk rst_n}
-set south_order {scan_in* scan_out* scan_en test_mode axil_clk axil_rst_n s_axil_* m_axi_*}
+# handshakes and burst controls first, over the rows at the west end, buses and test pins further east
+set south_order {m_axi_*valid m_axi_*ready m_axi_*last m_axi_*id* m_axi_*resp* m_axi_*len* m_axi_*size*
+  m_axi_*burst* m_axi_wstrb* s_axil_*valid s_axil_*ready s_axil_*resp* axil_clk axil_rst_n s_axil_* scan_in* scan_out*
+  scan_en test_mode m_axi_*}
 
 # power grid
 set rail_layers {M1 M2}
 set rail_width 0.018
-set strap_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 0.3}
-set strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 0.513}
-set strap_m7 {width 0.544 spacing 0.096 pitch 10.8 offset 1.0}
-set strap_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 2.0}
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.096 pitch 5.4 offset 1.0}
+set strap_m8 {width 1.6 spacing 1.0 pitch 10.8 offset 2.0}
+set strap_staging {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}
 set strap_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 2.0}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 set supply_top_layer M9
-set supply_layers {M8 M9}
+set supply_voltage 0.63
+set partition_power_report $partition_views/../reports/power.rpt
 
 # the platform leaves M8 and M9 without resistance
 set extra_layer_resistance {M8 8.4e-3 M9 8.9e-3}
@@ -72,6 +77,9 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # placement
+# spreading leaves the netlist alone: its own buffering added about 9,000 repeaters at the top
+# and lost slack, where repair after spreading needs a third of them
+set spreading_resize_overflow 0
 set place_density 0.55
 set cell_padding 1
 set setup_repair 1

@@ -186,10 +186,10 @@ foreach port $west_ports {
 puts $report "[llength $west_ports] pins on the west edge, [join $west_layers { and }]"
 
 # L2, register interface and test pins south, west of the notch corner
-# they sit on M7, so that their wires can cross u_part1 and u_part2 to the band
+# they sit on M7, so that the buses can cross u_part1 and u_part2 to the band
 set south_ports [ordered_ports $south_order 0]
 set spans [strap_spans $strap_m7 $m [expr {$width - $m}] 0.06]
-set tracks [free_tracks $strip_edge [expr {$notch_x - $pin_end_margin}] $south_offset $south_pitch $spans]
+set tracks [free_tracks [expr {$m + $pin_end_margin}] [expr {$notch_x - $pin_end_margin}] $south_offset $south_pitch $spans]
 foreach port $south_ports x [spread $tracks [llength $south_ports]] {
   place_pin -pin_name $port -layer $south_layer -location [list $x 0] -force_to_die_boundary
 }
@@ -199,7 +199,7 @@ foreach name [ordered_ports * 0] {
     error "port $name has no edge"
   }
 }
-puts $report "[llength $south_ports] pins on the south edge, $south_layer, from [format %.3f $strip_edge] to [format %.3f $notch_x] um"
+puts $report "[llength $south_ports] pins on the south edge, $south_layer, west of [format %.3f $notch_x] um"
 close $report
 
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

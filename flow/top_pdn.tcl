@@ -26,9 +26,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master -halo $partition_halo
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
-# staging macros carry their supply on M4, joined from the M5 straps that cross them
+# staging macros carry their supply on M4
+# they get M5 straps of their own, since the core's are too far apart to feed them
 define_pdn_grid -name staging -voltage_domains CORE -macro -cells $regfile_master -halo $regfile_halo
+add_pdn_stripe -grid staging -layer M5 -width [dict get $strap_staging width] -spacing [dict get $strap_staging spacing] \
+  -pitch [dict get $strap_staging pitch] -offset [dict get $strap_staging offset]
 add_pdn_connect -grid staging -layers {M4 M5}
+add_pdn_connect -grid staging -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD
