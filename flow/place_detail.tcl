@@ -5,7 +5,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 repair_design
 if {$setup_repair} {
-  repair_timing -setup -skip_pin_swap
+  set options {}
+  if {$setup_repair_keeps_logic} {
+    lappend options -skip_pin_swap
+  }
+  repair_timing -setup {*}$options
 }
 
 set_placement_padding -global -left $cell_padding -right $cell_padding

@@ -55,3 +55,4 @@ set spreading_resize_overflow 0
 set place_density 0.68
 set cell_padding 1
 set setup_repair 1
+set setup_repair_keeps_logic 1

@@ -83,3 +83,7 @@ set spreading_resize_overflow 0
 set place_density 0.55
 set cell_padding 1
 set setup_repair 1
+
+# the L2 handshakes reach the store queue's counters through a ripple carry, which closes only
+# when repair may rebuild the logic
+set setup_repair_keeps_logic 0

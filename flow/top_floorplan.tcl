@@ -163,14 +163,18 @@ foreach layer $west_layers {
   dict set west_tracks $layer [free_tracks [expr {$m + $pin_end_margin}] [expr {$height - $m - $pin_end_margin}] \
     [dict get $west_offsets $layer] [dict get $west_pitches $layer] $spans]
 }
-# pins keep their order, each on the next free track of its layer
+# pins keep their order, each on the next free track of its layer, two tracks from its neighbour there
 set low [expr {$m + $pin_end_margin}]
 set step [expr {($height - 2 * ($m + $pin_end_margin)) / ([llength $west_ports] - 1)}]
 set last 0.0
+set last_on [dict create]
 set i 0
 foreach port $west_ports {
   set layer [lindex $west_layers [expr {$i % [llength $west_layers]}]]
   set target [expr {max($low + $i * $step, $last + 0.001)}]
+  if {[dict exists $last_on $layer]} {
+    set target [expr {max($target, [dict get $last_on $layer] + 2 * [dict get $west_pitches $layer] - 0.001)}]
+  }
   set tracks [dict get $west_tracks $layer]
   set index [expr {[lsearch -sorted -real -bisect $tracks $target] + 1}]
   if {$index > 0 && [lindex $tracks [expr {$index - 1}]] == $target} {
@@ -180,10 +184,20 @@ foreach port $west_ports {
     error "no free $layer track left on the west edge for $port"
   }
   set last [lindex $tracks $index]
+  dict set last_on $layer $last
   place_pin -pin_name $port -layer $layer -location [list 0 $last] -force_to_die_boundary
   incr i
 }
 puts $report "[llength $west_ports] pins on the west edge, [join $west_layers { and }]"
+
+# shader port order for the core team, south to north
+set order [open $results/reports/shader_pins.txt w]
+foreach port $west_ports {
+  set pin [lindex [[$block findBTerm $port] getBPins] 0]
+  set shape [lindex [$pin getBoxes] 0]
+  puts $order [format "%-20s %s %.3f" $port [[$shape getTechLayer] getName] [um [expr {([$shape yMin] + [$shape yMax]) / 2}]]]
+}
+close $order
 
 # L2, register interface and test pins south, west of the notch corner
 # they sit on M7, so that the buses can cross u_part1 and u_part2 to the band
