@@ -56,3 +56,13 @@ reason = "the flow swaps every flop for its scan twin after the floorplan and st
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no clock mux or reset bypass, so test mode changes nothing inside it"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out"]
+reason = "the RTL ties the scan outputs low until the flow stitches the chains"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in"]
+reason = "the scan inputs drive nothing until the flow stitches the chains"

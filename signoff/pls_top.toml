@@ -81,3 +81,18 @@ scheme = "other"
 from = ["rst_n", "axil_rst_n"]
 modes = ["shift", "capture"]
 reason = "scan test bypasses the synchronizers and the tester drives both resets on clk"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]"]
+reason = "bursts start on 16-byte beats and are at most 16 beats long, so the low address bits and the high length bits are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rresp[0]", "m_axi_bresp[0]", "m_axi_rlast"]
+reason = "an error response is told by the high bit of RRESP and BRESP, and the master counts read beats itself"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_in[11]"]
+reason = "the top's own scan inputs drive nothing until the flow stitches the chains"
