@@ -110,7 +110,7 @@ ci:
 
 # every level from a clean checkout, then the whole sign-off of each, outside CI
 signoff:
-	rm -rf build/pls_part build/pls_top $(PART_PLACE_DIR)
+	rm -rf build/pls_part build/pls_top $(PART_PLACE_DIR) $(TOP_PLACE_DIR)
 	$(MAKE) place-part abstract-part place-top
 	$(SIGNOFF) run signoff/pls_part.toml
 	$(SIGNOFF) run signoff/pls_top.toml
