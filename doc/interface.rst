@@ -43,8 +43,10 @@ Clocks and resets
 
 A reset is asserted for at least four cycles of the clock it belongs to
 (``clk`` for ``rst_n``, ``axil_clk`` for ``axil_rst_n``). Both reset inputs pass
-through two-stage synchronizers, so a domain leaves reset two or three of its clock
-cycles after its pin rises.
+through two-stage synchronizers. The register interface leaves reset two or three
+``axil_clk`` cycles after ``axil_rst_n`` rises. The core reset is registered three times
+more for its distribution, so the core leaves reset five or six ``clk`` cycles after
+``rst_n`` rises.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,7 +331,24 @@ Register interface (AXI4-Lite slave)
 All signals are on ``axil_clk``, and ``axil_rst_n`` is the link's ARESETn. Addresses are
 8 bits, data 32 bits. Write strobes other than all ones are refused with SLVERR. The slave
 takes one write (address and data together) and one read at a time. An unmapped address
-gives DECERR, reads return 0 then.
+gives DECERR, reads return 0 then. An address that is not a multiple of 4 is unmapped. A
+write to ID or STATUS changes nothing and is answered with OKAY. There are no AxPROT ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - ports
+   * - write address
+     - ``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_awaddr[7:0]``
+   * - write data
+     - ``s_axil_wvalid``, ``s_axil_wready``, ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``
+   * - write response
+     - ``s_axil_bvalid``, ``s_axil_bready``, ``s_axil_bresp[1:0]``
+   * - read address
+     - ``s_axil_arvalid``, ``s_axil_arready``, ``s_axil_araddr[7:0]``
+   * - read data
+     - ``s_axil_rvalid``, ``s_axil_rready``, ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``
 
 .. list-table:: Registers
    :header-rows: 1
