@@ -87,7 +87,8 @@
   "macros": [
     "macros/fakeram_256x64.v",
     "macros/fakeregfile_128x64.v",
-    "macros/asap7_cells.v"
+    "macros/asap7_cells.v",
+    "pls_part"
   ],
   "platform": "asap7",
   "flow": {
