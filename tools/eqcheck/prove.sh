@@ -12,6 +12,19 @@ work=$(realpath -m "$folder")
 rm -rf "$work"
 mkdir -p "$work/in"
 cp "$netlist" "$work/in/net.v"
+
+# the scan outputs carry the stitched chains, which the RTL ties low, so both sides drop them
+python3 - "$work/in/net.v" <<'EOF_PY'
+import re
+import sys
+path = sys.argv[1]
+text = open(path).read()
+head = re.search(r"module\s+\w+\s*\(([^;]*?)\);", text)
+ports = [port for port in head.group(1).split(",") if port.strip() != "scan_out"]
+text = text[:head.start(1)] + ",".join(ports) + text[head.end(1):]
+text = re.sub(r"^(\s*)output(\s+\[[^\]]*\])?\s+scan_out;", r"\1wire\2 scan_out;", text, count=1, flags=re.M)
+open(path, "w").write(text)
+EOF_PY
 cp -r "$hints" "$work/in/stages"
 
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
@@ -28,7 +41,7 @@ lib_words=()
 for lib in "${libs[@]}"; do
   lib_words+=(--lib "$lib")
 done
-$SYNTH ref --top "$top" "${lib_words[@]}" -o "$work/in/ref.v" --findings "$work/in/ref.found" "$@" > "$work/ref.log" 2>&1
+$SYNTH ref --top "$top" "${lib_words[@]}" --remove-port scan_out -o "$work/in/ref.v" --findings "$work/in/ref.found" "$@" > "$work/ref.log" 2>&1
 
 listed=$(printf "'%s', " "${libs[@]}")
 sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|${listed%, }|" tools/eqcheck/job.yaml > "$work/job.yaml"
