@@ -9,7 +9,7 @@ include tools/tools.mk
 VERILATOR ?= verilator
 SIGNOFF ?= signoff
 FORCE:
-.PHONY: FORCE ci signoff synth-part synth-top eq-part early early-part early-top \
+.PHONY: FORCE ci ci-simulation ci-flow signoff synth-part synth-top eq-part early early-part early-top \
   check-placed-part check-design-files function-part function-top
 
 PART_RTL := $(shell python3 scripts/rtl_files.py pls_part 2>/dev/null)
@@ -90,23 +90,29 @@ early-part: | place-part
 early-top: build/pls_top/synth/pls_top.v
 	$(SIGNOFF) run signoff/pls_top.toml --early build/pls_top/synth/pls_top.v
 
-# what CI runs; every step runs, and the summary line counts them
-CI_STEPS = check-design-files function-top function-part synth-part place-part check-placed-part \
-  eq-part early-part synth-top early-top check-floorplan conv-test part-test tile-test
+# what CI runs, in two lanes side by side: the simulations, and the flow with its checks.
+# Every step runs, each into its own log, and the summary counts them.
+CI_SIMULATION = function-top function-part conv-test part-test tile-test
+CI_FLOW = check-design-files synth-part place-part check-placed-part eq-part early-part \
+  synth-top early-top check-floorplan
+CI_LOGS = build/ci
 
 ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed=$$((failed + 1)); failures="$$failures $$step"; \
-	  fi; \
-	done; \
-	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory -j2 ci-simulation ci-flow || true
+	@scripts/ci_summary.sh $(CI_LOGS) $(CI_SIMULATION) $(CI_FLOW)
+
+run_steps = for step in $(1); do \
+	  $(MAKE) --no-print-directory -j1 $$step > $(CI_LOGS)/$$step.log 2>&1; \
+	  echo $$? > $(CI_LOGS)/$$step.status; \
+	done
+
+ci-simulation:
+	@$(call run_steps,$(CI_SIMULATION))
+
+ci-flow:
+	@$(call run_steps,$(CI_FLOW))
 
 # every level from a clean checkout, then the whole sign-off of each, outside CI
 signoff:
