@@ -60,8 +60,8 @@ Scan
 ----
 
 Scan test uses ``test_mode`` 1 throughout, with ``scan_en`` 1 to shift and 0 to capture, at
-up to 100 MHz. In test mode the register-interface clock runs on ``clk`` and the reset
-synchronizers pass their pins through. There are twelve chains: ``scan_in[2p]``,
+up to 100 MHz. In test mode the register-interface clock runs on ``clk``, and each domain's
+reset is set through the scanned stages of its synchronizer. There are twelve chains: ``scan_in[2p]``,
 ``scan_in[2p+1]`` run through partition ``u_part<p>``, and ``scan_in[8]`` to
 ``scan_in[11]`` through the top's own registers.
 

@@ -84,8 +84,8 @@ There are two reset domains, each entered through a two-flop synchronizer
 scan flop with an asynchronous reset. ``rst_n`` resets the core domain and is the ARESETn of
 the L2 link. ``axil_rst_n`` resets the register interface and is the ARESETn of the register
 link. What each does alone is given in *BICHIR-PLS interface*, section "Reset of one domain
-alone". In scan test (``test_mode`` 1) the synchronizers are bypassed and the reset comes
-from its pin.
+alone". The synchronizer stages are scanned like every other flop, so in scan test each
+domain's reset is set through its chain, and the raw pin reaches only the first stage.
 
 .. list-table:: Timing modes
    :header-rows: 1

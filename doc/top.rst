@@ -221,8 +221,9 @@ Resets
 ``rst_n`` passes ``pls_reset_sync`` on ``clk`` and then three registers. The last of them
 resets the top's own logic, the clock divider and the tile engine, and a copy of it placed
 next to each partition drives that partition's ``rst_n``. ``axil_rst_n`` passes its own
-``pls_reset_sync`` on ``clk_lite`` and resets the register file alone. In ``test_mode`` both
-synchronizers pass their pins through.
+``pls_reset_sync`` on ``clk_lite`` and resets the register file alone. The synchronizers have
+no test bypass, because their stages are on the scan chains and the tester sets each
+domain's reset through them.
 
 The two registers in front of the last one give the register file warning of a core reset.
 The core-ready flag, a copy of the synchronized reset taken on a middle edge, falls at most two
