@@ -40,15 +40,16 @@ properties hold in every reachable state:
    * - From every state, the request at issue and the tile request can still issue.
      - holds
 
-No error was found in the pipeline as planned. Because every SRAM access is atomic and the
+No error was found in the pipeline as described in *BICHIR-PLS specification*, section
+Request pipeline and latency. Because every SRAM access is atomic and the
 write-back keeps the other bytes, the SRAM always holds the result of one serial order of the
 shader's and the tile port's writes, so the final word equals one of the serial orders.
 
 Decisions
 ~~~~~~~~~
 
-The plan leaves the following open, and the model was written, and checked, with these
-choices. The RTL must follow them.
+The description of the pipeline leaves the following open. The model was written, and
+checked, with these choices, and the RTL must follow them.
 
 .. list-table::
    :header-rows: 1
@@ -92,8 +93,8 @@ choices. The RTL must follow them.
    * - May the shader and the tile port issue in the same cycle?
      - Yes, to different banks.
 
-Note that the plan's remark that a variable never spans two banks does not hold for 16-byte
-variables, which cover both halves of the pixel. The grant rule above covers that case.
+Note that a 16-byte variable covers both halves of the pixel and so needs two banks, unlike
+every narrower variable. The grant rule above covers that case.
 
 Findings
 ~~~~~~~~
@@ -109,8 +110,7 @@ Each check was seen to fail on a model with one planted fault:
 
    * - planted fault
      - check that fails
-   * - write-back two cycles after the read, without a busy check (the scheme before the
-       merge on the SRAM output)
+   * - write-back two cycles after the read, without a busy check
      - read data
    * - no shader block after the tile port has waited 6 cycles
      - tile wait bound
@@ -124,6 +124,96 @@ Each check was seen to fail on a model with one planted fault:
      - liveness of the request at issue
    * - merge that drops the SRAM bytes outside the variable
      - bytes outside the variable
+
+Credit links
+------------
+
+The model holds the top and two partitions. The top sends a quad, one lane to each
+partition, when every partition has a request credit and the tag queue has room. A partition
+takes the head of its input queue whenever its pipeline has room, and sends a response
+whenever it has one and a response credit. The merge pops when every partition has a
+response, in its buffer or arriving on the link, and the shader port has room. Every
+register between the two ends is kept: the steering register that drives the request link,
+the partition's input register, its ``rq_credit`` register, the top's register that samples
+``rq_credit``, the partition's response register, the merge's ``rs_credit`` register and the
+partition's register that samples it. The sizes are those of ``pls_pkg`` (4 request and 4
+response credits), with 4 requests inside a partition's pipeline, 11 tags and a shader port
+of 2 entries. The shader side may offer a quad, and ``sh_rsp_ready`` may be high, in any
+cycle or in none, and a core reset may come once at any point of the traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - result
+   * - A request never reaches a partition whose input register and queue already hold
+       ``RQ_CREDITS`` requests.
+     - holds
+   * - A response never reaches a top buffer that holds ``RS_CREDITS`` responses.
+     - holds
+   * - No credit counter rises above its initial count.
+     - holds
+   * - Every partition holds exactly as many requests and responses as the tag queue holds
+       tags, so none is lost, repeated or merged with another quad.
+     - holds
+   * - From every state, every request can be answered and the top can send again, also after
+       ``sh_rsp_ready`` has been held low until every queue is full.
+     - holds
+   * - No state is stuck.
+     - holds
+
+No error was found. While ``sh_rsp_ready`` is low, the back-pressure reaches the steering
+register through the response credits, the partitions' pipelines and the request credits,
+and no message is dropped on the way.
+
+Decisions
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - question
+     - decision
+   * - How do the credit counters start after reset?
+     - At ``RQ_CREDITS`` at the top and ``RS_CREDITS`` in each partition, in the first cycle
+       after reset.
+   * - Which registers does the core reset clear?
+     - Every valid and credit-pulse register of both links, at both ends, in the same cycle.
+       A pulse that survives the reset is counted on top of the initial credits.
+   * - When may a returned credit be used?
+     - In the cycle after the receiving register has sampled its pulse, added to the counter
+       so that a counter at zero can still send on it.
+   * - Does a request taken straight from the input register, with the queue empty, return a
+       credit?
+     - Yes, like every other request taken.
+   * - Does a response that the merge takes straight from the link return a credit?
+     - Yes, like every other merged response.
+   * - May a request reach the input queue in a cycle in which the full queue is popped?
+     - No. The credits keep the input register and the queue together at ``RQ_CREDITS`` or
+       fewer, so the queue needs exactly ``RQ_CREDITS`` entries, and an arrival at a full
+       queue can be asserted as an error whatever is popped.
+
+Each check was seen to fail on a model with one planted fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - planted fault
+     - check that fails
+   * - sender starts with ``RQ_CREDITS`` + 1 credits
+     - request at a full input queue
+   * - partition sends without a response credit
+     - response at a full top buffer
+   * - partition's ``rq_credit`` register left out of the reset
+     - request credit beyond the initial count
+   * - merge's ``rs_credit`` register left out of the reset
+     - response credit beyond the initial count
+   * - merge pops when any partition has a response
+     - message count against the tag queue
+   * - request taken from the input register returns no credit
+     - stuck state, and progress of the sender
+   * - response merged from the link returns no credit
+     - every request is answered
 
 Test cases from the models
 --------------------------
@@ -179,3 +269,43 @@ writes pixel 0 with all bytes 0xBB while the shader writes a 16-byte UINT32 vari
 one cycle apart in either order. After both, pixel 0 must read all 0xAA or all 0xBB, never
 one half of each. This case comes from the grant decision, not from a model trace, because
 the model keeps a single byte of storage.
+
+The link cases below run on the partition testbench, acting as the top, unless they name the
+top. Credits are counted from reset as the top counts them.
+
+Input queue held full. After reset ``rs_credit`` is held low until the partition's pipeline
+is full and has stopped taking from its input queue, and a lane is sent in every cycle in
+which a request credit is held. The partition must take all ``RQ_CREDITS`` lanes that the
+credits allow without its input-queue assertion firing, and no ``rq_credit`` pulse may come
+until responses are taken. Once ``rs_credit`` pulses again, every response must arrive in
+order, with one ``rq_credit`` pulse for every lane.
+
+Responses held at the top. On the top, ``sh_rsp_ready`` is held low from reset while the
+shader side offers a quad in every cycle. No partition may send more than ``RS_CREDITS``
+responses before its first ``rs_credit`` pulse, no top buffer may overflow, and the top must
+stop accepting. After ``sh_rsp_ready`` rises, every response must come back in order with its
+tag.
+
+Reset with a request credit in flight. A lane is sent and taken, and ``rst_n`` is asserted
+in the cycle in which ``rq_credit`` is high. After reset ``rq_credit`` must be low, and with
+the partition held as in the first case it must take exactly ``RQ_CREDITS`` lanes before its
+first pulse.
+
+Reset with a response credit in flight. A response is returned and ``rs_credit`` is pulsed
+in the cycle in which ``rst_n`` is asserted. After reset the partition must send at most
+``RS_CREDITS`` responses before the next ``rs_credit`` pulse.
+
+One partition ahead of the others. On the top, two quads are sent, and one partition's
+responses to both arrive before any other partition answers (the others are held by tile
+traffic on their banks). The merge must wait for every partition, and both responses must
+leave the port in order with their own tags and data.
+
+Requests taken from the input register. The partition is kept idle, and single lanes are
+sent with gaps, so that each one is taken from the input register with the queue empty.
+Every lane must return an ``rq_credit`` pulse, and after more than ``RQ_CREDITS`` such lanes
+a burst of ``RQ_CREDITS`` lanes must still be accepted.
+
+Responses merged from the link. On the top, with every response buffer empty and
+``sh_rsp_ready`` high, single quads are sent with gaps so that the merge takes each response
+from the link in its arrival cycle. Every merge must pulse ``rs_credit``, and after more than
+``RS_CREDITS`` such quads a burst must still be answered.

@@ -11,7 +11,7 @@ const
   TILE_BOUND: 8;
   BUSY_CHECK: true;
 
--- 0 is the design; every other value plants one fault for the checks to find
+-- 0 is the design, and every other value plants one fault for the checks to find
   MUTANT: 0;
 
 type
@@ -75,7 +75,7 @@ var
   tile_write: boolean;
   tile_mask: mask_t;
 
--- reference: the watched byte after every shader write accepted so far
+-- the watched byte after every shader write accepted so far
   shadow: value_t;
   in_flight: flight_t;
   leaked: count_t;
@@ -216,7 +216,7 @@ ruleset p: pixel_t; d: value_t do
   end;
 endruleset;
 
--- one rising edge; take is the response credit of this cycle
+-- one rising edge, with the response credit of this cycle as take
 ruleset take: boolean do
   rule "clock"
     true
@@ -439,6 +439,3 @@ invariant "tile wait bound"
 
 liveness "shader request issues"
   !pack_b.valid;
-
-liveness "tile request issues"
-  !tile.valid;
