@@ -28,7 +28,6 @@ MODEL_FLAGS_pls_link_m7 := --deadlock-detection off
 MODEL_FLAGS_pls_link_m8 := --deadlock-detection off
 
 .PHONY: model
-.SECONDARY:
 
 $(MODEL_BUILD)/%.c: model/%.m
 	@mkdir -p $(MODEL_BUILD)
@@ -79,3 +78,7 @@ model-$(1)-m$(2): $(MODEL_BUILD)/$(1)_m$(2)
 endef
 
 $(foreach m,$(model_names),$(eval $(call model_rules,$(m))))
+
+# keep the generated sources, which the error traces point into
+.SECONDARY: $(foreach m,$(model_names),$(MODEL_BUILD)/$(m).c \
+  $(foreach n,$($(m)_mutants),$(MODEL_BUILD)/$(m)_m$(n).m $(MODEL_BUILD)/$(m)_m$(n).c))
