@@ -37,13 +37,16 @@ properties hold in every reachable state:
      - holds
    * - The tile port waits at most 8 cycles.
      - holds, with 7 as the worst case
-   * - From every state, the request at issue and the tile request can still issue.
+   * - From every state, the request at issue can still issue. The tile request is covered
+       by its wait bound.
      - holds
 
 No error was found in the pipeline as described in *BICHIR-PLS specification*, section
-Request pipeline and latency. Because every SRAM access is atomic and the
-write-back keeps the other bytes, the SRAM always holds the result of one serial order of the
-shader's and the tile port's writes, so the final word equals one of the serial orders.
+Request pipeline and latency. Every write takes effect in one cycle, on both banks together
+where it needs two, and its write-back keeps the other bytes. The SRAM therefore always
+holds the result of one serial order of the shader's and the tile port's writes, so the
+final word equals one of the serial orders. The model checks this byte by byte, and the
+grant of both banks together is a decision below rather than a checked property.
 
 Decisions
 ~~~~~~~~~
