@@ -1,0 +1,228 @@
+BICHIR-PLS verification
+=======================
+
+The top-level testbench ``pls_tb`` checks ``pls_top`` against *BICHIR-PLS interface* alone.
+The design is instantiated once, as ``dut``, with its default parameters, and the bench reads
+nothing inside it. Four models surround it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - role
+   * - ``pls_tb_shader``
+     - request driver and response checker of the shader port
+   * - ``pls_tb_lite``
+     - AXI4-Lite master on ``axil_clk``, reset with ``axil_rst_n``
+   * - ``pls_tb_l2``
+     - AXI4 slave memory on the L2 port, reset with ``rst_n``, with random ready and valid
+       gaps, a set latency, and error and wrong-ID responses on demand
+   * - ``pls_tb_ref``
+     - reference package: the conversions of the pixel format rules, the two tile buffers,
+       the L2 memory and the bound descriptors
+
+Every input of the design changes at a falling edge of ``clk``, and every output is sampled in
+the rising edge's active region, before the design's registers update. A transfer on an
+AXI4-Lite channel is counted only at a rising edge of ``axil_clk``, but the master may raise a
+valid at any ``clk`` cycle, so a request can wait at the port while the divided clock is held
+low. Random numbers come from the bench's own generator, seeded by ``+seed``, so a run is the
+same in every simulator.
+
+Reference model
+---------------
+
+The conversions are written from *BICHIR-PLS interface*, section *Pixel format rules*, in
+integer arithmetic, so that every rounding to nearest even is exact. Unpack of a normalized
+code divides the code by ``2^n - 1`` with a remainder, and pack scales the FP32 mantissa by
+``2^n - 1`` before rounding. At the start of ``test=formats`` the reference is checked against
+values worked out by hand (for example UNORM8 code 1 unpacks to 0x3B808081, FP32 65520 packs
+to FLOAT16 infinity, SNORM8 0.5 packs to 64), and then against every line of
+``tests/cases/conv_pack.hex`` and ``tests/cases/conv_unpack.hex``. A missing or empty vector
+file fails the run.
+
+The reference tile buffers hold 128 bits and a written flag for each byte of each pixel. A
+request is applied to them when it is accepted, with the descriptor and buffer that it is
+bound to, so every response is known at acceptance. A read whose variable covers an unwritten
+byte fails the run. Every run therefore writes both buffers whole first, and the core reset
+run writes them again after each reset, because the page does not say whether the buffers
+keep their contents.
+
+A descriptor or BUF_SEL write changes the binding of new requests only after its B response.
+The driver offers no new request from the start of such a write, and the reference takes the
+new value when the B handshake is done. The eager form, used in ``test=swap``, resumes as soon
+as ``s_axil_bvalid`` is seen high, so the first new request is accepted in the cycle after the
+B response is offered.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - check
+   * - shader response
+     - quad, coverage, variable, tag, ``sh_rsp_err`` and all 512 data bits of each response,
+       in order of acceptance; no response without a request; valid and payload held until
+       taken
+   * - tile store
+     - every surface byte against the reference taken when the job started, and no byte
+       written outside the surface
+   * - tile load
+     - every pixel read back through the shader port after the job
+   * - L2 port
+     - INCR bursts of 16-byte beats, 1 to 16 beats, aligned, within a 4 KB page; read ID 0,
+       write ID 1; strobes all ones; ``m_axi_wlast`` on the last beat only; address and data
+       valids held with their payload until ready; ``m_axi_rready`` high outside reset
+   * - AXI4-Lite port
+     - the response of every transfer; ``s_axil_bvalid`` and ``s_axil_rvalid`` held with
+       their payload until taken
+   * - core reset
+     - ``sh_req_ready``, the L2 valids and readies and the AXI4-Lite readies low, and
+       ``axil_clk`` low, while the core is in reset
+   * - register reset
+     - the AXI4-Lite readies and response valids low while the register interface is in
+       reset
+   * - unknown values
+     - no control output, and no payload while its valid is high, is unknown once the first
+       reset has reached the design (four-state simulation only)
+
+The core is taken to be in reset once ``rst_n`` has been sampled low five and six edges
+earlier, and out of reset once it has been sampled high at those edges, because the core
+leaves reset five or six cycles after its pin rises. The register interface is taken to be in
+reset after four ``axil_clk`` edges with ``axil_rst_n`` low.
+
+Runs
+----
+
+Every run ends with ``BENCH PASS`` or ``BENCH FAIL``. A failure prints the transaction, the
+pixel and the edge at which it was accepted. A watchdog ends a run that passes 400,000 cycles,
+or whose oldest shader request or AXI4-Lite transfer waits 30,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - run
+     - stimulus
+     - covers
+   * - ``test=workload``
+     - back-to-back 16- and 8-byte writes, reads of eight formats, read-modify-writes on
+       distinct pixels and on one pixel, a store and a load of 1,024 pixels at 16 bytes a
+       pixel with reads and whole-word writes at full rate on the other buffer, single reads,
+       then mixed traffic with a store and a load for the power figure
+     - the figures below, R3, R4, R5
+   * - ``test=random +seed=N``
+     - ten phases of random reads and writes with random response back-pressure and request
+       gaps, partial coverage, invalid variables, hot sets of 1 to 256 quads, random
+       descriptors, buffer swaps, and a store or load of the other buffer in each phase with
+       random surface formats, bases and pitches and a randomly slow L2
+     - R7, R8, shader and tile paths against the reference
+   * - ``test=formats``
+     - every format with four channels at its rounding and clamping edges (values around each
+       rounding boundary, NaNs, infinities, subnormals, integer limits), then every vector of
+       the converter files; each quad is read back through its format and raw, and each
+       buffer of results is stored whole to the L2
+     - R11, the pixel format rules, stored bits
+   * - ``test=swap``
+     - writes to buffer 0 held in the core with ``sh_rsp_ready`` low, BUF_SEL set to 1, a
+       store of buffer 0 started, then the responses released; requests held in the port
+       during a BUF_SEL switch and during a rewrite of their descriptor; rebinds at full rate
+     - R6, S1; the store moves no data while its buffer has requests in flight
+   * - ``test=core_reset``
+     - ``rst_n`` alone for 10 cycles during a store with W beats owed and shader traffic in
+       flight, then for 4 cycles during a load with R beats owed, the L2 model reset with it;
+       a shader request and an AXI4-Lite write wait through each reset
+     - R2, S3; STATUS.aborted, registers kept, the job not restarted, the first request and
+       write taken at the first edge their readies are high, a new job after the reset
+   * - ``test=lite_reset``
+     - ``axil_rst_n`` alone with requests held in the core, and again during a store and
+       during a load; an AXI4-Lite write waits through the reset
+     - registers back to reset values, held requests finished with their old bindings,
+       requests refused while the descriptors read invalid, jobs run to their end
+   * - ``test=errors``
+     - refused descriptors (codes 13 to 15, channel code 3, packed formats without four
+       channels, misaligned and overrunning offsets), descriptors without the valid bit,
+       requests to invalid variables and with no coverage, unmapped and unaligned addresses,
+       partial strobes, writes to ID and STATUS, writes while busy, refused starts, L2 error
+       and wrong-ID responses on stores and loads
+     - SLVERR and DECERR with nothing changed, ``sh_rsp_err``, STATUS.error with the job run
+       to its end
+   * - ``test=mapping``
+     - every pixel shaded with its own coordinates, stored whole and at 1, 2, 4 and 8 bytes a
+       pixel with pitches that cross 4 KB pages inside a row, then loaded back the same ways
+     - R10; the first store is also checked against the pixel formula alone
+   * - ``test=order``
+     - back-to-back writes and read-modify-writes of overlapping variables on one pixel, each
+       followed by a read, then random chains on two quads under back-pressure
+     - the rules for requests on one pixel
+
+The four-state run uses ``test=order``.
+
+Figures
+-------
+
+The workload run prints these lines. A rate is the number of cycles between the first and the
+last acceptance of a group of requests, over one less than their number. A group of more than
+64 requests leaves out its first 16, which the port buffers take faster than the sustained
+rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured on
+     - limit
+   * - ``rd_cycles_per_quad``
+     - 512 reads of eight formats and the raw variable, back to back
+     - 1.0
+   * - ``wr_cycles_per_quad``
+     - the larger of 256 16-byte writes and 256 8-byte writes, also printed as
+       ``wr16_cycles_per_quad`` and ``wr8_cycles_per_quad``
+     - 1.0
+   * - ``rmw_cycles_per_quad``
+     - the larger of 256 four-byte writes to distinct quads and 256 alternating four- and
+       two-byte writes to one quad, also printed as ``rmw_distinct_cycles_per_quad`` and
+       ``rmw_same_pixel_cycles_per_quad``
+     - 2.0
+   * - ``rd_latency_cycles``
+     - the largest number of edges from the acceptance edge to the edge after which the
+       response is first offered, over reads with ``sh_rsp_ready`` held at 1, no
+       read-modify-write ahead of them and no tile traffic on their buffer (the smallest is
+       ``rd_latency_min_cycles``)
+     - 11
+   * - ``tile_cycles_per_pixel``
+     - the larger of the store and the load, each the cycles from its first to its last data
+       beat over 1,024 pixels, also printed as ``tile_store_cycles_per_pixel`` and
+       ``tile_load_cycles_per_pixel``
+     - 1.0
+
+The cycles from the start's B response to the last B response of a store, or the last R beat
+of a load, are printed as ``tile_store_job_cycles_per_pixel`` and
+``tile_load_job_cycles_per_pixel``, and the shading rate during both jobs as
+``tile_shading_cycles_per_quad``. These have no limit.
+
+Running
+-------
+
+``make bench`` builds the bench in Verilator under ``build/bench`` and runs every run from the
+repository root with ``+period_ns=0.943`` last, printing each run's result, time and figures.
+``make bench-run RUN=test=random,seed=3`` runs one. ``make bench-four-state`` runs
+``test=order`` in the four-state simulator; the simulator and its options are named in
+``tools/``.
+
+Open points
+-----------
+
+*BICHIR-PLS interface* leaves these open, and the bench does not check them.
+
+- Whether the tile buffers keep their contents through a core reset. The bench writes them
+  again.
+- What STATUS reads after a register reset while a tile job is still running. The bench only
+  waits for STATUS.busy to fall.
+- The order of a tile load and shader requests to its buffer. The bench sends none while a
+  load runs, and no shader write to the buffer of a store.
+- The binding of requests accepted between a descriptor or BUF_SEL write and the cycle after
+  its B response. The bench offers none then.
+- When the core enters reset after ``rst_n`` falls. The bench takes the same five or six
+  cycles as for leaving it.
