@@ -21,8 +21,9 @@ nothing inside it. Four models surround it.
      - reference package: the conversions of the pixel format rules, the two tile buffers,
        the L2 memory and the bound descriptors
 
-Every input of the design changes at a falling edge of ``clk``, and every output is sampled in
-the rising edge's active region, before the design's registers update. A transfer on an
+Every input of the design but the two resets changes at a falling edge of ``clk``, and every
+output is sampled in the rising edge's active region, before the design's registers update.
+The resets change at other points between edges, as an outside reset may. A transfer on an
 AXI4-Lite channel is counted only at a rising edge of ``axil_clk``, but the master may raise a
 valid at any ``clk`` cycle, so a request can wait at the port while the divided clock is held
 low. Random numbers come from the bench's own generator, seeded by ``+seed``, so a run is the
