@@ -2,16 +2,16 @@ set top [lindex $argv 0]
 set out [lindex $argv 1]
 set sdc [lindex $argv 2]
 set sources [lrange $argv 3 end]
-set blackboxes {}
+set read_options {}
 if {[lindex $sources 0] eq "-blackbox"} {
-  lappend blackboxes [lindex $sources 1]
+  set read_options [lrange $sources 0 1]
   set sources [lrange $sources 2 end]
 }
 file mkdir $out
 set_thread_count 8
 
-# slow corner libraries; RVT comes first, so it sets the units and gives the flops,
-# and LVT and SLVT are mixed in where the clock needs them
+# slow-corner libraries, RVT first, so that it sets the units and gives the flops.
+# LVT and SLVT come in where the clock needs them.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {RVT LVT SLVT} {
   foreach group {INVBUF SIMPLE AO OA} {
@@ -24,20 +24,22 @@ foreach vt {RVT LVT SLVT} {
 read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeregfile_128x64.lib
 
-# DFFHQx4 and the low-active flops have no scan twin, the flow swaps every flop for
-# an SDFH after the floorplan, clock gates come only from the RTL, and the smallest
-# sizes are barred as in the platform, to ease pin access
+# barred are the flops without a scan twin (DFFHQx4, the low-active and the set-reset
+# ones), latches, scan flops and clock gates, because the flow swaps in the scan flops
+# and clock gates come only from the RTL, and the smallest sizes, as in the platform
 set_dont_use {
   DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQN*_ASAP7_75t_*
   DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*
   SDF*_ASAP7_75t_* ICG*_ASAP7_75t_*
   *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
 }
+
+# the clock-gate wrapper's own cell
 unset_dont_use ICGx2_ASAP7_75t_R
 
 # every register of the RTL keeps its name and stored value, for the equivalence
 # and register checks of sign-off
-read_rtl -top $top {*}[concat {*}[lmap box $blackboxes { list -blackbox $box }]] $sources
+read_rtl -top $top {*}$read_options $sources
 set_reset_inputs [expr {$top eq "pls_top" ? {rst_n axil_rst_n} : {rst_n}}]
 set_register_policy keep
 set_keep_registers
