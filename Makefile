@@ -74,9 +74,9 @@ check-design-files:
 	python3 scripts/rtl_files.py pls_top --check design.json
 	python3 scripts/rtl_files.py pls_part --check designs/pls_part.json
 
-# sign-off checks that need only the sources
+# sign-off checks that need only the sources; mutants join a level once its bench passes
 function-top:
-	$(SIGNOFF) run signoff/pls_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/pls_top.toml --only lock,design,bench,mutants
 
 function-part:
 	$(SIGNOFF) run signoff/pls_part.toml --only lock,design,bench
@@ -104,7 +104,7 @@ ci:
 	@scripts/ci_summary.sh $(CI_LOGS) $(CI_SIMULATION) $(CI_FLOW)
 
 run_steps = for step in $(1); do \
-	  $(MAKE) --no-print-directory -j1 $$step > $(CI_LOGS)/$$step.log 2>&1; \
+	  MAKEFLAGS= $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; \
 	  echo $$? > $(CI_LOGS)/$$step.status; \
 	done
 
