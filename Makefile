@@ -82,12 +82,13 @@ function-part:
 	$(SIGNOFF) run signoff/pls_part.toml --only lock,design,bench
 
 # constraints of each level before routing: the partition as placed, the top as synthesized
+# with the placed partition's views, so that paths into the partition are judged too
 early: early-part early-top
 
 early-part: | place-part
 	$(SIGNOFF) run signoff/pls_part.toml --early $(PART_PLACED_DEF)
 
-early-top: build/pls_top/synth/pls_top.v
+early-top: build/pls_top/synth/pls_top.v | abstract-part
 	$(SIGNOFF) run signoff/pls_top.toml --early build/pls_top/synth/pls_top.v
 
 # what CI runs, in two lanes side by side: the simulations, and the flow with its checks.
