@@ -117,6 +117,17 @@ proc soft_blockage {x1 y1 x2 y2} {
   return $blockage
 }
 
+# offset and pitch of a layer's routing tracks along one axis, in um
+proc track_pattern {layer axis} {
+  set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+  if {$axis eq "x"} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  list [um $origin] [um $step]
+}
+
 # free track positions along an edge, clear of the given strap spans
 proc free_tracks {low high offset pitch spans} {
   set tracks {}

@@ -61,7 +61,8 @@ foreach bank $banks {
 
 # signal pins on the north edge, off the power straps
 set spans [strap_spans $strap_m5 $core_margin $core_right 0.06]
-set tracks [free_tracks $pin_end_margin [expr {$die_width - $pin_end_margin}] $pin_layer_offset $pin_layer_pitch $spans]
+lassign [track_pattern $pin_layer x] offset pitch
+set tracks [free_tracks $pin_end_margin [expr {$die_width - $pin_end_margin}] $offset $pitch $spans]
 set ports [ordered_ports $pin_order]
 foreach port $ports x [spread $tracks [llength $ports]] {
   place_pin -pin_name $port -layer $pin_layer -location [list $x $die_height] -force_to_die_boundary

@@ -29,8 +29,6 @@ set sram_pin_channel 4.32
 set sram_orientation R0
 set pin_edge north
 set pin_layer M5
-set pin_layer_pitch 0.048
-set pin_layer_offset 0.012
 set pin_end_margin 2.0
 set pin_order {rs_* rq_* clk rst_n test_mode scan_en scan_in* scan_out* tc_* tr_* tile_*}
 set tap_distance 25

@@ -31,7 +31,7 @@ set partition_channel 2.16
 set partition_channel_limit 12.0
 set partition_halo 1.08
 set band_track_share 0.6
-set band_pitches {M4 0.048 M6 0.064}
+set band_layers {M4 M6}
 set regfile_halo 1.08
 set regfile_pin_channel 4.32
 set regfile_orientation R0
@@ -42,11 +42,7 @@ set partition_orientation {u_part0 MX u_part1 R0 u_part2 R0 u_part3 R0}
 
 # pins
 set west_layers {M4 M6}
-set west_pitches {M4 0.048 M6 0.064}
-set west_offsets {M4 0.012 M6 0.016}
 set south_layer M7
-set south_pitch 0.064
-set south_offset 0.016
 set pin_end_margin 4.32
 set west_middle {clk rst_n}
 # handshakes and burst controls first, over the rows at the west end, buses and test pins further east

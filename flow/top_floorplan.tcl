@@ -38,8 +38,10 @@ foreach mterm [$part_master getMTerms] {
     incr mouth_pins
   }
 }
+set tech [[ord::get_db] getTech]
 set band_capacity 0.0
-foreach {layer pitch} $band_pitches {
+foreach layer $band_layers {
+  set pitch [um [[$tech findLayer $layer] getPitch]]
   set band_capacity [expr {$band_capacity + $band_track_share / $pitch}]
 }
 set west_wires [expr {[dict size $partitions] * $mouth_pins}]
@@ -160,8 +162,10 @@ foreach layer $west_layers {
   if {[info exists strap_[string tolower $layer]]} {
     set spans [strap_spans [set strap_[string tolower $layer]] $m [expr {$height - $m}] 0.06]
   }
+  lassign [track_pattern $layer y] offset pitch
+  dict set west_pitches $layer $pitch
   dict set west_tracks $layer [free_tracks [expr {$m + $pin_end_margin}] [expr {$height - $m - $pin_end_margin}] \
-    [dict get $west_offsets $layer] [dict get $west_pitches $layer] $spans]
+    $offset $pitch $spans]
 }
 # pins keep their order, each on the next free track of its layer, two tracks from its neighbour there
 set low [expr {$m + $pin_end_margin}]
@@ -203,7 +207,8 @@ close $order
 # they sit on M7, so that the buses can cross u_part1 and u_part2 to the band
 set south_ports [ordered_ports $south_order 0]
 set spans [strap_spans $strap_m7 $m [expr {$width - $m}] 0.06]
-set tracks [free_tracks [expr {$m + $pin_end_margin}] [expr {$notch_x - $pin_end_margin}] $south_offset $south_pitch $spans]
+lassign [track_pattern $south_layer x] offset pitch
+set tracks [free_tracks [expr {$m + $pin_end_margin}] [expr {$notch_x - $pin_end_margin}] $offset $pitch $spans]
 foreach port $south_ports x [spread $tracks [llength $south_ports]] {
   place_pin -pin_name $port -layer $south_layer -location [list $x 0] -force_to_die_boundary
 }
