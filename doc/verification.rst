@@ -123,8 +123,9 @@ or whose oldest shader request or AXI4-Lite transfer waits 30,000 cycles.
      - every format with four channels at its rounding and clamping edges (values around each
        rounding boundary, NaNs, infinities, subnormals, integer limits), then every vector of
        the converter files; each quad is read back through its format and raw, and each
-       buffer of results is stored whole to the L2
-     - R11, the pixel format rules, stored bits
+       buffer of results is stored whole to the L2; then each format is loaded into the upper
+       bytes of a pixel from a 4 x FLOAT32 surface of its edge values and stored back to one
+     - R11, the pixel format rules, stored bits, the tile engine's converter
    * - ``test=swap``
      - writes to buffer 0 held in the core with ``sh_rsp_ready`` low, BUF_SEL set to 1, a
        store of buffer 0 started, then the responses released; requests held in the port
