@@ -31,17 +31,17 @@ enough for four banks with their channels.
    * - quantity
      - value
    * - standard cells, scan flops included
-     - 1,626.4 um2
+     - 1,622.7 um2
    * - banks
      - 4 x 702.24 = 2,809.0 um2
-   * - core area needed, (1,626.4 + 2,809.0) / 0.54
-     - 8,213.7 um2
-   * - core width, sqrt(8,213.7 / 0.81) on a 0.432 um grid
+   * - core area needed, (1,622.7 + 2,809.0) / 0.54
+     - 8,206.9 um2
+   * - core width, sqrt(8,206.9 / 0.81) on a 0.432 um grid
      - 101.088 um
-   * - core height, 8,213.7 / 101.088 on a 2.16 um grid
+   * - core height, 8,206.9 / 101.088 on a 2.16 um grid
      - 82.080 um
    * - utilization
-     - 53.46%
+     - 53.41%
    * - die, with a 2.16 um margin on each side
      - 105.408 x 86.400 um
 
@@ -382,14 +382,14 @@ Sign-off's IR check, with its own resistances and feed points, decides.
      - VSS
      - limit
    * - partition
-     - 21.4 mW
-     - 0.58%
-     - 0.71%
+     - 20.9 mW
+     - 0.54%
+     - 0.62%
      - 1%
    * - top, partitions included
-     - 141 mW
-     - 1.61%
-     - 1.53%
+     - 136 mW
+     - 0.94%
+     - 1.02%
      - 2%
 
 Before the top's M5, M6 and M7 straps were brought to 5.4 um and the staging macros got
@@ -446,9 +446,9 @@ Placement
 
 Global placement is timing-driven, at a target density of 0.68 in the partition and 0.55 at
 the top, with one site of padding on each side of a cell. It leaves the netlist alone while
-it spreads the cells. At the top, buffering during spreading added about 9,300 repeaters
-and reached -150 ps, where repair after spreading reached -96 ps on the same netlist with
-3,700. Detailed placement then runs after repair of slew, capacitance and long wires and a
+it spreads the cells. At the top, buffering during spreading left 37,284 cells and -202 ps,
+where repair after spreading left 35,020 cells and -96 ps on the same netlist. Detailed
+placement then runs after repair of slew, capacitance and long wires and a
 setup repair. In the partition that repair keeps the logic as synthesized. At the top it
 may rebuild logic, because the L2 write-ready path into the store queue's counters, through
 a ripple carry, did not close otherwise (-72 ps with the logic kept and -22 ps rebuilt, on
@@ -465,21 +465,21 @@ constraints of the ``func`` mode, 5% derates and 28 ps of setup uncertainty.
      - SLVT share
      - worst path
    * - partition
-     - +95 ps
+     - +50 ps
      - 0
-     - 10,302
-     - 14.7%
+     - 10,157
+     - 4.7%
      - ``u_inq`` entry to the pack significand of channel 3
    * - top
-     - +46 ps
+     - +35 ps
      - 0
-     - 34,983
-     - 4.9%
+     - 35,341
+     - 5.0%
      - ``m_axi_awready`` to the L2 master's count of outstanding bursts
 
 Cells count every placed cell but taps, macros and blocks. The top's count before the clock
-tree and hold repair is already near its ceiling of 36,000, because the links take about
-3,300 repeaters. The five worst paths of each path group are in
+tree and hold repair is already near its ceiling of 36,000, because the links and ports take
+about 7,200 repeaters. The five worst paths of each path group are in
 ``place_detail_timing.rpt``.
 
 Partition views

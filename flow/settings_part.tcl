@@ -47,8 +47,8 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 
 # placement
-# spreading leaves the netlist alone: its own buffering added about 9,000 repeaters at the top
-# and lost slack, where repair after spreading needs a third of them
+# spreading leaves the netlist alone: at the top its own buffering left 2,300 more cells and
+# 100 ps less slack than repair after spreading
 set spreading_resize_overflow 0
 set place_density 0.68
 set cell_padding 1

@@ -19,9 +19,9 @@ ended far from closure:
    worst slack max -202.541
    tns max -2683.812
 
-Most of the 9,342 ``rebuffer`` cells stood on nets that repair after spreading buffers
-anyway. With spreading told to leave the netlist alone, repair after it used about a third
-as many repeaters, and the slack improved on the same netlist.
+Many of the 9,342 ``rebuffer`` cells stood on nets that repair after spreading buffers
+anyway. With spreading told to leave the netlist alone, repair after it left 2,264 fewer
+cells, and the slack improved on the same netlist.
 
 L2 handshake pins
 -----------------
