@@ -55,7 +55,10 @@ def main():
     for name in missing:
         print(f"{args.check}: {name} is missing")
     for name in extra:
-        print(f"{args.check}: {name} is not reached from {args.top}")
+        if (root / name).exists():
+            print(f"{args.check}: {name} is not reached from {args.top}")
+        else:
+            print(f"{args.check}: {name} does not exist")
     if listed and listed[0] != package:
         print(f"{args.check}: {package} must come first")
         sys.exit(1)
