@@ -165,9 +165,9 @@ Figures
 -------
 
 The workload run prints these lines. A rate is the number of cycles between the first and the
-last acceptance of a group of requests, over one less than their number. A group of more than
-64 requests leaves out its first 16, which the port buffers take faster than the sustained
-rate.
+last transfer of a stream, over one less than the number of transfers. A stream of more than
+64 transfers leaves out its first 16, because buffers take them faster, or a pipeline fills
+slower, than the sustained rate.
 
 .. list-table::
    :header-rows: 1
@@ -194,15 +194,15 @@ rate.
        ``rd_latency_min_cycles``)
      - 11
    * - ``tile_cycles_per_pixel``
-     - the larger of the store and the load, each the cycles from its first to its last data
-       beat over 1,024 pixels, also printed as ``tile_store_cycles_per_pixel`` and
+     - the larger of the store's rate of W beats and the load's rate of R beats, one beat a
+       pixel, also printed as ``tile_store_cycles_per_pixel`` and
        ``tile_load_cycles_per_pixel``
      - 1.0
 
 The cycles from the start's B response to the last B response of a store, or the last R beat
-of a load, are printed as ``tile_store_job_cycles_per_pixel`` and
-``tile_load_job_cycles_per_pixel``, and the shading rate during both jobs as
-``tile_shading_cycles_per_quad``. These have no limit.
+of a load, over 1,024 are printed as ``tile_store_job_cycles_per_pixel`` and
+``tile_load_job_cycles_per_pixel``, so the start of each job is seen too, and the shading rate
+during both jobs as ``tile_shading_cycles_per_quad``. These have no limit.
 
 Running
 -------
