@@ -12,6 +12,7 @@ EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>/dev/null | head -1)
 synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(if $(5),-blackbox $(5)) $(4) > $(2)/synth.log 2>&1
 
 # $(call prove_equal,TOP,FOLDER,NETLIST,HINTS,SOURCES)
+PROVE_EQUAL_FILES = tools/eqcheck/job.yaml tools/eqcheck/prove.sh
 prove_equal = EQCHECK="$(EQCHECK)" SYNTH="$(SYNTH)" bash tools/eqcheck/prove.sh $(1) $(2) $(3) $(4) $(5)
 
 # $(call run_layout,SCRIPT,LOG)
