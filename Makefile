@@ -52,7 +52,7 @@ eq-part: build/pls_part/eq/equivalent
 
 build/pls_part/eq.sha: FORCE | place-part
 	@scripts/stamp.sh $@ -s "$(EQCHECK_VERSION) $(SYNTH_VERSION)" $(PART_PLACED) $(PART_RTL) \
-	  tools/eqcheck/job.yaml tools/eqcheck/prove.sh tools/tools.mk
+	  $(PROVE_EQUAL_FILES) tools/tools.mk
 
 build/pls_part/eq/equivalent: build/pls_part/eq.sha build/pls_part/synth/pls_part.v
 	mkdir -p build/pls_part/placed
