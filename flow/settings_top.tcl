@@ -28,7 +28,6 @@ set x_grid 0.864
 set y_grid 4.32
 set strip_width 20.0
 set partition_channel 2.16
-set partition_channel_limit 12.0
 set partition_halo 1.08
 set band_track_share 0.6
 set band_layers {M4 M6}
