@@ -73,6 +73,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=formats",
       "+test=swap",
       "+test=core_reset",

@@ -29,7 +29,7 @@ this repository that covers the finding; the results of those runs are in the ru
      - blocker
      - ``rst_n`` is the L2 link's ARESETn and ``axil_rst_n`` the register link's; both ends
        reset together and drop outstanding transfers.
-     - testbench run ``test=reset_core`` (L2 model reset with the core, tile job in
+     - testbench run ``test=core_reset`` (L2 model reset with the core, tile job in
        flight, access in the first cycle after reset)
    * - R3
      - An issue register in front of the SRAM and two unpack passes at ``CONV_CH`` 2 push
@@ -64,7 +64,7 @@ this repository that covers the finding; the results of those runs are in the ru
      - major
      - Each lane carries an enable (coverage and descriptor valid); a disabled lane makes no
        access but keeps its response slot; uncovered lanes return zero.
-     - testbench run ``test=random`` (partial coverage, invalid variables)
+     - testbench runs ``test=random`` (partial coverage, invalid variables)
    * - R8
      - The response lacked quad, coverage and variable, and the pin counts were wrong.
      - major
@@ -122,7 +122,7 @@ this repository that covers the finding; the results of those runs are in the ru
      - A core reset ends the job with STATUS.aborted and never restarts it;
        ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low while the core is
        in reset.
-     - testbench run ``test=reset_core``
+     - testbench run ``test=core_reset``
    * - S4
      - In scan capture the bypassed register-interface clock arrives earlier than in
        ``func``, so a path repaired to a few picoseconds of hold in ``func`` fails in capture.
