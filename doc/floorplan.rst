@@ -388,8 +388,8 @@ Sign-off's IR check, with its own resistances and feed points, decides.
      - 1%
    * - top, partitions included
      - 136 mW
-     - 0.94%
-     - 1.02%
+     - 1.29%
+     - 1.38%
      - 2%
 
 Before the top's M5, M6 and M7 straps were brought to 5.4 um and the staging macros got
@@ -471,11 +471,11 @@ constraints of the ``func`` mode, 5% derates and 28 ps of setup uncertainty.
      - 4.7%
      - ``u_inq`` entry to the pack significand of channel 3
    * - top
-     - +35 ps
+     - +72 ps
      - 0
-     - 35,341
-     - 5.0%
-     - ``m_axi_awready`` to the L2 master's count of outstanding bursts
+     - 35,391
+     - 4.2%
+     - ``m_axi_wready`` to the read enable of the store queue's high macro
 
 Cells count every placed cell but taps, macros and blocks. The top's count before the clock
 tree and hold repair is already near its ceiling of 36,000, because the links and ports take
