@@ -42,7 +42,8 @@
       "+run=random +seed=1",
       "+run=tile",
       "+run=reset",
-      "+run=formats"
+      "+run=formats",
+      "+run=cases"
     ]
   },
   "spec": "doc/spec.rst",

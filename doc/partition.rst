@@ -238,10 +238,15 @@ The partition testbench ``pls_part_tb`` plays the top on every link, with the cr
 registers the top has, and checks each response and each tile beat against its own store of
 both buffers. Its conversion model covers FLOAT32, UINT32 and SINT32 and the clamps and
 extensions of the 8- and 16-bit integer formats. The other formats are checked against codes
-computed by hand. The bench is built at ``CONV_CH`` 4 and, through its own parameter, at 2.
-Every flop starts at a random value, and an assertion or a mismatch fails the run. The target
-``make part-test`` builds and runs both, and ``make part-lint`` lints the partition at both
-widths.
+computed by hand. The partition is instantiated with its default parameters, and the bench
+observes it at its ports alone. The clock period is read from ``+period_ns`` in nanoseconds.
+
+The target ``make part-test`` builds the bench at ``CONV_CH`` 4 and again from a copy of the
+partition's top with its default changed to 2, and runs the second build with
+``+conv_ch=2`` so that the bench expects two converters a stage. The target stops if the copy
+differs from the original in anything but that one line. Every flop starts at a random value,
+and an assertion or a mismatch fails the run. The sign-off runs are the six runs below at
+``CONV_CH`` 4. The target ``make part-lint`` lints the partition at both widths.
 
 .. list-table:: Runs
    :header-rows: 1
