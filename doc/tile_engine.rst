@@ -68,8 +68,8 @@ address registers.
      - the variable's bytes (all 16 for a whole pixel)
 
 ``tile_write``, ``tile_buf`` and ``tile_mask`` are registers held until the next job. After
-the decode cycle the job waits until ``buf_idle`` of its buffer is 1. From then on no
-further check of ``buf_idle`` is made.
+the decode cycle the job waits until ``buf_idle`` of its buffer, sampled by a register, is 1.
+From then on no further check of ``buf_idle`` is made.
 
 Raster walk and partition order
 -------------------------------
@@ -223,8 +223,9 @@ Each burst takes the fewest of 16 beats, the beats left in the row and the beats
 
 One address register and one length register drive both the read and the write address
 channels, since a job uses only one of them. The next burst is worked out in the cycle after
-a handshake, so an address is offered at most every second cycle. The walk keeps the start
-of the next row in a register, so a new row needs no adder in front of the page check.
+a handshake and its length in the cycle after that, so an address is offered at most every
+fourth cycle, which is ample for bursts of two or more beats. The walk keeps the start of the next row and the next page number in
+registers, so neither adder lies in front of the page check.
 
 .. list-table:: Constant outputs
    :header-rows: 1
@@ -278,7 +279,7 @@ shallow logic.
 
    * - input
      - what it reaches in its cycle
-   * - ``job_*``
+   * - ``job_*``, ``buf_idle``
      - capture registers and the clock gates of the walk's address registers
    * - ``tr_valid``, ``tr_data``
      - the reorder entries' clock gates and data, and the beat pointers
