@@ -6,8 +6,8 @@ buffer between the four partitions and a surface in the L2. A store reads the 1,
 of the buffer, converts each one to the surface format and writes the surface. A load reads
 the surface, converts each pixel to the variable's format and writes the buffer under the
 variable's byte mask. Pixels flow at one a cycle in either direction, for every surface
-pixel size from 1 to 16 bytes. The job's ports are listed in *BICHIR-PLS top*, and the link,
-L2 and format rules it follows are those of *BICHIR-PLS interface*.
+pixel size from 1 to 16 bytes. The link, L2 and format rules it follows are those of
+*BICHIR-PLS interface*.
 
 .. list-table:: Units
    :header-rows: 1
@@ -30,6 +30,38 @@ L2 and format rules it follows are those of *BICHIR-PLS interface*.
        ``u_loadq``
    * - ``pls_axi_master``
      - burst walk, L2 address, data and response channels
+
+.. list-table:: Ports
+   :header-rows: 1
+
+   * - group
+     - ports
+     - meaning
+   * - clock, reset, test
+     - ``clk``, ``rst_n``, ``scan_en``
+     - ``rst_n`` is the top's synchronized core reset, ``scan_en`` the test enable of the
+       clock gates
+   * - job
+     - ``job_start``, ``job_load``, ``job_buf``, ``job_whole``, ``job_var_fmt[3:0]``,
+       ``job_var_chan[1:0]``, ``job_var_offset[3:0]``, ``job_surf_fmt[3:0]``,
+       ``job_surf_chan[1:0]``, ``job_base[39:4]``, ``job_pitch[15:4]``
+     - the TILE_CTRL fields with the variable's descriptor, base and pitch, taken with a
+       one-cycle ``job_start`` while ``job_busy`` is 0
+   * - buffer state
+     - ``buf_idle[1:0]``
+     - buffer ``b`` has no shader request in flight
+   * - job state
+     - ``job_busy``, ``job_done``, ``job_error``
+     - busy from the start to the end of a job, one-cycle pulses at its end and for each
+       error response
+   * - tile links, index ``p`` for ``u_part<p>``
+     - ``tc_valid[3:0]``, ``tc_quad[4]``, ``tc_data[4]``, ``tc_credit[3:0]``,
+       ``tr_valid[3:0]``, ``tr_data[4]``, ``tr_credit[3:0]``, ``tile_write``, ``tile_buf``,
+       ``tile_mask[15:0]``
+     - the partitions' tile command, response and job ports
+   * - L2
+     - ``m_axi_*``
+     - the L2 port of ``pls_top``, directly
 
 The data path of a store is partition links, reorder, converter, gearbox, store queue and
 W channel. A load runs the other way: R channel, load queue, gearbox, converter, reorder
