@@ -1,0 +1,44 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at SS with the run's
+clocks (ideal before the clock tree), in ps. Area is the standard-cell area of the level in
+um2, macros and partitions aside. A record of the run, where there is one, gives the reports
+and the diagnosis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+     - record
+   * - place-1
+     - 8894e17
+     - ``pls_part``
+     - detailed placement
+     - +49.9
+     - 0
+     - -5.0 (ideal clocks, before hold repair)
+     - not run
+     - not run
+     - 1,701
+     - *First placement of both levels*
+   * - place-1
+     - 8894e17
+     - ``pls_top``
+     - detailed placement
+     - +72.2
+     - 0
+     - -4.9 (ideal clocks, before hold repair)
+     - not run
+     - not run
+     - 6,084
+     - *First placement of both levels*
