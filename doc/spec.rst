@@ -12,7 +12,10 @@ is placed four times as ``u_part0`` to ``u_part3``. Each partition owns one pixe
 The ports, registers and format rules are given in *BICHIR-PLS interface*. The units are
 described in *BICHIR-PLS partition*, *BICHIR-PLS top*, *BICHIR-PLS tile engine* and
 *BICHIR-PLS format converters*. The floorplan is in *BICHIR-PLS floorplan* and the port
-budgets of the partition in *BICHIR-PLS partition budgets*.
+budgets of the partition in *BICHIR-PLS partition budgets*. The protocol models of the issue
+pipeline and the links are in *Protocol models*, the test plan in *BICHIR-PLS verification*,
+the review findings in *BICHIR-PLS design review*, and what integration must know in
+*BICHIR-PLS integration notes*.
 
 Block diagram
 -------------
