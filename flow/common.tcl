@@ -7,7 +7,8 @@ proc setting {name default} {
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
-set corner [setting CORNER SS]
+set corners [setting CORNERS [setting CORNER SS]]
+set corner [lindex $corners 0]
 set level [setting LEVEL part]
 source flow/settings_$level.tcl
 
@@ -22,16 +23,22 @@ foreach lef $macro_lefs {
   read_lef $lef
 }
 
-# timing libraries of one corner
-foreach vt $threshold_flavors {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
+# timing libraries of one corner, or of several for repair after the clock tree
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach lib [macro_libs $corner] {
-  read_liberty $lib
+foreach each $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $each] : {}}]
+  foreach vt $threshold_flavors {
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_AO_${vt}VT_${each}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${each}_nldm_220122.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_OA_${vt}VT_${each}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${each}_nldm_220123.lib
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${each}_nldm_211120.lib.gz
+  }
+  foreach lib [macro_libs $each] {
+    read_liberty {*}$corner_option $lib
+  }
 }
 
 proc set_wire_values {} {
@@ -64,6 +71,20 @@ proc report_placed_timing {file} {
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 >> $file
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
+
+# worst setup and hold at each corner of the session
+proc report_corners {file} {
+  close [open $file w]
+  foreach each $::corners {
+    set corner_option [expr {[llength $::corners] > 1 ? [list -corner $each] : {}}]
+    set report [open $file a]
+    puts $report "corner $each"
+    close $report
+    foreach check {max min} {
+      report_checks -path_delay $check {*}$corner_option -format end -group_path_count 1 -digits 1 >> $file
+    }
+  }
 }
 
 file mkdir $results $results/reports

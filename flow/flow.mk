@@ -1,4 +1,4 @@
-# layout stages of both levels, through placement and the partition's views
+# layout stages of both levels, and the partition's views
 
 PART_PLACE_DIR ?= build/pnr/pls_part
 TOP_PLACE_DIR ?= build/pnr/pls_top
@@ -17,47 +17,72 @@ place-top: $(TOP_PLACE_DIR)/place_detail.odb
 abstract-part: $(PART_VIEWS)/pls_part.lef $(PART_VIEWS)/pls_part_SS.lib $(PART_VIEWS)/pls_part_TT.lib \
   $(PART_VIEWS)/pls_part_FF.lib
 
-PART_FLOW = flow/common.tcl flow/settings_part.tcl
-TOP_FLOW = flow/common.tcl flow/settings_top.tcl
+PART_FLOW = flow/common.tcl flow/settings_part.tcl $(PART_SDC)
+TOP_FLOW = flow/common.tcl flow/settings_top.tcl $(TOP_SDC)
 PART_ENV = LEVEL=part NETLIST=$(PART_NETLIST) SDC=$(PART_SDC) RESULTS=$(PART_PLACE_DIR)
 TOP_ENV = LEVEL=top NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) RESULTS=$(TOP_PLACE_DIR) PARTITION_VIEWS=$(PART_VIEWS)
 
 # $(call layout_stage,ENV,SCRIPT,LOG)
 layout_stage = mkdir -p $(dir $(3)) && $(1) $(call run_layout,$(2),$(3)) || { tail -20 $(3); exit 1; }
 
+# Each stage is redone when the content of its inputs, its settings or the router's version
+# changes: a stamp holds their hash and is rewritten only when it differs.
+# $(call stage_rules,FOLDER,STAGE,INPUTS,ENV,SCRIPT)
+define stage_rules
+$(1)/$(2).sha: $(3) FORCE
+	@scripts/stamp.sh $$@ -s "$$(PNR_VERSION)" -s '$(4)' $(3) $(5)
+
+$(1)/$(2).odb: $(1)/$(2).sha
+	$$(call layout_stage,$(4),$(5),$(1)/logs/$(2).log)
+endef
+
 # partition
-$(PART_PLACE_DIR)/floorplan.odb: $(PART_NETLIST) $(PART_SDC) $(PART_FLOW) flow/part_floorplan.tcl flow/scan_swap.tcl
-	$(call layout_stage,$(PART_ENV),flow/part_floorplan.tcl,$(@D)/logs/floorplan.log)
+PART_REPAIR_ENV = CORNERS="SS FF" $(PART_ENV)
+$(eval $(call stage_rules,$(PART_PLACE_DIR),floorplan,$(PART_NETLIST) $(PART_FLOW) flow/scan_swap.tcl,$(PART_ENV),flow/part_floorplan.tcl))
+$(eval $(call stage_rules,$(PART_PLACE_DIR),pdn,$(PART_PLACE_DIR)/floorplan.odb $(PART_FLOW),$(PART_ENV),flow/part_pdn.tcl))
+$(eval $(call stage_rules,$(PART_PLACE_DIR),place_global,$(PART_PLACE_DIR)/pdn.odb $(PART_FLOW),$(PART_ENV),flow/place_global.tcl))
+$(eval $(call stage_rules,$(PART_PLACE_DIR),place_detail,$(PART_PLACE_DIR)/place_global.odb $(PART_FLOW),$(PART_ENV),flow/place_detail.tcl))
+$(eval $(call stage_rules,$(PART_PLACE_DIR),cts,$(PART_PLACE_DIR)/place_detail.odb $(PART_FLOW) flow/scan_stitch.tcl,$(PART_REPAIR_ENV),flow/part_cts.tcl))
+$(eval $(call stage_rules,$(PART_PLACE_DIR),grt,$(PART_PLACE_DIR)/cts.odb $(PART_FLOW),$(PART_REPAIR_ENV),flow/part_groute.tcl))
+$(eval $(call stage_rules,$(PART_PLACE_DIR),drt,$(PART_PLACE_DIR)/grt.odb $(PART_FLOW),$(PART_REPAIR_ENV),flow/part_droute.tcl))
+$(eval $(call stage_rules,$(PART_PLACE_DIR),final,$(PART_PLACE_DIR)/drt.odb $(PART_FLOW),$(PART_REPAIR_ENV),flow/part_final.tcl))
 
-$(PART_PLACE_DIR)/pdn.odb: $(PART_PLACE_DIR)/floorplan.odb flow/part_pdn.tcl
-	$(call layout_stage,$(PART_ENV),flow/part_pdn.tcl,$(@D)/logs/pdn.log)
+.PHONY: cts-part route-part final-part
+cts-part: $(PART_PLACE_DIR)/cts.odb
+route-part: $(PART_PLACE_DIR)/drt.odb
+final-part: $(PART_PLACE_DIR)/final.gds
 
-$(PART_PLACE_DIR)/place_global.odb: $(PART_PLACE_DIR)/pdn.odb flow/place_global.tcl
-	$(call layout_stage,$(PART_ENV),flow/place_global.tcl,$(@D)/logs/place_global.log)
+# the merged layout, with the platform's cell layouts and layer map
+PART_MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+$(PART_PLACE_DIR)/final.gds.sha: $(PART_PLACE_DIR)/final.odb FORCE
+	@scripts/stamp.sh $@ -s "$(PART_MACRO_LEFS)" $(PART_PLACE_DIR)/final.def flow/gds_merge.py
 
-$(PART_PLACE_DIR)/place_detail.odb: $(PART_PLACE_DIR)/place_global.odb flow/place_detail.tcl
-	$(call layout_stage,$(PART_ENV),flow/place_detail.tcl,$(@D)/logs/place_detail.log)
+$(PART_PLACE_DIR)/final.gds: $(PART_PLACE_DIR)/final.gds.sha
+	klayout -zz -r flow/gds_merge.py -rd def_file=$(PART_PLACE_DIR)/final.def -rd gds_file=$@ \
+	  -rd macro_lefs="$(PART_MACRO_LEFS)" > $(PART_PLACE_DIR)/logs/gds_merge.log 2>&1 || { cat $(PART_PLACE_DIR)/logs/gds_merge.log; exit 1; }
 
-# one session a corner, so that each view has its own corner's delays
-$(PART_VIEWS)/pls_part.lef $(PART_VIEWS)/pls_part_SS.lib: $(PART_PLACE_DIR)/place_detail.odb flow/part_abstract.tcl
-	$(call layout_stage,CORNER=SS $(PART_ENV),flow/part_abstract.tcl,$(PART_PLACE_DIR)/logs/abstract_SS.log)
+# the views come from the routed partition once it exists, else from its placement; one
+# session a corner, so that each view has its own corner's delays
+PART_VIEW_STAGE ?= $(if $(wildcard $(PART_PLACE_DIR)/final.odb),final,place_detail)
+PART_VIEW_ENV = VIEW_STAGE=$(PART_VIEW_STAGE) $(PART_ENV)
 
-$(PART_VIEWS)/pls_part_%.lib: $(PART_PLACE_DIR)/place_detail.odb flow/part_abstract.tcl
-	$(call layout_stage,CORNER=$* $(PART_ENV),flow/part_abstract.tcl,$(PART_PLACE_DIR)/logs/abstract_$*.log)
+$(PART_VIEWS)/views_%.sha: $(PART_PLACE_DIR)/$(PART_VIEW_STAGE).odb FORCE
+	@scripts/stamp.sh $@ -s "$(PNR_VERSION)" -s '$(PART_VIEW_ENV)' $< $(PART_FLOW) flow/part_abstract.tcl
+
+$(PART_VIEWS)/pls_part.lef $(PART_VIEWS)/pls_part_SS.lib &: $(PART_VIEWS)/views_SS.sha
+	$(call layout_stage,CORNER=SS $(PART_VIEW_ENV),flow/part_abstract.tcl,$(PART_PLACE_DIR)/logs/abstract_SS.log)
+
+$(PART_VIEWS)/pls_part_TT.lib: $(PART_VIEWS)/views_TT.sha
+	$(call layout_stage,CORNER=TT $(PART_VIEW_ENV),flow/part_abstract.tcl,$(PART_PLACE_DIR)/logs/abstract_TT.log)
+
+$(PART_VIEWS)/pls_part_FF.lib: $(PART_VIEWS)/views_FF.sha
+	$(call layout_stage,CORNER=FF $(PART_VIEW_ENV),flow/part_abstract.tcl,$(PART_PLACE_DIR)/logs/abstract_FF.log)
 
 # top
-$(TOP_PLACE_DIR)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW) flow/top_floorplan.tcl flow/scan_swap.tcl \
-  $(PART_VIEWS)/pls_part.lef $(PART_VIEWS)/pls_part_SS.lib
-	$(call layout_stage,$(TOP_ENV),flow/top_floorplan.tcl,$(@D)/logs/floorplan.log)
-
-$(TOP_PLACE_DIR)/pdn.odb: $(TOP_PLACE_DIR)/floorplan.odb flow/top_pdn.tcl
-	$(call layout_stage,$(TOP_ENV),flow/top_pdn.tcl,$(@D)/logs/pdn.log)
-
-$(TOP_PLACE_DIR)/place_global.odb: $(TOP_PLACE_DIR)/pdn.odb flow/place_global.tcl
-	$(call layout_stage,$(TOP_ENV),flow/place_global.tcl,$(@D)/logs/place_global.log)
-
-$(TOP_PLACE_DIR)/place_detail.odb: $(TOP_PLACE_DIR)/place_global.odb flow/place_detail.tcl
-	$(call layout_stage,$(TOP_ENV),flow/place_detail.tcl,$(@D)/logs/place_detail.log)
+$(eval $(call stage_rules,$(TOP_PLACE_DIR),floorplan,$(TOP_NETLIST) $(TOP_FLOW) flow/scan_swap.tcl $(PART_VIEWS)/pls_part.lef $(PART_VIEWS)/pls_part_SS.lib,$(TOP_ENV),flow/top_floorplan.tcl))
+$(eval $(call stage_rules,$(TOP_PLACE_DIR),pdn,$(TOP_PLACE_DIR)/floorplan.odb $(TOP_FLOW),$(TOP_ENV),flow/top_pdn.tcl))
+$(eval $(call stage_rules,$(TOP_PLACE_DIR),place_global,$(TOP_PLACE_DIR)/pdn.odb $(TOP_FLOW),$(TOP_ENV),flow/place_global.tcl))
+$(eval $(call stage_rules,$(TOP_PLACE_DIR),place_detail,$(TOP_PLACE_DIR)/place_global.odb $(TOP_FLOW),$(TOP_ENV),flow/place_detail.tcl))
 
 # floorplan and scan targets, on the floorplan and the placed design of each level
 PART_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef

@@ -1,5 +1,8 @@
 source flow/common.tcl
-read_db $results/place_detail.odb
+set view_stage [setting VIEW_STAGE place_detail]
+set routed [expr {$view_stage eq "final"}]
+set ::clock_tree_built $routed
+read_db $results/$view_stage.odb
 
 # views are timed without set_driving_cell, which would count the clock port's driver into every arc
 set views $results/abstract
@@ -13,9 +16,18 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $filtered
-read_sdc $views/$design.views.sdc
+
+# the routed partition is extracted before the constraints are read, so that the port
+# budgets count from the mean clock arrival on the extracted tree
 set_wire_values
-estimate_parasitics -placement
+if {$routed} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  read_sdc $views/$design.views.sdc
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $views/$design.views.sdc
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "SS"} {

@@ -54,3 +54,21 @@ set place_density 0.68
 set cell_padding 1
 set setup_repair 1
 set setup_repair_keeps_logic 1
+
+# clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_slew 50
+set repair_corners {SS FF}
+set hold_margin 10
+
+# routing and finish
+# every flavour's fillers, since a gap takes the implant of its neighbours
+set filler_masters {}
+foreach vt $threshold_flavors {
+  foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${kind}_ASAP7_75t_$vt
+  }
+}
+set route_end_iteration 64
