@@ -34,10 +34,14 @@ proc fed_by_port? {inst} {
   return 0
 }
 
-# scan ports, one chain each
+# scan ports, one chain each; a level whose other scan ports belong to its blocks lists its
+# own chains in scan_chains
 set scan_inputs {}
 foreach bterm [$block getBTerms] {
   if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+    if {[info exists scan_chains] && $index ni $scan_chains} {
+      continue
+    }
     lappend scan_inputs [list $index $bterm [$block findBTerm "scan_out\[$index\]"]]
   }
 }
