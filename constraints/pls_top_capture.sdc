@@ -20,6 +20,11 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# the divider's output gate selects a clock and gates none: with test_mode at either value
+# one of its inputs decides alone, so the other cannot cut or stretch a pulse
+set_disable_inferred_clock_gating [get_cells -of_objects [get_pins -of_objects [get_nets -hierarchical u_clock_div?clk_div] \
+  -filter "direction == output"]]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -5,8 +5,10 @@ create_clock -name clk -period 943 [get_ports clk]
 
 # register-interface clock, clk divided by two. It is created on the gate after the
 # divider flop, because the clock tree builder stops at a clock on a flop output.
-# Synthesis keeps the divider net clk_div by name, so its driver is found there.
-set lite_root [get_pins -of_objects [get_nets -hierarchical *clk_div] -filter "direction == output"]
+# Synthesis keeps the divider net clk_div by name, so its driver is found there. The
+# pattern starts at the instance, because the clock tree's nets below the gate end in
+# the same name.
+set lite_root [get_pins -of_objects [get_nets -hierarchical u_clock_div?clk_div] -filter "direction == output"]
 create_generated_clock -name clk_lite -source [get_ports clk] -divide_by 2 $lite_root
 
 # clk_lite forwarded to the register-interface master
@@ -24,6 +26,10 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 # functional mode: scan shift off and the divider in use
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+
+# the divider's output gate selects a clock and gates none: with test_mode at either value
+# one of its inputs decides alone, so the other cannot cut or stretch a pulse
+set_disable_inferred_clock_gating [get_cells -of_objects $lite_root]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
