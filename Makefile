@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 -include flow/flow.mk
+include tools/scan_sim.mk
 -include $(wildcard scripts/*.mk)
 -include model/model.mk
 
