@@ -121,6 +121,11 @@ layout-pictures: place-part place-top
 	$(call picture,$(PART_LEFS),$(PART_PLACE_DIR)/place_detail.def,$(PART_PLACE_DIR)/place_detail_small.png,400)
 	$(call picture,$(TOP_LEFS),$(TOP_PLACE_DIR)/place_detail.def,$(TOP_PLACE_DIR)/place_detail_small.png,600)
 
+# picture of the routed partition
+.PHONY: picture-part-routed
+picture-part-routed: $(PART_PLACE_DIR)/final.odb
+	$(call picture,$(PART_LEFS),$(PART_PLACE_DIR)/final.def,$(PART_PLACE_DIR)/final_small.png,500)
+
 # static drop on the placed grid, from the placement's own power
 .PHONY: ir-estimate
 ir-estimate: place-part place-top

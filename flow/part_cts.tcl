@@ -5,6 +5,30 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 source flow/scan_stitch.tcl
 
+# an input that meets logic gates straight from its pin gets a buffer there; registers and
+# buffers at a pin need none
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV|SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    lassign [$bterm getFirstPinLocation] found x y
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net \
+      -location [list [um $x] [um [expr {$y - [dbu 1.0]}]]]
+    incr port_buffers
+  }
+}
+puts "port buffers: $port_buffers"
+detailed_placement
+
 # the banks leave the tree while it is built, so that it is balanced on the registers alone
 set clock_net [[$block findBTerm clk] getNet]
 set banks [instances_of $sram_master]

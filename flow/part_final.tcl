@@ -7,7 +7,7 @@ filler_placement $filler_masters
 global_connect
 check_placement -verbose
 report_design_area > $results/reports/final_area.rpt
-write_verilog $results/final.v
+write_verilog -remove_cells [concat $filler_masters $tap_master] $results/final.v
 save_stage final
 
 # extraction drops the router's patches, so it comes after the database is written

@@ -55,7 +55,8 @@ set cell_padding 1
 set setup_repair 1
 set setup_repair_keeps_logic 1
 
-# clock tree
+# port buffers and clock tree
+set port_buffer BUFx2_ASAP7_75t_R
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30

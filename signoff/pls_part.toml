@@ -50,19 +50,9 @@ model = ["macros/fakeram_256x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after global placement"
+reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains by location after placement"
 
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no clock mux or reset bypass, so test mode changes nothing inside it"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "the RTL ties the scan outputs low until the flow stitches the chains"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "the scan inputs drive nothing until the flow stitches the chains"
