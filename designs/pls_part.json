@@ -35,7 +35,10 @@
       "tb/pls_part_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/conv_pack.hex",
+      "tests/cases/conv_unpack.hex"
+    ],
     "seconds": 15,
     "plusargs": [
       "+run=rate",
