@@ -59,6 +59,11 @@ set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 470 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
+# scan_en holds every flop on D in this mode, and scan_in reaches only the SI pins of the
+# chains' first flops, at the top and in the partitions, so it has no setup path here. Its
+# hold check stays.
+set_false_path -setup -from [get_ports scan_in*]
+
 # register interface, timed against the forwarded clock at its pin
 set lite [at_mean_arrival axil_clk]
 set lite_inputs [get_ports s_axil_* -filter "direction == input"]

@@ -82,3 +82,28 @@ set setup_repair 1
 # the L2 handshakes reach the store queue's counters through a ripple carry, which closes only
 # when repair may rebuild the logic
 set setup_repair_keeps_logic 0
+
+# scan: the top's own chains, scan_in[7:0] and scan_out[7:0] belong to the partitions
+set scan_chains {8 9 10 11}
+
+# clock tree, LVT buffers estimated on M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set clock_sink_slew 60
+
+# repair behind the tree, in ps
+set hold_margin 10
+set setup_margin 5
+
+# routing and finish
+# every flavour's fillers, since a gap takes the implant of its neighbours
+set filler_masters {}
+foreach vt $threshold_flavors {
+  foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${kind}_ASAP7_75t_$vt
+  }
+}
+set route_end_iteration 64

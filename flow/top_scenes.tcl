@@ -1,0 +1,51 @@
+# every mode at the slow and the fast corner in one session, for repair behind the clock tree
+set modes {func shift capture}
+set fast_corner FF
+
+set slow_libraries [lmap library [get_libs *] {get_name $library}]
+foreach vt $threshold_flavors {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_${fast_corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${fast_corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_${fast_corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${fast_corner}_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${fast_corner}_nldm_211120.lib.gz
+}
+read_liberty $partition_views/${partition_master}_$fast_corner.lib
+set fast_libraries [list $regfile_master]
+foreach library [get_libs *] {
+  if {[get_name $library] ni $slow_libraries} {
+    lappend fast_libraries [get_name $library]
+  }
+}
+
+proc read_modes {} {
+  foreach mode $::modes {
+    read_sdc -mode $mode [string map [list _func _$mode] $::constraints]
+  }
+}
+
+read_modes
+foreach mode $modes {
+  define_scene ${mode}_$corner -mode $mode -liberty $slow_libraries
+  define_scene ${mode}_$fast_corner -mode $mode -liberty $fast_libraries
+}
+set_wire_values
+set_dont_use $dont_use
+
+# settings of the place-and-route tool's own, kept with the tools
+if {[file exists tools/layout_hook.tcl]} {
+  source tools/layout_hook.tcl
+}
+
+# worst setup and hold of every scene
+proc report_scenes {file} {
+  set report [open $file w]
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts $report [format "%-12s setup %8.2f  hold %8.2f" $name [worst_slack -max -scene $name] \
+      [worst_slack -min -scene $name]]
+  }
+  close $report
+  report_tns >> $file
+  report_tns -min >> $file
+}
