@@ -424,8 +424,8 @@ Scan flops
 Synthesis maps every register to a plain flop, and the floorplan stage replaces each by its
 scan twin before the constraints are read, since the constraints name register pins. The
 twin takes the plain flop's name and connections, its SE pin joins ``scan_en``, and its SI
-pin loops back to its own QN until the chains are stitched after the first global
-placement. Repair may not bring plain flops back.
+pin loops back to its own QN until the chains are stitched after detailed placement.
+Repair may not bring plain flops back.
 
 .. list-table::
    :header-rows: 1
@@ -440,6 +440,47 @@ placement. Repair may not bring plain flops back.
      - ``SDFHx4``, ``SDFLx4`` with an ``INVx2`` on QN, since the twins have no Q
 
 The threshold flavour of each flop is kept.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are stitched by location at the start of the clock tree stage, before any clock
+or hold buffer exists. Each ``scan_in[i]`` and ``scan_out[i]`` pair is one chain, except
+that a level whose other scan ports serve its blocks names its own chains. The flops
+are sorted along the edge that holds the scan pins and cut into equal slices, one a chain,
+in the order of the chains' pins. Each slice is cut again into an even number of strips
+about 10 um wide, and the chain runs away from the pin edge in the first strip and back in
+the next, so that it ends at the edge. The last strip is the one nearest the pins, because
+``scan_out`` is timed in every mode, while ``scan_in`` reaches its first flop only in the
+test modes. A flop whose D comes straight from an input port, such as a synchronizer's
+first stage, never ends a chain. The ``scan_out`` port keeps the buffer that synthesis put
+behind the tie cell, now fed by the chain's last QN.
+
+.. list-table:: Partition chains, run of ``make cts-part``
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - wire from pin to pin (Manhattan)
+     - strips
+   * - 0
+     - 1,161
+     - 3,918 um
+     - 4
+   * - 1
+     - 1,161
+     - 3,475 um
+     - 4
+
+Every flop is an ``SDFH`` with only QN, so each stage inverts and a chain of odd length gives
+back its input inverted. ``make scan-sim-part`` shifts a random stream through both chains
+of the routed netlist with ``scan_en`` and ``test_mode`` at 1, and checks that each bit
+comes out after exactly the chain's length, and that the lengths add up to the netlist's
+scan flops. It must also fail on a copy of the netlist with one SI pin tied low.
+
+The partition has one clock, and its gated branches are balanced by the tree builder, so
+the chains need no lockup latch. Hold on the shift paths, from one QN to the next SI, is
+repaired with the rest, since every repair after the tree leaves ``scan_en`` free.
 
 Placement
 ---------
@@ -482,6 +523,62 @@ tree and hold repair is already near its ceiling of 36,000, because the links an
 about 7,200 repeaters. The five worst paths of each path group are in
 ``place_detail_timing.rpt``.
 
+Partition clock tree and routing
+--------------------------------
+
+The clock tree, global routing, detailed routing and the finish are stages of their own,
+each saving a database and a DEF (``cts``, ``grt``, ``drt``, ``final``). Repair after the
+tree loads the SS and FF corners together, reads the constraints again once
+``::clock_tree_built`` is set, so that the port budgets count from the tree's mean arrival,
+and leaves ``scan_en`` free.
+
+.. list-table:: Clock tree settings of the partition
+   :header-rows: 1
+
+   * - setting
+     - value
+     - reason
+   * - skew limit
+     - 30 ps
+     - registers on port paths must arrive within 30 ps of the mean
+   * - slew aim at register pins
+     - 50 ps at SS
+     - the limit is 60 ps at TT
+   * - cells
+     - ``BUFx4``, ``BUFx8``, ``BUFx12f`` in LVT, ``BUFx16f`` at the root
+     - LVT keeps the insertion delay, which the top balances against, short
+   * - wire values
+     - M5
+     - the clock layers are M4 to M6
+   * - hold margin
+     - 10 ps
+     - flat timing at the top reads hold inside a block 4 to 6 ps worse
+
+The four banks are taken off ``clk`` while the tree is built, so that it is balanced on the
+registers alone. Each bank then gets a clock buffer of its own, the size of the nearest leaf
+buffer of the ungated tree, placed west of its clock pin and fed from the net that feeds
+that leaf. A bank hung on the leaf net itself put up to 44 um of wire on the leaf and
+slowed the registers there by up to 33 ps. At a hold margin of 15 ps, repair after the tree
+then took 2,255 hold buffers, against 1,176 with the banks' own buffers, and 790 at the
+margin of 10 ps.
+
+An input port that meets logic gates straight from its pin gets a ``BUFx2`` beside the pin,
+since sign-off wants a buffer at every port that switches. Registers and buffers at a pin
+need none.
+
+Global routing runs on M2 to M6 with clocks on M4 to M6, and must end without overflow.
+Setup and hold are repaired on the global routes and again after detailed routing on the
+extracted wires, where the repair routes its own changes. Every gap in the rows is then
+filled with decap and filler cells of the neighbouring flavour.
+
+``make final-part`` ends with ``final.gds``, which KLayout merges from ``final.def``, the
+kit's cell layouts and the platform's layer map. The pin shapes are copied from the pin
+datatype (251) to the drawn one (0), which the DRC deck reads. The kit has no layout of
+``fakeram_256x64``, so it stays an empty cell, which sign-off takes as a black box.
+
+.. image:: images/pls_part_routed.png
+   :alt: routed partition, with the four banks along the south edge
+
 Partition views
 ---------------
 
@@ -489,9 +586,9 @@ Partition views
 blocked but for the pins, and one Liberty timing model for each of the SS, TT and FF corners.
 Each model is written in a session of its own with only its corner loaded, from the
 ``func`` constraints without ``set_driving_cell``, so that no view takes another corner's
-clock-to-output and no arc carries the clock port's driver. The views come from the placed
-partition with ideal clocks, so figures of the top that rest on them are estimates until
-they are written from the routed partition.
+clock-to-output and no arc carries the clock port's driver. Once the routed partition
+exists, the views come from it, with its wires extracted before the constraints are read
+and the clock propagated. Until then they come from the placed partition with ideal clocks.
 
 Floorplan check
 ---------------

@@ -124,7 +124,7 @@ layout-pictures: place-part place-top
 # picture of the routed partition
 .PHONY: picture-part-routed
 picture-part-routed: $(PART_PLACE_DIR)/final.odb
-	$(call picture,$(PART_LEFS),$(PART_PLACE_DIR)/final.def,$(PART_PLACE_DIR)/final_small.png,500)
+	$(call picture,$(PART_LEFS),$(PART_PLACE_DIR)/final.def,$(PART_PLACE_DIR)/final_small.png,400)
 
 # static drop on the placed grid, from the placement's own power
 .PHONY: ir-estimate
