@@ -42,3 +42,25 @@ and the diagnosis.
      - not run
      - 6,084
      - *First placement of both levels*
+   * - part-route-1a
+     - 1a22641
+     - ``pls_part``
+     - routed, GDS
+     - +25.5
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 (router; deck not run)
+     - 1,766
+     - *First routed partition*
+   * - part-route-1
+     - 0cef8ea
+     - ``pls_part``
+     - sign-off passed
+     - +63.0
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0
+     - 1,799
+     - *First routed partition*
