@@ -15,5 +15,6 @@ synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(if $(5),-blackbox $(5)) $
 PROVE_EQUAL_FILES = tools/eqcheck/job.yaml tools/eqcheck/prove.sh
 prove_equal = EQCHECK="$(EQCHECK)" SYNTH="$(SYNTH)" bash tools/eqcheck/prove.sh $(1) $(2) $(3) $(4) $(5)
 
-# $(call run_layout,SCRIPT,LOG)
-run_layout = $(PNR) -log $(2) $(1) > /dev/null
+# $(call run_layout,SCRIPT,LOG); the hooks give the layout scripts laypnr's own commands
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+run_layout = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR) -log $(2) $(1) > /dev/null
