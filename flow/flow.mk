@@ -42,9 +42,10 @@ $(eval $(call stage_rules,$(PART_PLACE_DIR),floorplan,$(PART_NETLIST) $(PART_FLO
 $(eval $(call stage_rules,$(PART_PLACE_DIR),pdn,$(PART_PLACE_DIR)/floorplan.odb $(PART_FLOW),$(PART_ENV),flow/part_pdn.tcl))
 $(eval $(call stage_rules,$(PART_PLACE_DIR),place_global,$(PART_PLACE_DIR)/pdn.odb $(PART_FLOW),$(PART_ENV),flow/place_global.tcl))
 $(eval $(call stage_rules,$(PART_PLACE_DIR),place_detail,$(PART_PLACE_DIR)/place_global.odb $(PART_FLOW),$(PART_ENV),flow/place_detail.tcl))
-$(eval $(call stage_rules,$(PART_PLACE_DIR),cts,$(PART_PLACE_DIR)/place_detail.odb $(PART_FLOW) flow/scan_stitch.tcl,$(PART_REPAIR_ENV),flow/part_cts.tcl))
+PART_STEPS = flow/steps.tcl $(LAYOUT_HOOKS)
+$(eval $(call stage_rules,$(PART_PLACE_DIR),cts,$(PART_PLACE_DIR)/place_detail.odb $(PART_FLOW) $(PART_STEPS) flow/scan_stitch.tcl,$(PART_REPAIR_ENV),flow/part_cts.tcl))
 $(eval $(call stage_rules,$(PART_PLACE_DIR),grt,$(PART_PLACE_DIR)/cts.odb $(PART_FLOW),$(PART_REPAIR_ENV),flow/part_groute.tcl))
-$(eval $(call stage_rules,$(PART_PLACE_DIR),drt,$(PART_PLACE_DIR)/grt.odb $(PART_FLOW),$(PART_REPAIR_ENV),flow/part_droute.tcl))
+$(eval $(call stage_rules,$(PART_PLACE_DIR),drt,$(PART_PLACE_DIR)/grt.odb $(PART_FLOW) $(PART_STEPS),$(PART_REPAIR_ENV),flow/part_droute.tcl))
 $(eval $(call stage_rules,$(PART_PLACE_DIR),final,$(PART_PLACE_DIR)/drt.odb $(PART_FLOW),$(PART_REPAIR_ENV),flow/part_final.tcl))
 
 .PHONY: cts-part route-part final-part

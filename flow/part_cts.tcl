@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/steps.tcl
 load_stage place_detail
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -6,11 +7,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/scan_stitch.tcl
 
 # an input that meets logic gates straight from its pin gets a buffer there; registers and
-# buffers at a pin need none
+# buffers at a pin need none, and clock ports get their tree
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+      [$bterm getName] in $clock_ports} {
     continue
   }
   set logic 0
@@ -36,8 +44,8 @@ foreach bank $banks {
   [$bank findITerm clk] disconnect
 }
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
+set_max_transition $clock_max_slew -clock_path [all_clocks]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}[clock_tree_limits]
 
 # leaf nets of the ungated tree: reached from the port through buffers, driving registers
 proc ungated_leaves {net} {
