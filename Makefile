@@ -75,12 +75,12 @@ check-design-files:
 	python3 scripts/rtl_files.py pls_top --check design.json
 	python3 scripts/rtl_files.py pls_part --check designs/pls_part.json
 
-# sign-off checks that need only the sources; mutants join a level once its bench passes
+# sign-off checks that need only the sources, mutants included
 function-top:
 	$(SIGNOFF) run signoff/pls_top.toml --only lock,design,bench,mutants
 
 function-part:
-	$(SIGNOFF) run signoff/pls_part.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/pls_part.toml --only lock,design,bench,mutants
 
 # constraints of each level before routing: the partition as placed, the top as synthesized
 # with the placed partition's views, so that paths into the partition are judged too
@@ -94,7 +94,7 @@ early-top: build/pls_top/synth/pls_top.v | abstract-part
 
 # what CI runs, in two lanes side by side: the simulations, and the flow with its checks.
 # Every step runs, each into its own log, and the summary counts them.
-CI_SIMULATION = function-top function-part conv-test part-test tile-test
+CI_SIMULATION = function-top function-part conv-test part-test tile-test bench-four-state
 CI_FLOW = check-design-files synth-part place-part check-placed-part eq-part early-part \
   synth-top early-top check-floorplan
 CI_LOGS = build/ci
