@@ -238,15 +238,17 @@ The partition testbench ``pls_part_tb`` plays the top on every link, with the cr
 registers the top has, and checks each response and each tile beat against its own store of
 both buffers. Its conversion model covers FLOAT32, UINT32 and SINT32 and the clamps and
 extensions of the 8- and 16-bit integer formats. The other formats are checked against codes
-computed by hand. The partition is instantiated with its default parameters, and the bench
-observes it at its ports alone. The clock period is read from ``+period_ns`` in nanoseconds.
+computed by hand and against every line of ``tests/cases/conv_pack.hex`` and
+``tests/cases/conv_unpack.hex``, which the format model writes. The partition is
+instantiated with its default parameters, and the bench observes it at its ports alone. The clock period is read from ``+period_ns`` in nanoseconds.
 
 The target ``make part-test`` builds the bench at ``CONV_CH`` 4 and again from a copy of the
 partition's top with its default changed to 2, and runs the second build with
 ``+conv_ch=2`` so that the bench expects two converters a stage. The target stops if the copy
 differs from the original in anything but that one line. Every flop starts at a random value,
 and an assertion or a mismatch fails the run. The sign-off runs are the six runs below at
-``CONV_CH`` 4. The target ``make part-lint`` lints the partition at both widths.
+``CONV_CH`` 4, and CI judges their mutants too. The target ``make part-lint`` lints the
+partition at both widths.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -265,13 +267,20 @@ and an assertion or a mismatch fails the run. The sign-off runs are the six runs
        on the same buffer under a full-rate RMW stream on both of its banks
    * - ``reset``
      - three resets in mid-traffic, with tile writes and responses held back, each followed
-       by a request and a tile command from the first cycle after it
+       by a request and a tile command from the first cycle after it, then resets 2 to 9
+       cycles after a tile write that covers part of both halves, after which the bytes
+       outside its mask must be unchanged
    * - ``formats``
      - hand-computed codes of every stored format, checked raw through the tile port and
-       on read-back, including SNORM8 -128 written by the tile port
+       on read-back, including SNORM8 -128 written by the tile port and subnormals that only
+       the bits below the round bit round up, then every line of both vector files, an
+       ordinary format through all four converters at once and a packed format through the
+       converter of its own channel
    * - ``cases``
-     - the test cases of *Protocol models*, section "Test cases from the models", and a tile
-       read beside a stream of disabled lanes and after a four-channel read
+     - the test cases of *Protocol models*, section "Test cases from the models", the link
+       cases that it names for the partition bench, a tile read beside a stream of disabled
+       lanes and after a four-channel read, a tile read behind a full-rate read stream on
+       its bank, and response credits held for 1 to 8 cycles at each point of a read stream
 
 .. list-table:: Measured in the bench
    :header-rows: 1
@@ -297,11 +306,19 @@ and an assertion or a mismatch fails the run. The sign-off runs are the six runs
    * - tile wait behind a stream of shader RMWs on its bank
      - 7
      - 7
+   * - tile wait behind a full-rate stream of shader reads on its bank
+     - 6
+     - 6
+   * - lanes taken with ``rs_credit`` held low from reset
+     - 14
+     - 14
 
 Each check was seen to fail once on a copy of the RTL with one planted fault: write-back
 priority removed, tile block removed, merge without the SRAM bytes, five response slots,
 ``rs_valid`` without a credit, banks taken by disabled lanes, no rest after a four-channel
-read, tile grant over a pending write-back, and the request credit returned at the pop
-instead of the take. All runs also pass in the four-state simulator, where a check fails if
+read, tile grant over a pending write-back, the request credit returned at the pop
+instead of the take, a tile urgency threshold of 7, the second read entry loaded in the
+wrong cycles, a partial tile write that writes its whole upper half at the grant, and a
+converter that ignores fraction bit 21 in its sticky bit. All runs also pass in the four-state simulator, where a check fails if
 ``rq_credit``, ``rs_valid``, ``tc_credit``, ``tr_valid`` or ``scan_out`` is unknown after
 reset.

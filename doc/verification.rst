@@ -85,8 +85,8 @@ Checks
      - the AXI4-Lite readies and response valids low while the register interface is in
        reset
    * - unknown values
-     - no control output, and no payload while its valid is high, is unknown once the first
-       reset has reached the design (four-state simulation only)
+     - no control output is unknown at any edge once both resets have acted, valid or not,
+       and no payload is unknown while its valid is high (four-state simulation only)
 
 The core is taken to be in reset once ``rst_n`` has been sampled low five and six edges
 earlier, and out of reset once it has been sampled high at those edges, because the core
@@ -129,8 +129,10 @@ or whose oldest shader request or AXI4-Lite transfer waits 30,000 cycles.
    * - ``test=swap``
      - writes to buffer 0 held in the core with ``sh_rsp_ready`` low, BUF_SEL set to 1, a
        store of buffer 0 started, then the responses released; requests held in the port
-       during a BUF_SEL switch and during a rewrite of their descriptor; rebinds at full rate
-     - R6, S1; the store moves no data while its buffer has requests in flight
+       during a BUF_SEL switch and during a rewrite of their descriptor; rebinds at full rate;
+       whole-pixel reads at full rate on the buffer of a running store
+     - R6, S1; the store moves no data while its buffer has requests in flight; the tile
+       port and the shader never share a bank in one cycle
    * - ``test=core_reset``
      - ``rst_n`` alone for 10 cycles during a store with W beats owed and shader traffic in
        flight, then for 4 cycles during a load with R beats owed, the L2 model reset with it;
@@ -159,7 +161,10 @@ or whose oldest shader request or AXI4-Lite transfer waits 30,000 cycles.
        followed by a read, then random chains on two quads under back-pressure
      - the rules for requests on one pixel
 
-The four-state run uses ``test=order``.
+The four-state run uses ``test=order``. Its control outputs are every valid and ready of the
+three ports, ``sh_rsp_err``, ``m_axi_wlast``, ``s_axil_bresp``, ``s_axil_rresp`` and
+``axil_clk``. The check was seen to fail on a copy of the RTL whose ``s_axil_bresp`` register
+had lost its reset.
 
 Figures
 -------
@@ -204,14 +209,89 @@ of a load, over 1,024 are printed as ``tile_store_job_cycles_per_pixel`` and
 ``tile_load_job_cycles_per_pixel``, so the start of each job is seen too, and the shading rate
 during both jobs as ``tile_shading_cycles_per_quad``. These have no limit.
 
+Coverage and mutants
+--------------------
+
+Coverage and mutants are judged by the sign-off command over every run of each level's
+bench, with the default draw of mutants. The figures below come from
+``signoff run signoff/NAME.toml --only coverage`` and
+``signoff run signoff/NAME.toml --only lock,design,bench,mutants`` on ``pls_top`` and
+``pls_part``, and CI repeats the mutant runs of both levels (``make function-top`` and
+``make function-part``). The partition's figures come from the partition bench's six runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - mutants, all modules
+     - mutants, control logic
+   * - ``pls_top``
+     - 99.9 % (1,234 of 1,235)
+     - 99.3 % (566 of 570)
+     - 30 of 30
+     - 18 of 20
+   * - ``pls_part``
+     - 99.7 % (608 of 610)
+     - 98.9 % (269 of 272)
+     - 28 of 30
+     - 20 of 20
+
+No code is excluded. What stays uncovered is the default arm of the converters' format
+decode, which takes only the codes 13 to 15 that the top refuses in every descriptor, the
+saturation of the tile wait counter at 15, which the wait bound of 7 keeps out of reach, the
+``test_mode`` arm of the divided-clock mux, and the hold of the tile engine's converter
+stages. A load holds its converter only when the partitions' tile ports wait behind shader
+traffic on its own banks, and the bench sends no request to the buffer of a load.
+
+No survivor can be told apart at the ports, for the reasons below. The proof behind the
+mutant check cuts the SRAM macros out and counts their pins as outputs, and on the top it
+gives up on some mutants within its time, so these stay in the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - why no port shows it
+   * - ``pls_part``
+     - bit 4 of ``norm_max`` in the RGB10A2 alpha arm of ``g_channel[3]`` of pack
+     - the stored variable takes bits 1 and 0 of that field only. The field register is loaded
+       again by every write that converts, so the extra bit reaches no more than the SRAM's
+       write-data pins in a read cycle.
+   * - ``pls_part``
+     - one bit of ``float_infinity`` in the 6-bit-mantissa arm of ``g_channel[1]`` of pack
+     - the inverted constant bit belongs to bits 14 to 11 of the field (those set only for
+       FLOAT16), and R11G11B10F stores bits 10 to 0 of channel 1, so as above
+   * - ``pls_top``
+     - ``u_part1.u_tile.partial[1]`` stuck at 0 in the write enable of an upper bank
+     - the tile RMW then writes its unmerged word at the grant, but its write-back, which
+       always follows in the next cycle with the bank reserved, writes the merged word over
+       it from the word that the SRAM read before the write. Only a core reset between the
+       two leaves the unmerged word, and the interface leaves the buffers' contents after a
+       core reset open. The partition bench checks that case in ``run=reset``.
+   * - ``pls_top``
+     - ``u_part3.u_pack.b_last`` stuck at 1
+     - at ``CONV_CH`` 4 no request takes two passes, so ``b_last`` is 1 whenever pack B is
+       valid. The partition's own proof finds this mutant equivalent.
+
+The busy check (``pls_part_busy``) can only raise ``shader_busy`` or ``tile_busy`` on a bank
+whose ``pending`` bit is set, and the arbiter uses both only ORed with ``pending``. A mutant
+that lowers a busy bit therefore changes no grant. The partition's proof shows this for
+``shader_match`` stuck at 0. A mutant that raises a busy bit without a write-back holds
+requests that would otherwise go, and the benches see that.
+
 Running
 -------
 
 ``make bench`` builds the bench in Verilator under ``build/bench`` and runs every run from the
 repository root with ``+period_ns=0.943`` last, printing each run's result, time and figures.
 ``make bench-run RUN=test=random,seed=3`` runs one. ``make bench-four-state`` runs
-``test=order`` in the four-state simulator; the simulator and its options are named in
-``tools/``.
+``test=order`` in the four-state simulator, in the simulation lane of CI; the simulator and
+its options are named in ``tools/``. It fails today, because ``sh_rsp_err`` is unknown from
+reset until the first response. The bit comes from the response register of
+``pls_shader_out``, which has no reset. The miss is listed in ``signoff/pending``.
 
 Open points
 -----------
