@@ -9,3 +9,9 @@ proc repair_extracted {hold_margin setup_options} {
     -extract_args [list -ext_model_file $::platform/rcx_patterns.rules -exact] \
     -route_args [list -droute_end_iter $::route_end_iteration]
 }
+
+# laypnr cures crosstalk on every net into or over a hardened block, which no sign-off limit
+# asks for: on the top's global routes that took 13,700 buffers for 89 slew misses
+proc repair_settings {} {
+  set_signoff_parts -noise_cures 0
+}
