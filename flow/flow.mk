@@ -133,3 +133,28 @@ ir-estimate: place-part place-top
 	$(call layout_stage,$(PART_ENV),flow/ir_estimate.tcl,$(PART_PLACE_DIR)/logs/ir_estimate.log)
 	$(call layout_stage,$(TOP_ENV),flow/ir_estimate.tcl,$(TOP_PLACE_DIR)/logs/ir_estimate.log)
 	@grep -H "Percentage drop" $(PART_PLACE_DIR)/logs/ir_estimate.log $(TOP_PLACE_DIR)/logs/ir_estimate.log
+
+# top back end, repaired in every mode at SS and FF
+TOP_REPAIR_FLOW = $(TOP_FLOW) flow/top_scenes.tcl flow/steps.tcl $(LAYOUT_HOOKS) constraints/pls_top_shift.sdc \
+  constraints/pls_top_capture.sdc $(PART_VIEWS)/pls_part_FF.lib
+$(eval $(call stage_rules,$(TOP_PLACE_DIR),cts,$(TOP_PLACE_DIR)/place_detail.odb $(TOP_REPAIR_FLOW) flow/top_scan.tcl flow/scan_stitch.tcl,$(TOP_ENV),flow/top_cts.tcl))
+$(eval $(call stage_rules,$(TOP_PLACE_DIR),grt,$(TOP_PLACE_DIR)/cts.odb $(TOP_REPAIR_FLOW),$(TOP_ENV),flow/top_groute.tcl))
+$(eval $(call stage_rules,$(TOP_PLACE_DIR),drt,$(TOP_PLACE_DIR)/grt.odb $(TOP_REPAIR_FLOW),$(TOP_ENV),flow/top_droute.tcl))
+$(eval $(call stage_rules,$(TOP_PLACE_DIR),final,$(TOP_PLACE_DIR)/drt.odb $(TOP_REPAIR_FLOW),$(TOP_ENV),flow/top_final.tcl))
+
+.PHONY: cts-top route-top final-top picture-top-routed
+cts-top: $(TOP_PLACE_DIR)/cts.odb
+route-top: $(TOP_PLACE_DIR)/drt.odb
+final-top: $(TOP_PLACE_DIR)/final.gds
+
+# the top's layout with the routed partition's own
+$(TOP_PLACE_DIR)/final.gds.sha: $(TOP_PLACE_DIR)/final.odb $(PART_PLACE_DIR)/final.gds FORCE
+	@scripts/stamp.sh $@ -s "$(TOP_LEFS)" $(TOP_PLACE_DIR)/final.def $(PART_PLACE_DIR)/final.gds flow/gds_merge.py
+
+$(TOP_PLACE_DIR)/final.gds: $(TOP_PLACE_DIR)/final.gds.sha
+	klayout -zz -r flow/gds_merge.py -rd def_file=$(TOP_PLACE_DIR)/final.def -rd gds_file=$@ \
+	  -rd macro_lefs="$(abspath $(TOP_LEFS))" -rd macro_gds="$(abspath $(PART_PLACE_DIR)/final.gds)" \
+	  > $(TOP_PLACE_DIR)/logs/gds_merge.log 2>&1 || { cat $(TOP_PLACE_DIR)/logs/gds_merge.log; exit 1; }
+
+picture-top-routed: $(TOP_PLACE_DIR)/final.odb
+	$(call picture,$(TOP_LEFS),$(TOP_PLACE_DIR)/final.def,$(TOP_PLACE_DIR)/final_small.png,600)

@@ -20,6 +20,11 @@ for vt in flavors:
     library = pya.Layout()
     library.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
     cell_layouts.append(library)
+# hardened blocks bring their own layout
+for block_gds in globals().get("macro_gds", "").split():
+    block = pya.Layout()
+    block.read(block_gds)
+    cell_layouts.append(block)
 config.macro_layouts = cell_layouts
 config.macro_resolution_mode = 2
 

@@ -92,7 +92,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set clock_cluster_size 20
 set clock_cluster_diameter 40
-set clock_sink_slew 60
+set clock_max_slew 60
 
 # repair behind the tree, in ps
 set hold_margin 10

@@ -4,6 +4,9 @@ proc clock_tree_limits {} {
   return {}
 }
 
+proc repair_settings {} {
+}
+
 proc repair_extracted {hold_margin setup_options} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   global_route -start_incremental

@@ -28,12 +28,13 @@ foreach macro [instances_of $regfile_master] {
 }
 
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+set_max_transition $clock_max_slew -clock_path [all_clocks]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_sink_slew $clock_sink_slew
+  {*}[clock_tree_limits]
 
-# each staging macro gets a buffer of its own beside its clock pins, driven from the parent
-# of the nearest leaf that reaches clk through buffers alone, so that it is clocked with its
+# each staging macro gets a buffer of the largest size beside its clock pins, driven from the
+# parent of the nearest leaf that reaches clk through buffers alone, so that it is clocked with its
 # registers and never behind a clock gate
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -86,8 +87,9 @@ foreach macro [instances_of $regfile_master] {
   lassign [[lindex $pins 0] getAvgXY] found x y
   set leaf [nearest_leaf $x $y]
   set name [$macro getName]_clock
-  set buffer [odb::dbInst_create $block [$leaf getMaster] ${name}_buffer]
-  $buffer setLocation [expr {$x - [dbu $regfile_halo] - [[$leaf getMaster] getWidth]}] $y
+  set master [[ord::get_db] findMaster [lindex $clock_buffers end]]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  $buffer setLocation [expr {$x - [dbu $regfile_halo] - [$master getWidth]}] $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
   set net [odb::dbNet_create $block $name]

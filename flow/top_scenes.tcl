@@ -32,10 +32,8 @@ foreach mode $modes {
 set_wire_values
 set_dont_use $dont_use
 
-# settings of the place-and-route tool's own, kept with the tools
-if {[file exists tools/layout_hook.tcl]} {
-  source tools/layout_hook.tcl
-}
+source flow/steps.tcl
+repair_settings
 
 # worst setup and hold of every scene
 proc report_scenes {file} {

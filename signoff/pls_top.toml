@@ -58,17 +58,12 @@ lib = { slow = "build/pnr/pls_part/abstract/pls_part_SS.lib", typical = "build/p
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after global placement"
+reason = "the flow swaps every flop for its scan twin after the floorplan, stitches the top's four chains by location after placement and joins each partition's two chains to their ports"
 
 [[allow]]
 what = "constant_output"
 names = ["m_axi_arid", "m_axi_awid", "m_axi_arsize", "m_axi_awsize", "m_axi_arburst", "m_axi_awburst", "m_axi_wstrb"]
 reason = "reads use ID 0 and writes ID 1, every burst is INCR of full 16-byte beats, and write strobes are all ones"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "the RTL ties the scan outputs low until the flow stitches the chains"
 
 [[crossing]]
 scheme = "reset"
@@ -91,8 +86,3 @@ reason = "bursts start on 16-byte beats and are at most 16 beats long, so the lo
 what = "unread_input"
 names = ["m_axi_rresp[0]", "m_axi_bresp[0]", "m_axi_rlast"]
 reason = "an error response is told by the high bit of RRESP and BRESP, and the master counts read beats itself"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_in[11]"]
-reason = "the top's own scan inputs drive nothing until the flow stitches the chains"

@@ -1,0 +1,17 @@
+source flow/common.tcl
+read_db $results/drt.odb
+set ::clock_tree_built 1
+source flow/top_scenes.tcl
+
+filler_placement $filler_masters
+global_connect
+check_placement -verbose
+report_design_area > $results/reports/final_area.rpt
+write_verilog -remove_cells [concat $filler_masters $tap_master] $results/final.v
+save_stage final
+
+# extraction drops the router's patches, so it comes after the database is written
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_scenes $results/reports/final_scenes.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $results/reports/final_scenes.rpt
+write_spef $results/final.spef
