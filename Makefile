@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 -include flow/flow.mk
 include tools/scan_sim.mk
+include tools/scan_sim_top.mk
 -include $(wildcard scripts/*.mk)
 -include model/model.mk
 
