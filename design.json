@@ -68,7 +68,10 @@
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases/conv_pack.hex",
+      "tests/cases/conv_unpack.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
