@@ -557,14 +557,13 @@ and leaves ``scan_en`` free.
 The four banks are taken off ``clk`` while the tree is built, so that it is balanced on the
 registers alone. Each bank then gets a clock buffer of its own, the size of the nearest leaf
 buffer of the ungated tree, placed west of its clock pin and fed from the net that feeds
-that leaf. A bank hung on the leaf net itself put up to 44 um of wire on the leaf and
-slowed the registers there by up to 33 ps. At a hold margin of 15 ps, repair after the tree
-then took 2,255 hold buffers, against 1,176 with the banks' own buffers, and 790 at the
-margin of 10 ps.
+that leaf. A bank hung on the leaf net itself put up to 44 um of wire on the leaf, slowed
+the registers there by up to 33 ps, and about doubled the hold buffers that repair added
+after the tree (*First routed partition*).
 
 An input port that meets logic gates straight from its pin gets a ``BUFx2`` beside the pin,
 since sign-off wants a buffer at every port that switches. Registers and buffers at a pin
-need none.
+need none, and the clock port is left to the tree.
 
 Global routing runs on M2 to M6 with clocks on M4 to M6, and must end without overflow.
 Setup and hold are repaired on the global routes and again after detailed routing on the
