@@ -64,3 +64,14 @@ and the diagnosis.
      - 0
      - 1,799
      - *First routed partition*
+   * - part-route-2
+     - 26a5bd3
+     - ``pls_part``
+     - sign-off passed
+     - +35.7
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 1,840
+     - *First routed partition*

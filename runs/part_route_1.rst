@@ -4,37 +4,41 @@ First routed partition
 ``pls_part`` was taken from its detailed placement through scan stitching, the clock tree,
 global and detailed routing and the finish to ``final.def`` and ``final.gds``, and its
 views were written from the routed layout. The flow is ``make final-part abstract-part``,
-and the whole sign-off run was ``signoff run signoff/pls_part.toml --out build/signoff_part``.
-Every check passed except ``record``, which needed a first row in ``runs/signoff.csv``. A
-second whole run with ``--record`` wrote it and ended with ``SIGNOFF PASS pls_part``.
+and each whole sign-off run was ``signoff run signoff/pls_part.toml --out build/signoff_part``.
+Three layouts were signed off in turn. The last, built by commit 26a5bd3, ended with
+``SIGNOFF PASS pls_part`` in a run with ``--record``, which wrote ``runs/signoff.csv``.
 
-.. list-table:: Routed partition, whole sign-off run
+.. list-table:: Routed partition, last whole sign-off run
    :header-rows: 1
 
    * - figure
      - value
    * - setup WNS, ``func`` at SS
-     - +63.0 ps
+     - +35.7 ps
    * - setup TNS
      - 0
-   * - hold WNS, ``func`` at FF
-     - +11.5 ps
+   * - hold WNS, every mode at FF
+     - +13.1 ps
    * - global-route overflow
      - 0
    * - router violations, DRC markers judged
      - 0, 0
    * - standard-cell area (no fill, decap or tap)
-     - 1,799.1 um2
-   * - wire length
-     - 101,840 um
+     - 1,839.7 um2
    * - placed cells (no fill, decap or tap), utilization
-     - 11,782, 56.2%
+     - 12,263, 56.7%
    * - clock latency at SS, skew, port skew
-     - 203 ps, 29.4 ps, 13.3 ps
+     - 176 ps, 13.9 ps, 9.9 ps
    * - clock slew at the registers, TT
-     - 33.5 ps
+     - 31.5 ps
+   * - wire length
+     - 99,564 um
    * - power at the workload, static drop
-     - 27.4 mW, 0.58%
+     - 27.6 mW, 0.59%
+
+The worst setup path runs from the input queue's ``stored[135]`` of entry 1 to the pack
+significand of channel 0, as at placement. The worst hold paths are a link input
+(``rq_data[61]`` into ``u_inq.in_data[61]``) and ``u_outq.first[129]`` into ``first[130]``.
 
 Port buffers
 ------------
@@ -55,10 +59,12 @@ Hold on extracted wires
 -----------------------
 
 With hold repaired on the global routes at a margin of 10 ps, sign-off read +5.0 ps of
-hold at FF, on ``tile_write`` into ``u_tile.job_write``. The flow's own extraction of the
-same layout read -12.3 ps at a bank input, so the estimate on global routes had not held.
+hold at FF, on ``tile_write`` into ``u_tile.job_write``, and the flow's own extraction
+read +0.3 ps at a bank input (``u_bank0.u_macro/ce_in``), against 10 ps on the global
+routes.
 Detailed routing is now followed by the router's repair on extracted wires, with the same
-10 ps margin and ``scan_en`` free. It added 295 hold buffers and routed them clean:
+10 ps margin and ``scan_en`` free. In the second layout it added 295 hold buffers and
+routed them clean:
 
 ::
 
@@ -69,20 +75,45 @@ The worst hold path at sign-off is now a link input, ``rq_data[125]`` into
 ``u_inq.in_data[125]``, and the worst setup path runs from ``u_outq.first[128]`` to the
 unpack window of channel 1.
 
+Clock port
+----------
+
+The rule for port buffers first looked only at the loads of each input, and ``clk`` meets
+the clock gates and the banks, so it got a ``BUFx2`` before the tree was built. Sign-off
+passed that layout, clocks included, but the trunk ran through the small buffer:
+
+::
+
+   11.1   14.3 ^ clkbuf_0_clk/Y (BUFx16f_ASAP7_75t_L)
+   13.0   27.3 ^ port_buffer275/Y (BUFx2_ASAP7_75t_R)
+   16.1   43.4 ^ clkbuf_0_port_net275/Y (BUFx16f_ASAP7_75t_L)
+
+The clock ports are now left out, and the tree's own skew fell from 23.4 to 5.7 ps. Setup
+at sign-off came out 27 ps lower, on the input queue to pack path that was also the worst
+at placement, and repair after the tree added 1,133 hold buffers where it had added 790.
+
 .. list-table:: Before and after, sign-off figures
    :header-rows: 1
 
    * - layout
      - setup WNS
      - hold WNS
+     - clock skew
      - electrical
    * - first routed layout
      - +25.5 ps
      - +5.0 ps
+     - not read
      - 18 ports without a buffer
    * - port buffers, repair on extracted wires
      - +63.0 ps
      - +11.5 ps
+     - 29.4 ps
+     - passed
+   * - clock port left to the tree
+     - +35.7 ps
+     - +13.1 ps
+     - 13.9 ps
      - passed
 
 Banks on the clock tree
@@ -97,8 +128,9 @@ of wire on one leaf, and the registers on it arrived 33 ps late:
    32.8  129.4 ^ u_issue.read_chan[0]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
 
 Each bank now has a buffer of its own beside its clock pin, fed from the net that feeds the
-nearest leaf. On the same placement and a hold margin of 15 ps, repair after the tree then
-took 1,176 hold buffers instead of 2,255. At the margin of 10 ps it took 790.
+nearest leaf. On the same placement and tree settings and a hold margin of 15 ps, repair
+after the tree then took 1,176 hold buffers instead of 2,255. These runs still had the port
+buffer in the trunk.
 
 Not checked
 -----------
@@ -109,6 +141,10 @@ has no layout for ``fakeram_256x64``, and paths through them rest on its typical
 scan chains are checked by ``make scan-sim-part`` alone, since sign-off compares the
 netlist with ``scan_en`` at 0. No lockup latch was needed, so none is inserted, and the
 partition's views have not yet been timed by the top against flat timing.
+
+The flow's own report after extraction reads about -2 ps of hold at a bank input at FF
+(``u_bank1.u_macro/wd_in[50]``), where the router's repair and sign-off read over +13 ps on
+the same layout. The cause was not found.
 
 The first whole run failed ``record`` only, because ``runs/signoff.csv`` had no row for
 ``pls_part``:
