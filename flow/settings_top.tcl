@@ -86,7 +86,8 @@ set setup_repair_keeps_logic 0
 # scan: the top's own chains, scan_in[7:0] and scan_out[7:0] belong to the partitions
 set scan_chains {8 9 10 11}
 
-# clock tree, LVT buffers estimated on M5
+# port buffers and clock tree, LVT buffers estimated on M5
+set port_buffer BUFx2_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30

@@ -6,6 +6,39 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/top_scan.tcl
 source flow/scan_stitch.tcl
 
+# an input that meets logic gates straight from its pin gets a buffer just inside it;
+# registers and buffers at a pin need none, and clock ports get their tree
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set die [$block getDieArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+      [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV|SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    lassign [$bterm getFirstPinLocation] found x y
+    set x [expr {$x == [$die xMin] ? $x + [dbu 1.0] : $x}]
+    set y [expr {$y == [$die yMin] ? $y + [dbu 1.0] : $y}]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net \
+      -location [list [um $x] [um $y]]
+    incr port_buffers
+  }
+}
+puts "port buffers: $port_buffers"
+
 # the divider's output is the root of clk_lite, where hold repair adds nothing, so the chain
 # leaves it through a buffer of its own
 set divider_flop [lindex [get_cells u_clock_div.divided*] 0]

@@ -86,3 +86,10 @@ reason = "bursts start on 16-byte beats and are at most 16 beats long, so the lo
 what = "unread_input"
 names = ["m_axi_rresp[0]", "m_axi_bresp[0]", "m_axi_rlast"]
 reason = "an error response is told by the high bit of RRESP and BRESP, and the master counts read beats itself"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "scan_en holds every flop on D in the functional mode, so scan_in reaches only the SI pins of the partitions' first chain flops, which ignore it; the chains are timed in the shift mode"
