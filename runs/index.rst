@@ -75,3 +75,25 @@ and the diagnosis.
      - 0
      - 1,840
      - *First routed partition*
+   * - top-route-1a
+     - 69012a2
+     - ``pls_top``
+     - routed, GDS, sign-off without function and decks
+     - +33.6
+     - 0
+     - +13.4 (FF)
+     - 0
+     - 0 (router; deck not run)
+     - 6,704
+     - *First routed top*
+   * - top-route-1
+     - 14e9ccf
+     - ``pls_top``
+     - whole sign-off, gate-level runs open
+     - +49.3
+     - 0
+     - +14.0 (FF)
+     - 0
+     - 0
+     - 6,717
+     - *First routed top*
