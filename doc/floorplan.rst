@@ -578,6 +578,77 @@ datatype (251) to the drawn one (0), which the DRC deck reads. The kit has no la
 .. image:: images/pls_part_routed.png
    :alt: routed partition, with the four banks along the south edge
 
+Top clock tree and routing
+--------------------------
+
+The top has the same four stages as the partition. Its repair loads every mode (``func``,
+``shift``, ``capture``) at the SS and FF corners in one session, six scenes, because the
+capture mode alone shows ``clk_lite`` arriving through the bypassed divider. The
+constraints are read again once ``::clock_tree_built`` is set.
+
+Each partition's ``scan_out[1:0]`` takes over the port buffers of ``scan_out[2p+1:2p]``,
+which the RTL ties low, so ``scan_in[2p+1:2p]`` runs through ``u_part<p>`` alone. The
+top's own chains are stitched by location as in the partition, one for each of
+``scan_in[11:8]``:
+
+.. list-table:: Top chains, run of ``make cts-top``
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - wire from pin to pin (Manhattan)
+     - strips
+   * - 8
+     - 2,210
+     - 8,543 um
+     - 2
+   * - 9
+     - 2,210
+     - 9,219 um
+     - 2
+   * - 10
+     - 2,210
+     - 5,601 um
+     - 12
+   * - 11
+     - 2,211
+     - 4,149 um
+     - 18
+
+The divider flop's QN is the root of ``clk_lite``, where repair adds no hold buffer, so the
+chain leaves it through a ``BUFx2`` of its own. ``make scan-sim-top`` shifts through all
+twelve chains of the routed top, the partitions' netlists included, and must fail on a copy
+with one SI tied low.
+
+The tree starts at the west ``clk`` pin and is built with the partition's cells and skew
+limit, at a slew aim of 60 ps, in clusters of at most 20 sinks within 40 um. The
+partitions' ``clk`` pins are sinks that carry the insertion delay of their routed views
+(169 to 227 ps at SS), so each partition's registers see their clock near the top's mean
+arrival, from which the link budgets count. The staging macros are taken off ``clk``
+while the tree is built and each gets a ``BUFx12f`` beside its clock pins, fed from the net
+above the nearest ungated leaf.
+
+``clk_lite`` runs through the divider flop's clock to output, the select gate and a tree of
+its own, which put its registers about 250 ps after ``clk``'s on an ordinary leaf. The
+stage moves the divider flop's clock up the tree to the net whose arrival makes up that
+difference, measures again, and keeps the best net tried. In ``test_mode`` the select gate
+passes ``clk`` itself. Sign-off reads a mean arrival of 336 ps for ``clk`` and 328 ps for
+``clk_lite`` at SS.
+
+Before global routing, the buffers and inverters behind each pin under a partition, up to
+three deep, move into the band straight north of the pin. Those pins are reached on M7
+alone, straight across the partition, and repair had put their buffers in the southwest,
+which cost a wire across, along the band and back (up to 288 ps of setup). An input that
+meets logic gates straight from its pin gets a ``BUFx2`` just inside it, as in the
+partition.
+
+Global routing runs on M2 to M7 with clocks on M4 to M7, and repair on the global routes
+and on the extracted wires follows as in the partition. The merge takes the routed
+partition's GDS for the four copies, and ``fakeregfile_128x64`` stays an empty cell.
+
+.. image:: images/pls_top_routed.png
+   :alt: routed top, with the M7 wires of the L2 pins crossing u_part1 to the band
+
 Partition views
 ---------------
 

@@ -213,10 +213,13 @@ Flat timing
 -----------
 
 ``make flat-timing`` links the routed netlists of both levels, with the partition's
-extracted SPEF on each copy, and times every mode at SS and FF. Flat hold in ``func`` at
-FF is +1.4 ps, against +14.3 ps for the top on the partition's views, so 13 ps of the hold
-margin at the partition's ports is used up inside the partition. It fails, as it must, on a
-partition SPEF cut after 200 nets (``make flat-timing-fault``):
+extracted SPEF on each copy, and times every mode at SS and FF. Every scene passes. The
+worst flat hold, +1.4 ps in ``func`` at FF, is at the shader outputs (``sh_rsp_data[303]``).
+Timed flat, the mean clock arrival that the port budgets count from takes in the
+partitions' registers too, so the reference pin is one of ``u_part3``'s, at 245 ps, and
+output hold has about 13 ps less than the top timed on the partition's views (+14.0 ps at
+worst).
+It fails, as it must, on a partition SPEF cut after 200 nets (``make flat-timing-fault``):
 
 ::
 
@@ -233,8 +236,8 @@ stock blocks break too were not judged. The clock slew at the registers is 59.0 
 The staging macros are black boxes in LVS and DRC, since the kit has no layout for
 ``fakeregfile_128x64``, and the paths through them rest on its typical view. Sign-off
 compares the netlist with ``scan_en`` at 0, so the chains are checked by
-``make scan-sim-top`` alone. Functional-mode hold at the partition's ports is +1.4 ps flat,
-so the 4 to 6 ps that the partition gives up when it is timed flat has no room left at FF.
+``make scan-sim-top`` alone. Sign-off does not time the top flat, and flat output hold at
+FF has 1.4 ps left.
 The 11,486 hold buffers were not traced to their paths. The chains are ordered by place
 alone, so they hop between gated and ungated branches of the tree, and the SI paths are
 timed in every mode, which makes these hops the likely cause. The buffers bring the placed
