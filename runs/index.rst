@@ -89,7 +89,7 @@ and the diagnosis.
    * - top-route-1
      - 14e9ccf
      - ``pls_top``
-     - whole sign-off, gate-level runs open
+     - sign-off open on the gate-level runs
      - +49.3
      - 0
      - +14.0 (FF)

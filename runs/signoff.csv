@@ -11,3 +11,31 @@ pls_part,setup_slack_ns,0.035704
 pls_part,synth_cells,10054
 pls_part,timed_endpoints,15498
 pls_part,wire_length_um,99564.1
+pls_top,bench_rd_cycles_per_quad,1
+pls_top,bench_rd_latency_cycles,9
+pls_top,bench_rd_latency_min_cycles,9
+pls_top,bench_rmw_cycles_per_quad,2
+pls_top,bench_rmw_distinct_cycles_per_quad,2
+pls_top,bench_rmw_same_pixel_cycles_per_quad,2
+pls_top,bench_tile_cycles_per_pixel,1
+pls_top,bench_tile_load_cycles_per_pixel,1
+pls_top,bench_tile_load_job_cycles_per_pixel,1.015
+pls_top,bench_tile_shading_cycles_per_quad,1
+pls_top,bench_tile_store_cycles_per_pixel,1
+pls_top,bench_tile_store_job_cycles_per_pixel,1.027
+pls_top,bench_wr16_cycles_per_quad,1
+pls_top,bench_wr8_cycles_per_quad,1
+pls_top,bench_wr_cycles_per_quad,1
+pls_top,cell_area_um2,6716.85
+pls_top,core_area_um2,95036.4
+pls_top,die_area_um2,97776
+pls_top,excepted_endpoints,16
+pls_top,exceptions,12
+pls_top,hold_slack_ns,0.014007
+pls_top,max_delays_ns,0.943
+pls_top,period_ns,0.943
+pls_top,power_mw,160.443
+pls_top,setup_slack_ns,0.049337
+pls_top,synth_cells,27854
+pls_top,timed_endpoints,59657
+pls_top,wire_length_um,616315

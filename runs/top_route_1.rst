@@ -8,7 +8,8 @@ flat across both levels with ``make flat-timing``. The sign-off runs were
 ``signoff run signoff/pls_top.toml --out build/signoff_top_layout --only layout,timing,logic,lvs,levels``
 on the first routed layout (run ``top-route-1a``) and the whole run
 ``signoff run signoff/pls_top.toml --out build/signoff_top`` on the second (``top-route-1``),
-which was built again on the RTL with the reset shader error flag.
+which was built again on the RTL with the reset shader error flag, once plainly and once with
+``--record``.
 
 .. list-table:: Routed top, run ``top-route-1``, whole sign-off run
    :header-rows: 1
@@ -202,6 +203,14 @@ the whole run of ``top-route-1`` every check but ``gatesim`` passed up to the de
 
    FAIL  gatesim      0 of 20 items passed
            fail synth/test=workload: fails from seed1, seed2, seed3, ones: %Error: pls_part_tile.sv:198: Assertion failed in pls_tb.dut.u_u_part2.u_tile
+
+A second whole run with ``--record`` wrote the top's first rows in ``runs/signoff.csv`` and
+ended open on that check alone:
+
+::
+
+   OPEN  gatesim      0 of 20 items passed
+   SIGNOFF OPEN pls_top (not signed off): 28 passed; open: gatesim; not applicable: frozen, antenna, rebuilt, faults, record
 
 That assertion fires at time 0 in every run, with the synthesized netlist as with the
 final one, so the layout is not its cause. In the gate-level runs the partitions are
