@@ -78,10 +78,10 @@ check-design-files:
 
 # sign-off checks that need only the sources, mutants included
 function-top:
-	$(SIGNOFF) run signoff/pls_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/pls_top.toml --only lock,design,bench,mutants,coverage
 
 function-part:
-	$(SIGNOFF) run signoff/pls_part.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/pls_part.toml --only lock,design,bench,mutants,coverage
 
 # constraints of each level before routing: the partition as placed, the top as synthesized
 # with the placed partition's views, so that paths into the partition are judged too
@@ -97,7 +97,7 @@ early-top: build/pls_top/synth/pls_top.v | abstract-part
 # Every step runs, each into its own log, and the summary counts them.
 CI_SIMULATION = function-top function-part conv-test part-test tile-test bench-four-state
 CI_FLOW = check-design-files synth-part place-part check-placed-part eq-part early-part \
-  synth-top early-top check-floorplan
+  final-part scan-sim-part synth-top early-top check-floorplan
 CI_LOGS = build/ci
 
 ci:
@@ -120,6 +120,8 @@ ci-flow:
 # every level from a clean checkout, then the whole sign-off of each, outside CI
 signoff:
 	rm -rf build/pls_part build/pls_top $(PART_PLACE_DIR) $(TOP_PLACE_DIR)
-	$(MAKE) place-part abstract-part place-top
+	$(MAKE) final-part abstract-part final-top
+	$(MAKE) bench-four-state scan-sim-part scan-sim-top flat-timing
 	$(SIGNOFF) run signoff/pls_part.toml
 	$(SIGNOFF) run signoff/pls_top.toml
+	$(MAKE) handoff
