@@ -77,8 +77,9 @@ this repository that covers the finding; the results of those runs are in the ru
      - major
      - L2 and register pins west of the notch corner, crossing partitions on M7; band height
        from a counted wire list at no more than 60% of M4 and M6 tracks.
-     - top floorplan (*BICHIR-PLS floorplan*); global-route congestion of the top at the
-       first full pass
+     - top floorplan (*BICHIR-PLS floorplan*); global routes of run ``top-route-1``: the
+       tightest gcell is 118% full just west of the notch corner, 0.9% of the die is over
+       100%, and detailed routing ends with no violation
    * - R10
      - The lane rotation by the plain digit sum of the quad index fetched the wrong pixel
        (quad 1 needs rotation 2).
@@ -97,8 +98,8 @@ this repository that covers the finding; the results of those runs are in the ru
      - minor
      - After 6 cycles of waiting, new shader issues to that bank are blocked; the bound
        is 8.
-     - partition bench assertion on the tile wait under a full-rate RMW stream; issue
-       model
+     - partition bench assertion on the tile wait under a full-rate RMW stream, and the
+       full-rate read stream of run ``run=cases`` (worst wait 7); issue model
    * - S1
      - Two writes wait in the request skid buffer under response back-pressure while BUF_SEL
        flips; bound at steering they would go to the new buffer and be missed by the in-flight
@@ -114,7 +115,7 @@ this repository that covers the finding; the results of those runs are in the ru
      - major
      - The top's analysis loads each placed partition with the power of its own sign-off run
        at its M6 pins (the sign-off default for a hardened block).
-     - top sign-off, check ``ir``, at the first full pass
+     - top sign-off, check ``ir``, run ``top-route-1``: 1.16% with the partitions' power
    * - S3
      - A core reset alone during a tile job leaves the job undefined, and the register port
        could accept a start while the engine is in reset.
@@ -129,4 +130,5 @@ this repository that covers the finding; the results of those runs are in the ru
      - major
      - A third timing mode ``capture`` (``test_mode`` 1, ``scan_en`` 0) is held to hold at
        SS and FF, in repair and in flat timing.
-     - sign-off timing in mode ``capture`` at the first full pass
+     - sign-off timing in mode ``capture`` at SS and FF, and flat timing (run ``top-route-1``:
+       capture hold met at both corners)

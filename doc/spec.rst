@@ -265,3 +265,27 @@ Sizes
 The number of channels converted per cycle in each partition, ``CONV_CH``, sets the
 partition's size. It is planned at 4 and may be 2 to 4. Its value and the measured cell
 counts are recorded in the run records.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares it in the README, together with the outline,
+the notch and the pin sides below. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, and is recorded in the run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - frozen value
+   * - ``pls_top`` outline
+     - L of 383.616 x 254.880 um, the northeast quarter notched from the corner at
+       (191.808, 127.440) um
+   * - ``pls_part`` outline
+     - 105.408 x 86.400 um
+   * - ``pls_top`` pin sides
+     - shader port, ``clk`` and ``rst_n`` on the west edge; L2, register interface,
+       ``axil_clk``, ``axil_rst_n`` and test pins on the south edge west of the notch corner
+   * - ``pls_part`` pin side
+     - the north edge of the unflipped partition (the south edge of ``u_part0``, which is
+       placed flipped)
