@@ -97,3 +97,14 @@ and the diagnosis.
      - 0
      - 6,717
      - *First routed top*
+   * - top-route-2
+     - 03bc720
+     - ``pls_top``
+     - sign-off passed (layout of top-route-1)
+     - +49.3
+     - 0
+     - +14.0 (FF)
+     - 0
+     - 0
+     - 6,717
+     - *Top sign-off after the bench's reset fix*
