@@ -108,3 +108,14 @@ and the diagnosis.
      - 0
      - 6,717
      - *Top sign-off after the bench's reset fix*
+   * - part-route-2
+     - 721298c
+     - ``pls_part``
+     - sign-off passed again, same layout
+     - +35.7
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 1,840
+     - *First routed partition*

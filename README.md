@@ -11,9 +11,9 @@ pixel of every 2 x 2 quad and holds four `fakeram_256x64`.
 
 ![pls_top after routing](doc/images/pls_top_routed.png)
 
-Both levels pass sign-off: `pls_part` with SIGNOFF PASS in run `part-route-2` (commit
-`26a5bd3`, whose partition sources and layout scripts are unchanged since) and `pls_top`
-with SIGNOFF PASS in run `top-route-2` (commit `03bc720`). Flat timing across both levels
+Both levels pass sign-off: `pls_part` with SIGNOFF PASS in run `part-route-2`, made again
+unchanged at commit `721298c`, and `pls_top` with SIGNOFF PASS in run `top-route-2` (commit
+`03bc720`, whose sources and layout are those of `721298c`). Flat timing across both levels
 passes in every mode at SS and FF. The clean-checkout rebuild of `make signoff` has not been
 run as one whole run yet, so the release is still open.
 
