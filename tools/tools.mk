@@ -6,7 +6,7 @@ EQCHECK = eqcheck
 # versions, so that a new tool redoes its stages
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 PNR_VERSION := $(shell laypnr -version 2>/dev/null)
-EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>/dev/null | head -1)
+EQUIV_VERSION := $(shell $(EQCHECK) --version 2>/dev/null | head -1)
 
 # $(call synthesize,TOP,FOLDER,SDC,SOURCES[,BLACKBOX])
 synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(if $(5),-blackbox $(5)) $(4) > $(2)/synth.log 2>&1
