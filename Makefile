@@ -53,7 +53,7 @@ build/pls_top/synth/pls_top.v: build/pls_top/synth/inputs.sha
 eq-part: build/pls_part/eq/equivalent
 
 build/pls_part/eq.sha: FORCE | place-part
-	@scripts/stamp.sh $@ -s "$(EQCHECK_VERSION) $(SYNTH_VERSION)" $(PART_PLACED) $(PART_RTL) \
+	@scripts/stamp.sh $@ -s "$(EQUIV_VERSION) $(SYNTH_VERSION)" $(PART_PLACED) $(PART_RTL) \
 	  $(PROVE_EQUAL_FILES) tools/tools.mk
 
 build/pls_part/eq/equivalent: build/pls_part/eq.sha build/pls_part/synth/pls_part.v
