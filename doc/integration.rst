@@ -1,72 +1,435 @@
 BICHIR-PLS integration notes
 ============================
 
-These notes are for the team that places ``pls_top`` in the shader core and the GPU. The
-ports are defined in *BICHIR-PLS interface*.
+``pls_top`` is placed once in each of the ten shader cores of the GPU. Its west edge abuts
+the shader core, and the notch in its northeast corner is left to the core's texture unit.
+The ports are defined in *BICHIR-PLS interface*, and the register map is given in the same
+document, section "Register interface (AXI4-Lite slave)", table "Registers".
 
-Placement in the core
----------------------
+A figure that a layout run made names that run, and the run table *Runs* gives the commit of
+each run. Figures that rest on the views of the SRAM and register-file macros are marked as
+estimates. Section "Macros" says what those views lack.
 
-The block is an L: a 3:2 rectangle whose northeast quarter is left free for the shader
-core's texture unit. The shader port takes the west edge, where the shader core abuts. The
-L2 and register-interface ports take the south edge, west of the notch corner. Test pins
-are on the south edge too. The pin order of the shader port interleaves the four lanes bit
-by bit, so each steering and merge multiplexer sits next to its own pins. The order is
-given in *BICHIR-PLS floorplan*, section "Shader-port pin order", and the core's pins must
-follow it.
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - outline
+     - L in a box of 383.616 x 254.880 um, 97,776 um2
+   * - notch
+     - the northeast quarter, from the corner at (191.808, 127.440) um to the north and east
+       edges
+   * - partitions
+     - four ``pls_part`` of 105.408 x 86.400 um inside the outline
+   * - signal pins
+     - west and south edges only, none east of the notch corner
+
+.. list-table:: Pin sides, from *BICHIR-PLS floorplan*, section "Pins"
+   :header-rows: 1
+
+   * - edge
+     - ports, in order
+     - layers
+     - span (um)
+   * - west, south to north
+     - shader port (1,078 pins), with ``clk`` and ``rst_n`` mid-edge
+     - M4 and M6 in turn
+     - 6.5 to 248.4
+   * - south, west to east
+     - L2 handshakes and burst controls (74)
+     - M7
+     - 6.5 to 31.7
+   * -
+     - register interface (100), ``axil_clk`` and ``axil_rst_n`` among them
+     - M7
+     - 32.0 to 65.2
+   * -
+     - test (26): ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - M7
+     - 65.4 to 73.2
+   * -
+     - L2 addresses and data (336)
+     - M7
+     - 74.7 to 186.6
+
+The shader port interleaves the four lanes bit by bit, so that each steering and merge
+multiplexer sits next to its own pins. The core's pins must follow that order, which is given
+in *BICHIR-PLS floorplan*, section "Shader-port pin order". The floorplan stage writes the
+layer and position of every shader pin to a list, which is part of the hand-off views.
+
+.. list-table:: Layers
+   :header-rows: 1
+
+   * - use
+     - ``pls_top``
+     - inside each ``pls_part``
+   * - signals
+     - M2 to M7
+     - M2 to M6
+   * - clocks
+     - M4 to M7
+     - M4 to M6
+   * - power grid
+     - M1 to M9, with M8 and M9 for power alone
+     - M1 to M6
+   * - signal pins
+     - M4 and M6 (west), M7 (south)
+     - M5
+   * - supply pins
+     - M9
+     - M6
+
+The south pins east of the west edge of ``u_part1`` lie under partitions and reach the band
+across them on M7.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of both levels from the routed layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - views
+   * - ``pls_top``
+     - GDS with the partitions merged in, netlist, SPEF, the constraints of the three modes,
+       shader pin list
+   * - ``pls_part``
+     - GDS, netlist, SPEF, abstract LEF, Liberty at SS, TT and FF, the constraints of the
+       three modes
+
+No abstract LEF or Liberty view of ``pls_top`` is written, so the chip times the block from
+its netlist, SPEF and constraints.
+
+Power
+-----
+
+The supply enters on the top's M9 straps, which are the block's only supply pins. M8 and M9
+carry power alone. M7 runs over the whole block and joins the partitions' M6 supply pins.
+The chip's grid must feed every M9 strap.
+
+.. list-table:: Top grid (width and pitch in um, each pitch holding one VDD and one VSS strap)
+   :header-rows: 1
+
+   * - layer
+     - width
+     - pitch
+     - use
+   * - M7
+     - 0.544
+     - 5.4
+     - over the top's cells and the partitions, joins their M6 pins
+   * - M8
+     - 1.6
+     - 10.8
+     - power only
+   * - M9
+     - 1.6
+     - 21.6
+     - power only, supply pins
+
+The static IR-drop limit of the block is 3% of the supply, shared as 1% inside each
+partition and 2% in the top's grid, and the two drops add at a partition's cells. The top's
+analysis loads each partition at its M6 pins with the power of the partition's own sign-off
+run, so the top's figure covers the current of the whole block. The top's drop is measured
+from its M9 pins and the partition's from its M6 pins, each taken as an ideal supply. The
+chip's grid adds its own drop up to the M9 pins, which is counted in neither share. If the
+chip holds the block's cells to 3% in all, the measured drops below leave 1.25% for its own
+grid, an estimate like the drops themselves.
+
+.. list-table:: Power and static drop, all estimates (macro power assumed)
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+     - run
+   * - power at the workload, whole block
+     - 160.4 mW
+     -
+     - ``top-route-2``
+   * - of which macros and partitions
+     - 141.9 mW
+     -
+     - ``top-route-2``
+   * - power at the workload, one partition
+     - 27.6 mW
+     -
+     - ``part-route-2``
+   * - static drop, top grid
+     - 1.16% (8.1 mV)
+     - 2%
+     - ``top-route-2``
+   * - static drop, inside a partition
+     - 0.59%
+     - 1%
+     - ``part-route-2``
+
+Sign-off counts each ``fakeram_256x64`` as 3.0 mW and each ``fakeregfile_128x64`` as
+2.0 mW, the values that *BICHIR-PLS specification*, section "Power and layers", assumes. The
+block holds 16 of the first and 4 of the second.
 
 Clocks
 ------
 
-``clk`` is the only clock input. The AXI4-Lite master must be clocked by the output
-``axil_clk`` (``clk`` divided by 2), whose port budget of 850 ps counts against that pin.
-``axil_clk`` stops in its low phase while ``rst_n`` is asserted.
+``clk`` is the only clock input. It enters mid-way up the west edge, beside ``rst_n``, and
+the block's own tree starts at the pin with a ``BUFx16f_ASAP7_75t_L`` root and LVT buffers.
+The register interface runs on ``clk_lite``, ``clk`` divided by 2 inside the block, which is
+forwarded to the output ``axil_clk``. The AXI4-Lite master must be clocked by ``axil_clk``.
+It stops low while the core is in reset, and in both test modes it is ``clk`` itself.
 
-Resets
-------
+.. list-table::
+   :header-rows: 1
 
-Each reset is the ARESETn of its link, so the far end must be reset with it: the L2 side
-with ``rst_n`` and the AXI4-Lite master with ``axil_rst_n``. Transfers outstanding at a
-reset are dropped at both ends. Both resets may be asserted and released at any time, for
-at least four cycles of their own clock. While the core is in reset the register interface
-accepts nothing.
+   * - clock
+     - period
+     - modes
+   * - ``clk``
+     - 943 ps (1.06 GHz)
+     - ``func``
+   * - ``clk``
+     - 10 ns (at most 100 MHz)
+     - ``shift``, ``capture``
+   * - ``axil_clk``
+     - 1,886 ps, ``clk`` in the test modes
+     - all
+
+The tree reaches the partitions' clock pins early, by about the insertion delay of their
+own trees, so that their registers are clocked near the top's mean arrival. The skew below
+therefore spans the partitions' pins and the top's registers.
+
+.. list-table:: Clock tree of the top, all at SS unless named
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - insertion delay of ``clk`` from the pin
+     - 346 ps
+     - ``top-route-2``
+   * - mean arrival at the top's registers, ``clk`` and ``clk_lite``
+     - 336 ps, 328 ps
+     - ``top-route-1``
+   * - skew, the partitions' clock pins included
+     - 270 ps
+     - ``top-route-2``
+   * - port skew
+     - 13.7 ps
+     - ``top-route-2``
+   * - clock slew at the registers, TT
+     - 59.0 ps, limit 60 ps
+     - ``top-route-2``
+   * - insertion delay inside a partition (its routed views)
+     - 169 to 227 ps
+     - ``top-route-1``
+
+The chip's tree must bring ``clk`` to the pin ahead of the shader core's registers on the
+``sh_*`` ports and the L2's registers on the ``m_axi_*`` ports by the block's mean arrival,
+so that both sides count from the same edge. Their skew to that edge counts against their
+own share of the port budgets. The block was timed with a ``BUFx2_ASAP7_75t_R`` driving
+``clk``, as every input, and with 28 ps of setup and 8 ps of hold uncertainty on every
+clock, which must cover the jitter of the chip's clock. ``axil_clk`` was timed with a load
+of 10 fF, as every output, so the chip must buffer it before the master's tree.
 
 Port budgets
 ------------
+
+A budget is the input or output delay that the outside takes. The minimum delay is 0 ps on
+every port, so an input may change at the reference edge and an output may not change
+before it.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - clock
-     - input and output delay
+     - reference edge
+     - ``func``
+     - ``shift``, ``capture``
    * - ``sh_*``
-     - ``clk``
+     - ``clk``, mean arrival
      - 330 ps
-   * - ``m_axi_*``
-     - ``clk``
-     - 470 ps
-   * - ``s_axil_*``
-     - ``axil_clk``
-     - 850 ps
-   * - every port in shift mode
-     - ``clk`` at 10 ns
      - 3 ns
+   * - ``m_axi_*``
+     - ``clk``, mean arrival
+     - 470 ps
+     - 3 ns
+   * - ``scan_in*``, ``scan_out*``
+     - ``clk``, mean arrival
+     - 470 ps, no setup check from ``scan_in``
+     - 3 ns
+   * - ``s_axil_*``
+     - ``axil_clk`` at its pin
+     - 850 ps
+     - 3 ns, on ``clk``
+   * - ``rst_n``, ``axil_rst_n``
+     - none in ``func``
+     - at most 943 ps to the first synchronizer stage, clock latency ignored, no hold check
+     - 3 ns, on ``clk``
 
-Delays count from the mean clock arrival at the port registers, with a ``BUFx2_ASAP7_75t_R``
-driving each input and 10 fF on each output.
+Budgets on ``clk`` count from the mean arrival of ``clk`` at the top's registers, macros and
+clock gates aside. The constraints take the register nearest that mean as the reference pin,
+so the reference moves with each layout (336 ps after the pin at SS in ``top-route-1``).
+Budgets of the register interface count from the edge of ``axil_clk`` at its own pin. Every
+input is driven by a ``BUFx2_ASAP7_75t_R`` and every output has a load of 10 fF.
 
-Scan
-----
+``scan_en`` and ``test_mode`` are set as constants in every mode.
 
-Scan test uses ``test_mode`` 1 throughout, with ``scan_en`` 1 to shift and 0 to capture, at
-up to 100 MHz. In test mode the register-interface clock runs on ``clk``, and each domain's
-reset is set through the scanned stages of its synchronizer. There are twelve chains: ``scan_in[2p]``,
-``scan_in[2p+1]`` run through partition ``u_part<p>``, and ``scan_in[8]`` to
-``scan_in[11]`` through the top's own registers.
+The budgets are met in the sign-off of ``top-route-2``, with +49.3 ps of setup at SS and
++14.0 ps of hold at FF, and in flat timing across both levels in ``top-route-1``, with
++29.5 ps and +1.4 ps. Paths through the macros count as estimates there. The thinnest margin
+is flat hold at the shader outputs (``sh_rsp_data[303]``), so a register of the shader core
+on ``sh_rsp_*`` that is clocked after the reference edge, or needs hold time of its own, can
+fail hold.
 
-Power
+Resets
+------
+
+Both resets are active low and may change at any time, because each enters a two-flop
+synchronizer on its own clock. Each is the ARESETn of its link, so the far end must be reset
+with it, and transfers outstanding at a reset are dropped at both ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - clock
+     - asserted for at least
+     - domain leaves reset
+     - reset with it
+   * - ``rst_n``
+     - core, everything but the register interface
+     - ``clk``
+     - 4 ``clk`` cycles
+     - 5 or 6 ``clk`` cycles after release
+     - the L2 side
+   * - ``axil_rst_n``
+     - register interface
+     - ``axil_clk``
+     - 4 ``axil_clk`` cycles
+     - 2 or 3 ``axil_clk`` cycles after release
+     - the AXI4-Lite master
+
+``axil_clk`` runs only while the core is out of reset, so at power-up the resets must be
+released in this order:
+
+#. Assert ``rst_n`` and ``axil_rst_n`` with ``clk`` running.
+#. Release ``rst_n`` after at least four ``clk`` cycles. ``axil_clk`` starts once the core
+   is out of reset.
+#. Release ``axil_rst_n`` after at least four further cycles of ``axil_clk``.
+#. Send no shader request before the register interface is out of reset, because its
+   ``s_axil_*`` outputs and the descriptors are unknown until then. A request to a
+   descriptor that has not been written returns ``sh_rsp_err``.
+
+After power-up either reset may be asserted alone. What each does alone is given in
+*BICHIR-PLS interface*, section "Reset of one domain alone". While the core is in reset the
+register interface accepts nothing, and a running tile job ends with STATUS.aborted.
+
+Scan test
+---------
+
+Every flop of both levels is on a scan chain, and every clock gate takes ``scan_en`` as its
+test enable. ``test_mode`` is 1 throughout a test. It runs the register interface on
+``clk`` and forwards ``clk`` on ``axil_clk``. The reset synchronizers have no test bypass.
+Their stages are on the chains, so the tester sets each domain's reset by shifting, and the
+reset pins reach only the first stages.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clock
+     - timed for
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` at 943 ps
+     - setup and hold
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk`` at 10 ns
+     - setup and hold
+   * - ``capture``
+     - 0
+     - 1
+     - ``clk`` at 10 ns
+     - hold
+
+There are twelve chains, from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched from
+each flop's QN to the next SI, so every stage inverts and a chain of odd length returns its
+input inverted. No lockup latch is used.
+
+.. list-table:: Chains
+   :header-rows: 1
+
+   * - chain
+     - runs through
+     - flops
+     - run
+   * - ``2p``, ``2p + 1`` (0 to 7)
+     - partition ``u_part<p>``, its chains 0 and 1
+     - 1,161 each
+     - ``part-route-1``
+   * - 8, 9, 10
+     - the top's own registers
+     - 2,210 each
+     - ``top-route-1``
+   * - 11
+     - the top's own registers
+     - 2,211
+     - ``top-route-1``
+
+Sign-off compares the netlist with the RTL at ``scan_en`` 0, so the chains are checked by
+the shift simulation of all twelve chains on the routed netlists alone, which passed in
+``top-route-1``.
+
+Cells
 -----
 
-The top owns the M8 and M9 grid, which the core's grid feeds. The static IR-drop limit of
-the block is 3% of the supply, shared as 1% inside each partition and 2% in the top's grid.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``pls_top``
+     - run
+     - ``pls_part``
+     - run
+   * - placed cells (no fill, decap or tap)
+     - 46,790
+     - ``top-route-2``
+     - 12,263
+     - ``part-route-2``
+   * - hold buffers among them
+     - 11,486
+     - ``top-route-1``
+     - 1,133 from repair after the clock tree
+     - ``part-route-2``
+
+The top's hold buffers have not been traced to their paths. They bring its placed cells over
+the ceiling of 36,000 that the floorplan assumed.
+
+Macros
+------
+
+The block holds 16 ``fakeram_256x64`` (four in each partition) and 4 ``fakeregfile_128x64``
+in the tile engine. The kit gives each an abstract LEF and one typical Liberty view, and no
+layout. The following rest on those views:
+
+* Timing through the macros uses the typical view at every corner. Each level's own
+  constraints derate its macros by 10% early and late. Every slack of a path through a
+  macro is an estimate.
+* Power and static drop count the assumed macro power above, so both are estimates.
+* The macros are empty cells in the GDS and black boxes in DRC and LVS, so their DRC and LVS
+  were not checked.
+
+The DRC deck also ran on sampled windows (203 of 1,014 at the top in ``top-route-1``, 36 of
+99 in the partition, *First routed partition*), and left unjudged the markers of rules that
+stock blocks break too. The chip's own DRC and LVS, with the real macros, decide.
