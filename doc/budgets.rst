@@ -82,36 +82,98 @@ partition's mean clock arrival, and a partition output must not change before it
 needs nothing from the top's placement, and flat timing across both levels checks the real
 margins.
 
-.. list-table:: Partition port budgets
+Port groups
+-----------
+
+Every port group of the partition takes the link budget, whatever its far end, so that one
+set of constraints serves every group and every placement. The far ends and wires below
+come from the top floorplan (*BICHIR-PLS floorplan*, sections "Band", "Partitions" and
+"Tile engine").
+
+.. list-table:: Partition port groups
    :header-rows: 1
 
-   * - ports
-     - mode
-     - input delay (min, max)
-     - output delay (min, max)
-   * - ``rst_n``, ``test_mode``, ``rq_*``, ``rs_credit``, ``tc_*``, ``tr_credit``, ``tile_*``,
-       ``scan_in*``
-     - ``func``
+   * - group
+     - ports (partition side)
+     - far end at the top
+     - longest wire
+     - input and output delay (min, max)
+   * - request link
+     - ``rq_*`` in, ``rq_credit`` out
+     - steering and credit registers, west strip
+     - about 450 um to ``u_part3``, through the west mouth
      - 0, 520 ps
+   * - response link
+     - ``rs_*`` out, ``rs_credit`` in
+     - response buffers and merge, west strip
+     - as the request link
+     - 0, 520 ps
+   * - tile command
+     - ``tc_*`` in, ``tc_credit`` out
+     - tile engine
+     - to ``u_part3``, no longer than the request link
+     - 0, 520 ps
+   * - tile response
+     - ``tr_*`` out, ``tr_credit`` in
+     - tile engine
+     - as the tile command
+     - 0, 520 ps
+   * - tile job
+     - ``tile_*`` in
+     - tile engine
+     - as the tile command
+     - 0, 520 ps
+   * - reset
+     - ``rst_n`` in
+     - a reset register next to each partition
+     - short
+     - 0, 520 ps
+   * - test
+     - ``test_mode`` in
+     - the ``test_mode`` pin, constant in every mode
+     - no path, the partition does not read it
+     - 0, 520 ps
+   * - scan
+     - ``scan_in*`` in, ``scan_out*`` out
+     - port buffers of the test pins on the south edge
+     - from the pins at 65 to 73 um to each partition
+     - 0, 520 ps
+   * - every port above
+     - in ``shift`` and ``capture``
+     - the tester
      -
-   * - ``rq_credit``, ``rs_*``, ``tc_credit``, ``tr_*``, ``scan_out*``
-     - ``func``
-     - 
-     - 0, 520 ps
-   * - every data port
-     - ``shift``, ``capture``
-     - 0, 3000 ps
      - 0, 3000 ps
 
+``clk`` is left to the top's clock tree and ``scan_en`` is a constant in every mode, so
+neither has a budget.
+
+The tile links start in the tile engine, which fills the space between ``u_part0``, the
+staging macros and the band, and they do not pass the west mouth. The engine's logic lies
+at least 105 um east of the west strip (east of ``u_part0`` at 127.9 um, against the strip's
+22.5 um). On a partition's pin row the tile pins lie at most about 72 um east of the
+request pins (447 pins over 101 um of the north edge, request pins from the 131st,
+tile pins up to the last). The tile links to ``u_part3`` are therefore no longer than its
+request link, and the request link's split covers them with more room on the top side.
+
 ``rst_n`` of a partition is synchronous. The top registers the core reset once more next to
-each partition, so the reset has the same budget as the links.
+each partition, so the reset has the same budget as the links. The partition does not read
+``test_mode``. It takes the link budget only so that every input is constrained.
+
+The scan ports do not fit the split. In ``func`` the top gives its scan pins the L2 budget of
+470 ps, and the partition leaves the top 520 ps on the same path, so the 50 ps between them
+would have to carry the wire from the south edge to the partition. For ``scan_in`` the top's constraints leave no setup path in ``func``, because ``scan_en``
+holds every flop on D there, and keep its hold check. For ``scan_out`` the path from the
+partition's last flop to the top's pin is timed at the top from the partition's view, which
+gives the real clock to output in place of the budget, and flat timing checks it again. In
+the test modes every port has 3000 ps of the 10 ns period.
 
 Top budgets
 -----------
 
-The top's port budgets are the specification's. The scan pins stand on the south edge
-beside the L2 pins and take the L2 budget in ``func``, where the end of each chain is an
-ordinary flop.
+The top's port budgets are set in its constraints from where the far end of each port
+stands. The shader core abuts the west edge, the L2 lies across the GPU, and the register
+interface runs on the divided clock. The scan pins stand on the south edge beside the L2
+pins and take the L2 budget in ``func``, where the end of each chain is an ordinary flop.
 
 .. list-table::
    :header-rows: 1
@@ -119,24 +181,43 @@ ordinary flop.
    * - ports
      - clock
      - ``func``
+     - left inside the top in ``func``
      - ``shift``, ``capture``
    * - ``sh_*``
      - ``clk``
      - 330 ps
+     - 585 ps
      - 3000 ps
    * - ``m_axi_*``, ``scan_in*``, ``scan_out*``
      - ``clk``
      - 470 ps
+     - 445 ps
      - 3000 ps
    * - ``s_axil_*``
      - ``axil_clk`` (``clk`` in test modes)
      - 850 ps
+     - 1008 ps of the 1886 ps period
      - 3000 ps
+
+The share left inside is the period less the budget and 28 ps of uncertainty. The floorplan
+spends it as follows:
+
+* The shader pins are interleaved by lane, so that each steering and merge multiplexer sits
+  next to its own pins. The descriptor lookup is the only logic in front of the port
+  register, and the output register drives every ``sh_rsp_*`` port.
+* The L2 handshakes and burst controls stand at the west end of the south edge, over the
+  rows between the strip and ``u_part1``, because they end in the tile engine's counters
+  within the cycle and need a buffer at the pin. The L2 address and data pins lie under
+  partitions, and their first buffers are moved into the band straight north of each pin.
+* The register interface copies the address, data and strobes into registers before the
+  decode, and every ``s_axil_*`` output comes straight from a register.
 
 ``rst_n`` and ``axil_rst_n`` may change at any time in ``func``. Each enters a two-flop
 synchronizer, so the constraints bound it by one core period (``set_max_delay`` with the
-clock latency ignored) and cut its hold check. In the test modes the synchronizers are
-bypassed and the tester drives both resets on ``clk`` with the 3 ns budget.
+clock latency ignored) and cut its hold check. The synchronizers have no test bypass. In
+the test modes the tester drives both resets on ``clk`` with the 3 ns budget, they reach
+only the first synchronizer stages, and each domain's reset is set through the scanned
+stages.
 
 Clocks
 ------
@@ -168,12 +249,67 @@ test modes ``test_mode`` selects ``clk`` in the divider, so no divided clock is 
 
 Every clock has 28 ps of setup and 8 ps of hold uncertainty. Cells and nets are derated by
 5% early and late. The SRAM and register-file macros have one typical timing view, so their
-cells are derated by 10%.
+cells are derated by 10%, the SRAMs in the partition's constraints and the staging macros in
+the top's.
 
 Drivers and loads
 -----------------
 
 Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output has a 10 fF load, at both
-levels. The timing views of the placed partition are written from the same constraints
-without the ``set_driving_cell`` line, because the view would count the clock port's driver
-into every arc.
+levels. The partition's timing views are written from the same constraints without the
+``set_driving_cell`` line, because the view would count the clock port's driver into every
+arc.
+
+Flat timing
+-----------
+
+The budgets are checked in three steps. The partition's sign-off holds it to its budgets
+alone. The top's sign-off times every link from the partition's views, with each copy's
+real clock arrival. Flat timing then times both levels as one netlist, so every copy of the
+partition is timed in its own placed context, against its own clock arrival and the top's
+real wires, with no budget between them.
+
+``make flat-timing`` links the routed netlists of both levels against the Liberty files of
+the kit's cells and the macros alone, so that each partition is its netlist and not its
+timing view. It reads the top's SPEF and
+puts the partition's extracted SPEF on each of the four copies, and times ``func``,
+``shift`` and ``capture`` at SS and FF, one session for each corner, with the top's
+constraints. A run fails on a negative slack, on a loaded net without parasitics and on an
+endpoint that no constraint reaches. ``make flat-timing-fault`` must fail, and does, on a
+partition SPEF cut after its first 200 nets.
+
+.. list-table:: One constraint set in all four placed contexts
+   :header-rows: 1
+
+   * - run
+     - what is timed
+     - setup WNS, ``func`` at SS
+     - hold WNS
+   * - ``part-route-2``
+     - partition alone, to its budgets (sign-off)
+     - +35.7 ps
+     - +13.1 ps at FF, every mode
+   * - ``top-route-2``
+     - top on the partition's views (sign-off)
+     - +49.3 ps
+     - +14.0 ps at FF, every mode
+   * - ``top-route-1``
+     - both levels flat, ``func``
+     - +29.5 ps
+     - +1.4 ps at FF
+   * - ``top-route-1``
+     - both levels flat, ``shift`` and ``capture``
+     -
+     - +32.7 ps at SS, +13.2 ps at FF
+
+Every flat scene passes, and ``top-route-2`` has the layout of ``top-route-1``. The worst
+flat hold, +1.4 ps, is at the shader outputs (``sh_rsp_data[303]``), not on a link. Timed
+flat, the mean arrival that the budgets count from takes in the partitions' registers too,
+so the reference pin is one of ``u_part3``'s, at 245 ps, and output hold has about 13 ps
+less than in the top's sign-off.
+
+Every slack of a path through a macro is an estimate, because it rests on the macro's
+typical-only view. Flat timing reads the top's constraints alone, which derate the staging
+macros by 10% but leave the partitions' SRAMs at the common 5%. The flat record gives the
+worst path of each scene only, so the slack of each link in each of the four copies is not
+recorded.
