@@ -250,21 +250,29 @@ Sizes
    :header-rows: 1
 
    * - level
-     - estimate
+     - planned size
      - ceiling
      - SLVT share
-   * - ``pls_part``
-     - 22,000 cells
+   * - ``pls_part``, ``CONV_CH`` 4
+     - 10,058 cells
      - 44,000
      - at most 28%
    * - ``pls_top`` (own logic)
-     - 18,000 cells
+     - 27,810 cells
      - 36,000
      - at most 28%
 
+The planned sizes are the cell counts at synthesis, macros included, given in *Synthesis cell
+counts and the converter count*. The top's count holds the partitions as black boxes.
+
 The number of channels converted per cycle in each partition, ``CONV_CH``, sets the
-partition's size. It is planned at 4 and may be 2 to 4. Its value and the measured cell
-counts are recorded in the run records.
+partition's size. It is 4 and may be 2 to 4. At 2 the partition has 8,355 cells, so each
+channel of pack and unpack costs about 850 cells.
+
+The first estimate planned 22,000 cells a partition and 18,000 at the top. It was given
+without a breakdown by unit, here or in *BICHIR-PLS partition* and *BICHIR-PLS top*, so no
+unit can be named that it counted and the design does not need. Nothing was cut from the
+function or added to it to approach the estimate.
 
 RTL freeze
 ----------
