@@ -3,7 +3,7 @@
 FLAT_DIR = build/flat_timing
 FLAT_CORNERS = SS FF
 
-.PHONY: flat-timing flat-timing-fault
+.PHONY: flat-timing flat-timing-fault flat-timing-balance-fault
 
 $(FLAT_DIR)/pls_part.spef: build/pnr/pls_part/final.odb scripts/extract_spef.tcl
 	mkdir -p $(FLAT_DIR)
@@ -27,4 +27,16 @@ flat-timing-fault: $(FLAT_DIR)/pls_part.spef build/pnr/pls_top/final.odb scripts
 	  echo "flat-timing-fault: a partition with 200 nets of parasitics passed"; exit 1; \
 	else \
 	  echo "flat-timing-fault: the cut parasitics fail, as they must"; \
+	fi
+
+# a balance limit of 0 ps must fail the partitions, and fail the run
+flat-timing-balance-fault: $(FLAT_DIR)/pls_part.spef build/pnr/pls_top/final.odb scripts/flat_timing.tcl \
+  scripts/clock_balance.tcl
+	mkdir -p $(FLAT_DIR)/balance_fault
+	@if ( export BALANCE_LIMIT=0; $(call flat_timing,$(FLAT_DIR)/pls_part.spef,$(FLAT_DIR)/balance_fault,SS) ); then \
+	  echo "flat-timing-balance-fault: a limit of 0 ps passed"; exit 1; \
+	elif ! grep -q "^FAIL balance u_part" $(FLAT_DIR)/balance_fault/balance_SS.rpt; then \
+	  echo "flat-timing-balance-fault: the run failed, but not on the balance limit"; exit 1; \
+	else \
+	  echo "flat-timing-balance-fault: a limit of 0 ps fails, as it must"; \
 	fi

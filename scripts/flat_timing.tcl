@@ -117,6 +117,8 @@ foreach mode $modes {
   report_checks -path_delay min_max -scenes $scene -group_path_count 3 -format full_clock_expanded \
     -digits 2 >> $report_file
 }
+
+source scripts/clock_balance.tcl
 close $report
 puts "flat timing $corner: $failures failure(s), see $report_file"
 exit [expr {$failures ? 1 : 0}]
