@@ -16,7 +16,7 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # capture mode: the flops take their functional data on the tester clock, with the
-# divider and the reset synchronizers bypassed
+# divider bypassed
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

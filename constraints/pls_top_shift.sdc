@@ -15,7 +15,7 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
-# scan shift mode: every flop shifts, and the divider and the reset synchronizers are bypassed
+# scan shift mode: every flop shifts, and the divider is bypassed
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

@@ -1,9 +1,9 @@
 BICHIR-PLS design review
 ========================
 
-The plan was reviewed before design work by reviewers who had no part in it and were given
-only the requirements and the plan. Each finding below was shown with a failing case and
-fixed in the plan before the RTL was written. A second set of cases (S1 to S4) was found
+Each finding below is a fault of the plan, found by reading it against the requirements
+before design work. Each was shown with a failing case and fixed in the plan before the RTL
+was written. A second set of cases (S1 to S4) was found
 later by reading the plan and the requirements. The last column names the test or run of
 this repository that covers the finding; the results of those runs are in the run records.
 
