@@ -40,6 +40,11 @@ modes = ["func"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 
+# the pin order that the core team gets, against the one the final top brings
+[[rebuilt]]
+committed = "doc/shader_pin_order.txt"
+built = "build/pnr/pls_top/reports/shader_pin_order.txt"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
