@@ -17,3 +17,24 @@ module ICGx2_ASAP7_75t_R (
   assign GCLK = CLK & enable_latch;
 
 endmodule
+
+module INVx2_ASAP7_75t_R (
+  input  wire A,
+  output wire Y
+);
+
+  assign Y = ~A;
+
+endmodule
+
+module AO22x2_ASAP7_75t_R (
+  input  wire A1,
+  input  wire A2,
+  input  wire B1,
+  input  wire B2,
+  output wire Y
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
