@@ -15,3 +15,8 @@ proc repair_extracted {hold_margin setup_options} {
 proc repair_settings {} {
   set_signoff_parts -noise_cures 0
 }
+
+# laypnr's hold repair also pads ends that meet the margin; only those under it are padded
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
