@@ -68,16 +68,86 @@ if {$pin_edge in {north south}} {
 set depth [expr {1 - $along}]
 set away [expr {$pin_edge in {north east} ? -1 : 1}]
 
-# chains take equal slices of the flops along the pin edge, west or south first, in the
-# order of their pins along it
-set flops {}
-foreach inst [$block getInsts] {
-  if {[scan_flop? $inst]} {
-    lappend flops [list $inst {*}[center $inst]]
+# The clock source of a flop is its clock gate, or the clock net where none gates it. A shift
+# hop between two sources crosses branches of the tree that split near its root, where skew
+# and the derates' pessimism cost hold buffers, so the order keeps each source's flops
+# together within a tile and crosses sources once a tile.
+set scan_tile [setting SCAN_TILE 40.0]
+
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return [expr {$driver eq "NULL" ? [$net getName] : [$driver getName]}]
+    }
+    set net [[$driver findITerm A] getNet]
   }
+  return none
 }
-set flops [lsort -real -index [expr {1 + $along}] $flops]
+
+# tiles follow a serpentine along the pin edge, away from it in one column and back in the
+# next; within a tile each source's flops follow a serpentine of strips
+set pieces {}
+foreach inst [$block getInsts] {
+  if {![scan_flop? $inst]} {
+    continue
+  }
+  set place [center $inst]
+  set along_place [lindex $place $along]
+  set depth_place [dict get [list \
+    south [expr {[lindex $place 1] - [um [$die yMin]]}] north [expr {[um [$die yMax]] - [lindex $place 1]}] \
+    west [expr {[lindex $place 0] - [um [$die xMin]]}] east [expr {[um [$die xMax]] - [lindex $place 0]}]] $pin_edge]
+  set column [expr {int(floor($along_place / $scan_tile))}]
+  set row [expr {int(floor($depth_place / $scan_tile))}]
+  dict lappend pieces [list $column $row [clock_source $inst]] [list $inst $along_place $depth_place]
+}
+
+proc serpentine {keys} {
+  lsort -command {apply {{left right} {
+    lassign $left column_left row_left source_left
+    lassign $right column_right row_right source_right
+    if {$column_left != $column_right} {
+      return [expr {$column_left < $column_right ? -1 : 1}]
+    }
+    if {$row_left != $row_right} {
+      set sign [expr {$column_left % 2 == 0 ? 1 : -1}]
+      return [expr {$row_left < $row_right ? -$sign : $sign}]
+    }
+    string compare $source_left $source_right
+  }}} $keys
+}
+
+set flops {}
+set source_changes 0
+foreach key [serpentine [dict keys $pieces]] {
+  set members [lsort -real -index 1 [dict get $pieces $key]]
+  set strips [dict create]
+  foreach member $members {
+    dict lappend strips [expr {int(floor([lindex $member 1] / $scan_strip_pitch))}] $member
+  }
+  set outward [expr {[lindex $key 0] % 2 == 0}]
+  foreach strip [lsort -integer [dict keys $strips]] {
+    set part [lsort -real -index 2 [dict get $strips $strip]]
+    if {!$outward} {
+      set part [lreverse $part]
+    }
+    set outward [expr {!$outward}]
+    foreach member $part {
+      lappend flops [lindex $member 0]
+    }
+  }
+  incr source_changes
+}
 set flop_count [llength $flops]
+puts "scan stitch: $flop_count flops in $source_changes pieces of one clock source and tile"
+
+# chains take equal runs of that order, the first run for the pin nearest the start
 set ports_in_order {}
 foreach entry $scan_inputs {
   set box [[lindex $entry 1] getBBox]
@@ -90,32 +160,8 @@ set report {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   lassign [lindex $ports_in_order $chain 0] index scan_in scan_out
   set slice_end [expr {($chain + 1) * $flop_count / $chain_count}]
-  set slice [lrange $flops $slice_start [expr {$slice_end - 1}]]
+  set order [lrange $flops $slice_start [expr {$slice_end - 1}]]
   set slice_start $slice_end
-
-  # an even number of strips, so that the chain ends at the pin edge; the last strip is
-  # the one nearest the pin, since scan_out is timed in every mode
-  set low [lindex $slice 0 [expr {1 + $along}]]
-  set high [lindex $slice end [expr {1 + $along}]]
-  set strips [expr {max(2, 2 * int(round(($high - $low) / (2.0 * $scan_strip_pitch))))}]
-  set pin_along [expr {$along == 0 ? $pin_x : $pin_y}]
-  set from_far [expr {abs($pin_along - $low) > abs($pin_along - $high)}]
-  if {!$from_far} {
-    set slice [lreverse $slice]
-  }
-  set order {}
-  set size [llength $slice]
-  for {set strip 0} {$strip < $strips} {incr strip} {
-    set members [lrange $slice [expr {$strip * $size / $strips}] [expr {($strip + 1) * $size / $strips - 1}]]
-    set outward [expr {$strip % 2 == 0}]
-    set members [lsort -real -index [expr {1 + $depth}] $members]
-    if {($away > 0) != $outward} {
-      set members [lreverse $members]
-    }
-    foreach member $members {
-      lappend order [lindex $member 0]
-    }
-  }
 
   # no chain ends on a synchronizer's first stage
   set last [expr {[llength $order] - 1}]
@@ -164,8 +210,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $scan_out disconnect
     $scan_out connect $previous
   }
-  lappend report [format "chain %d: %d flops, %.0f um from pin to pin, %d strips, ends on %s" \
-    $index [llength $order] $wire $strips [[lindex $order end] getName]]
+  set changes 0
+  for {set position 1} {$position < [llength $order]} {incr position} {
+    if {[clock_source [lindex $order $position]] ne [clock_source [lindex $order [expr {$position - 1}]]]} {
+      incr changes
+    }
+  }
+  lappend report [format "chain %d: %d flops, %.0f um from pin to pin, %d hops between clock sources, ends on %s" \
+    $index [llength $order] $wire $changes [[lindex $order end] getName]]
 }
 
 foreach line $report {
