@@ -58,6 +58,13 @@ proc load_stage {stage} {
   set_dont_use $::dont_use
 }
 
+# the extraction reaches the timer through a SPEF file
+proc extract_for_timing {spef} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
 proc save_stage {stage} {
   write_db $::results/$stage.odb
   write_def $::results/$stage.def
@@ -223,4 +230,17 @@ proc ordered_ports {patterns {complete 1}} {
     error "ports without a place in the pin order: [lrange $missing 0 9]"
   }
   return $ordered
+}
+
+# worst setup and hold of every scene
+proc report_scenes {file} {
+  set report [open $file w]
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts $report [format "%-12s setup %8.2f  hold %8.2f" $name [worst_slack -max -scene $name] \
+      [worst_slack -min -scene $name]]
+  }
+  close $report
+  report_tns >> $file
+  report_tns -min >> $file
 }

@@ -21,7 +21,7 @@ close $filtered
 # budgets count from the mean clock arrival on the extracted tree
 set_wire_values
 if {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_for_timing $views/${design}_$corner.spef
   read_sdc $views/$design.views.sdc
   set_propagated_clock [all_clocks]
 } else {
@@ -30,6 +30,21 @@ if {$routed} {
 }
 
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+
+# The view's clock tree paths span the earliest to the latest register, and the top's tree
+# builder aims at the latest, so the mean latency of the registers goes beside the view for
+# the top to balance them with its own.
+set total 0.0
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+}
+set latency [open $views/${design}_$corner.latency w]
+puts $latency [format %.2f [expr {$total / $count}]]
+close $latency
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

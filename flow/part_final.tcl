@@ -11,6 +11,6 @@ write_verilog -remove_cells [concat $filler_masters $tap_master] $results/final.
 save_stage final
 
 # extraction drops the router's patches, so it comes after the database is written
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $results/final.spef
 report_corners $results/reports/final_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $results/reports/final_timing.rpt

@@ -18,10 +18,9 @@ foreach line [split [read $source] \n] {
 close $source
 close $filtered
 
-# extracted before the constraints, so that the port budgets count from the routed tree;
-# -for_timing hands the wires to the timer, which would otherwise see them only through a SPEF
+# extracted before the constraints, so that the port budgets count from the routed tree
 set_wire_values
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing $views/${design}_$corner.spef
 read_sdc $views/${design}_$corner.views.sdc
 set_propagated_clock [all_clocks]
 
