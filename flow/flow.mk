@@ -70,7 +70,7 @@ PART_VIEW_ENV = VIEW_STAGE=$(PART_VIEW_STAGE) $(PART_ENV)
 $(PART_VIEWS)/views_%.sha: $(PART_PLACE_DIR)/$(PART_VIEW_STAGE).odb FORCE
 	@scripts/stamp.sh $@ -s "$(PNR_VERSION)" -s '$(PART_VIEW_ENV)' $< $(PART_FLOW) flow/part_abstract.tcl
 
-$(PART_VIEWS)/pls_part.lef $(PART_VIEWS)/pls_part_SS.lib &: $(PART_VIEWS)/views_SS.sha
+$(PART_VIEWS)/pls_part.lef $(PART_VIEWS)/pls_part_SS.lib $(PART_VIEWS)/pls_part_SS.latency &: $(PART_VIEWS)/views_SS.sha
 	$(call layout_stage,CORNER=SS $(PART_VIEW_ENV),flow/part_abstract.tcl,$(PART_PLACE_DIR)/logs/abstract_SS.log)
 
 $(PART_VIEWS)/pls_part_TT.lib: $(PART_VIEWS)/views_TT.sha
@@ -136,7 +136,7 @@ ir-estimate: place-part place-top
 
 # top back end, repaired in every mode at SS and FF
 TOP_REPAIR_FLOW = $(TOP_FLOW) flow/top_scenes.tcl flow/steps.tcl $(LAYOUT_HOOKS) constraints/pls_top_shift.sdc \
-  constraints/pls_top_capture.sdc $(PART_VIEWS)/pls_part_FF.lib
+  constraints/pls_top_capture.sdc $(PART_VIEWS)/pls_part_FF.lib $(PART_VIEWS)/pls_part_SS.latency
 $(eval $(call stage_rules,$(TOP_PLACE_DIR),cts,$(TOP_PLACE_DIR)/place_detail.odb $(TOP_REPAIR_FLOW) flow/top_scan.tcl flow/scan_stitch.tcl,$(TOP_ENV),flow/top_cts.tcl))
 $(eval $(call stage_rules,$(TOP_PLACE_DIR),grt,$(TOP_PLACE_DIR)/cts.odb $(TOP_REPAIR_FLOW),$(TOP_ENV),flow/top_groute.tcl))
 $(eval $(call stage_rules,$(TOP_PLACE_DIR),drt,$(TOP_PLACE_DIR)/grt.odb $(TOP_REPAIR_FLOW),$(TOP_ENV),flow/top_droute.tcl))

@@ -19,6 +19,10 @@ set tap_master TAPCELL_ASAP7_75t_R
 # repair must not bring back plain flops, which would leave the scan chains
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL*}
 
+# the kit's delay cells are freed from the bar on weak cells, so that hold repair pads a
+# port input with one cell in place of four buffers
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 # floorplan
 set aspect_ratio 1.5
 set core_margin 2.16
@@ -93,10 +97,17 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
 set clock_cluster_size 20
 set clock_cluster_diameter 40
-set clock_max_slew 60
+# the aim leaves 10 ps of the 60 ps limit at the clock pins for routing and the typical corner
+set clock_max_slew 50
 
-# repair behind the tree, in ps
+# repair behind the tree, in every mode, in ps
+set modes {func shift capture}
+set fast_corner FF
 set hold_margin 10
+
+# on the global routes hold is repaired to part of its margin, and the extracted wires
+# decide where the rest is needed
+set global_route_hold_margin 5
 set setup_margin 5
 
 # routing and finish

@@ -7,8 +7,12 @@ proc clock_tree_limits {} {
 proc repair_settings {} {
 }
 
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin
+}
+
 proc repair_extracted {hold_margin setup_options} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  extract_for_timing $::results/reports/extracted.spef
   global_route -start_incremental
   repair_timing -setup {*}$setup_options
   repair_timing -hold -hold_margin $hold_margin

@@ -67,7 +67,12 @@ report_scenes $results/reports/grt_before_repair.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+
+# the kit's delay cells serve hold repair alone
+unset_dont_use [get_lib_cells $hold_delay_cells]
+repair_hold $global_route_hold_margin
+set_dont_use [get_lib_cells $hold_delay_cells]
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $results/reports/grt_congestion_final.rpt

@@ -1,7 +1,4 @@
 # every mode at the slow and the fast corner in one session, for repair behind the clock tree
-set modes {func shift capture}
-set fast_corner FF
-
 set slow_libraries [lmap library [get_libs *] {get_name $library}]
 foreach vt $threshold_flavors {
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_${fast_corner}_nldm_211120.lib.gz
@@ -34,16 +31,3 @@ set_dont_use $dont_use
 
 source flow/steps.tcl
 repair_settings
-
-# worst setup and hold of every scene
-proc report_scenes {file} {
-  set report [open $file w]
-  foreach scene [sta::scenes] {
-    set name [$scene name]
-    puts $report [format "%-12s setup %8.2f  hold %8.2f" $name [worst_slack -max -scene $name] \
-      [worst_slack -min -scene $name]]
-  }
-  close $report
-  report_tns >> $file
-  report_tns -min >> $file
-}
