@@ -42,6 +42,14 @@ foreach mode $modes {
   read_sdc -mode $mode [string map [list _func _$mode] $constraints]
 }
 
+# the partitions' SRAMs have a typical view alone, and their own constraints, which are not
+# read here, derate them as the top's derate its staging macros
+foreach mode $modes {
+  set_mode $mode
+  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+  set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+}
+
 # parasitics after the scenes, so that every scene has them
 set partitions [lsort [lmap cell [get_cells -filter "ref_name == pls_part" *] {get_full_name $cell}]]
 read_spef $top_spef
