@@ -11,7 +11,7 @@ include tools/scan_sim_top.mk
 VERILATOR ?= verilator
 SIGNOFF ?= signoff
 FORCE:
-.PHONY: FORCE ci ci-simulation ci-flow signoff synth-part synth-top eq-part early early-part early-top \
+.PHONY: FORCE ci ci-simulation ci-flow signoff release synth-part synth-top eq-part early early-part early-top \
   check-placed-part check-design-files function-part function-top
 
 PART_RTL := $(shell python3 scripts/rtl_files.py pls_part 2>/dev/null)
@@ -97,7 +97,7 @@ early-top: build/pls_top/synth/pls_top.v | abstract-part
 # Every step runs, each into its own log, and the summary counts them.
 CI_SIMULATION = function-top function-part conv-test part-test tile-test bench-four-state
 CI_FLOW = check-design-files synth-part place-part check-placed-part eq-part early-part \
-  final-part scan-sim-part synth-top early-top check-floorplan
+  final-part scan-sim-part synth-top early-top check-floorplan check-pin-order check-pin-order-fault
 CI_LOGS = build/ci
 
 ci:
@@ -117,11 +117,19 @@ ci-simulation:
 ci-flow:
 	@$(call run_steps,$(CI_FLOW))
 
-# every level from a clean checkout, then the whole sign-off of each, outside CI
+# every level from a clean checkout, then the project's own checks and the whole sign-off
+# of each, outside CI; the runs are recorded in runs/signoff.csv
+SIGNOFF_DIR = build/signoff
+
 signoff:
-	rm -rf build/pls_part build/pls_top $(PART_PLACE_DIR) $(TOP_PLACE_DIR)
+	rm -rf build/pls_part build/pls_top $(PART_PLACE_DIR) $(TOP_PLACE_DIR) $(FLAT_DIR)
 	$(MAKE) final-part abstract-part final-top
-	$(MAKE) bench-four-state scan-sim-part scan-sim-top flat-timing
-	$(SIGNOFF) run signoff/pls_part.toml
-	$(SIGNOFF) run signoff/pls_top.toml
+	$(MAKE) bench-four-state scan-sim-part scan-sim-top flat-timing hold-buffers check-pin-order
+	$(SIGNOFF) run signoff/pls_part.toml --record --out $(SIGNOFF_DIR)/pls_part
+	$(SIGNOFF) run signoff/pls_top.toml --record --out $(SIGNOFF_DIR)/pls_top
 	$(MAKE) handoff
+
+# the release bars on the layouts that the sign-off target built
+release:
+	$(SIGNOFF) run signoff/pls_part.toml --release --out $(SIGNOFF_DIR)/release_pls_part
+	$(SIGNOFF) run signoff/pls_top.toml --release --out $(SIGNOFF_DIR)/release_pls_top

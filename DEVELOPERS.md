@@ -1,0 +1,39 @@
+# Working on BICHIR-PLS
+
+## Build folder
+
+Every result goes to `build/`, which is never committed. Make it a link to an empty folder
+outside the checkout before the first build, so that a fresh clone starts from nothing and
+the layouts do not fill the checkout's disk:
+
+    mkdir -p /var/cache/bichir/build
+    ln -sfn /var/cache/bichir/build build
+
+CI and the release run start from a clean checkout with an empty `build/`. A stage is
+redone when the content of its inputs, its settings or a tool's version changes, not when
+a file's date does (`scripts/stamp.sh`), so a kept `build/` is reused safely.
+
+## Commands
+
+| command | what it does | time on 8 threads |
+|---|---|---|
+| `make ci` | the test command: source checks, unit tests, synthesis, the partition to its routed views, early sign-off | 8 to 10 minutes |
+| `make final-part` | `pls_part` from synthesis to GDS | 2 minutes |
+| `make final-top` | `pls_top` from synthesis to GDS, with the partition's views | 6 minutes |
+| `make flat-timing` | timing across both levels, every mode at SS and FF | 2 minutes |
+| `make signoff` | everything from a clean `build/`: both layouts, the project's own checks, sign-off of both levels, the hand-off views | see the latest run record in `runs/` |
+
+Each layout stage saves its database (`build/pnr/LEVEL/STAGE.odb` and `.def`), and a
+changed input restarts the flow from the stage that reads it.
+
+## Sign-off runs
+
+Give every `signoff run` its own `--out` folder, because a run empties its folder first,
+and run one whole sign-off at a time. `--only slack,electrical` takes a few minutes and
+serves between layouts.
+
+## Threads
+
+The layout stages run on 8 threads (`tools/tools.mk`). Their results repeat exactly at a
+fixed thread count, so the count is fixed in the make include and not taken from the
+machine.
