@@ -80,7 +80,7 @@ reason = "outside pins of any timing, each entering its own two-flop reset synch
 scheme = "other"
 from = ["rst_n", "axil_rst_n"]
 modes = ["shift", "capture"]
-reason = "scan test bypasses the synchronizers and the tester drives both resets on clk"
+reason = "in scan test the tester drives both resets on clk, into the same synchronizers"
 
 [[allow]]
 what = "constant_output"
