@@ -7,7 +7,8 @@ proc clock_tree_limits {} {
 proc repair_extracted {hold_margin setup_options} {
   repair_routed_timing -hold_margin $hold_margin -repair_args $setup_options \
     -extract_args [list -ext_model_file $::platform/rcx_patterns.rules -exact] \
-    -route_args [list -droute_end_iter $::route_end_iteration]
+    -route_args [list -droute_end_iter $::route_end_iteration] \
+    -design_args [expr {[info exists ::slew_margin] ? [list -slew_margin $::slew_margin] : {}}]
 }
 
 # laypnr cures crosstalk on every net into or over a hardened block, which no sign-off limit
