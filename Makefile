@@ -125,6 +125,7 @@ signoff:
 	rm -rf build/pls_part build/pls_top $(PART_PLACE_DIR) $(TOP_PLACE_DIR) $(FLAT_DIR)
 	$(MAKE) final-part abstract-part final-top
 	$(MAKE) bench-four-state scan-sim-part scan-sim-top flat-timing hold-buffers check-pin-order
+	$(MAKE) flat-timing-fault flat-timing-balance-fault hold-buffers-fault check-pin-order-fault
 	$(SIGNOFF) run signoff/pls_part.toml --record --out $(SIGNOFF_DIR)/pls_part
 	$(SIGNOFF) run signoff/pls_top.toml --record --out $(SIGNOFF_DIR)/pls_top
 	$(MAKE) handoff

@@ -105,6 +105,10 @@ set modes {func shift capture}
 set fast_corner FF
 set hold_margin 10
 
+# sign-off's extraction read 11% more slew than the router's on an inverter tree of setup
+# repair, so repair keeps 15% of each slew limit in hand
+set slew_margin 15
+
 # on the global routes hold is repaired to part of its margin, and the extracted wires
 # decide where the rest is needed
 set global_route_hold_margin 5

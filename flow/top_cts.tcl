@@ -36,6 +36,13 @@ foreach bterm [$block getBTerms] {
       -location [list [um $x] [um $y]]
     incr port_buffers
   }
+
+  # setup repair takes out buffers that it finds in its way, those at the pins too
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+  }
 }
 puts "port buffers: $port_buffers"
 
@@ -328,7 +335,7 @@ report_clock_skew >> $results/reports/cts_latency.rpt
 report_placed_timing $results/reports/cts_before_repair.rpt
 
 # hold waits for the global routes, so that it is repaired once on wires that routing keeps
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose

@@ -65,7 +65,7 @@ report_scenes $results/reports/grt_before_repair.rpt
 
 # repair on the routes, then route the touched nets again
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 
 # the kit's delay cells serve hold repair alone
