@@ -132,3 +132,49 @@ this repository that covers the finding; the results of those runs are in the ru
        SS and FF, in repair and in flat timing.
      - sign-off timing in mode ``capture`` at SS and FF, and flat timing (run ``top-route-1``:
        capture hold met at both corners)
+   * - S5
+     - Synthesis builds the divider's select ``test_mode ? clk : divided`` with a consensus
+       term, through which timing sees ``clk`` reach ``clk_lite`` in ``func`` too; the
+       capture clock of ``clk_lite`` then came 51 ps late at FF, and repair padded about
+       2,100 paths of ``clk_lite`` for it.
+     - major
+     - The select is built from kit cells behind its wrapper (an inverter and an AND-OR),
+       so that ``test_mode`` blocks the unused input by case analysis.
+     - hold-buffer classes of ``top-route-2`` and ``top-route-3`` (``make hold-buffers``)
+   * - S6
+     - The partition's timing views were written from an extraction that the timer did not
+       see, so they had no wire delay: the view's clock tree paths read 118 to 156 ps at SS
+       where the extracted partition needs 151 to 222 ps, and its registers came 17 to 29 ps
+       after the top's in flat timing.
+     - major
+     - The views are timed on the extraction read back from its SPEF file.
+     - flat timing and its clock balance table, runs ``top-route-2`` and ``top-route-3``
+   * - S7
+     - Chains stitched by location alone hop between registers of different clock gates,
+       whose branches part near the root of the tree, so that skew and the derates'
+       pessimism left 4,016 shift hops short of hold (4,725 buffers).
+     - major
+     - The stitch keeps the flops of each clock source together within each 40 um tile, and
+       crosses sources once a tile.
+     - hold-buffer classes of ``top-route-3``, and the scan shift simulation of every chain
+   * - S8
+     - The divider flop, moved up the tree to align ``clk_lite`` with ``clk``, took its clock
+       from a trunk net, whose slow edge (59.0 ps at TT) left 1 ps of the clock-pin slew
+       limit.
+     - minor
+     - The divider flop is clocked through a buffer of its own, which takes the trunk net.
+     - sign-off check ``clocks``, run ``top-route-3``
+   * - S9
+     - The top's tree builder aims a partition's clock pin at the longest clock tree path of
+       its view, longer than the mean latency of its registers, so that with correct views the
+       partitions' registers came 18 to 26 ps before the top's.
+     - minor
+     - The partition's view brings the mean latency of its registers, and a buffer in front
+       of each partition's clock pin takes up the gap.
+     - flat timing's clock balance table, run ``top-route-3``
+   * - S10
+     - Flat timing read only the top's constraints, so the partitions' SRAMs, which have a
+       typical view alone, got the 5% derate of the cells and not their own 10%.
+     - minor
+     - Flat timing derates the partitions' SRAMs as their own constraints do.
+     - flat timing, run ``top-route-3``
