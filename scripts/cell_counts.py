@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
+"""Cell counts of a netlist by kind and threshold flavour."""
+import argparse
 import collections
 import re
-import sys
 
 flavours = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 kinds = [
@@ -25,7 +26,9 @@ def count(path):
 
 
 def main():
-    cells = count(sys.argv[1])
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist", help="gate-level Verilog netlist")
+    cells = count(parser.parse_args().netlist)
     total = sum(cells.values())
     by_kind = collections.Counter()
     by_flavour = collections.Counter()
