@@ -1,16 +1,16 @@
 name,figure,value
-pls_part,cell_area_um2,1839.66
+pls_part,cell_area_um2,1809.54
 pls_part,core_area_um2,8297.3
 pls_part,die_area_um2,9107.25
 pls_part,excepted_endpoints,0
 pls_part,exceptions,3
-pls_part,hold_slack_ns,0.013055
+pls_part,hold_slack_ns,0.012761
 pls_part,period_ns,0.943
-pls_part,power_mw,27.6215
-pls_part,setup_slack_ns,0.035704
+pls_part,power_mw,27.594
+pls_part,setup_slack_ns,0.049254
 pls_part,synth_cells,10054
 pls_part,timed_endpoints,15498
-pls_part,wire_length_um,99564.1
+pls_part,wire_length_um,100156
 pls_top,bench_rd_cycles_per_quad,1
 pls_top,bench_rd_latency_cycles,9
 pls_top,bench_rd_latency_min_cycles,9
@@ -26,16 +26,16 @@ pls_top,bench_tile_store_job_cycles_per_pixel,1.027
 pls_top,bench_wr16_cycles_per_quad,1
 pls_top,bench_wr8_cycles_per_quad,1
 pls_top,bench_wr_cycles_per_quad,1
-pls_top,cell_area_um2,6716.85
+pls_top,cell_area_um2,5971.22
 pls_top,core_area_um2,95036.4
 pls_top,die_area_um2,97776
 pls_top,excepted_endpoints,16
 pls_top,exceptions,12
-pls_top,hold_slack_ns,0.014007
+pls_top,hold_slack_ns,0.012263
 pls_top,max_delays_ns,0.943
 pls_top,period_ns,0.943
-pls_top,power_mw,160.443
-pls_top,setup_slack_ns,0.049337
-pls_top,synth_cells,27854
+pls_top,power_mw,159.213
+pls_top,setup_slack_ns,0.062354
+pls_top,synth_cells,27910
 pls_top,timed_endpoints,59657
-pls_top,wire_length_um,616315
+pls_top,wire_length_um,610385
