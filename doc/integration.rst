@@ -80,7 +80,7 @@ layer and position of every shader pin to a list, which is part of the hand-off 
      - M4 and M6 (west), M7 (south)
      - M5
    * - supply pins
-     - M9
+     - M8 and M9
      - M6
 
 The south pins east of the west edge of ``u_part1`` lie under partitions and reach the band
@@ -97,21 +97,30 @@ Hand-off views
    * - level
      - views
    * - ``pls_top``
-     - GDS with the partitions merged in, netlist, SPEF, the constraints of the three modes,
-       shader pin list
+     - GDS with the partitions merged in, netlist, SPEF, abstract LEF, Liberty at SS, TT and
+       FF, the constraints of the three modes, shader pin list
    * - ``pls_part``
      - GDS, netlist, SPEF, abstract LEF, Liberty at SS, TT and FF, the constraints of the
        three modes
 
-No abstract LEF or Liberty view of ``pls_top`` is written, so the chip times the block from
-its netlist, SPEF and constraints.
+The abstract LEF and the Liberty views of ``pls_top`` are written from the routed top of
+``top-route-3``, and each file names that run in its first line. The LEF gives the L outline
+as obstructions on every layer in use, M1 to M9 and the threshold implants, in two
+rectangles that leave the notch open. Its signal pins lie on the west (1,080) and south
+(536) edges, on the layers of the table above, and VDD and VSS each have pins on the M8 and
+the M9 straps. The Liberty views are timed on the router's extraction from the ``func``
+constraints without ``set_driving_cell``, because the view would count the clock port's
+driver into every arc. Each corner is written in a session of its own, so that no view takes
+the slow corner's clock-to-output. An arc whose path runs through a register-file macro is an
+estimate (section "Macros"). The chip may time the block from these views, or from its
+netlist, SPEF and constraints.
 
 Power
 -----
 
-The supply enters on the top's M9 straps, which are the block's only supply pins. M8 and M9
-carry power alone. M7 runs over the whole block and joins the partitions' M6 supply pins.
-The chip's grid must feed every M9 strap.
+The supply enters on the top's M9 straps. The abstract view also gives the M8 straps as
+supply pins, and M8 and M9 carry power alone. M7 runs over the whole block and joins the
+partitions' M6 supply pins. The chip's grid must feed every M9 strap.
 
 .. list-table:: Top grid (width and pitch in um, each pitch holding one VDD and one VSS strap)
    :header-rows: 1
@@ -127,7 +136,7 @@ The chip's grid must feed every M9 strap.
    * - M8
      - 1.6
      - 10.8
-     - power only
+     - power only, supply pins of the abstract view
    * - M9
      - 1.6
      - 21.6
@@ -150,25 +159,25 @@ grid, an estimate like the drops themselves.
      - limit
      - run
    * - power at the workload, whole block
-     - 160.4 mW
+     - 159.2 mW
      -
-     - ``top-route-2``
+     - ``top-route-3``
    * - of which macros and partitions
-     - 141.9 mW
+     - 141.8 mW
      -
-     - ``top-route-2``
+     - ``top-route-3``
    * - power at the workload, one partition
      - 27.6 mW
      -
-     - ``part-route-2``
+     - ``part-route-3``
    * - static drop, top grid
      - 1.16% (8.1 mV)
      - 2%
-     - ``top-route-2``
+     - ``top-route-3``
    * - static drop, inside a partition
      - 0.59%
      - 1%
-     - ``part-route-2``
+     - ``part-route-3``
 
 Sign-off counts each ``fakeram_256x64`` as 3.0 mW and each ``fakeregfile_128x64`` as
 2.0 mW, the values that *BICHIR-PLS specification*, section "Power and layers", assumes. The
@@ -199,9 +208,14 @@ It stops low while the core is in reset, and in both test modes it is ``clk`` it
      - 1,886 ps, ``clk`` in the test modes
      - all
 
-The tree reaches the partitions' clock pins early, by about the insertion delay of their
-own trees, so that their registers are clocked near the top's mean arrival. The skew below
-therefore spans the partitions' pins and the top's registers.
+Each partition's clock pin is driven from a leaf of the top's tree through a clock buffer of
+its own (``BUFx4_ASAP7_75t_L``). The partition's SS view brings the mean latency of its
+registers, 174.0 ps, and the buffer takes up what the tree leaves between that and the
+top's mean, so that the partitions' registers are clocked with the top's. Timed flat, their
+mean arrivals lie +1.8 to +9.1 ps from the top's at SS and -0.5 to +8.3 ps at FF
+(*BICHIR-PLS partition budgets*, section "Flat timing"). The divider flop is clocked through
+a buffer of its own near the root of the tree, so that ``clk_lite`` arrives with ``clk``.
+It is the earliest register of the top, and it sets the skew below.
 
 .. list-table:: Clock tree of the top, all at SS unless named
    :header-rows: 1
@@ -209,24 +223,25 @@ therefore spans the partitions' pins and the top's registers.
    * - figure
      - value
      - run
-   * - insertion delay of ``clk`` from the pin
-     - 346 ps
-     - ``top-route-2``
-   * - mean arrival at the top's registers, ``clk`` and ``clk_lite``
-     - 336 ps, 328 ps
-     - ``top-route-1``
-   * - skew, the partitions' clock pins included
-     - 270 ps
-     - ``top-route-2``
+   * - insertion delay of ``clk`` from the pin (sign-off's clock latency)
+     - 379.5 ps
+     - ``top-route-3``
+   * - mean arrival at the top's registers, ``clk`` and ``clk_lite`` (flat timing)
+     - 374.8 ps, 371.1 ps
+     - ``top-route-3``
+   * - skew of the top's registers, the divider flop included
+     - 221.4 ps
+     - ``top-route-3``
    * - port skew
-     - 13.7 ps
-     - ``top-route-2``
+     - 12.5 ps
+     - ``top-route-3``
    * - clock slew at the registers, TT
-     - 59.0 ps, limit 60 ps
-     - ``top-route-2``
-   * - insertion delay inside a partition (its routed views)
-     - 169 to 227 ps
-     - ``top-route-1``
+     - 27.0 ps, limit 60 ps
+     - ``top-route-3``
+   * - insertion delay inside a partition, shortest and longest clock tree path of its SS
+       view
+     - 151 to 222 ps
+     - ``part-route-3``
 
 The chip's tree must bring ``clk`` to the pin ahead of the shader core's registers on the
 ``sh_*`` ports and the L2's registers on the ``m_axi_*`` ports by the block's mean arrival,
@@ -273,18 +288,21 @@ before it.
 
 Budgets on ``clk`` count from the mean arrival of ``clk`` at the top's registers, macros and
 clock gates aside. The constraints take the register nearest that mean as the reference pin,
-so the reference moves with each layout (336 ps after the pin at SS in ``top-route-1``).
+so the reference moves with each layout (374.8 ps after the pin at SS in ``top-route-3``).
 Budgets of the register interface count from the edge of ``axil_clk`` at its own pin. Every
 input is driven by a ``BUFx2_ASAP7_75t_R`` and every output has a load of 10 fF.
 
 ``scan_en`` and ``test_mode`` are set as constants in every mode.
 
-The budgets are met in the sign-off of ``top-route-2``, with +49.3 ps of setup at SS and
-+14.0 ps of hold at FF, and in flat timing across both levels in ``top-route-1``, with
-+29.5 ps and +1.4 ps. Paths through the macros count as estimates there. The thinnest margin
-is flat hold at the shader outputs (``sh_rsp_data[303]``), so a register of the shader core
-on ``sh_rsp_*`` that is clocked after the reference edge, or needs hold time of its own, can
-fail hold.
+The budgets are met in the sign-off of ``top-route-3``, with +62.4 ps of setup at SS and
++12.3 ps of hold at FF, and in flat timing across both levels of the same layout, with
++38.45 ps of setup at SS and +11.82 ps of hold at FF in every mode. Paths through the macros
+count as estimates there. The thinnest margin, flat hold at FF, lies on a scan hop inside
+the partitions and at no port. Flat timing reports the worst paths of each group alone, so
+the shader outputs of the same layout were timed flat once more outside sign-off, by the same
+script with a report of those ends added. Hold there has +34.3 ps at FF
+(``sh_rsp_data[178]``). A register of the shader core on ``sh_rsp_*`` that is clocked after
+the reference edge, or needs hold time of its own, may take no more than that in all.
 
 Resets
 ------
@@ -377,19 +395,19 @@ input inverted. No lockup latch is used.
    * - ``2p``, ``2p + 1`` (0 to 7)
      - partition ``u_part<p>``, its chains 0 and 1
      - 1,161 each
-     - ``part-route-1``
+     - ``part-route-3``
    * - 8, 9, 10
      - the top's own registers
      - 2,210 each
-     - ``top-route-1``
+     - ``top-route-3``
    * - 11
      - the top's own registers
      - 2,211
-     - ``top-route-1``
+     - ``top-route-3``
 
 Sign-off compares the netlist with the RTL at ``scan_en`` 0, so the chains are checked by
 the shift simulation of all twelve chains on the routed netlists alone, which passed in
-``top-route-1``.
+``top-route-3``.
 
 Cells
 -----
@@ -403,18 +421,21 @@ Cells
      - ``pls_part``
      - run
    * - placed cells (no fill, decap or tap)
-     - 46,790
-     - ``top-route-2``
-     - 12,263
-     - ``part-route-2``
+     - 37,888
+     - ``top-route-3``
+     - 11,808
+     - ``part-route-3``
    * - hold buffers among them
-     - 11,486
-     - ``top-route-1``
-     - 1,133 from repair after the clock tree
-     - ``part-route-2``
+     - 2,531
+     - ``top-route-3``
+     - 1,367
+     - ``part-route-3``
 
-The top's hold buffers have not been traced to their paths. They bring its placed cells over
-the ceiling of 36,000 that the floorplan assumed.
+``make hold-buffers`` traces every hold buffer of the top to the path that it serves, and
+*Hold buffers, clock balance and margins* gives their classes for ``top-route-3``. The top's
+placed cells stand 1,888 over the 36,000 that the floorplan assumed, fewer than its hold
+buffers. Sign-off's size check, which leaves buffers and ties aside, counts 27,804 cells,
+under the 36,000 planned and its limit of 54,000.
 
 Macros
 ------
@@ -430,6 +451,6 @@ layout. The following rest on those views:
 * The macros are empty cells in the GDS and black boxes in DRC and LVS, so their DRC and LVS
   were not checked.
 
-The DRC deck also ran on sampled windows (203 of 1,014 at the top in ``top-route-1``, 36 of
-99 in the partition, *First routed partition*), and left unjudged the markers of rules that
+The DRC deck also ran on sampled windows (203 of 1,014 at the top in ``top-route-3``, 36 of
+99 in the partition in ``part-route-3``), and left unjudged the markers of rules that
 stock blocks break too. The chip's own DRC and LVS, with the real macros, decide.
