@@ -301,15 +301,72 @@ partition SPEF cut after its first 200 nets.
      - both levels flat, ``shift`` and ``capture``
      -
      - +32.7 ps at SS, +13.2 ps at FF
+   * - ``part-route-3``
+     - partition alone, to its budgets (sign-off)
+     - +49.3 ps
+     - +12.8 ps at FF, every mode
+   * - ``top-route-3``
+     - top on the partition's views (sign-off)
+     - +62.4 ps
+     - +12.3 ps at FF, every mode
+   * - ``top-route-3``
+     - both levels flat, ``func``
+     - +38.45 ps
+     - +30.23 ps at SS, +11.82 ps at FF
+   * - ``top-route-3``
+     - both levels flat, ``shift`` and ``capture``
+     -
+     - +30.23 ps at SS, +11.82 ps at FF
 
-Every flat scene passes, and ``top-route-2`` has the layout of ``top-route-1``. The worst
-flat hold, +1.4 ps, is at the shader outputs (``sh_rsp_data[303]``), not on a link. Timed
-flat, the mean arrival that the budgets count from takes in the partitions' registers too,
-so the reference pin is one of ``u_part3``'s, at 245 ps, and output hold has about 13 ps
-less than in the top's sign-off.
+``top-route-2`` has the layout of ``top-route-1``. Every flat scene of ``top-route-3``
+passes. Its worst flat hold, +11.82 ps at FF in every mode, is a scan hop inside the
+partitions, from ``u_issue.shader_wb_bank[1]`` to the SI pin of
+``u_pack.g_channel[0].u_channel.a_significand[22]``, the same in ``u_part0``, ``u_part2``
+and ``u_part3``. The two flops sit behind different clock gates. Its worst flat setup,
++38.45 ps at SS, is inside the partitions too, from ``u_outq.first[130]`` to
+``u_unpack.g_channel[1].u_channel.a_exponent[3]`` in ``u_part1``, ``u_part2`` and
+``u_part3``. Neither is on a link.
+
+Timed flat, the mean arrival that the budgets count from takes in the partitions' registers
+too, and since these now lie within 10 ps of the top's, it moves by about 2 ps: 377.2 ps at
+SS and 228.3 ps at FF, against 374.8 ps and 226.1 ps for the top's registers alone. Flat
+timing reads the constraints before the parasitics, so the reference pin is chosen on the
+tree without its wires. At SS it is ``u_part1/u_issue.u_arbiter.tile_wait[0]``, 4.3 ps
+after the mean on the wires, and at FF
+``u_tile.u_reorder.g_partition[2].g_entry[1].g_half[1].half[12]``, 6.7 ps before it. Hold at
+the shader outputs, +34.3 ps at FF flat, is 1.8 ps less than on the top alone with the
+partition's views (+36.1 ps). Both figures were timed outside sign-off, the flat one by the
+flat timing script with a report of the shader ends added, because the flat report holds
+only the three worst paths of each group.
 
 Every slack of a path through a macro is an estimate, because it rests on the macro's
-typical-only view. Flat timing reads the top's constraints alone, which derate the staging
-macros by 10% but leave the partitions' SRAMs at the common 5%. The flat record gives the
-worst path of each scene only, so the slack of each link in each of the four copies is not
-recorded.
+typical-only view. Flat timing derates the partitions' SRAMs by 10% early and late, as
+their own constraints do, and the top's constraints derate the staging macros by as much.
+The flat record gives the worst paths of each scene only, so the slack of each link in each
+of the four copies is not recorded.
+
+Flat timing also writes a table of the clock arrival at the register clock pins of the top
+and of each placed partition, in ``func`` at SS and at FF, and fails a partition whose mean
+lies more than 30 ps from the mean of the top's registers on ``clk``.
+``make flat-timing-balance-fault`` shows a limit of 0 ps fail every partition.
+
+.. list-table:: Partitions' mean clock arrival from the top's, ``top-route-3``
+   :header-rows: 1
+
+   * - partition
+     - SS
+     - FF
+   * - ``u_part0``
+     - +9.1 ps
+     - +8.3 ps
+   * - ``u_part1``
+     - +4.4 ps
+     - +4.8 ps
+   * - ``u_part2``
+     - +1.8 ps
+     - -0.5 ps
+   * - ``u_part3``
+     - +2.7 ps
+     - +3.6 ps
+
+Each partition's port registers lie about 2 ps after its other registers.
