@@ -7,8 +7,8 @@ controls, and ``clk`` and ``rst_n`` mid-edge. The ports and their protocol are d
 *BICHIR-PLS interface*, sections "Shader request port" and "Shader response port". This page
 gives where each pin lies and what the core must do on its side of the edge.
 
-The figures come from the floorplan of run ``top-route-1``, whose layout ``top-route-2``
-signed off, and from its routed top, unless a row names another source.
+The figures come from the floorplan and the routed top of run ``top-route-3``, unless a row
+names another source.
 
 Pin order file
 --------------
@@ -169,11 +169,14 @@ from the top's ``clk`` pin at SS, TT and FF, so the core can also be timed again
 directly.
 
 The top's own share leaves margin at the shader pins. The figures below were measured on the
-routed top of ``top-route-1`` with the router's extraction and the ``func`` constraints,
-outside sign-off. For the same layout the integration notes give 336 ps of mean arrival at
-SS.
+routed top of ``top-route-3`` outside sign-off, in one session a corner. Each session read
+the routed database, the router's extraction from its SPEF file, the kit's Liberty files
+and the partition's view of its corner, and then the ``func`` constraints, so that the
+reference pin was chosen at the mean arrival on the extracted wires. The slacks are the
+worst of the paths from the ``sh_*`` inputs and of the paths to the ``sh_*`` outputs. The
+mean arrival is that of ``clk`` at the top's registers, macros and clock gates aside.
 
-.. list-table:: Top's side of the shader port, ``top-route-1`` layout
+.. list-table:: Top's side of the shader port, ``top-route-3`` layout
    :header-rows: 1
 
    * - corner
@@ -183,26 +186,29 @@ SS.
      - hold slack, inputs
      - hold slack, outputs
    * - SS
-     - 338.5 ps
-     - +51.2 ps
-     - +165.4 ps
-     - +68.0 ps
-     - +72.7 ps
+     - 374.8 ps
+     - +122.2 ps
+     - +146.5 ps
+     - +65.8 ps
+     - +74.0 ps
    * - TT
-     - 252.4 ps
-     - +217.4 ps
-     - +322.5 ps
-     - +39.2 ps
+     - 279.7 ps
+     - +258.5 ps
+     - +299.3 ps
+     - +39.9 ps
      - +56.8 ps
    * - FF
-     - 204.1 ps
-     - +304.9 ps
-     - +397.6 ps
-     - +28.2 ps
-     - +35.0 ps
+     - 226.2 ps
+     - +336.2 ps
+     - +380.0 ps
+     - +23.0 ps
+     - +36.1 ps
 
-Timed flat with both levels, the partitions' registers count into the mean arrival, the
-reference edge moves later, and hold at the shader outputs has 1.4 ps left at FF
-(*BICHIR-PLS integration notes*, section "Port budgets"). A core register on ``sh_rsp_*``
-clocked after the edge, or with hold time of its own, can therefore fail hold unless it gets
-delay in front of it.
+Timed flat with both levels, the partitions' registers count into the mean arrival too, and
+hold at the shader ports of ``top-route-3`` has +34.3 ps left at the outputs
+(``sh_rsp_data[178]``) and +18.7 ps at the inputs (``sh_req_data[305]``), both at FF. The
+report of flat timing holds only the worst paths of each group, none of them at a shader
+port, so these two come from a flat session of the same layout outside sign-off
+(*BICHIR-PLS partition budgets*, section "Flat timing"). A core register on ``sh_rsp_*``
+clocked after the edge, or with hold time of its own, must stay within the first figure, or
+get delay in front of it.
