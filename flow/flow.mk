@@ -62,9 +62,10 @@ $(PART_PLACE_DIR)/final.gds: $(PART_PLACE_DIR)/final.gds.sha
 	klayout -zz -r flow/gds_merge.py -rd def_file=$(PART_PLACE_DIR)/final.def -rd gds_file=$@ \
 	  -rd macro_lefs="$(PART_MACRO_LEFS)" > $(PART_PLACE_DIR)/logs/gds_merge.log 2>&1 || { cat $(PART_PLACE_DIR)/logs/gds_merge.log; exit 1; }
 
-# the views come from the routed partition once it exists, else from its placement; one
-# session a corner, so that each view has its own corner's delays
-PART_VIEW_STAGE ?= $(if $(wildcard $(PART_PLACE_DIR)/final.odb),final,place_detail)
+# The views come from the routed partition, one session a corner, so that each view has its
+# own corner's delays. The stage is named outright: a test of whether final.odb exists is
+# made when make reads this file, and in a clean build it named the placement.
+PART_VIEW_STAGE ?= final
 PART_VIEW_ENV = VIEW_STAGE=$(PART_VIEW_STAGE) $(PART_ENV)
 
 $(PART_VIEWS)/views_%.sha: $(PART_PLACE_DIR)/$(PART_VIEW_STAGE).odb FORCE
