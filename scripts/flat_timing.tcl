@@ -31,16 +31,30 @@ read_verilog $part_netlist
 read_verilog $top_netlist
 link_design -hier -no_black_boxes pls_top
 
-# scenes come first, so that the port budgets find the tree's arrivals when the
-# constraints are read
+# scenes come first, so that every scene has the parasitics, and the parasitics before the
+# constraints, so that the port budgets take their reference register on the extracted tree
 foreach mode $modes {
   set_mode $mode
   define_scene ${mode}_$corner -mode $mode -liberty [lmap library [get_libs *] {get_name $library}]
 }
+
+proc read_parasitics {} {
+  read_spef $::top_spef
+  foreach partition $::partitions {
+    read_spef -path $partition $::part_spef
+  }
+}
+
+set partitions [lsort [lmap cell [get_cells -filter "ref_name == pls_part" *] {get_full_name $cell}]]
+read_parasitics
+
+# the parasitics are read again after the constraints, because a load that they set is timed
+# wrongly until then
 set ::clock_tree_built 1
 foreach mode $modes {
   read_sdc -mode $mode [string map [list _func _$mode] $constraints]
 }
+read_parasitics
 
 # the partitions' SRAMs have a typical view alone, and their own constraints, which are not
 # read here, derate them as the top's derate its staging macros
@@ -50,12 +64,6 @@ foreach mode $modes {
   set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 }
 
-# parasitics after the scenes, so that every scene has them
-set partitions [lsort [lmap cell [get_cells -filter "ref_name == pls_part" *] {get_full_name $cell}]]
-read_spef $top_spef
-foreach partition $partitions {
-  read_spef -path $partition $part_spef
-}
 
 set report [open $report_file w]
 set failures 0
