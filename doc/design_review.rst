@@ -178,3 +178,10 @@ this repository that covers the finding; the results of those runs are in the ru
      - minor
      - Flat timing derates the partitions' SRAMs as their own constraints do.
      - flat timing, run ``top-route-3``
+   * - S11
+     - Flat timing read the constraints before the parasitics, so the port budgets took their
+       reference register on a tree without wires, 4.3 ps after the mean at SS and 6.7 ps
+       before it at FF.
+     - minor
+     - The parasitics are read first, and again after the constraints.
+     - flat timing on the layouts of ``top-route-3`` (worst slacks unchanged)
