@@ -256,7 +256,7 @@ Drivers and loads
 -----------------
 
 Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output has a 10 fF load, at both
-levels. The partition's timing views are written from the same constraints without the
+levels. The timing views of both levels are written from the same constraints without the
 ``set_driving_cell`` line, because the view would count the clock port's driver into every
 arc.
 
