@@ -213,11 +213,9 @@ Coverage and mutants
 --------------------
 
 Coverage and mutants are judged by the sign-off command over every run of each level's
-bench, with the default draw of mutants. The figures below come from
-``signoff run signoff/NAME.toml --only coverage`` and
-``signoff run signoff/NAME.toml --only lock,design,bench,mutants`` on ``pls_top`` and
-``pls_part``, and CI repeats the mutant runs of both levels (``make function-top`` and
-``make function-part``). The partition's figures come from the partition bench's six runs.
+bench, with the default draw of mutants. The figures below come from the whole sign-off
+runs ``part-route-3`` and ``top-route-3``, and CI repeats the coverage and mutant runs of
+both levels (``make function-top`` and ``make function-part``). The partition's figures come from the partition bench's six runs.
 
 .. list-table::
    :header-rows: 1
@@ -228,8 +226,8 @@ bench, with the default draw of mutants. The figures below come from
      - mutants, all modules
      - mutants, control logic
    * - ``pls_top``
-     - 99.9 % (1,234 of 1,235)
-     - 99.3 % (566 of 570)
+     - 99.9 % (1,238 of 1,239)
+     - 99.5 % (570 of 573)
      - 30 of 30
      - 18 of 20
    * - ``pls_part``
@@ -240,9 +238,8 @@ bench, with the default draw of mutants. The figures below come from
 
 No code is excluded. What stays uncovered is the default arm of the converters' format
 decode, which takes only the codes 13 to 15 that the top refuses in every descriptor, the
-saturation of the tile wait counter at 15, which the wait bound of 7 keeps out of reach, the
-``test_mode`` arm of the divided-clock mux, and the hold of the tile engine's converter
-stages. A load holds its converter only when the partitions' tile ports wait behind shader
+saturation of the tile wait counter at 15, which the wait bound of 7 keeps out of reach, and
+the hold of the tile engine's converter stages. A load holds its converter only when the partitions' tile ports wait behind shader
 traffic on its own banks, and the bench sends no request to the buffer of a load.
 
 No survivor can be told apart at the ports, for the reasons below. The proof behind the
