@@ -327,9 +327,9 @@ merge multiplexer sits next to its own pins. From south to north the west edge h
    ``sh_rsp_quad``, ``sh_rsp_ready``, ``sh_rsp_tag``, ``sh_rsp_valid``, ``sh_rsp_var``)
 5. bits 64 to 127, as in item 1
 
-Bits of a bus rise with the position. The pins alternate between M4 and M6. The floorplan
-stage writes each pin's layer and height to ``shader_pins.txt``, which is the list handed to
-the core team.
+Bits of a bus rise with the position. The pins alternate between M4 and M6. The pin order
+that the core team gets is the generated file ``doc/shader_pin_order.txt``,
+which sign-off holds to the one that the final top brings (*BICHIR-PLS shader port*).
 
 Power grid
 ----------
@@ -444,33 +444,35 @@ The threshold flavour of each flop is kept.
 Scan chains
 ~~~~~~~~~~~
 
-The chains are stitched by location at the start of the clock tree stage, before any clock
-or hold buffer exists. Each ``scan_in[i]`` and ``scan_out[i]`` pair is one chain, except
-that a level whose other scan ports serve its blocks names its own chains. The flops
-are sorted along the edge that holds the scan pins and cut into equal slices, one a chain,
-in the order of the chains' pins. Each slice is cut again into an even number of strips
-about 10 um wide, and the chain runs away from the pin edge in the first strip and back in
-the next, so that it ends at the edge. The last strip is the one nearest the pins, because
-``scan_out`` is timed in every mode, while ``scan_in`` reaches its first flop only in the
-test modes. A flop whose D comes straight from an input port, such as a synchronizer's
-first stage, never ends a chain. The ``scan_out`` port keeps the buffer that synthesis put
+The chains are stitched at the start of the clock tree stage, before any clock or hold
+buffer exists. Each ``scan_in[i]`` and ``scan_out[i]`` pair is one chain, except that a
+level whose other scan ports serve its blocks names its own chains. A shift hop between
+flops of two clock gates crosses branches of the tree that part near its root, where skew
+and the derates' pessimism cost hold buffers, so the order keeps the flops of each clock
+source together. The clock source of a flop is its clock gate, or its clock net where no
+gate drives it. The die is cut into tiles of 40 um, which are taken in a serpentine along
+the edge that holds the scan pins, away from it in one column and back in the next. Within
+a tile the flops of each source follow each other, in strips of 10 um that run alternately
+away from the edge and back. The order is then cut into equal runs, one a chain, in the
+order of the chains' pins. A flop whose D comes straight from an input port, such as a
+synchronizer's first stage, never ends a chain. The ``scan_out`` port keeps the buffer that synthesis put
 behind the tie cell, now fed by the chain's last QN.
 
-.. list-table:: Partition chains, run of ``make cts-part``
+.. list-table:: Partition chains, run ``part-route-3``
    :header-rows: 1
 
    * - chain
      - flops
      - wire from pin to pin (Manhattan)
-     - strips
+     - hops between clock sources
    * - 0
      - 1,161
-     - 3,918 um
-     - 4
+     - 4,061 um
+     - 24
    * - 1
      - 1,161
-     - 3,475 um
-     - 4
+     - 4,093 um
+     - 31
 
 Every flop is an ``SDFH`` with only QN, so each stage inverts and a chain of odd length gives
 back its input inverted. ``make scan-sim-part`` shifts a random stream through both chains
@@ -588,32 +590,31 @@ constraints are read again once ``::clock_tree_built`` is set.
 
 Each partition's ``scan_out[1:0]`` takes over the port buffers of ``scan_out[2p+1:2p]``,
 which the RTL ties low, so ``scan_in[2p+1:2p]`` runs through ``u_part<p>`` alone. The
-top's own chains are stitched by location as in the partition, one for each of
-``scan_in[11:8]``:
+top's own chains are stitched as in the partition, one for each of ``scan_in[11:8]``:
 
-.. list-table:: Top chains, run of ``make cts-top``
+.. list-table:: Top chains, run ``top-route-3``
    :header-rows: 1
 
    * - chain
      - flops
      - wire from pin to pin (Manhattan)
-     - strips
+     - hops between clock sources
    * - 8
      - 2,210
-     - 8,543 um
-     - 2
+     - 7,574 um
+     - 61
    * - 9
      - 2,210
-     - 9,219 um
-     - 2
+     - 8,009 um
+     - 53
    * - 10
      - 2,210
-     - 5,601 um
-     - 12
+     - 7,090 um
+     - 45
    * - 11
      - 2,211
-     - 4,149 um
-     - 18
+     - 10,306 um
+     - 113
 
 The divider flop's QN is the root of ``clk_lite``, where repair adds no hold buffer, so the
 chain leaves it through a ``BUFx2`` of its own. ``make scan-sim-top`` shifts through all
@@ -621,19 +622,31 @@ twelve chains of the routed top, the partitions' netlists included, and must fai
 with one SI tied low.
 
 The tree starts at the west ``clk`` pin and is built with the partition's cells and skew
-limit, at a slew aim of 60 ps, in clusters of at most 20 sinks within 40 um. The
-partitions' ``clk`` pins are sinks that carry the insertion delay of their routed views
-(169 to 227 ps at SS), so each partition's registers see their clock near the top's mean
-arrival, from which the link budgets count. The staging macros are taken off ``clk``
-while the tree is built and each gets a ``BUFx12f`` beside its clock pins, fed from the net
-above the nearest ungated leaf.
+limit, at a slew aim of 50 ps at SS, in clusters of at most 20 sinks within 40 um. The
+partitions' ``clk`` pins are sinks that carry the insertion delay of their routed views.
+The tree builder aims a partition's pin at the longest clock tree path of its view, which
+is longer than the mean latency of the partition's registers, so the SS view brings that
+mean too, and a clock buffer in front of each partition's ``clk`` pin takes up the gap in
+the size whose delay comes nearest. Flat timing's balance table (``make flat-timing``)
+shows the result. The staging macros are taken off ``clk`` while the tree is built and each
+gets a ``BUFx12f`` beside its clock pins, fed from the net above the nearest ungated leaf.
 
 ``clk_lite`` runs through the divider flop's clock to output, the select gate and a tree of
-its own, which put its registers about 250 ps after ``clk``'s on an ordinary leaf. The
-stage moves the divider flop's clock up the tree to the net whose arrival makes up that
-difference, measures again, and keeps the best net tried. In ``test_mode`` the select gate
-passes ``clk`` itself. Sign-off reads a mean arrival of 336 ps for ``clk`` and 328 ps for
-``clk_lite`` at SS.
+its own, which put its registers about 240 ps after ``clk``'s on an ordinary leaf. The
+divider flop is clocked through a buffer of its own, since the tree's high nets have its
+slowest edges, and the cells from the flop to the select gate take the tree's LVT flavour,
+so that ``clk_lite`` follows ``clk`` from corner to corner. The stage tries the tree nets
+whose arrival comes nearest to what makes up the difference as the input of that buffer,
+judges each by the larger of the gaps at SS and FF, and keeps the best. The select gate is
+an inverter and an AND-OR cell of the kit behind the divider's wrapper, so that case
+analysis on ``test_mode`` blocks the unused clock. In ``test_mode`` it passes ``clk``
+itself.
+
+Hold is repaired once, on the global routes, and only where it is missed by the 5 ps asked
+there, with the kit's delay cells (``HB1xp67`` to ``HB4xp67``) freed for that repair alone.
+The repair on the extracted wires then pads what still lacks the 10 ps margin. The session
+holds SS and FF together. ``make hold-buffers`` traces every hold buffer to the path it
+serves (run record *Hold buffers, clock balance and margins*).
 
 Before global routing, the buffers and inverters behind each pin under a partition, up to
 three deep, move into the band straight north of the pin. Those pins are reached on M7

@@ -297,3 +297,17 @@ report, a review or a failing test, and is recorded in the run records.
    * - ``pls_part`` pin side
      - the north edge of the unflipped partition (the south edge of ``u_part0``, which is
        placed flipped)
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - module
+     - change
+     - reason
+     - record
+   * - ``pls_clock_div``
+     - the select of ``clk_div`` is an ``INVx2`` and an ``AO22x2`` of the kit in place of
+       ``test_mode ? clk : divided``; the function is unchanged
+     - the synthesized select kept a consensus term through which timing saw ``clk`` reach
+       ``clk_lite`` in ``func``, and hold repair padded about 2,100 paths for it
+     - *Hold buffers, clock balance and margins* (``top-route-3``)
