@@ -119,3 +119,25 @@ and the diagnosis.
      - 0
      - 1,840
      - *First routed partition*
+   * - part-route-3
+     - 83b3dbf
+     - ``pls_part``
+     - sign-off passed, whole run from a clean checkout, release bars passed
+     - +49.3
+     - 0
+     - +12.8 (FF)
+     - 0
+     - 0
+     - 1,810
+     - *Whole sign-off run from a clean checkout, and release 1.0*
+   * - top-route-3
+     - 83b3dbf
+     - ``pls_top``
+     - sign-off passed, whole run from a clean checkout, release bars passed
+     - +62.4
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 5,971
+     - *Hold buffers, clock balance and margins*; *Whole sign-off run from a clean checkout, and release 1.0*
