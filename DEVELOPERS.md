@@ -17,11 +17,13 @@ a file's date does (`scripts/stamp.sh`), so a kept `build/` is reused safely.
 
 | command | what it does | time on 8 threads |
 |---|---|---|
-| `make ci` | the test command: source checks, unit tests, synthesis, the partition to its routed views, early sign-off | 8 to 10 minutes |
-| `make final-part` | `pls_part` from synthesis to GDS | 2 minutes |
-| `make final-top` | `pls_top` from synthesis to GDS, with the partition's views | 6 minutes |
-| `make flat-timing` | timing across both levels, every mode at SS and FF | 2 minutes |
-| `make signoff` | everything from a clean `build/`: both layouts, the project's own checks, sign-off of both levels, the hand-off views | see the latest run record in `runs/` |
+| `make ci` | the test command: source checks, unit tests, synthesis, the partition to its routed views, early sign-off, floorplan and pin-order checks | 6.5 minutes from a fresh clone |
+| `make final-part` | `pls_part` from synthesis to GDS | under 1 minute |
+| `make final-top` | `pls_top` from synthesis to GDS, with the partition's views | 4 to 5 minutes |
+| `make flat-timing` | timing across both levels, every mode at SS and FF, with the clock balance table | 1 minute |
+| `make hold-buffers` | the top's hold buffers traced to their paths and classed | under 1 minute |
+| `make signoff` | everything from a clean `build/`: both layouts, the project's own checks, sign-off of both levels, the hand-off views | 22 minutes (run record *Whole sign-off run from a clean checkout, and release 1.0*) |
+| `make release` | the release bars of both levels on the layouts of `make signoff` | 15 minutes |
 
 Each layout stage saves its database (`build/pnr/LEVEL/STAGE.odb` and `.def`), and a
 changed input restarts the flow from the stage that reads it.
