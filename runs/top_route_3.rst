@@ -1,8 +1,8 @@
 Hold buffers, clock balance and margins
 =======================================
 
-The routed top of ``top-route-2`` carried 11,486 hold buffers among its placed cells, and
-nobody had traced them. ``make hold-buffers`` now follows every chain of hold buffers from its
+The routed top of ``top-route-2`` carried 11,486 hold buffers among its placed cells, which
+had not been traced. ``make hold-buffers`` now follows every chain of hold buffers from its
 first buffer to the pins that it serves, finds the worst hold path through it in every mode
 at SS and at FF, and takes the delay of the chain on that path off its slack. What is left,
 with the 10 ps margin of repair, is what the path lacks without the chain. Each chain is
@@ -54,7 +54,7 @@ Each row is one pair of path ends. A register is ``gated`` behind a clock gate, 
 ``clk`` with no gate, ``divided`` on ``clk_lite``, and ``SI`` is its scan input. "Lacking" is
 what the path would lack of the 10 ps margin without its chain, so a negative value means
 that the chain was not needed on the final wires. Classes under 30 buffers are left out of
-this table (149 buffers in 13 classes).
+this table (108 buffers in 12 classes).
 
 .. list-table:: ``top-route-2``, 11,486 hold buffers
    :header-rows: 1
@@ -353,7 +353,7 @@ Three classes hold nearly all that stays, and their delay is real:
      hold68277 HB3xp67, hold68278 HB2xp67, hold68391 HB1xp67: 119.8 ps, slack 74.2 ps
 
   The L2 and register-interface inputs (``m_axi_``, ``s_axil_``) follow for the same reason.
-- The staging macros' inputs, 374 buffers. The macros' view asks 50 ps of hold at every pin,
+- The staging macros' inputs, 375 buffers. The macros' view asks 50 ps of hold at every pin,
   against a launch that is at most a few picoseconds before the macro's clock. The chains'
   first buffers lie within 17 um of their macro's origin (median, 57 um at most), on the
   macro's side of the wire.
@@ -361,9 +361,9 @@ Three classes hold nearly all that stays, and their delay is real:
   cells, which lacks 143 ps at SS because the divider flop takes its clock near the root of
   the tree, to align ``clk_lite``.
 
-The rest, 363 chains under "none", are paths that needed their chain on the global routes
-and no longer on the extracted wires. Taking them out would need a removal pass on the routed
-top, which was not tried.
+The 243 chains under "none" (308 buffers) are paths that needed their chain on the global
+routes and no longer on the extracted wires. Taking them out would need a removal pass on
+the routed top, which was not tried.
 
 Clock balance
 -------------
@@ -452,7 +452,7 @@ which the tree reaches a partition's insertion delay early, and the top's regist
 Not checked
 -----------
 
-- The 363 chains that the extracted wires show unneeded stay in the layout. No pass that
+- The 243 chains (308 buffers) that the extracted wires show unneeded stay in the layout. No pass that
   takes hold buffers out of a routed design was written.
 - The classes count each chain once, at the worst path through its first buffer. A chain
   whose buffers serve several ends is counted under that one path's ends.

@@ -66,7 +66,7 @@ sign-off. `signoff/pending` is empty.
 
 Open, or left as it is:
 
-- 363 chains of hold buffers at the top (about 400 buffers) that the extracted wires show
+- 243 chains of hold buffers at the top (308 buffers) that the extracted wires show
   unneeded stay in the layout, since no pass takes hold buffers out of a routed design.
 - The DRC deck runs on sampled windows, and markers of the rules that stock blocks break too
   are not judged. The staging macros and SRAMs are black boxes in DRC and LVS, with
