@@ -423,12 +423,13 @@ The top's minimum is the divider flop alone. Each partition's port registers lie
 Margins
 -------
 
-Flat timing passes every mode at both corners with +38.45 ps of setup (``func`` at SS, inside
-a partition) and +11.82 ps of hold (FF, inside ``u_part0``). Sign-off reads +62.4 ps of setup and +12.3 ps of
-hold at the top and +49.3 ps and +12.8 ps in the partition. The top's tree now aims at 50 ps
-of slew at SS, as the partition's does, and sign-off reads 27.0 ps at TT against the limit
-of 60 ps. The clock skew that sign-off reports, 221 ps, spans the partitions' clock pins,
-which the tree reaches a partition's insertion delay early, and the top's registers.
+Flat timing passes every mode at both corners with +38.45 ps of setup (``func`` at SS,
+inside a partition) and +11.82 ps of hold (FF, inside ``u_part0``). Sign-off reads +62.4 ps
+of setup and +12.3 ps of hold at the top and +49.3 ps and +12.8 ps in the partition. The
+top's tree now aims at 50 ps of slew at SS, as the partition's does, and sign-off reads
+27.0 ps at TT against the limit of 60 ps. The clock skew that sign-off reports, 221 ps, is
+set by the divider flop, which takes its clock near the root of the tree to align
+``clk_lite`` (171.0 ps at SS in flat timing, against 391.9 ps at the latest register).
 
 .. list-table:: Flat timing, ``top-route-3``, ps
    :header-rows: 1
@@ -452,8 +453,8 @@ which the tree reaches a partition's insertion delay early, and the top's regist
 Not checked
 -----------
 
-- The 243 chains (308 buffers) that the extracted wires show unneeded stay in the layout. No pass that
-  takes hold buffers out of a routed design was written.
+- The 243 chains (308 buffers) that the extracted wires show unneeded stay in the layout.
+  No pass that takes hold buffers out of a routed design was written.
 - The classes count each chain once, at the worst path through its first buffer. A chain
   whose buffers serve several ends is counted under that one path's ends.
 - "Lacking" takes the chain's delay off the slack and leaves the driver's load as it is, so
