@@ -311,3 +311,101 @@ report, a review or a failing test, and is recorded in the run records.
      - the synthesized select kept a consensus term through which timing saw ``clk`` reach
        ``clk_lite`` in ``func``, and hold repair padded about 2,100 paths for it
      - *Hold buffers, clock balance and margins* (``top-route-3``)
+
+ECO 1: TILE_PITCH bits 19:4
+---------------------------
+
+Release 1.0 holds the row pitch of a tile job in ``TILE_PITCH`` bits 15:4, so a job steps at
+most 65,520 bytes from one row to the next. A surface 7,680 pixels wide with 16-byte pixels
+has rows of 122,880 bytes, and one 8,192 pixels wide 131,072 bytes; release 1.0 cannot store
+or load a whole tile of either. ECO 1 widens the field. It is made on the routed 1.0 top as a
+functional ECO, and released as 1.1. Nothing else changes: no port, pin, clock, mode or
+partition, and the partition stays the released ``part-route-3`` layout.
+
+Register change
+~~~~~~~~~~~~~~~
+
+- ``TILE_PITCH``: the row pitch in bits 19:4 (at most 1,048,560 bytes); bits 31:20 and 3:0
+  read 0; reset 0; written only while not busy, as before (a write while busy gets SLVERR
+  and changes nothing).
+- The AXI4 master's row step adds the 16-bit pitch: ``next_row + {20'd0, row_pitch}``. Row
+  addresses stay 40 bits and wrap at 2^40, as in 1.0: a job whose row ``base + r x pitch``
+  passes 2^40 - 1 goes on at ``(base + r x pitch) mod 2^40``. Bursts inside a row keep to
+  4 KB pages as before, so no burst crosses the wrap. The job is not refused.
+- ``ID`` reads ``0x504C5302`` (1.0: ``0x504C5301``).
+
+Registers and gates touched
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Names are those of the 1.0 netlist. The design changes only in the register interface
+``u_regs`` and the AXI4 master ``u_tile.u_axi``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - 1.0 registers whose input changes
+     - new flops
+     - new logic (before repair)
+   * - A: ``job_pitch[19:16]``
+     - none
+     - 4, ``SDFHx1``, ungated ``clk_lite`` (the leaf of ``job_pitch[15]``); the load enable
+       is a multiplexer at D, as for bits 15:4
+     - per bit an ``AO32`` (load ``write_data`` or hold, the reset term shared with bit 15)
+       and an inverter for the true output: 8
+   * - B: ``row_pitch[15:12]``
+     - none
+     - 4, ``SDFHx1``, behind the row clock gate ``u_tile.u_axi.u_row_gate`` (the leaf of
+       ``row_pitch[11]``); D holds while busy and loads ``job_pitch[19:16]`` while idle,
+       as for bits 11:0
+     - per bit an ``AO32`` and an inverter: 8
+   * - C: row step
+     - ``next_row[35:12]`` (24 flops)
+     - none
+     - the 1.0 input ``d`` of each of these flops, which is ``busy ? next_row + pitch[15:4]
+       : base``, gets ``(row_pitch[15:12] & busy) << 12`` added: four ``NOR2`` for the
+       gated addend, a 4-bit ripple adder on bits 12 to 15 (``XOR2``, ``AND2``, ``MAJ``),
+       and a 20-bit increment by its carry on bits 16 to 35 (``AND`` prefix and ``XOR2``):
+       about 65. Equal to the RTL because the addend is 0 whenever the flop loads ``base``
+   * - D: read data
+     - ``s_axil_rdata[19:16]``, ``s_axil_rdata[1:0]``
+     - none
+     - the address decode of ``TILE_PITCH`` (one ``AND3`` of 1.0 decode terms), an ``AND2``
+       with the read strobe, an ``AO21`` a bit adding ``job_pitch[19:16]``; for ``ID``
+       bit 0 cleared and bit 1 set under the 1.0 decode of address 0x00: about 10
+
+In all 8 flops and about 100 cells before repair; hold and slew repair on the changed nets
+may add up to about 30 buffers. No 1.0 cell is removed, resized or moved, and no 1.0
+register changes its clock. The new cells are placed in free sites near their fan-in, with
+every 1.0 cell locked.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+- Clock: the new flops join the leaf nets of the flops they extend (``job_pitch[15]`` on the
+  ``clk_lite`` tree, ``row_pitch[11]`` under ``u_row_gate``); no clock buffer or gate is
+  added. Leaf loads grow by four sinks each.
+- Scan: both 1.0 neighbours sit on the top's chain 10 (``scan_in[10]``, 2,210 flops). The
+  four ``job_pitch`` flops go in after ``job_pitch[15]`` and the four ``row_pitch`` flops
+  after ``row_pitch[11]``, in bit order, each on the scan enable of its neighbour. Chain 10
+  becomes 2,218 flops long; the chain still inverts once a flop.
+- The ``clk_lite`` crossing: ``job_pitch`` is written on ``clk_lite`` and read by
+  ``row_pitch`` on ``clk``, both from one source; the path is timed as in 1.0 and needs no
+  synchronizer, since ``TILE_PITCH`` is written only while not busy and ``row_pitch`` loads
+  it at the job's start, more than one ``clk_lite`` cycle after the write's response.
+
+Tests
+~~~~~
+
+- Bench (on the patched RTL): whole-tile store and load at pitches 0x10000, 122,880 and
+  0xFFFF0, each beat checked against the reference model on the L2 port; ``TILE_PITCH``
+  read-back with bits 31:20 and 3:0 at 0 after writing all ones; a write while busy refused
+  and the old pitch kept; ``ID`` 0x504C5302; a job whose rows pass 2^40 and wrap. Every 1.0
+  run passes on the patched RTL, and the mutants are drawn from it.
+- Netlist: the changed netlist is proved equal to the resynthesized patched RTL and to the
+  patched RTL (sign-off's ``equiv`` and ``rtl``).
+- Layout: sign-off of the ECO top with its frozen table (ports, pins, pin order, outline,
+  placement, clock tree except the eight new sinks), flat timing and the clock balance at SS
+  and FF, the hold-buffer trace, the scan shift of every chain with chain 10 at 2,218 flops,
+  and the four-state run; margins as in 1.0 (flat setup at least +20 ps, flat hold at least
+  +5 ps).
