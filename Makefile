@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/eco1.mk
 include tools/scan_sim.mk
 include tools/scan_sim_top.mk
 -include $(wildcard scripts/*.mk)

@@ -362,22 +362,33 @@ Names are those of the 1.0 netlist. The design changes only in the register inte
    * - C: row step
      - ``next_row[35:12]`` (24 flops)
      - none
-     - the 1.0 input ``d`` of each of these flops, which is ``busy ? next_row + pitch[15:4]
-       : base``, gets ``(row_pitch[15:12] & busy) << 12`` added: four ``NOR2`` for the
-       gated addend, a 4-bit ripple adder on bits 12 to 15 (``XOR2``, ``AND2``, ``MAJ``),
-       and a 20-bit increment by its carry on bits 16 to 35 (``AND`` prefix and ``XOR2``):
-       about 65. Equal to the RTL because the addend is 0 whenever the flop loads ``base``
+     - the 1.0 input ``d`` of each of these flops, which is ``busy ? next_row +
+       row_pitch[11:0] : base``, passes one ``XOR2`` with a correction ``f`` before the
+       flop, so that ``d ^ f = busy ? next_row + row_pitch : base``. ``f`` comes from flop
+       outputs alone: the 1.0 carry into bit 12 by lookahead from ``next_row[11:0]`` and
+       ``row_pitch[11:0]``, the addend ``a = row_pitch[15:12] & busy``, and for bits 35:16
+       one increment when the new carry into bit 16 is 1 and the 1.0 one was 0: 139
    * - D: read data
      - ``s_axil_rdata[19:16]``, ``s_axil_rdata[1:0]``
      - none
      - the address decode of ``TILE_PITCH`` (one ``AND3`` of 1.0 decode terms), an ``AND2``
        with the read strobe, an ``AO21`` a bit adding ``job_pitch[19:16]``; for ``ID``
-       bit 0 cleared and bit 1 set under the 1.0 decode of address 0x00: about 10
+       bit 0 cleared and bit 1 set under the 1.0 decode of address 0x00: 9
 
-In all 8 flops and about 100 cells before repair; hold and slew repair on the changed nets
-may add up to about 30 buffers. No 1.0 cell is removed, resized or moved, and no 1.0
-register changes its clock. The new cells are placed in free sites near their fan-in, with
-every 1.0 cell locked.
+The correction in group C sits behind the 1.0 carry chain, whose upper bits have the least
+slack of the row step in 1.0 (+55.6 ps at ``next_row[35]``, +71.2 ps at ``next_row[34]``,
+SS, ``func``). A first form that added ``a`` to ``d`` with an adder and an increment on ``d``
+put about 200 ps behind that chain and missed by 186 ps, so no bit of ``d`` enters a carry
+here, and ``d`` meets only the last ``XOR2``. Because ``a`` is 0 whenever the flop loads
+``base``, the correction is 0 then too.
+
+In all 8 flops and 172 cells. No 1.0 cell is removed or moved, and no 1.0 register changes
+its clock. The new cells are placed at the mean place of the pins they join and legalized
+with every 1.0 cell locked. On the ends that the change reaches, setup is met by giving the
+data cells of each end's worst path their SLVT twin (same footprint and pins, so no wire
+changes) until every such end has 30 ps at SS; hold is padded with the kit's delay cells
+where an end is under 10 ps. The ECO's run record lists the cells, the 1.0 nets whose pins
+changed and the cells that changed flavour.
 
 Clock and scan
 ~~~~~~~~~~~~~~
@@ -387,12 +398,15 @@ Clock and scan
   added. Leaf loads grow by four sinks each.
 - Scan: both 1.0 neighbours sit on the top's chain 10 (``scan_in[10]``, 2,210 flops). The
   four ``job_pitch`` flops go in after ``job_pitch[15]`` and the four ``row_pitch`` flops
-  after ``row_pitch[11]``, in bit order, each on the scan enable of its neighbour. Chain 10
-  becomes 2,218 flops long; the chain still inverts once a flop.
-- The ``clk_lite`` crossing: ``job_pitch`` is written on ``clk_lite`` and read by
-  ``row_pitch`` on ``clk``, both from one source; the path is timed as in 1.0 and needs no
-  synchronizer, since ``TILE_PITCH`` is written only while not busy and ``row_pitch`` loads
-  it at the job's start, more than one ``clk_lite`` cycle after the write's response.
+  after ``row_pitch[11]``, in bit order, each on the scan enable of its neighbour. The scan
+  inputs of the two 1.0 flops that followed them (``job_base[14]`` and ``next_row[24]``)
+  move to the last new flop of each group. Chain 10 becomes 2,218 flops long and still
+  inverts once a flop. Test patterns for the chains are not part of this project, so none
+  are regenerated.
+- The ``clk_lite`` path: ``job_pitch`` is written on ``clk_lite`` and ``row_pitch`` loads it
+  on every ``clk`` edge while no job runs. Both clocks come from ``clk``, so the path is an
+  ordinary synchronous path of one ``clk`` period, timed in every mode at both corners as in
+  1.0, with no exception.
 
 Tests
 ~~~~~

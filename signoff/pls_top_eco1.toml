@@ -10,7 +10,8 @@ gds = "build/pnr/pls_top_eco1/final.gds"
 [frozen]
 start = "build/pnr/pls_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.job_pitch[1[6-9]]*", "u_tile.u_axi.row_pitch[1[2-5]]*"]
+except = ["u_regs.job_pitch[16]*", "u_regs.job_pitch[17]*", "u_regs.job_pitch[18]*", "u_regs.job_pitch[19]*",
+  "u_tile.u_axi.row_pitch[12]*", "u_tile.u_axi.row_pitch[13]*", "u_tile.u_axi.row_pitch[14]*", "u_tile.u_axi.row_pitch[15]*"]
 reason = "the eight new flops of TILE_PITCH bits 19:16 and of the row pitch bits 15:12 are new sinks of the clk_lite tree and of the row clock gate's leaf"
 
 [[mode]]
@@ -105,3 +106,28 @@ from = ["scan_in"]
 to = ["u_part*.scan_in"]
 modes = ["func"]
 reason = "scan_en holds every flop on D in the functional mode, so scan_in reaches only the SI pins of the partitions' first chain flops, which ignore it; the chains are timed in the shift mode"
+
+# the change as the plan derives it: 8 flops and 164 logic cells, no hold buffer needed on
+# the global routes, and 8 delay cells allowed for hold padding on extracted wires
+[[goal]]
+figure = "cells_added"
+max = 180
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# SLVT twins on the worst paths of the changed ends (15 in the plan's run)
+[[goal]]
+figure = "cells_resized"
+max = 20
+
+# a net for each new cell (172) and the 96 1.0 nets whose pins change, 268 in all, and
+# neighbours that detailed routing moves to make room
+[[goal]]
+figure = "nets_rerouted"
+max = 300
