@@ -1,9 +1,10 @@
 # shift through every chain of the routed top, the partitions' chains included, in the
 # four-state simulator, and once through a copy with one of the top's scan connections cut,
 # which must fail
-TOP_SCAN_BUILD = build/pls_top/scan
+TOP_SCAN_BUILD ?= build/pls_top/scan
 TOP_SCAN_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-TOP_SCAN_NETLIST = $(TOP_PLACE_DIR)/final.v
+TOP_SCAN_NETLIST ?= $(TOP_PLACE_DIR)/final.v
+TOP_SCAN_CHAINS ?= $(TOP_PLACE_DIR)/logs/cts.log
 TOP_SCAN_PARTITION = $(PART_PLACE_DIR)/final.v
 TOP_SCAN_TB = tb/pls_top_scan_tb.sv macros/fakeram_256x64.v macros/fakeregfile_128x64.v
 TOP_SCAN_SEED ?= 1
@@ -19,7 +20,7 @@ $(TOP_SCAN_BUILD)/cells.v: $(wildcard $(TOP_SCAN_CELLS)/*.v)
 
 # chain lengths as the stitches reported them: the top's own by index, each partition's
 # chain k on scan_in[2p+k]
-top_scan_lengths = $$(grep -o 'chain [0-9]*: [0-9]* flops' $(TOP_PLACE_DIR)/logs/cts.log | \
+top_scan_lengths = $$(grep -o 'chain [0-9]*: [0-9]* flops' $(TOP_SCAN_CHAINS) | \
 	  awk '{sub(":", "", $$2); printf "+length%s=%s ", $$2, $$3}') \
 	$$(grep -o 'chain [0-9]*: [0-9]* flops' $(PART_PLACE_DIR)/logs/cts.log | \
 	  awk '{sub(":", "", $$2); for (p = 0; p < 4; p++) printf "+length%d=%s ", 2 * p + $$2, $$3}')
@@ -29,7 +30,7 @@ top_scan_run = $(SIM4) $(TOP_SCAN_TB) $(TOP_SCAN_BUILD)/cells.v $(TOP_SCAN_PARTI
 
 scan-sim-top: $(TOP_SCAN_NETLIST) $(TOP_SCAN_PARTITION) $(TOP_SCAN_BUILD)/cells.v $(TOP_SCAN_TB)
 	@flops=$$(grep -c '^ *SDF[HL]x[0-9]*_ASAP7' $(TOP_SCAN_NETLIST)); \
-	total=$$(grep -o 'chain [0-9]*: [0-9]* flops' $(TOP_PLACE_DIR)/logs/cts.log | awk '{s += $$3} END {print s}'); \
+	total=$$(grep -o 'chain [0-9]*: [0-9]* flops' $(TOP_SCAN_CHAINS) | awk '{s += $$3} END {print s}'); \
 	if [ "$$flops" != "$$total" ]; then echo "scan-sim-top: $$total flops in the chains, $$flops in the netlist"; exit 1; fi
 	@$(call top_scan_run,$(TOP_SCAN_NETLIST),$(TOP_SCAN_BUILD)/run.log); code=$$?; tail -n 3 $(TOP_SCAN_BUILD)/run.log; \
 	[ $$code -eq 0 ] && grep -q '^SCAN PASS' $(TOP_SCAN_BUILD)/run.log
