@@ -83,7 +83,8 @@
       "+test=lite_reset",
       "+test=errors",
       "+test=mapping",
-      "+test=order"
+      "+test=order",
+      "+test=pitch"
     ]
   },
   "spec": "doc/spec.rst",
