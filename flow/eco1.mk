@@ -2,7 +2,7 @@
 ECO1_DIR ?= build/pnr/pls_top_eco1
 ECO1_ENV = LEVEL=top SDC=$(TOP_SDC) RESULTS=$(ECO1_DIR) RELEASE=$(TOP_PLACE_DIR) PARTITION_VIEWS=$(PART_VIEWS)
 
-.PHONY: eco1-top picture-eco1
+.PHONY: eco1-top picture-eco1 picture-eco1-cells
 
 $(ECO1_DIR)/final.sha: $(TOP_PLACE_DIR)/final.odb FORCE
 	@mkdir -p $(@D)
@@ -26,3 +26,8 @@ eco1-top: $(ECO1_DIR)/final.gds
 
 picture-eco1: $(ECO1_DIR)/final.odb
 	$(call picture,$(TOP_LEFS),$(ECO1_DIR)/final.def,$(ECO1_DIR)/final_small.png,600)
+
+# the ECO's cells marked in a window around them
+picture-eco1-cells: $(ECO1_DIR)/final.odb
+	PICTURE_AREA="30 0 70 45" PICTURE_CELLS=$(abspath $(ECO1_DIR)/reports/eco1_cells.txt) \
+	  $(call picture,$(TOP_LEFS),$(ECO1_DIR)/final.def,$(ECO1_DIR)/eco1_cells.png,800)

@@ -161,23 +161,24 @@ picture-top-routed: $(TOP_PLACE_DIR)/final.odb
 	$(call picture,$(TOP_LEFS),$(TOP_PLACE_DIR)/final.def,$(TOP_PLACE_DIR)/final_small.png,600)
 
 # the top's views from the routed top, one session a corner as for the partition; RUN names
-# the run in their headers
-TOP_VIEWS = $(TOP_PLACE_DIR)/abstract
-TOP_VIEW_ENV = RUN=$(or $(RUN),unnamed) $(TOP_ENV)
+# the run in their headers, and TOP_VIEW_RESULTS another routed top, such as the ECO's
+TOP_VIEW_RESULTS ?= $(TOP_PLACE_DIR)
+TOP_VIEWS = $(TOP_VIEW_RESULTS)/abstract
+TOP_VIEW_ENV = RUN=$(or $(RUN),unnamed) $(patsubst RESULTS=%,RESULTS=$(TOP_VIEW_RESULTS),$(TOP_ENV))
 
 .PHONY: abstract-top
 abstract-top: $(TOP_VIEWS)/pls_top.lef $(TOP_VIEWS)/pls_top_SS.lib $(TOP_VIEWS)/pls_top_TT.lib \
   $(TOP_VIEWS)/pls_top_FF.lib
 
-$(TOP_VIEWS)/views_%.sha: $(TOP_PLACE_DIR)/final.odb FORCE
+$(TOP_VIEWS)/views_%.sha: $(TOP_VIEW_RESULTS)/final.odb FORCE
 	@scripts/stamp.sh $@ -s "$(PNR_VERSION)" -s '$(TOP_VIEW_ENV)' $< $(TOP_FLOW) flow/top_abstract.tcl \
 	  $(PART_VIEWS)/pls_part.lef $(PART_VIEWS)/pls_part_$*.lib
 
 $(TOP_VIEWS)/pls_top.lef $(TOP_VIEWS)/pls_top_SS.lib &: $(TOP_VIEWS)/views_SS.sha
-	$(call layout_stage,CORNER=SS $(TOP_VIEW_ENV),flow/top_abstract.tcl,$(TOP_PLACE_DIR)/logs/abstract_SS.log)
+	$(call layout_stage,CORNER=SS $(TOP_VIEW_ENV),flow/top_abstract.tcl,$(TOP_VIEW_RESULTS)/logs/abstract_SS.log)
 
 $(TOP_VIEWS)/pls_top_TT.lib: $(TOP_VIEWS)/views_TT.sha
-	$(call layout_stage,CORNER=TT $(TOP_VIEW_ENV),flow/top_abstract.tcl,$(TOP_PLACE_DIR)/logs/abstract_TT.log)
+	$(call layout_stage,CORNER=TT $(TOP_VIEW_ENV),flow/top_abstract.tcl,$(TOP_VIEW_RESULTS)/logs/abstract_TT.log)
 
 $(TOP_VIEWS)/pls_top_FF.lib: $(TOP_VIEWS)/views_FF.sha
-	$(call layout_stage,CORNER=FF $(TOP_VIEW_ENV),flow/top_abstract.tcl,$(TOP_PLACE_DIR)/logs/abstract_FF.log)
+	$(call layout_stage,CORNER=FF $(TOP_VIEW_ENV),flow/top_abstract.tcl,$(TOP_VIEW_RESULTS)/logs/abstract_FF.log)

@@ -16,4 +16,15 @@ gui::set_display_controls "Misc/Detailed view" visible true
 set die [[ord::get_db_block] getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
   [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+
+# a window and the cells to mark in it, where given
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+  set area $::env(PICTURE_AREA)
+}
+if {[info exists ::env(PICTURE_CELLS)] && $::env(PICTURE_CELLS) ne ""} {
+  gui::set_display_controls "Nets/*" visible false
+  foreach name [split [string trim [read [open $::env(PICTURE_CELLS)]]] \n] {
+    select -type Inst -name [lindex [split $name \t] 0] -highlight 0
+  }
+}
 save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE)

@@ -13,7 +13,7 @@ $(FLAT_DIR)/pls_part.spef: build/pnr/pls_part/final.odb scripts/extract_spef.tcl
 flat_timing = status=0; for corner in $(3); do \
 	  CORNER=$$corner PART_SPEF=$(1) FLAT_REPORT=$(2)/flat_$$corner.rpt \
 	    $(call run_layout,scripts/flat_timing.tcl,$(2)/flat_$$corner.log) || status=1; \
-	  grep -h "setup WNS\|^FAIL" $(2)/flat_$$corner.rpt; \
+	  grep -h "setup WNS\|^clock\|^FAIL" $(2)/flat_$$corner.rpt; \
 	done; exit $$status
 
 flat-timing: $(FLAT_DIR)/pls_part.spef build/pnr/pls_top/final.odb scripts/flat_timing.tcl

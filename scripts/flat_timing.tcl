@@ -134,6 +134,22 @@ foreach mode $modes {
     -digits 2 >> $report_file
 }
 
+# worst slack of the paths that each functional clock captures
+set_scene func_$corner
+foreach clock {clk clk_lite axil_clk} {
+  set line [format "%-12s %-9s" func_$corner $clock]
+  foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths -path_group $clock -path_delay $delay -scene func_$corner]
+    if {[llength $paths] == 0} {
+      incr failures
+      puts $report "FAIL func_$corner $clock: no $check path"
+      continue
+    }
+    append line [format "  %s %8.2f" $check [get_property [lindex $paths 0] slack]]
+  }
+  puts $report "clock $line"
+}
+
 source scripts/clock_balance.tcl
 close $report
 puts "flat timing $corner: $failures failure(s), see $report_file"
