@@ -124,14 +124,20 @@ SIGNOFF_DIR = build/signoff
 
 signoff:
 	rm -rf build/pls_part build/pls_top $(PART_PLACE_DIR) $(TOP_PLACE_DIR) $(FLAT_DIR)
+	rm -rf $(ECO1_BUILD) $(ECO1_DIR) $(ECO1_FLAT_DIR) $(ECO1_HANDOFF_DIR)
 	$(MAKE) final-part abstract-part final-top
 	$(MAKE) bench-four-state scan-sim-part scan-sim-top flat-timing hold-buffers check-pin-order
 	$(MAKE) flat-timing-fault flat-timing-balance-fault hold-buffers-fault check-pin-order-fault
 	$(SIGNOFF) run signoff/pls_part.toml --record --out $(SIGNOFF_DIR)/pls_part
 	$(SIGNOFF) run signoff/pls_top.toml --record --out $(SIGNOFF_DIR)/pls_top
 	$(MAKE) handoff
+	$(MAKE) eco1-src synth-eco1 eco1-top
+	$(MAKE) eco1-bench-four-state eco1-mutants-changed eco1-checks
+	$(SIGNOFF) run signoff/pls_top_eco1.toml --record --out $(SIGNOFF_DIR)/pls_top_eco1
 
-# the release bars on the layouts that the sign-off target built
+# the release bars on the layouts that the sign-off target built: the partition, the 1.0 top
+# and the ECO 1 top of release 1.1
 release:
 	$(SIGNOFF) run signoff/pls_part.toml --release --out $(SIGNOFF_DIR)/release_pls_part
 	$(SIGNOFF) run signoff/pls_top.toml --release --out $(SIGNOFF_DIR)/release_pls_top
+	$(SIGNOFF) run signoff/pls_top_eco1.toml --release --out $(SIGNOFF_DIR)/release_pls_top_eco1

@@ -185,3 +185,109 @@ this repository that covers the finding; the results of those runs are in the ru
      - minor
      - The parasitics are read first, and again after the constraints.
      - flat timing on the layouts of ``top-route-3`` (worst slacks unchanged)
+
+ECO 1
+-----
+
+The plan of ECO 1 (*BICHIR-PLS specification*, section "ECO 1: TILE_PITCH bits 19:4") was
+read against the specification and the interface alone, by a reader who had no part in it,
+before the patch was written. Each finding below gives its failing case; the last column
+names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A row step whose 1.0 value has bits 35:16 all ones and ``row_pitch[15:12]`` = 1 sends
+       the new carry through the 4-bit adder and the 20-bit increment behind the 1.0 carry
+       chain; the plan gave no slack for it, and no 1.0 cell may move.
+     - blocker
+     - The correction takes every carry from flop outputs and meets the late 1.0 bits in
+       one ``XOR2``; the cells on the changed ends' worst paths take SLVT twins.
+     - the ECO stage's end report, sign-off slack and flat timing of ``eco-1``
+   * - E2
+     - With base 0 and the three listed pitches no carry of the new adder passes
+       ``next_row[16]``, so a wrong increment term above it passes the bench.
+     - major
+     - Cases whose rows carry through the whole increment and across the wrap.
+     - ``test=pitch``: base 0xFF_FF00_0000 at pitch 0xFFFF0, pitch 0x10000 to address 0,
+       base 0x0E_FFF0 at pitch 0x1_0010
+   * - E3
+     - A register-interface reset in the middle of a job clears ``job_pitch``; a design that
+       reloads ``row_pitch[15:12]`` on every row step passes every listed case.
+     - major
+     - A case with ``axil_rst_n`` pulsed during a job, and one with each reset alone.
+     - ``test=pitch`` and mutant ``row_pitch_not_held``
+   * - E4
+     - Writing all ones reads back 0x000FFFF0 also from a netlist that swaps two of the new
+       read bits or reads bits 15:12 into 19:16.
+     - major
+     - Walking ones and zeros over all 32 bits, read back each time.
+     - ``test=pitch``; mutants ``pitch_high_reads_field``, ``pitch_low_reads_field``
+   * - E5
+     - A write of the new bits while busy, and a write in the cycles around the fall of busy,
+       were not named.
+     - major
+     - Writes while busy that change only bits 19:16; writes swept across the end of a job.
+     - ``test=pitch``; mutant ``pitch_write_while_busy``
+   * - E6
+     - 1.0 runs expect ID 0x504C5301 and a 12-bit pitch, and the 1.0 model masks the pitch
+       to bits 15:4, so "every 1.0 run passes" could only hold with a model that agrees with
+       a broken design.
+     - major
+     - The model and the 1.0 runs' expectations of ID and TILE_PITCH change with the patch;
+       the interface gives both registers for each release.
+     - every run of the patched bench; model self-test ``check_pitch``; *BICHIR-PLS
+       interface*, table "Registers that differ between releases"
+   * - E7
+     - The plan argued the ``clk_lite`` to ``clk`` path of the pitch from the write order,
+       which invites an exception, and did not name hold in ``capture``.
+     - minor
+     - The path is an ordinary one-period path with no exception, timed in every mode.
+     - sign-off ``slack`` and ``exceptions``, flat timing of ``eco-1`` (every mode, SS and FF)
+   * - E8
+     - The scan inputs of ``job_base[14]`` and ``next_row[24]`` change, and patterns for
+       chain 10 no longer fit.
+     - minor
+     - The plan names both scan inputs; the integration notes say that chain 10 is longer.
+     - scan shift simulation of every chain of ``eco-1`` (chain 10 at 2,218 flops)
+   * - E9
+     - Free sites on a routed top hold filler cells, and the nets of 30 flops must be routed
+       again; the plan said nothing of fill, routing or DRC and LVS.
+     - minor
+     - Fill is taken out and placed again; only new cells move; sign-off DRC, LVS and the
+       frozen table judge the result.
+     - sign-off ``frozen``, ``placement``, ``drc`` and ``lvs`` of ``eco-1``
+   * - E10
+     - Four clock pins more on each of two leaves raise the latency and slew of the 1.0
+       sinks there, and the plan gave no figures.
+     - minor
+     - The run record gives the leaf loads and slews before and after.
+     - run record *ECO 1 on release 1.0*; sign-off ``clocks``
+   * - E11
+     - The formulation holds only if the addend is gated by the net that selects ``base``
+       and every changed flop holds its true value.
+     - major
+     - Proof against the patched RTL and its synthesis, every register matched.
+     - sign-off ``rtl`` and ``equiv`` of ``eco-1`` (8,849 registers)
+   * - E12
+     - A row that starts below 2^40 and ends above it was not defined or tested.
+     - minor
+     - Every address is taken modulo 2^40 (interface, section "Tile jobs").
+     - ``test=pitch``: a row 16 split across the wrap, store and load
+   * - E13
+     - A 1.0 driver that writes bits 19:16 of TILE_PITCH gets a different step on 1.1.
+     - minor
+     - The interface says so beside the table of registers by release.
+     - none needed
+   * - E14
+     - No mutant was named for the new logic.
+     - minor
+     - Hand-made mutants of the changed lines, each of which the bench must catch.
+     - ``make eco1-mutants-changed``

@@ -89,7 +89,11 @@ across them on M7.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels from the routed layouts.
+``make handoff`` collects the views of both levels from the routed layouts of release 1.0,
+and ``make eco1-handoff`` those of the release 1.1 top (``pls_top`` after ECO 1) into
+``build/handoff/pls_top_eco1``. The release 1.1 top has the same LEF and pin order as 1.0,
+which the target checks. Its partition views are those of 1.0, since the partition did not
+change.
 
 .. list-table::
    :header-rows: 1
@@ -396,18 +400,24 @@ input inverted. No lockup latch is used.
      - partition ``u_part<p>``, its chains 0 and 1
      - 1,161 each
      - ``part-route-3``
-   * - 8, 9, 10
+   * - 8, 9
      - the top's own registers
      - 2,210 each
-     - ``top-route-3``
+     - ``top-route-3``, ``eco-1``
+   * - 10
+     - the top's own registers
+     - 2,210 in release 1.0, 2,218 in release 1.1
+     - ``top-route-3``, ``eco-1``
    * - 11
      - the top's own registers
      - 2,211
-     - ``top-route-3``
+     - ``top-route-3``, ``eco-1``
 
 Sign-off compares the netlist with the RTL at ``scan_en`` 0, so the chains are checked by
 the shift simulation of all twelve chains on the routed netlists alone, which passed in
-``top-route-3``.
+``top-route-3`` and ``eco-1``. Test patterns written for chain 10 of release 1.0 do not fit
+release 1.1, whose chain 10 holds the eight new flops of ECO 1 after ``job_pitch[15]`` and
+``row_pitch[11]``.
 
 Cells
 -----

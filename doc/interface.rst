@@ -360,7 +360,7 @@ write to ID or STATUS changes nothing and is answered with OKAY. There are no Ax
    * - 0x00
      - ID
      - read
-     - 0x504C5301
+     - 0x504C5302 (release 1.1, see below)
    * - 0x04
      - BUF_SEL
      - read, write
@@ -387,12 +387,32 @@ write to ID or STATUS changes nothing and is answered with OKAY. There are no Ax
    * - 0x18
      - TILE_PITCH
      - read, write
-     - bits 15:4 row pitch in bytes; bits 3:0 read 0 (reset 0)
+     - bits 19:4 row pitch in bytes (release 1.1, see below); bits 31:20 and 3:0 read 0
+       (reset 0)
    * - 0x40 + 4v
      - DESC v (v = 0 to 15)
      - read, write
      - bits 3:0 format code, bits 5:4 channel count code, bits 11:8 byte offset, bit 31
        valid (reset 0)
+
+.. list-table:: Registers that differ between releases
+   :header-rows: 1
+
+   * - release
+     - ID
+     - TILE_PITCH
+     - largest row pitch
+   * - 1.0
+     - 0x504C5301
+     - bits 15:4 row pitch; bits 31:16 and 3:0 read 0
+     - 65,520 bytes
+   * - 1.1
+     - 0x504C5302
+     - bits 19:4 row pitch; bits 31:20 and 3:0 read 0
+     - 1,048,560 bytes
+
+Software tells the releases apart by ID. A 1.0 driver that writes bits 19:16 of TILE_PITCH
+with anything but 0 gets a different row step on 1.1.
 
 A DESC write with bit 31 set and a bad format code, a bad channel code, an offset that is not
 a multiple of the size or a variable that runs past byte 15 is refused with SLVERR and
@@ -411,7 +431,9 @@ buffer, the variable's descriptor (unless whole pixel), the surface format, the 
 and the pitch. It moves no data until the named buffer has no shader request in flight
 (STATUS bit 16 or 17 clear). A store reads the 1,024 pixels of the buffer; a load writes
 them. The surface holds pixel ``(x, y)`` at ``base + y * pitch + x * bpp``, where ``bpp`` is
-the surface format's size (16 with whole pixel).
+the surface format's size (16 with whole pixel). Addresses are taken modulo 2^40, so a row
+or a pixel past the top of the address space goes on at address 0. Because 2^40 is a
+multiple of 4 KB, no burst crosses that point.
 
 Without whole pixel, a store writes for each pixel the pack into the surface format of what a
 shader read of the variable would return, and a load writes the variable with what a shader

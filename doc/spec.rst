@@ -311,6 +311,13 @@ report, a review or a failing test, and is recorded in the run records.
      - the synthesized select kept a consensus term through which timing saw ``clk`` reach
        ``clk_lite`` in ``func``, and hold repair padded about 2,100 paths for it
      - *Hold buffers, clock balance and margins* (``top-route-3``)
+   * - ``pls_regs``, ``pls_axi_master``, ``pls_tile_engine``, ``pls_top``
+     - ECO 1 for release 1.1: ``TILE_PITCH`` bits 19:4 and the 16-bit row step, ``ID``
+       0x504C5302. Made as patches on the released RTL and as an ECO on the routed 1.0 top
+       (section *ECO 1: TILE_PITCH bits 19:4*); the released RTL itself is unchanged
+     - release 1.0 cannot store or load a tile of a surface whose rows are longer than
+       65,520 bytes, such as 7,680 or 8,192 pixels of 16 bytes
+     - *ECO 1 on release 1.0* (``eco-1``)
 
 ECO 1: TILE_PITCH bits 19:4
 ---------------------------

@@ -44,7 +44,7 @@ pixel size from 1 to 16 bytes. The link, L2 and format rules it follows are thos
    * - job
      - ``job_start``, ``job_load``, ``job_buf``, ``job_whole``, ``job_var_fmt[3:0]``,
        ``job_var_chan[1:0]``, ``job_var_offset[3:0]``, ``job_surf_fmt[3:0]``,
-       ``job_surf_chan[1:0]``, ``job_base[39:4]``, ``job_pitch[15:4]``
+       ``job_surf_chan[1:0]``, ``job_base[39:4]``, ``job_pitch[19:4]`` (``[15:4]`` in release 1.0)
      - the TILE_CTRL fields with the variable's descriptor, base and pitch, taken with a
        one-cycle ``job_start`` while ``job_busy`` is 0
    * - buffer state

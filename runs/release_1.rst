@@ -6,8 +6,9 @@ link to an empty folder outside the checkout, as *Working on BICHIR-PLS* describ
 
 ::
 
-   git clone /work/main /var/cache/bichir/signoff_run/checkout
-   ln -sfn /var/cache/bichir/signoff_run/build checkout/build
+   git clone <working checkout> <run folder>/checkout
+   cd <run folder>/checkout
+   ln -sfn <empty build folder> build
    make signoff RUN=top-route-3
 
 It rebuilt both levels from synthesis to GDS (runs ``part-route-3`` and ``top-route-3``), ran

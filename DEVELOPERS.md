@@ -6,8 +6,8 @@ Every result goes to `build/`, which is never committed. Make it a link to an em
 outside the checkout before the first build, so that a fresh clone starts from nothing and
 the layouts do not fill the checkout's disk:
 
-    mkdir -p /var/cache/bichir/build
-    ln -sfn /var/cache/bichir/build build
+    mkdir -p <cache folder>/build
+    ln -sfn <cache folder>/build build
 
 CI and the release run start from a clean checkout with an empty `build/`. A stage is
 redone when the content of its inputs, its settings or a tool's version changes, not when
