@@ -84,7 +84,8 @@
       "+test=errors",
       "+test=mapping",
       "+test=order",
-      "+test=pitch"
+      "+test=pitch",
+      "+test=pitch_hold"
     ]
   },
   "spec": "doc/spec.rst",

@@ -123,7 +123,25 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
      endtask
  
      // sustained workload: throughput, latency and the tile rate, and the power activity
-@@ -2089,6 +2138,161 @@
+@@ -1507,7 +1556,7 @@
+     endtask
+ 
+     static task compare_registers(input int changed);
+-      logic [31:0] masks [7] = '{32'h0, 32'h1, 32'h0, 32'h3FFE, 32'hFFFFFFF0, 32'hFF, 32'hFFF0};
++      logic [31:0] masks [7] = '{32'h0, 32'h1, 32'h0, 32'h3FFE, 32'hFFFFFFF0, 32'hFF, 32'hFFFF0};
+       for (int r = 1; r < 7; r++)
+         if (r != 2)
+           reg_expect(8'(4 * r), saved_registers[r], masks[r]);
+@@ -1717,7 +1766,7 @@
+       reg_expect(REG_TILE_CTRL, 0, 32'h3FFF);
+       reg_expect(REG_TILE_BASE_LO, 0);
+       reg_expect(REG_TILE_BASE_HI, 0, 32'hFF);
+-      reg_expect(REG_TILE_PITCH, 0, 32'hFFFF);
++      reg_expect(REG_TILE_PITCH, 0);
+       for (int v = 0; v < 15; v++)
+         reg_expect(REG_DESC + 8'(4 * v), 0, DESC_MASK);
+ 
+@@ -2089,6 +2138,379 @@
        read_back(1'b0);
      endtask
  
@@ -280,16 +298,235 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
 +      address_expect(job, 0, 8, 40'h00_0000_0000);
 +      beat_run(job);
 +      read_back(1'b0);
++
++      // the 1.0 carry into address bit 16 and the new one meet in the step to row 1
++      job = make_job(1'b0, 1'b1, 1'b1, RAW, FMT_UINT32, CHAN_4, 40'h00_000E_FFF0, 32'h10010);
++      address_expect(job, 0, 1, 40'h00_0010_0000);
++      beat_run(job);
++      job.load = 1'b1;
++      surface_fill(job);
++      beat_run(job);
++      job = make_job(1'b0, 1'b1, 1'b1, RAW, FMT_UINT32, CHAN_4, 40'h00_0001_0000, 32'hFFFF0);
++      address_expect(job, 0, 1, 40'h00_0010_FFF0);
++      beat_run(job);
++      job.load = 1'b1;
++      surface_fill(job);
++      beat_run(job);
++      read_back(1'b1);
++    endtask
++
++    // a register reset during a job: TILE_PITCH reads 0 after it, and the job goes on at its own pitch
++    static task pitch_lite_reset(input bit load, input logic [39:0] base);
++      job_t job;
++      logic [31:0] status;
++      int moved;
++      l2_ready_percent = 30;
++      l2_valid_percent = 50;
++      job = make_job(load, 1'b1, 1'b1, RAW, FMT_UINT32, CHAN_4, base, 32'hFFFF0);
++      if (load)
++        surface_fill(job);
++      tile_registers(job);
++      tile_start(job);
++      beat_arm(job);
++      wait ((load ? l2_r_beats : l2_w_beats) >= 3 * 32 || cycle > job_start_edge + 40000);
++      moved = load ? l2_r_beats : l2_w_beats;
++      if (moved < 3 * 32)
++        fail($sformatf("the %s moved %0d beats before the register reset, expected three rows", load ? "load" : "store",
++                       moved));
++      lite_reset_pulse(8, 1'b0);
++      shader.pause = 0;
++      reg_expect(REG_TILE_PITCH, 0);
++
++      // a write is refused exactly while STATUS shows busy
++      reg_read(REG_STATUS, status);
++      reg_write(REG_TILE_PITCH, 32'h000FFFF0, status[0] ? SLVERR : OKAY);
++      reg_expect(REG_TILE_PITCH, status[0] ? 32'h0 : 32'h000FFFF0);
++
++      if (load)
++        wait (l2_r_beats >= 1024 || cycle > job_start_edge + 60000);
++      else
++        wait (l2_w_beats >= 1024 && l2_b_count == l2_aw_count || cycle > job_start_edge + 60000);
++
++      // After the register reset only the core's copy of busy is left, and it falls one
++      // clk_lite cycle before done rises, so one read in that cycle may see neither.
++      tile_wait(status);
++      if (status[3:0] == 4'b0000)
++        reg_read(REG_STATUS, status);
++      if (status[3:0] !== 4'b0010)
++        fail($sformatf("STATUS 0x%08h after a %s that ran through a register reset, expected done", status,
++                       load ? "load" : "store"));
++      if (load)
++        apply_load(job);
++      else
++        check_store(job);
++      beat_close();
++      l2_ready_percent = 100;
++      l2_valid_percent = 100;
++      raw_variable();
++      if (load)
++        read_back(1'b1);
++    endtask
++
++    // A short store at pitch 0x10000 with one register access a given number of clk_lite edges
++    // after its start: a TILE_PITCH write of 0x30000, or a STATUS read.
++    static task pitch_access_at(input int offset, input bit write, output int response, output logic [31:0] status);
++      job_t job;
++      longint unsigned start_edges;
++      job = make_job(1'b0, 1'b1, 1'b0, 1, FMT_UNORM8, CHAN_1, 40'h05_0000_0000, 32'h10000);
++      tile_registers(job);
++      tile_start(job);
++      beat_arm(job);
++      start_edges = lite.lite_edges;
++      wait (lite.lite_edges >= start_edges + longint'(offset));
++      status = 0;
++      if (write) begin
++        start_write(REG_TILE_PITCH, 32'h00030000);
++        finish_write(response);
++      end else begin
++        lite.read(REG_STATUS, status, response);
++      end
++      tile_finish(job);
++      beat_close();
++    endtask
++
++    // the write is taken exactly when it changes the pitch, and the next job steps by what TILE_PITCH reads
++    static task pitch_write_at(input int offset, output int response);
++      job_t job;
++      logic [31:0] status;
++      logic [31:0] value;
++      pitch_access_at(offset, 1'b1, response, status);
++      reg_read(REG_TILE_PITCH, value);
++      checks++;
++      if (response == OKAY ? value != 32'h00030000 : response != SLVERR || value != 32'h00010000)
++        fail($sformatf("TILE_PITCH write of 0x00030000 %0d clk_lite edges after a start: response %0d, then reads 0x%08h",
++                       offset, response, value));
++      job = make_job(1'b0, 1'b1, 1'b0, 1, FMT_UNORM8, CHAN_1, 40'h05_4000_0000, int'(value));
++      reg_write(REG_TILE_BASE_LO, job.base[31:0]);
++      reg_write(REG_TILE_BASE_HI, {24'd0, job.base[39:32]});
++      tile_start(job);
++      beat_arm(job);
++      tile_finish(job);
++      beat_close();
++    endtask
++
++    static task pitch_write_sweep();
++      job_t job;
++      int response;
++      int offset;
++      int refused;
++      int first_taken;
++      int taken;
++      int first;
++      int responses [$];
++      logic [31:0] status;
++      longint unsigned start_edges;
++
++      // first writes back to back through one store, to find roughly where busy falls
++      job = make_job(1'b0, 1'b1, 1'b0, 1, FMT_UNORM8, CHAN_1, 40'h05_0000_0000, 32'h10000);
++      tile_registers(job);
++      tile_start(job);
++      beat_arm(job);
++      start_edges = lite.lite_edges;
++      refused = -1;
++      do begin
++        offset = int'(lite.lite_edges - start_edges);
++        start_write(REG_TILE_PITCH, 32'h00030000);
++        finish_write(response);
++        if (response == SLVERR)
++          refused = offset;
++      end while (response == SLVERR && offset < 20000);
++      tile_finish(job);
++      beat_close();
++      if (response != OKAY || refused < 8) begin
++        fail($sformatf("bench: TILE_PITCH writes through a store: response %0d at edge %0d, last refused at %0d",
++                       response, offset, refused));
++        return;
++      end
++
++      // then a job for each edge from a little before that point, until four writes in a row are taken
++      first = refused - 4;
++      first_taken = -1;
++      taken = 0;
++      for (int k = first; k < refused + 24 && taken < 4; k++) begin
++        pitch_write_at(k, response);
++        responses.push_back(response);
++        if (response == OKAY) begin
++          if (first_taken < 0)
++            first_taken = k;
++          taken++;
++        end else if (first_taken >= 0) begin
++          fail($sformatf("TILE_PITCH write %0d clk_lite edges after a start refused, one at %0d was taken", k,
++                         first_taken));
++        end
++      end
++      checks++;
++      if (first_taken < first + 3 || taken < 4) begin
++        fail($sformatf("bench: TILE_PITCH writes from edge %0d on: %0d taken from edge %0d, %s", first, taken,
++                       first_taken, "expected three refused and four taken around the end of the job"));
++        return;
++      end
++
++      // a STATUS read at the same edges must show busy exactly where the write was refused
++      for (int k = first; k < first + responses.size(); k++) begin
++        pitch_access_at(k, 1'b0, response, status);
++        checks++;
++        if (response != OKAY || status[0] != (responses[k - first] == SLVERR))
++          fail($sformatf("%0d clk_lite edges after a start a STATUS read gives 0x%08h (response %0d), %s %0d", k,
++                         status, response, "and a TILE_PITCH write the response", responses[k - first]));
++      end
++      $display("pitch write sweep: refused up to %0d clk_lite edges after the start, taken from %0d",
++               first_taken - 1, first_taken);
++    endtask
++
++    // TILE_PITCH through the reset of one domain alone and around the end of a job. A core reset
++    // keeps the pitch for the next job, and a register reset clears it, also while a job runs.
++    static task pitch_hold_test();
++      job_t job;
++      logic [31:0] value;
++
++      raw_variable();
++      set_descriptor(1, make_descriptor(FMT_UNORM8, CHAN_4, 4'd4, 1'b1));
++      fill_buffer(1'b1);
++      fill_buffer(1'b0);
++
++      pitch_expect(32'h000F0000);
++      value = descriptor_word(make_descriptor(FMT_UINT8, CHAN_2, 4'd6, 1'b1));
++      core_reset_pulse(6, value);
++      reg_expect(REG_TILE_PITCH, 32'h000F0000);
++      fill_buffer(1'b1);
++      fill_buffer(1'b0);
++      job = make_job(1'b0, 1'b1, 1'b1, RAW, FMT_UINT32, CHAN_4, 40'h04_0000_0000, 32'hF0000);
++      reg_write(REG_TILE_BASE_LO, job.base[31:0]);
++      reg_write(REG_TILE_BASE_HI, {24'd0, job.base[39:32]});
++      tile_start(job);
++      beat_arm(job);
++      tile_finish(job);
++      beat_close();
++
++      pitch_expect(32'h000F0000);
++      lite_reset_pulse(5, 1'b0);
++      shader.pause = 0;
++      reg_expect(REG_TILE_PITCH, 0);
++      raw_variable();
++
++      pitch_lite_reset(1'b0, 40'h04_4000_0000);
++      pitch_lite_reset(1'b1, 40'h04_8000_0000);
++
++      set_descriptor(1, make_descriptor(FMT_UNORM8, CHAN_4, 4'd4, 1'b1));
++      fill_buffer(1'b1);
++      pitch_write_sweep();
++      read_back(1'b0);
 +    endtask
 +
    endclass
  
    // run
-@@ -2126,6 +2330,7 @@
+@@ -2126,6 +2548,8 @@
        "errors": bench::errors_test();
        "mapping": bench::mapping_test();
        "order": bench::order_test();
 +      "pitch": bench::pitch_test();
++      "pitch_hold": bench::pitch_hold_test();
        default: fail($sformatf("no test named %s", test_name));
      endcase
  

@@ -1,18 +1,18 @@
 # function checks of ECO 1 on the patched copy under build/eco1/src
 
 ECO1_TB = $(patsubst tb/%,$(ECO1_SRC)/tb/%,$(BENCH_TB))
-ECO1_BENCH_RUNS ?= $(BENCH_RUNS) test=pitch
+ECO1_BENCH_RUNS ?= $(BENCH_RUNS) test=pitch test=pitch_hold
 ECO1_BENCH_JOBS ?= 4
-ECO1_SIM4_RUNS ?= test=order test=pitch
+ECO1_SIM4_RUNS ?= test=order test=pitch test=pitch_hold
 
 ECO1_MUTANTS ?= $(sort $(wildcard eco/mutants/*.patch))
-ECO1_MUTANT_RUNS ?= test=pitch
+ECO1_MUTANT_RUNS ?= test=pitch test=pitch_hold
 ECO1_MUTANT_SECONDS ?= 300
 
 eco1_bench = $(MAKE) --no-print-directory BENCH_RTL="$(2)" BENCH_TB="$(ECO1_TB)" BENCH_BUILD=$(1) \
   BENCH_JOBS=$(ECO1_BENCH_JOBS)
 
-.PHONY: eco1-function eco1-bench eco1-bench-four-state eco1-mutants-changed
+.PHONY: eco1-function eco1-bench eco1-bench-four-state eco1-mutants-changed eco1-top-smoke
 
 ECO1_SIGNOFF_JOBS ?= 4
 
@@ -62,3 +62,8 @@ eco1-mutants-changed: eco1-src
 	done; \
 	echo "mutants of the changed lines: $(words $(ECO1_MUTANTS)), $$survivors surviving"; \
 	[ $$survivors -eq 0 ]
+
+# the smoke bench as patched, on the patched RTL
+eco1-top-smoke: eco1-src
+	$(MAKE) --no-print-directory top-smoke TOP_SMOKE_DIR=$(ECO1_BUILD)/smoke TOP_SMOKE_RTL=$(ECO1_SRC)/rtl \
+	  TOP_SMOKE_TB=$(ECO1_SRC)/tb/pls_top_smoke_tb.sv

@@ -3,11 +3,12 @@
 TOP_SMOKE_DIR ?= build/top/smoke
 TOP_SMOKE_RTL ?= rtl
 TOP_SMOKE_SEED ?= 1
+TOP_SMOKE_TB ?= tb/pls_top_smoke_tb.sv
 
 TOP_SMOKE_SOURCES = $(TOP_SMOKE_RTL)/pls_pkg.sv \
   $(filter-out $(TOP_SMOKE_RTL)/pls_pkg.sv,$(sort $(wildcard $(TOP_SMOKE_RTL)/*.sv))) \
   $(sort $(wildcard macros/*.v)) \
-  tb/pls_top_smoke_tb.sv
+  $(TOP_SMOKE_TB)
 
 .PHONY: top-smoke
 top-smoke:
