@@ -96,7 +96,8 @@ early-top: build/pls_top/synth/pls_top.v | abstract-part
 
 # what CI runs, in two lanes side by side: the simulations, and the flow with its checks.
 # Every step runs, each into its own log, and the summary counts them.
-CI_SIMULATION = function-top function-part conv-test part-test tile-test bench-four-state
+CI_SIMULATION = function-top function-part conv-test part-test tile-test bench-four-state \
+  eco1-function eco1-bench-four-state eco1-mutants-changed eco1-top-smoke
 CI_FLOW = check-design-files synth-part place-part check-placed-part eq-part early-part \
   final-part scan-sim-part synth-top early-top check-floorplan check-pin-order check-pin-order-fault
 CI_LOGS = build/ci
@@ -132,7 +133,7 @@ signoff:
 	$(SIGNOFF) run signoff/pls_top.toml --record --out $(SIGNOFF_DIR)/pls_top
 	$(MAKE) handoff
 	$(MAKE) eco1-src synth-eco1 eco1-top
-	$(MAKE) eco1-bench-four-state eco1-mutants-changed eco1-checks
+	$(MAKE) eco1-bench-four-state eco1-mutants-changed eco1-top-smoke eco1-checks
 	$(SIGNOFF) run signoff/pls_top_eco1.toml --record --out $(SIGNOFF_DIR)/pls_top_eco1
 
 # the release bars on the layouts that the sign-off target built: the partition, the 1.0 top

@@ -217,25 +217,29 @@ names the test or run that covers it.
      - major
      - Cases whose rows carry through the whole increment and across the wrap.
      - ``test=pitch``: base 0xFF_FF00_0000 at pitch 0xFFFF0, pitch 0x10000 to address 0,
-       base 0x0E_FFF0 at pitch 0x1_0010
+       base 0x0E_FFF0 at pitch 0x1_0010, base 0x1_0000 at pitch 0xFFFF0; mutant
+       ``row_carry_16_lost``
    * - E3
      - A register-interface reset in the middle of a job clears ``job_pitch``; a design that
        reloads ``row_pitch[15:12]`` on every row step passes every listed case.
      - major
      - A case with ``axil_rst_n`` pulsed during a job, and one with each reset alone.
-     - ``test=pitch`` and mutant ``row_pitch_not_held``
+     - ``test=pitch_hold``; mutants ``row_pitch_high_not_held``, ``pitch_high_core_reset``
    * - E4
      - Writing all ones reads back 0x000FFFF0 also from a netlist that swaps two of the new
        read bits or reads bits 15:12 into 19:16.
      - major
      - Walking ones and zeros over all 32 bits, read back each time.
-     - ``test=pitch``; mutants ``pitch_high_reads_field``, ``pitch_low_reads_field``
+     - ``test=pitch``; mutants ``pitch_high_reads_field``, ``pitch_low_reads_field``,
+       ``pitch_read_16_17_swapped``
    * - E5
      - A write of the new bits while busy, and a write in the cycles around the fall of busy,
        were not named.
      - major
      - Writes while busy that change only bits 19:16; writes swept across the end of a job.
-     - ``test=pitch``; mutant ``pitch_write_while_busy``
+     - ``test=pitch`` and ``test=pitch_hold`` (a write at each clk_lite edge from 7 before
+       the fall of busy to 4 after it); mutants ``pitch_write_while_busy``,
+       ``pitch_high_write_while_busy``, ``pitch_high_core_busy``
    * - E6
      - 1.0 runs expect ID 0x504C5301 and a 12-bit pitch, and the 1.0 model masks the pitch
        to bits 15:4, so "every 1.0 run passes" could only hold with a model that agrees with

@@ -71,8 +71,10 @@ Reset of one domain alone
        reset with it. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low.
        The core finishes every request that it has accepted, each with the descriptor and
        buffer that it was accepted with, and a running tile job runs to its end with the
-       parameters it started with. Requests accepted while the descriptors read invalid
-       return ``sh_rsp_err``.
+       parameters it started with. Until it ends, STATUS.busy reads 1 and the writes that
+       busy refuses are refused. At its end STATUS.done rises one ``clk_lite`` cycle after
+       busy falls, so one read in between returns neither. Requests accepted while the
+       descriptors read invalid return ``sh_rsp_err``.
 
 After a reset ends, the first cycle in which a ready is high may carry a transfer, and it is
 served normally.

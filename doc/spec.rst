@@ -389,8 +389,10 @@ put about 200 ps behind that chain and missed by 186 ps, so no bit of ``d`` ente
 here, and ``d`` meets only the last ``XOR2``. Because ``a`` is 0 whenever the flop loads
 ``base``, the correction is 0 then too.
 
-In all 8 flops and 172 cells. No 1.0 cell is removed or moved, and no 1.0 register changes
-its clock. The new cells are placed at the mean place of the pins they join and legalized
+In all 8 flops and 172 cells, each with a new output net, and 96 1.0 nets whose pins change
+(new loads or a moved load), so 268 nets are routed again, and a few neighbours that the
+router moves to make room. No 1.0 cell is removed or moved, and no 1.0 register changes its
+clock. The new cells are placed at the mean place of the pins they join and legalized
 with every 1.0 cell locked. On the ends that the change reaches, setup is met by giving the
 data cells of each end's worst path their SLVT twin (same footprint and pins, so no wire
 changes) until every such end has 30 ps at SS; hold is padded with the kit's delay cells

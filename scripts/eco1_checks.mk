@@ -9,6 +9,7 @@ ECO1_HANDOFF_DIR ?= build/handoff/pls_top_$(ECO1_NAME)
 ECO1_WORK ?= build/pls_top/$(ECO1_NAME)
 ECO1_PART_SPEF ?= build/flat_timing/pls_part.spef
 ECO1_REF_LEF ?= $(TOP_PLACE_DIR)/abstract/pls_top.lef
+ECO1_RUN ?= eco-1
 ECO1_CHAINS = $(ECO1_RESULTS)/reports/scan_chains.txt
 ECO1_PIN_ORDER = $(ECO1_RESULTS)/reports/shader_pin_order.txt
 ECO1_VIEWS = $(ECO1_RESULTS)/abstract
@@ -149,7 +150,7 @@ eco1-check-pin-order-fault: $(ECO1_RESULTS)/final.odb
 # database and the tool, so they are shown and left out; the rest must match line for line.
 ECO1_VIEW_INPUTS = $(ECO1_RESULTS)/final.odb $(PART_VIEWS)/pls_part.lef $(PART_VIEWS)/pls_part_SS.lib \
   $(PART_VIEWS)/pls_part_TT.lib $(PART_VIEWS)/pls_part_FF.lib $(ECO1_REF_LEF)
-eco1_abstract = $(MAKE) --no-print-directory abstract-top TOP_VIEW_RESULTS=$(ECO1_RESULTS)
+eco1_abstract = $(MAKE) --no-print-directory abstract-top TOP_VIEW_RESULTS=$(ECO1_RESULTS) RUN=$(ECO1_RUN)
 
 # $(call eco1_lef_check,REFERENCE,LEF)
 eco1_lef_head = awk '!/^\#/ {exit} {print}' $(1)

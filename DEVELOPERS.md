@@ -25,6 +25,17 @@ a file's date does (`scripts/stamp.sh`), so a kept `build/` is reused safely.
 | `make signoff` | everything from a clean `build/`: both layouts, the project's own checks, sign-off of both levels, the hand-off views | 22 minutes (run record *Whole sign-off run from a clean checkout, and release 1.0*) |
 | `make release` | the release bars of both levels on the layouts of `make signoff` | 15 minutes |
 
+ECO 1 (release 1.1) has its own targets, all on the routed 1.0 top:
+
+| command | what it does |
+|---|---|
+| `make eco1-src` | the released RTL, testbench and model with the patches of `eco/` applied, in `build/eco1/src` |
+| `make synth-eco1` | synthesis of the patched RTL, the reference of the ECO's equivalence proof |
+| `make eco1-top` | the ECO stage on the routed 1.0 top (`flow/top_eco1.tcl` with `eco/eco1_netlist.tcl`) and its GDS |
+| `make eco1-function` | sign-off's source checks on the patched sources |
+| `make eco1-bench-four-state eco1-mutants-changed eco1-top-smoke` | the four-state runs, the mutants of the changed lines and the top's smoke bench on the patched sources |
+| `make eco1-checks` | flat timing, hold-buffer trace, scan shift, pin order and hand-off views of the ECO top, each with its fault case |
+
 Each layout stage saves its database (`build/pnr/LEVEL/STAGE.odb` and `.def`), and a
 changed input restarts the flow from the stage that reads it.
 
