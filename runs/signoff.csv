@@ -39,3 +39,31 @@ pls_top,setup_slack_ns,0.062354
 pls_top,synth_cells,27910
 pls_top,timed_endpoints,59657
 pls_top,wire_length_um,610385
+pls_top_eco1,bench_rd_cycles_per_quad,1
+pls_top_eco1,bench_rd_latency_cycles,9
+pls_top_eco1,bench_rd_latency_min_cycles,9
+pls_top_eco1,bench_rmw_cycles_per_quad,2
+pls_top_eco1,bench_rmw_distinct_cycles_per_quad,2
+pls_top_eco1,bench_rmw_same_pixel_cycles_per_quad,2
+pls_top_eco1,bench_tile_cycles_per_pixel,1
+pls_top_eco1,bench_tile_load_cycles_per_pixel,1
+pls_top_eco1,bench_tile_load_job_cycles_per_pixel,1.015
+pls_top_eco1,bench_tile_shading_cycles_per_quad,1
+pls_top_eco1,bench_tile_store_cycles_per_pixel,1
+pls_top_eco1,bench_tile_store_job_cycles_per_pixel,1.027
+pls_top_eco1,bench_wr16_cycles_per_quad,1
+pls_top_eco1,bench_wr8_cycles_per_quad,1
+pls_top_eco1,bench_wr_cycles_per_quad,1
+pls_top_eco1,cell_area_um2,5991.97
+pls_top_eco1,core_area_um2,95036.4
+pls_top_eco1,die_area_um2,97776
+pls_top_eco1,excepted_endpoints,16
+pls_top_eco1,exceptions,12
+pls_top_eco1,hold_slack_ns,0.012276
+pls_top_eco1,max_delays_ns,0.943
+pls_top_eco1,period_ns,0.943
+pls_top_eco1,power_mw,159.217
+pls_top_eco1,setup_slack_ns,0.040067
+pls_top_eco1,synth_cells,27935
+pls_top_eco1,timed_endpoints,59705
+pls_top_eco1,wire_length_um,611247
