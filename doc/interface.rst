@@ -48,6 +48,13 @@ through two-stage synchronizers. The register interface leaves reset two or thre
 more for its distribution, so the core leaves reset five or six ``clk`` cycles after
 ``rst_n`` rises.
 
+In releases 1.0 and 1.1 the core also enters reset five or six ``clk`` cycles after
+``rst_n`` falls, while the L2 side resets with the pin. Until then ``m_axi_arvalid``,
+``m_axi_awvalid`` and ``m_axi_wvalid`` may still be high, and a core reset of four to six
+cycles can end at the L2 before it starts in the core: the L2 then takes a read burst that
+the core forgets, and its beats arrive after the core's reset, which overflows the load
+queue. Hold ``rst_n`` low for at least seven ``clk`` cycles while the L2 port may be busy.
+
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

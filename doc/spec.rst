@@ -420,11 +420,10 @@ Clock and scan
 Tests
 ~~~~~
 
-- Bench (on the patched RTL): whole-tile store and load at pitches 0x10000, 122,880 and
-  0xFFFF0, each beat checked against the reference model on the L2 port; ``TILE_PITCH``
-  read-back with bits 31:20 and 3:0 at 0 after writing all ones; a write while busy refused
-  and the old pitch kept; ``ID`` 0x504C5302; a job whose rows pass 2^40 and wrap. Every 1.0
-  run passes on the patched RTL, and the mutants are drawn from it.
+- Bench (on the patched RTL): runs ``test=pitch`` and ``test=pitch_hold`` (*BICHIR-PLS
+  verification*, section "ECO 1 (release 1.1)"), with every 1.0 run, the four-state runs and
+  14 hand-made mutants of the changed lines; the mutants of the sign-off draw are drawn from
+  the patched RTL.
 - Netlist: the changed netlist is proved equal to the resynthesized patched RTL and to the
   patched RTL (sign-off's ``equiv`` and ``rtl``).
 - Layout: sign-off of the ECO top with its frozen table (ports, pins, pin order, outline,

@@ -279,6 +279,47 @@ that lowers a busy bit therefore changes no grant. The partition's proof shows t
 ``shader_match`` stuck at 0. A mutant that raises a busy bit without a write-back holds
 requests that would otherwise go, and the benches see that.
 
+ECO 1 (release 1.1)
+-------------------
+
+The bench of release 1.1 is the released bench with the patches of ``eco/`` applied
+(``make eco1-src``). The reference model takes the pitch in bits 19:4 and every address
+modulo 2^40, the 1.0 runs expect ID 0x504C5302, and two runs are added, so the bench has the
+twelve runs that the sign-off command allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - run
+     - stimulus
+     - covers
+   * - ``test=pitch``
+     - ID; TILE_PITCH after reset, after all ones and under walking ones and zeros; whole-tile
+       stores and loads, whole pixel and variable, at pitches 0x10000, 122,880 (with a slow
+       L2) and 0xFFFF0; writes while busy; rows across 2^40 at base 0xFF_FF00_0000 and at
+       pitch 0x10000 to address 0; carries that meet at bit 16 (base 0x0E_FFF0, pitch
+       0x1_0010) and base 0x1_0000 at pitch 0xFFFF0
+     - every L2 beat against the model as it passes, each address in the surface and moved
+       once, the surface and buffer after each job; review rows E2, E4, E5, E6, E12
+   * - ``test=pitch_hold``
+     - ``axil_rst_n`` held low during a store and a load at pitch 0xFFFF0; each reset alone
+       with TILE_PITCH at 0xF0000 and a job after it; a TILE_PITCH write of 0x30000 at each
+       ``clk_lite`` edge from 7 before the fall of busy to 4 after it
+     - the job keeps its pitch through a register reset; the response is OKAY exactly when
+       the value changed; STATUS.busy where writes are refused, and the one STATUS read with
+       neither busy nor done after a register reset; review rows E3, E5
+
+Both runs also pass in the four-state simulator (``make eco1-bench-four-state``, with
+``test=order``). ``make eco1-mutants-changed`` applies each of 14 hand-made mutants of the
+changed lines (``eco/mutants/``) to its own copy of the patched RTL and requires a failing
+run; all 14 are caught. ``make eco1-top-smoke`` runs the top's smoke bench on the patched
+sources. CI runs these and sign-off's source checks on the patched sources
+(``make eco1-function``). In the whole run ``eco-1`` the bench of release 1.1 reached 99.9 %
+of lines (1,238 of 1,239) and 99.5 % of branches (570 of 573), with 30 of 30 mutants of the
+draw over all modules and 18 of 20 in control logic caught, the survivors being the two of
+``pls_top`` above.
+
 Running
 -------
 
@@ -286,9 +327,7 @@ Running
 repository root with ``+period_ns=0.943`` last, printing each run's result, time and figures.
 ``make bench-run RUN=test=random,seed=3`` runs one. ``make bench-four-state`` runs
 ``test=order`` in the four-state simulator, in the simulation lane of CI; the simulator and
-its options are named in ``tools/``. It fails today, because ``sh_rsp_err`` is unknown from
-reset until the first response. The bit comes from the response register of
-``pls_shader_out``, which has no reset. The miss is listed in ``signoff/pending``.
+its options are named in ``tools/``. It passed in the whole sign-off runs of both releases.
 
 Open points
 -----------
@@ -297,11 +336,12 @@ Open points
 
 - Whether the tile buffers keep their contents through a core reset. The bench writes them
   again.
-- What STATUS reads after a register reset while a tile job is still running. The bench only
-  waits for STATUS.busy to fall.
 - The order of a tile load and shader requests to its buffer. The bench sends none while a
   load runs, and no shader write to the buffer of a store.
 - The binding of requests accepted between a descriptor or BUF_SEL write and the cycle after
   its B response. The bench offers none then.
 - When the core enters reset after ``rst_n`` falls. The bench takes the same five or six
-  cycles as for leaving it.
+  cycles as for leaving it, and its resets of four cycles do not meet an L2 handshake in that
+  time. A trial run that did (a 4-cycle reset at each of several R beats of a load) overflowed
+  the load queue; *BICHIR-PLS interface*, section "Clocks and resets", gives the limit that
+  avoids it.

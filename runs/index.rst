@@ -141,3 +141,36 @@ and the diagnosis.
      - 0
      - 5,971
      - *Hold buffers, clock balance and margins*; *Whole sign-off run from a clean checkout, and release 1.0*
+   * - part-route-3
+     - e2d1c7c
+     - ``pls_part``
+     - rebuilt unchanged in the whole run of release 1.1, sign-off passed
+     - +49.3
+     - 0
+     - +12.8 (FF)
+     - 0
+     - 0
+     - 1,810
+     - *ECO 1 on release 1.0*
+   * - top-route-3
+     - e2d1c7c
+     - ``pls_top``
+     - rebuilt unchanged in the whole run of release 1.1, sign-off passed
+     - +62.4
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 5,971
+     - *ECO 1 on release 1.0*
+   * - eco-1
+     - e2d1c7c
+     - ``pls_top`` 1.1
+     - ECO 1 on the routed 1.0 top, sign-off passed, whole run from a clean checkout
+     - +40.1
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 5,992
+     - *ECO 1 on release 1.0*

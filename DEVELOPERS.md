@@ -22,8 +22,8 @@ a file's date does (`scripts/stamp.sh`), so a kept `build/` is reused safely.
 | `make final-top` | `pls_top` from synthesis to GDS, with the partition's views | 4 to 5 minutes |
 | `make flat-timing` | timing across both levels, every mode at SS and FF, with the clock balance table | 1 minute |
 | `make hold-buffers` | the top's hold buffers traced to their paths and classed | under 1 minute |
-| `make signoff` | everything from a clean `build/`: both layouts, the project's own checks, sign-off of both levels, the hand-off views | 22 minutes (run record *Whole sign-off run from a clean checkout, and release 1.0*) |
-| `make release` | the release bars of both levels on the layouts of `make signoff` | 15 minutes |
+| `make signoff` | everything from a clean `build/`: both 1.0 layouts and the ECO 1 top on them, the project's own checks, sign-off of `pls_part`, the 1.0 top and the 1.1 top, the hand-off views | 37 minutes (run record *ECO 1 on release 1.0*) |
+| `make release` | the release bars of `pls_part`, the 1.0 top and the 1.1 top on the layouts of `make signoff` | 28 minutes |
 
 ECO 1 (release 1.1) has its own targets, all on the routed 1.0 top:
 
