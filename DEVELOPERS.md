@@ -17,7 +17,7 @@ a file's date does (`scripts/stamp.sh`), so a kept `build/` is reused safely.
 
 | command | what it does | time on 8 threads |
 |---|---|---|
-| `make ci` | the test command: source checks, unit tests, synthesis, the partition to its routed views, early sign-off, floorplan and pin-order checks | 6.5 minutes from a fresh clone |
+| `make ci` | the test command: source checks of both levels and of release 1.1, unit tests, synthesis, the partition to its routed views, early sign-off, floorplan and pin-order checks | 15 minutes from a fresh clone (23 steps) |
 | `make final-part` | `pls_part` from synthesis to GDS | under 1 minute |
 | `make final-top` | `pls_top` from synthesis to GDS, with the partition's views | 4 to 5 minutes |
 | `make flat-timing` | timing across both levels, every mode at SS and FF, with the clock balance table | 1 minute |
