@@ -89,7 +89,7 @@ Open, or left as it is:
 - Test patterns for the scan chains are not part of the project; chain 10 of release 1.1 is
   eight flops longer than in 1.0.
 - In both releases the core enters reset five or six cycles after `rst_n` falls, while the
-  L2 resets with the pin. A core reset of four to six cycles, which the interface allows,
+  L2 resets with the pin. A core reset of four to six cycles (four is the general minimum),
   can let the L2 take a read burst that the core forgets (seen in a trial bench run as an
   overflow of the load queue), and the AXI4 valids may be high while the pin is low. The
   interface states this and asks for at least seven cycles; mending it needs an RTL change.
