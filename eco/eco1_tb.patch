@@ -9,7 +9,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
    localparam logic [31:0] DESC_MASK = 32'h80000F3F;
    localparam logic [31:0] STATUS_MASK = 32'h0003000F;
  
-@@ -401,7 +400,7 @@
+@@ -577,7 +576,7 @@
      logic [3:0]  fmt;
      logic [1:0]  chan;
      logic [39:0] base;
@@ -18,7 +18,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
    } job_t;
  
    logic [7:0]      surface_expected [logic [39:0]];
-@@ -417,6 +416,56 @@
+@@ -593,6 +592,56 @@
  
    logic [31:0] saved_registers [32];
  
@@ -75,7 +75,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
    // the bench procedures are static methods of a class so that the simulator builds each once,
    // rather than copying its body into every caller
    class bench;
-@@ -613,7 +662,7 @@
+@@ -789,7 +838,7 @@
      endfunction
  
      static function logic [39:0] pixel_address(input job_t job, input int x, input int y);
@@ -84,7 +84,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
      endfunction
  
      static function job_t make_job(input bit load, input bit buffer, input bit whole, input int variable,
-@@ -627,7 +676,7 @@
+@@ -803,7 +852,7 @@
        job.fmt = fmt;
        job.chan = chan;
        job.base = base;
@@ -93,7 +93,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
        return job;
      endfunction
  
-@@ -683,7 +732,7 @@
+@@ -859,7 +908,7 @@
      static task tile_registers(input job_t job);
        reg_write(REG_TILE_BASE_LO, job.base[31:0]);
        reg_write(REG_TILE_BASE_HI, {24'd0, job.base[39:32]});
@@ -102,7 +102,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
      endtask
  
      static task tile_start(input job_t job, input int expect_response = OKAY);
-@@ -775,9 +824,9 @@
+@@ -951,9 +1000,9 @@
        job.chan = surface.chan;
        bpp = job_bpp(job);
        row = 32 * bpp;
@@ -114,7 +114,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
        job.base = {1'b0, random64()} & 40'h7F_FFFF_FFF0;
        return job;
      endfunction
-@@ -787,7 +836,7 @@
+@@ -963,7 +1012,7 @@
        bpp = job_bpp(job);
        for (int y = 0; y < 32; y++)
          for (int x = 0; x < 32 * bpp; x++)
@@ -123,7 +123,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
      endtask
  
      // sustained workload: throughput, latency and the tile rate, and the power activity
-@@ -1507,7 +1556,7 @@
+@@ -1683,7 +1732,7 @@
      endtask
  
      static task compare_registers(input int changed);
@@ -132,7 +132,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
        for (int r = 1; r < 7; r++)
          if (r != 2)
            reg_expect(8'(4 * r), saved_registers[r], masks[r]);
-@@ -1717,7 +1766,7 @@
+@@ -1893,7 +1942,7 @@
        reg_expect(REG_TILE_CTRL, 0, 32'h3FFF);
        reg_expect(REG_TILE_BASE_LO, 0);
        reg_expect(REG_TILE_BASE_HI, 0, 32'hFF);
@@ -141,7 +141,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
        for (int v = 0; v < 15; v++)
          reg_expect(REG_DESC + 8'(4 * v), 0, DESC_MASK);
  
-@@ -2089,6 +2138,379 @@
+@@ -2607,6 +2656,379 @@
        read_back(1'b0);
      endtask
  
@@ -521,7 +521,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
    endclass
  
    // run
-@@ -2126,6 +2548,8 @@
+@@ -2645,6 +3067,8 @@
        "errors": bench::errors_test();
        "mapping": bench::mapping_test();
        "order": bench::order_test();
