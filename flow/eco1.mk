@@ -1,18 +1,18 @@
 # ECO 1 on the routed 1.0 top: one stage from the 1.0 database, then the GDS
 ECO1_DIR ?= build/pnr/pls_top_eco1
-ECO1_ENV = LEVEL=top SDC=$(TOP_SDC) RESULTS=$(ECO1_DIR) RELEASE=$(TOP_PLACE_DIR) PARTITION_VIEWS=$(PART_VIEWS)
+ECO1_ENV = LEVEL=top ECO=eco1 SDC=$(TOP_SDC) RESULTS=$(ECO1_DIR) RELEASE=$(TOP_PLACE_DIR) PARTITION_VIEWS=$(PART_VIEWS)
 
 .PHONY: eco1-top picture-eco1 picture-eco1-cells
 
 $(ECO1_DIR)/final.sha: $(TOP_PLACE_DIR)/final.odb FORCE
 	@mkdir -p $(@D)
 	@scripts/stamp.sh $@ -s "$(PNR_VERSION)" -s '$(ECO1_ENV)' $(TOP_PLACE_DIR)/final.odb $(TOP_PLACE_DIR)/final.spef \
-	  $(TOP_REPAIR_FLOW) eco/eco1_netlist.tcl flow/top_eco1.tcl
+	  $(TOP_REPAIR_FLOW) eco/eco_procs.tcl eco/eco1_netlist.tcl flow/top_eco.tcl
 
 $(ECO1_DIR)/final.odb: $(ECO1_DIR)/final.sha
 	rm -rf $(ECO1_DIR)/reports $(ECO1_DIR)/logs
 	mkdir -p $(ECO1_DIR)/reports $(ECO1_DIR)/logs
-	$(call layout_stage,$(ECO1_ENV),flow/top_eco1.tcl,$(ECO1_DIR)/logs/eco1.log)
+	$(call layout_stage,$(ECO1_ENV),flow/top_eco.tcl,$(ECO1_DIR)/logs/eco1.log)
 
 $(ECO1_DIR)/final.gds.sha: $(ECO1_DIR)/final.odb $(PART_PLACE_DIR)/final.gds FORCE
 	@scripts/stamp.sh $@ -s "$(TOP_LEFS)" $(ECO1_DIR)/final.def $(PART_PLACE_DIR)/final.gds flow/gds_merge.py

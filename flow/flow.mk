@@ -164,7 +164,8 @@ picture-top-routed: $(TOP_PLACE_DIR)/final.odb
 # the run in their headers, and TOP_VIEW_RESULTS another routed top, such as the ECO's
 TOP_VIEW_RESULTS ?= $(TOP_PLACE_DIR)
 TOP_VIEWS = $(TOP_VIEW_RESULTS)/abstract
-TOP_VIEW_ENV = RUN=$(or $(RUN),unnamed) $(patsubst RESULTS=%,RESULTS=$(TOP_VIEW_RESULTS),$(TOP_ENV))
+TOP_VIEW_SDC ?= $(TOP_SDC)
+TOP_VIEW_ENV = RUN=$(or $(RUN),unnamed) $(patsubst SDC=%,SDC=$(TOP_VIEW_SDC),$(patsubst RESULTS=%,RESULTS=$(TOP_VIEW_RESULTS),$(TOP_ENV)))
 
 .PHONY: abstract-top
 abstract-top: $(TOP_VIEWS)/pls_top.lef $(TOP_VIEWS)/pls_top_SS.lib $(TOP_VIEWS)/pls_top_TT.lib \
@@ -172,7 +173,7 @@ abstract-top: $(TOP_VIEWS)/pls_top.lef $(TOP_VIEWS)/pls_top_SS.lib $(TOP_VIEWS)/
 
 $(TOP_VIEWS)/views_%.sha: $(TOP_VIEW_RESULTS)/final.odb FORCE
 	@scripts/stamp.sh $@ -s "$(PNR_VERSION)" -s '$(TOP_VIEW_ENV)' $< $(TOP_FLOW) flow/top_abstract.tcl \
-	  $(PART_VIEWS)/pls_part.lef $(PART_VIEWS)/pls_part_$*.lib
+	  $(PART_VIEWS)/pls_part.lef $(PART_VIEWS)/pls_part_$*.lib $(filter-out $(TOP_SDC),$(TOP_VIEW_SDC))
 
 $(TOP_VIEWS)/pls_top.lef $(TOP_VIEWS)/pls_top_SS.lib &: $(TOP_VIEWS)/views_SS.sha
 	$(call layout_stage,CORNER=SS $(TOP_VIEW_ENV),flow/top_abstract.tcl,$(TOP_VIEW_RESULTS)/logs/abstract_SS.log)

@@ -1,4 +1,5 @@
-# the project's own checks and the hand-off views of the ECO 1 top, run on its routed results
+# the project's own checks and the hand-off views of an ECO top, run on its routed results;
+# ECO 2 runs them with ECO1_RESULTS, ECO1_RUN and ECO1_SDC_DIR set to its own (eco2_checks.mk)
 
 # The checks read ECO1_RESULTS, the ECO stage's own folder unless set. Another folder is given
 # here and not as ECO1_DIR, because the stage's rules follow ECO1_DIR and would write there.
@@ -10,6 +11,8 @@ ECO1_WORK ?= build/pls_top/$(ECO1_NAME)
 ECO1_PART_SPEF ?= build/flat_timing/pls_part.spef
 ECO1_REF_LEF ?= $(TOP_PLACE_DIR)/abstract/pls_top.lef
 ECO1_RUN ?= eco-1
+ECO1_SDC_DIR ?= constraints
+ECO1_SDC = $(ECO1_SDC_DIR)/pls_top_func.sdc
 ECO1_CHAINS = $(ECO1_RESULTS)/reports/scan_chains.txt
 ECO1_PIN_ORDER = $(ECO1_RESULTS)/reports/shader_pin_order.txt
 ECO1_VIEWS = $(ECO1_RESULTS)/abstract
@@ -35,7 +38,7 @@ ECO1_FLAT_INPUTS = $(ECO1_RESULTS)/final.v $(ECO1_RESULTS)/final.spef $(PART_PLA
 
 # $(call eco1_flat_timing,TOP_SPEF,FOLDER,CORNERS)
 eco1_flat_timing = mkdir -p $(2) && export TOP_NETLIST=$(ECO1_RESULTS)/final.v TOP_SPEF=$(1) \
-	  PART_NETLIST=$(PART_PLACE_DIR)/final.v; $(call flat_timing,$(ECO1_PART_SPEF),$(2),$(3))
+	  PART_NETLIST=$(PART_PLACE_DIR)/final.v SDC=$(ECO1_SDC); $(call flat_timing,$(ECO1_PART_SPEF),$(2),$(3))
 
 eco1-flat-timing: $(ECO1_RESULTS)/final.odb
 	@$(call eco1_inputs,$(ECO1_FLAT_INPUTS))
@@ -65,11 +68,12 @@ eco1-flat-timing-fault: $(ECO1_RESULTS)/final.odb
 # hold-buffer trace
 eco1-hold-buffers: $(ECO1_RESULTS)/final.odb
 	@$(call eco1_inputs,$(ECO1_RESULTS)/final.spef)
-	@$(MAKE) --no-print-directory hold-buffers HOLD_RESULTS=$(ECO1_RESULTS)
+	@$(MAKE) --no-print-directory hold-buffers HOLD_RESULTS=$(ECO1_RESULTS) HOLD_SDC=$(ECO1_SDC)
 
 eco1-hold-buffers-fault: $(ECO1_RESULTS)/final.odb
 	@$(call eco1_inputs,$(ECO1_RESULTS)/final.spef)
-	@$(MAKE) --no-print-directory hold-buffers-fault HOLD_RESULTS=$(ECO1_RESULTS) HOLD_FAULT_DIR=$(ECO1_WORK)/hold_fault
+	@$(MAKE) --no-print-directory hold-buffers-fault HOLD_RESULTS=$(ECO1_RESULTS) HOLD_SDC=$(ECO1_SDC) \
+	  HOLD_FAULT_DIR=$(ECO1_WORK)/hold_fault
 
 # scan shift, with the top's chain lengths from the ECO's chain report and the partitions'
 # from the release partition
@@ -150,7 +154,8 @@ eco1-check-pin-order-fault: $(ECO1_RESULTS)/final.odb
 # database and the tool, so they are shown and left out; the rest must match line for line.
 ECO1_VIEW_INPUTS = $(ECO1_RESULTS)/final.odb $(PART_VIEWS)/pls_part.lef $(PART_VIEWS)/pls_part_SS.lib \
   $(PART_VIEWS)/pls_part_TT.lib $(PART_VIEWS)/pls_part_FF.lib $(ECO1_REF_LEF)
-eco1_abstract = $(MAKE) --no-print-directory abstract-top TOP_VIEW_RESULTS=$(ECO1_RESULTS) RUN=$(ECO1_RUN)
+eco1_abstract = $(MAKE) --no-print-directory abstract-top TOP_VIEW_RESULTS=$(ECO1_RESULTS) TOP_VIEW_SDC=$(ECO1_SDC) \
+  RUN=$(ECO1_RUN)
 
 # $(call eco1_lef_check,REFERENCE,LEF)
 eco1_lef_head = awk '!/^\#/ {exit} {print}' $(1)
@@ -174,7 +179,8 @@ eco1-handoff: $(ECO1_RESULTS)/final.gds eco1-check-pin-order
 	cp $(ECO1_RESULTS)/final.gds $(ECO1_HANDOFF_DIR)/pls_top.gds
 	cp $(ECO1_RESULTS)/final.v $(ECO1_HANDOFF_DIR)/pls_top.v
 	cp $(ECO1_RESULTS)/final.spef $(ECO1_HANDOFF_DIR)/pls_top.spef
-	cp constraints/pls_top_func.sdc constraints/pls_top_shift.sdc constraints/pls_top_capture.sdc $(ECO1_HANDOFF_DIR)/
+	cp $(ECO1_SDC_DIR)/pls_top_func.sdc $(ECO1_SDC_DIR)/pls_top_shift.sdc $(ECO1_SDC_DIR)/pls_top_capture.sdc \
+	  $(ECO1_HANDOFF_DIR)/
 	cp $(ECO1_VIEWS)/pls_top.lef $(ECO1_VIEWS)/pls_top_SS.lib $(ECO1_VIEWS)/pls_top_TT.lib $(ECO1_VIEWS)/pls_top_FF.lib \
 	  $(ECO1_HANDOFF_DIR)/
 	cp $(ECO1_PIN_ORDER) $(ECO1_HANDOFF_DIR)/shader_pin_order.txt

@@ -32,36 +32,41 @@ eco1-bench-four-state: eco1-src
 	done
 
 # Every mutant is applied to its own copy of the patched RTL and must fail a run, or hang
-# past ECO1_MUTANT_SECONDS. The unmutated copy passes the same runs first, and a mutant
-# that does not apply or build stops the target, so that neither counts as caught.
-eco1-mutants-changed: eco1-src
-	@test -n "$(ECO1_MUTANTS)" || { echo "eco1-mutants-changed: no mutant under eco/mutants"; exit 1; }
-	@$(call eco1_bench,$(ECO1_BUILD)/bench,$(ECO1_RTL)) bench BENCH_RUNS="$(ECO1_MUTANT_RUNS)" > /dev/null \
-	  || { echo "eco1-mutants-changed: the patched RTL fails $(ECO1_MUTANT_RUNS) without a mutant"; exit 1; }
-	@survivors=0; \
-	for patch in $(ECO1_MUTANTS); do \
+# past the time limit. The unmutated copy passes the same runs first, and a mutant that does
+# not apply or build stops the target, so that neither counts as caught. ECO 2 uses the same
+# recipe on its own copy.
+# $(call eco_mutants,SRC,BUILD,RTL,TB,MUTANTS,RUNS,SECONDS)
+eco_bench = $(MAKE) --no-print-directory BENCH_RTL="$(2)" BENCH_TB="$(3)" BENCH_BUILD=$(1) BENCH_JOBS=$(ECO1_BENCH_JOBS)
+eco_mutants = test -n "$(5)" || { echo "$@: no mutant"; exit 1; }; \
+	$(call eco_bench,$(2)/bench,$(3),$(4)) bench BENCH_RUNS="$(6)" > /dev/null \
+	  || { echo "$@: the patched RTL fails $(6) without a mutant"; exit 1; }; \
+	survivors=0; \
+	for patch in $(5); do \
 	  name=$$(basename $$patch .patch); \
-	  dir=$(ECO1_BUILD)/mutants/$$name; \
+	  dir=$(2)/mutants/$$name; \
 	  rm -rf $$dir; \
 	  mkdir -p $$dir/src; \
-	  cp -r $(ECO1_SRC)/rtl $$dir/src/; \
+	  cp -r $(1)/rtl $$dir/src/; \
 	  patch -d $$dir/src -p1 --forward --no-backup-if-mismatch -s < $$patch \
 	    || { echo "$$name: does not apply"; exit 1; }; \
-	  if diff -rq $(ECO1_SRC)/rtl $$dir/src/rtl > /dev/null; then echo "$$name: changes nothing"; exit 1; fi; \
-	  $(call eco1_bench,$$dir,$(patsubst $(ECO1_SRC)/%,$$dir/src/%,$(ECO1_RTL))) bench-build > $$dir/make.log 2>&1 \
+	  if diff -rq $(1)/rtl $$dir/src/rtl > /dev/null; then echo "$$name: changes nothing"; exit 1; fi; \
+	  $(call eco_bench,$$dir,$(patsubst $(1)/%,$$dir/src/%,$(3)),$(4)) bench-build > $$dir/make.log 2>&1 \
 	    || { tail -n 20 $$dir/make.log; echo "$$name: the bench does not build"; exit 1; }; \
-	  timeout $(ECO1_MUTANT_SECONDS) $(call eco1_bench,$$dir,$(patsubst $(ECO1_SRC)/%,$$dir/src/%,$(ECO1_RTL))) \
-	    bench BENCH_RUNS="$(ECO1_MUTANT_RUNS)" >> $$dir/make.log 2>&1; code=$$?; \
+	  timeout $(7) $(call eco_bench,$$dir,$(patsubst $(1)/%,$$dir/src/%,$(3)),$(4)) \
+	    bench BENCH_RUNS="$(6)" >> $$dir/make.log 2>&1; code=$$?; \
 	  if [ $$code -eq 124 ]; then \
 	    echo "$$name: caught, the runs hang"; \
 	  elif [ $$code -ne 0 ]; then \
 	    echo "$$name: caught, $$(grep -m 1 -h 'BENCH FAIL' $$dir/logs/*.log || grep -m 1 FAIL $$dir/make.log)"; \
 	  else \
-	    echo "$$name: SURVIVES $(ECO1_MUTANT_RUNS)"; survivors=$$((survivors + 1)); \
+	    echo "$$name: SURVIVES $(6)"; survivors=$$((survivors + 1)); \
 	  fi; \
 	done; \
-	echo "mutants of the changed lines: $(words $(ECO1_MUTANTS)), $$survivors surviving"; \
+	echo "mutants of the changed lines: $(words $(5)), $$survivors surviving"; \
 	[ $$survivors -eq 0 ]
+
+eco1-mutants-changed: eco1-src
+	@$(call eco_mutants,$(ECO1_SRC),$(ECO1_BUILD),$(ECO1_RTL),$(ECO1_TB),$(ECO1_MUTANTS),$(ECO1_MUTANT_RUNS),$(ECO1_MUTANT_SECONDS))
 
 # the smoke bench as patched, on the patched RTL
 eco1-top-smoke: eco1-src

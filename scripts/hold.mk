@@ -5,8 +5,9 @@ HOLD_DIR = $(HOLD_RESULTS)/reports
 HOLD_FAULT_DIR ?= build/pls_top/hold_fault
 HOLD_CORNERS = SS FF
 
-# the top's settings, with the layout read from HOLD_RESULTS
-HOLD_ENV = $(patsubst RESULTS=%,RESULTS=$(HOLD_RESULTS),$(TOP_ENV))
+# the top's settings, with the layout read from HOLD_RESULTS and the constraints from HOLD_SDC
+HOLD_SDC ?= $(TOP_SDC)
+HOLD_ENV = $(patsubst SDC=%,SDC=$(HOLD_SDC),$(patsubst RESULTS=%,RESULTS=$(HOLD_RESULTS),$(TOP_ENV)))
 
 .PHONY: hold-buffers hold-buffers-fault
 
