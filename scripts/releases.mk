@@ -1,0 +1,56 @@
+# The released databases of 1.0 (both levels) and 1.1 must come out of every build unchanged:
+# runs/release_digests.txt holds their SHA-256 digests, written by release-digests-write from
+# the release builds.
+RELEASE_DIGESTS = runs/release_digests.txt
+RELEASE_FILES = \
+  1.0=$(PART_PLACE_DIR)/final.def 1.0=$(PART_PLACE_DIR)/final.v 1.0=$(PART_PLACE_DIR)/final.odb \
+  1.0=$(TOP_PLACE_DIR)/final.def 1.0=$(TOP_PLACE_DIR)/final.v 1.0=$(TOP_PLACE_DIR)/final.odb \
+  1.1=$(ECO1_DIR)/final.def 1.1=$(ECO1_DIR)/final.v 1.1=$(ECO1_DIR)/final.odb
+
+.PHONY: release-digests release-digests-fault release-digests-write
+
+# $(call digests_check,LIST): each line "RELEASE FILE DIGEST" below the comments, every file
+# present with that digest
+digests_check = awk '/^\#/ {next} NF != 3 || $$3 !~ /^[0-9a-f]{64}$$/ {print FILENAME ": unparsed line " FNR ": " $$0 > "/dev/stderr"; \
+	  bad = 1; next} {print $$3 "  " $$2} END {exit bad}' $(1) > $(1).sha256 \
+	  && sha256sum --strict --check $(1).sha256
+
+release-digests: $(PART_PLACE_DIR)/final.odb $(TOP_PLACE_DIR)/final.odb $(ECO1_DIR)/final.odb
+	@mkdir -p build/releases
+	@cp $(RELEASE_DIGESTS) build/releases/digests.txt
+	@$(call digests_check,build/releases/digests.txt) > build/releases/check.log 2>&1 \
+	  || { cat build/releases/check.log; echo "$@: a released database differs from its release"; exit 1; }
+	@sed 's/^/  /' build/releases/check.log
+	@echo "$@: the 1.0 and 1.1 databases equal their releases'"
+
+# a list with one digest changed, and one with a line that does not read, must fail
+release-digests-fault: $(PART_PLACE_DIR)/final.odb $(TOP_PLACE_DIR)/final.odb $(ECO1_DIR)/final.odb
+	@rm -rf build/releases/fault
+	@mkdir -p build/releases/fault
+	@awk '!/^#/ && !done {$$3 = substr($$3, 1, 63) (substr($$3, 64) == "0" ? "1" : "0"); done = 1} {print}' \
+	  $(RELEASE_DIGESTS) > build/releases/fault/changed.txt
+	@sed '0,/^[0-9]/ s/^\([0-9.]*\) /\1 extra /' $(RELEASE_DIGESTS) > build/releases/fault/unread.txt
+	@for fault in changed unread; do \
+	  if ( $(call digests_check,build/releases/fault/$$fault.txt) ) > build/releases/fault/$$fault.log 2>&1; then \
+	    echo "$@: the $$fault list passed"; exit 1; \
+	  fi; \
+	done
+	@grep -q 'FAILED$$' build/releases/fault/changed.log || { echo "$@: the changed list failed, but not on a digest"; exit 1; }
+	@grep -q 'unparsed line' build/releases/fault/unread.log || { echo "$@: the unread list failed, but not on the line"; exit 1; }
+	@echo "$@: the changed digest fails, as it must: $$(grep -m 1 'FAILED$$' build/releases/fault/changed.log)"
+	@echo "$@: the unread line fails, as it must: $$(grep -m 1 'unparsed' build/releases/fault/unread.log)"
+
+# the generator, run once on the release builds: RELEASE_BUILD names the build folder of each
+# release, as in RELEASE_BUILD_1.0=/path/to/build RELEASE_BUILD_1.1=/path/to/build
+release-digests-write:
+	@test -n "$(RELEASE_BUILD_1.0)" -a -n "$(RELEASE_BUILD_1.1)" || { echo "$@: set RELEASE_BUILD_1.0 and RELEASE_BUILD_1.1"; exit 1; }
+	@{ echo "# SHA-256 of the released databases: release, file, digest"; \
+	  echo "# written by 'make release-digests-write' (scripts/releases.mk) from the release builds"; \
+	  for entry in $(RELEASE_FILES); do \
+	    release=$${entry%%=*}; file=$${entry#*=}; \
+	    if [ $$release = 1.0 ]; then root="$(RELEASE_BUILD_1.0)"; else root="$(RELEASE_BUILD_1.1)"; fi; \
+	    source=$$root/$${file#build/}; \
+	    [ -s $$source ] || { echo "$@: $$source is missing" >&2; exit 1; }; \
+	    echo "$$release $$file $$(sha256sum $$source | cut -d ' ' -f 1)"; \
+	  done; } > $(RELEASE_DIGESTS).new && mv $(RELEASE_DIGESTS).new $(RELEASE_DIGESTS)
+	@cat $(RELEASE_DIGESTS)
