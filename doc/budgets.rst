@@ -219,6 +219,31 @@ the test modes the tester drives both resets on ``clk`` with the 3 ns budget, th
 only the first synchronizer stages, and each domain's reset is set through the scanned
 stages.
 
+Release 1.2 adds a path from ``rst_n`` to ``m_axi_arvalid``, ``m_axi_awvalid`` and
+``m_axi_wvalid``, which fall with the pin (*BICHIR-PLS specification*, section "ECO 2: L2
+reset entry and STATUS"). For the cycle of the fall to count, the GPU's reset controller
+must launch ``rst_n`` from a ``clk`` register. Its budget is a bound from pin to pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - ``func``
+     - left inside the top
+     - ``shift``, ``capture``
+   * - ``rst_n`` to the three L2 valids
+     - ``rst_n`` within 300 ps of ``clk``, the valids with the L2's 470 ps:
+       ``set_max_delay 615 -ignore_clock_latency``, from which the output delay is taken
+     - 145 ps
+     - 3000 ps in, 3000 ps out
+
+The 300 ps is less than the L2's 470 ps because both ends of the path are outside the top in
+the same cycle; with 470 on each side nothing would be left. Inside, the 145 ps hold a buffer
+at the ``rst_n`` pin, about 125 um of wire down the west edge, one gate and the port buffer
+beside the valid pins. The path's hold check is cut in ``func`` with the rest of ``rst_n``,
+because a fall that comes early only takes the valids low early. In the test modes the
+tester budgets time it as any path from port to port.
+
 Clocks
 ------
 

@@ -295,3 +295,221 @@ names the test or run that covers it.
      - minor
      - Hand-made mutants of the changed lines, each of which the bench must catch.
      - ``make eco1-mutants-changed``
+
+ECO 2
+-----
+
+The plan of ECO 2 (*BICHIR-PLS specification*, section "ECO 2: L2 reset entry and STATUS")
+was read against the specification alone, by a reader who had no part in it, before the
+patch was written. The reader judged an earlier draft whose reset gate also took the first
+distribution register and whose STATUS change was ``busy`` alone; 34 findings came back,
+including cases that hold, so that the review's reach shows. Edge 1 is the first edge at
+which the synchronizer takes ``rst_n`` low and ``P`` the number of such edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E15
+     - ``rst_n`` falls in the cycle of an AR handshake; the core counts the AR as sent at
+       edge 1 while the L2 takes nothing.
+     - holds
+     - none; the core's reset at edge 6 clears the count
+     - ``test=reset_entry``, point AR, pulses of 2 to 7 cycles; mutant ``05_arvalid_ungated``
+   * - E16
+     - A fall on the first, eighth or last R beat of a burst; the core may issue its next AR
+       in edges 1 to 5.
+     - holds
+     - none; the AR is gated
+     - ``test=reset_entry``, points R first, R beat 8, R last
+   * - E17
+     - A fall at an AW handshake, during W beats or while a B is awaited.
+     - holds
+     - none; AW and W are gated and no B comes from an L2 in reset
+     - ``test=reset_entry``, points AW, W first, W beat 8, W last, B; mutants
+       ``06_awvalid_ungated``, ``07_wvalid_ungated``
+   * - E18
+     - An L2 that holds its readies high during reset lets the core's registers advance
+       entries that the L2 never saw.
+     - holds
+     - none; the core reset clears them for every ``P`` of 1 or more
+     - not run: the bench's L2 model drops its readies in reset
+   * - E19
+     - Metastability of the first stage at the fall or the rise delays the chain by one edge.
+     - holds
+     - The spec says that a four-cycle pulse leaves a cycle to spare for a lost edge.
+     - ``test=reset_entry`` pulses of 2 and 3 cycles stand for pulses of 3 and 4 that lose
+       their first edge; no simulation models metastability itself
+   * - E20
+     - Pulses of two and three cycles; the first draft's construction held from ``P`` of 2.
+     - wording
+     - The spec states the guarantee for ``P`` of 2 or more and why each register term is
+       needed; the first distribution register, which added nothing, is left out.
+     - ``test=reset_entry`` pulses of 2 and 3 cycles; mutants ``02_open_without_stage2``,
+       ``03_open_without_late``, ``04_open_early_for_late``
+   * - E21
+     - A glitch or a pulse that no edge samples drops the valids for a moment; a handshake
+       that the core took then is lost and the job can hang.
+     - wording
+     - The spec and the interface require ``rst_n`` free of glitches; such pulses stay
+       outside the interface.
+     - none: outside the interface
+   * - E22
+     - ``rst_n`` and ``axil_rst_n`` together, overlapping, or one inside the other.
+     - holds
+     - none; the L2 gate does not read the register domain
+     - every run starts with both low together; no run asserts them together later
+   * - E23
+     - ``axil_rst_n`` entirely inside a core reset is never sampled, because ``clk_lite`` is
+       stopped, while the master outside may have reset.
+     - wording (1.0 behaviour)
+     - The interface says that the four ``axil_clk`` cycles must fall while the core is out
+       of reset.
+     - none: unchanged since 1.0
+   * - E24
+     - A job that ends while the register interface is in reset loses its one-cycle
+       ``done_held``, and every read after the reset returns neither busy nor done.
+     - blocker
+     - ``done_held`` holds until ``done_flag`` has taken it (group E).
+     - ``test=reset_entry``, register reset held past a store's end; mutant
+       ``10_done_not_held``; ``rtl`` and ``equiv`` of ``eco-2``
+   * - E25
+     - A core reset during a job that outlived a register reset.
+     - wording
+     - The interface says that the job is aborted as after any core reset.
+     - not run
+   * - E26
+     - ``rst_n`` falls in the cycle of a tile start, or one ``clk_lite`` cycle before or
+       after.
+     - holds (1.0 behaviour)
+     - none; ``busy_flag`` is 1 then, and the start ends aborted or refused as in 1.0
+     - not run
+   * - E27
+     - In scan shift the valids toggle with the reset registers' chain data, and the spec
+       still said that the raw pin reaches only the first stage.
+     - wording
+     - The spec names the path from ``rst_n`` to the valids.
+     - scan shift of every chain on ``eco-2``
+   * - E28
+     - The budget of 145 ps depends on the pin positions, which the plan did not give.
+     - minor
+     - The budgets page gives the 125 um from ``rst_n`` to the valid pins; ``rst_n`` takes
+       the gate's fastest pin.
+     - sign-off ``slack`` and flat timing of ``eco-2``
+   * - E29
+     - The exception was given without ``-from`` and ``-to``; with an input delay on
+       ``rst_n``, or with a full false path, it would time nothing or the wrong budget.
+     - blocker
+     - The spec and the budgets page write it in full; ``rst_n`` has no input delay and its
+       other cut is ``-hold`` only.
+     - sign-off ``slack``, ``constrained`` and ``exceptions`` of ``eco-2``
+   * - E30
+     - A fall more than 300 ps after an edge reaches the L2 after its next edge.
+     - wording
+     - The interface and the spec say that the valids then fall a cycle later, and that the
+       L2 must treat the link as in reset from the edge at which it takes ARESETn low.
+     - none: outside the budget
+   * - E31
+     - Hold on the new paths, with no flop added.
+     - holds
+     - none
+     - sign-off ``slack`` and flat timing of ``eco-2`` at FF
+   * - E32
+     - Each valid passes two more cells; SLVT twins may not win them back.
+     - minor
+     - The gate and port buffer sit beside each pin; the stage reports the valids' slack.
+     - ECO stage end report and sign-off ``slack`` of ``eco-2``
+   * - E33
+     - STATUS after a register reset with the job ending normally.
+     - holds
+     - none
+     - ``test=reset_entry``, STATUS at every ``clk_lite`` cycle across the end;
+       mutant ``08_busy_without_done``
+   * - E34
+     - STATUS.aborted and the TILE_PITCH refusal read the same ``busy``; a path that read
+       ``busy_flag`` alone would differ.
+     - holds
+     - none; both read the combined ``busy``, as proved
+     - ``test=pitch_hold``; sign-off ``rtl`` of ``eco-2``
+   * - E35
+     - The plan did not name which ``busy`` the tile-start refusal reads.
+     - wording
+     - The spec lists the start among the refusals that read the combined ``busy``.
+     - sign-off ``rtl`` of ``eco-2``
+   * - E36
+     - ``done_held`` now reaches ``clk_lite`` registers.
+     - holds
+     - none; a synchronous path of one ``clk`` period
+     - sign-off ``slack`` and flat timing of ``eco-2``
+   * - E37
+     - Moving every functional load of ``busy_held``'s ``QN`` also moves its own hold
+       multiplexer and any term of ``done_held``.
+     - major
+     - The pins are named one by one: ``_29017_`` pin ``B`` and ``_29099_`` pin ``B3``. The
+       first netlist script moved them all, and ``equiv`` failed on ``busy_held``.
+     - sign-off ``equiv`` and ``rtl`` of ``eco-2`` (8,849 registers)
+   * - E38
+     - The plan claimed that no next-state function changes but ``s_axil_rdata[0]``'s.
+     - wording
+     - The spec lists the functions that read ``busy`` and ``done_held``'s.
+     - sign-off ``rtl`` of ``eco-2``
+   * - E39
+     - The gates assume each ``QN`` net is the complement of its register.
+     - minor
+     - Each input was traced; the proof decides.
+     - sign-off ``equiv`` and ``rtl`` of ``eco-2``
+   * - E40
+     - ID 0x504C5303 and the strobe of the new ``AO21``.
+     - holds
+     - The spec gives the ``AO21``'s inputs.
+     - every run reads ID; mutant ``09_id_of_release_1_1``
+   * - E41
+     - Cell and net counts, chain lengths.
+     - holds
+     - The counts follow the final plan (13 cells, 30 nets).
+     - sign-off ``goals`` and the chain report of ``eco-2``
+   * - E42
+     - The core needs no change only because its reset follows within six edges.
+     - holds
+     - none
+     - ``test=reset_entry``
+   * - E43
+     - A valid may rise only after an edge with ARESETn high.
+     - holds
+     - none
+     - ``test=reset_entry``, no handshake up to six edges after the rise
+   * - E44
+     - If the shader side resets with ``rst_n``, it can leave reset before the core and send
+       a request that the core's reset then drops.
+     - open
+     - The integration notes say that the shader's reset must end no earlier than the
+       core's; the shader port is not gated.
+     - none
+   * - E45
+     - The register link has the same kind of fault: ``s_axil_rvalid`` and ``s_axil_bvalid``
+       can stay high for a few ``axil_clk`` cycles after ``axil_rst_n`` falls.
+     - open
+     - Not part of ECO 2; listed open in the README.
+     - none
+   * - E46
+     - An L2 with a synchronized ARESETn sees the valids fall without a handshake while it
+       still runs.
+     - wording
+     - The integration notes say that the L2 treats the link as in reset from the edge at
+       which it takes ARESETn low.
+     - none
+   * - E47
+     - The second synchronizer stage now drives a gate as well.
+     - holds
+     - none
+     - sign-off ``crossings`` of ``eco-2``
+   * - E48
+     - A bench that changes ``rst_n`` on an edge races with the L2 model in zero-delay runs.
+     - minor
+     - The bench changes ``rst_n`` between edges; the budget is left to timing.
+     - ``test=reset_entry``

@@ -90,10 +90,11 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of both levels from the routed layouts of release 1.0,
-and ``make eco1-handoff`` those of the release 1.1 top (``pls_top`` after ECO 1) into
-``build/handoff/pls_top_eco1``. The release 1.1 top has the same LEF and pin order as 1.0,
-which the target checks. Its partition views are those of 1.0, since the partition did not
-change.
+``make eco1-handoff`` those of the release 1.1 top (``pls_top`` after ECO 1) into
+``build/handoff/pls_top_eco1``, and ``make eco2-checks`` those of the release 1.2 top (after
+ECO 2) into ``build/handoff/pls_top_eco2``, with the release's patched constraints. The 1.1
+and 1.2 tops have the same LEF and pin order as 1.0, which the targets check. Their partition
+views are those of 1.0, since the partition did not change.
 
 .. list-table::
    :header-rows: 1
@@ -315,6 +316,20 @@ Both resets are active low and may change at any time, because each enters a two
 synchronizer on its own clock. Each is the ARESETn of its link, so the far end must be reset
 with it, and transfers outstanding at a reset are dropped at both ends.
 
+In release 1.2 ``rst_n`` also reaches ``m_axi_arvalid``, ``m_axi_awvalid`` and
+``m_axi_wvalid`` through gates, so that they are low in every cycle in which it is low. This
+path is timed in ``func`` for a ``rst_n`` launched by a ``clk`` register of the reset
+controller that reaches the pin within 300 ps: the block then takes 145 ps or less to the
+valid pins, and the L2 keeps its 470 ps (*BICHIR-PLS partition budgets*, section "Top
+budgets"). In releases 1.0 and 1.1 the valids can stay high until the core enters reset, and
+``rst_n`` must be held low for at least seven ``clk`` cycles while the L2 port may be busy
+(*BICHIR-PLS interface*, table "Reset entry of the L2 link by release"). An L2 that
+synchronizes ARESETn itself sees the valids fall without a handshake while it still runs,
+so it must treat the link as in reset from the edge at which it takes ARESETn low. The
+shader port is not gated this way: if the shader core resets with ``rst_n``, its reset must
+end no earlier than the core's, five or six ``clk`` cycles after ``rst_n`` rises, or a
+request that it sends in between is dropped by the core's reset.
+
 .. list-table::
    :header-rows: 1
 
@@ -403,21 +418,21 @@ input inverted. No lockup latch is used.
    * - 8, 9
      - the top's own registers
      - 2,210 each
-     - ``top-route-3``, ``eco-1``
+     - ``top-route-3``, ``eco-1``, ``eco-2``, ``eco-2``
    * - 10
      - the top's own registers
-     - 2,210 in release 1.0, 2,218 in release 1.1
-     - ``top-route-3``, ``eco-1``
+     - 2,210 in release 1.0, 2,218 in releases 1.1 and 1.2
+     - ``top-route-3``, ``eco-1``, ``eco-2``
    * - 11
      - the top's own registers
      - 2,211
-     - ``top-route-3``, ``eco-1``
+     - ``top-route-3``, ``eco-1``, ``eco-2``
 
 Sign-off compares the netlist with the RTL at ``scan_en`` 0, so the chains are checked by
 the shift simulation of all twelve chains on the routed netlists alone, which passed in
 ``top-route-3`` and ``eco-1``. Test patterns written for chain 10 of release 1.0 do not fit
 release 1.1, whose chain 10 holds the eight new flops of ECO 1 after ``job_pitch[15]`` and
-``row_pitch[11]``.
+``row_pitch[11]``. ECO 2 adds no flop, so release 1.2 has the chains of 1.1.
 
 Cells
 -----

@@ -42,18 +42,36 @@ Clocks and resets
      - scan chain outputs
 
 A reset is asserted for at least four cycles of the clock it belongs to
-(``clk`` for ``rst_n``, ``axil_clk`` for ``axil_rst_n``). Both reset inputs pass
+(``clk`` for ``rst_n``, ``axil_clk`` for ``axil_rst_n``), and is free of glitches. Because
+``axil_clk`` stops while the core is in reset, the four ``axil_clk`` cycles of an
+``axil_rst_n`` pulse must fall while the core is out of reset. Both reset inputs pass
 through two-stage synchronizers. The register interface leaves reset two or three
 ``axil_clk`` cycles after ``axil_rst_n`` rises. The core reset is registered three times
 more for its distribution, so the core leaves reset five or six ``clk`` cycles after
 ``rst_n`` rises.
 
-In releases 1.0 and 1.1 the core also enters reset five or six ``clk`` cycles after
-``rst_n`` falls, while the L2 side resets with the pin. Until then ``m_axi_arvalid``,
-``m_axi_awvalid`` and ``m_axi_wvalid`` may still be high, and a core reset of four to six
-cycles can end at the L2 before it starts in the core: the L2 then takes a read burst that
-the core forgets, and its beats arrive after the core's reset, which overflows the load
-queue. Hold ``rst_n`` low for at least seven ``clk`` cycles while the L2 port may be busy.
+``rst_n`` is also the ARESETn of the L2 link. From release 1.2, ``m_axi_arvalid``,
+``m_axi_awvalid`` and ``m_axi_wvalid`` are low in every cycle in which ``rst_n`` is low,
+counting the cycle of its fall, and stay low after it rises until the core has left reset, so
+no AR or AW handshake takes place from the fall until the core has left reset. Any pulse of
+the general minimum is then safe. The valids fall with the pin through gates, so the cycle
+of the fall counts when ``rst_n`` is driven from a ``clk`` register and reaches the pin
+within 300 ps of the edge; a later fall may reach the L2 one cycle later.
+
+.. list-table:: Reset entry of the L2 link by release
+   :header-rows: 1
+
+   * - release
+     - valids while ``rst_n`` is low
+     - core reset pulse needed while the L2 port may be busy
+   * - 1.0, 1.1
+     - may stay high until the core enters reset, five or six ``clk`` cycles after the fall
+     - at least seven ``clk`` cycles: a pulse of four to six can end at the L2 before it
+       starts in the core, and the L2 then takes a read burst that the core forgets, whose
+       beats overflow the load queue after the core's reset
+   * - 1.2
+     - low from the cycle of the fall until the core has left reset
+     - the general minimum of four ``clk`` cycles
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -79,9 +97,10 @@ Reset of one domain alone
        The core finishes every request that it has accepted, each with the descriptor and
        buffer that it was accepted with, and a running tile job runs to its end with the
        parameters it started with. Until it ends, STATUS.busy reads 1 and the writes that
-       busy refuses are refused. At its end STATUS.done rises one ``clk_lite`` cycle after
-       busy falls, so one read in between returns neither. Requests accepted while the
-       descriptors read invalid return ``sh_rsp_err``.
+       busy refuses are refused; from its end STATUS.done reads 1, and no read returns
+       neither (1.0 and 1.1: done rises one ``clk_lite`` cycle after busy falls, so one read
+       in between returns neither). A core reset before the job's end aborts it as above.
+       Requests accepted while the descriptors read invalid return ``sh_rsp_err``.
 
 After a reset ends, the first cycle in which a ready is high may carry a transfer, and it is
 served normally.
@@ -369,7 +388,7 @@ write to ID or STATUS changes nothing and is answered with OKAY. There are no Ax
    * - 0x00
      - ID
      - read
-     - 0x504C5302 (release 1.1, see below)
+     - 0x504C5303 (release 1.2, see below)
    * - 0x04
      - BUF_SEL
      - read, write
@@ -419,8 +438,14 @@ write to ID or STATUS changes nothing and is answered with OKAY. There are no Ax
      - 0x504C5302
      - bits 19:4 row pitch; bits 31:20 and 3:0 read 0
      - 1,048,560 bytes
+   * - 1.2
+     - 0x504C5303
+     - as 1.1
+     - 1,048,560 bytes
 
-Software tells the releases apart by ID. A 1.0 driver that writes bits 19:16 of TILE_PITCH
+Software tells the releases apart by ID. Release 1.2 also changes the reset entry of the L2
+link and STATUS at the end of a job after a register reset (section "Clocks and resets" and
+"Reset of one domain alone"). A 1.0 driver that writes bits 19:16 of TILE_PITCH
 with anything but 0 gets a different row step on 1.1.
 
 A DESC write with bit 31 set and a bad format code, a bad channel code, an offset that is not

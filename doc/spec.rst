@@ -88,7 +88,9 @@ scan flop with an asynchronous reset. ``rst_n`` resets the core domain and is th
 the L2 link. ``axil_rst_n`` resets the register interface and is the ARESETn of the register
 link. What each does alone is given in *BICHIR-PLS interface*, section "Reset of one domain
 alone". The synchronizer stages are scanned like every other flop, so in scan test each
-domain's reset is set through its chain, and the raw pin reaches only the first stage.
+domain's reset is set through its chain, and the raw pin reaches only the first stage (from
+release 1.2 ``rst_n`` also reaches the gates of the three L2 valids, section *ECO 2: L2 reset
+entry and STATUS*).
 
 .. list-table:: Timing modes
    :header-rows: 1
@@ -318,6 +320,15 @@ report, a review or a failing test, and is recorded in the run records.
      - release 1.0 cannot store or load a tile of a surface whose rows are longer than
        65,520 bytes, such as 7,680 or 8,192 pixels of 16 bytes
      - *ECO 1 on release 1.0* (``eco-1``)
+   * - ``pls_top``, ``pls_regs``
+     - ECO 2 for release 1.2: the L2 valids gated with ``rst_n`` and the synchronized
+       reset, STATUS.busy held through the cycle in which done is seen, ``ID`` 0x504C5303.
+       Made as patches after ECO 1's and as an ECO on the routed 1.1 top (section *ECO 2:
+       L2 reset entry and STATUS*)
+     - in 1.0 and 1.1 the L2 valids can be high while ``rst_n`` is low, a short core reset
+       can let the L2 take a burst that the core forgets, and one STATUS read after a
+       register reset during a job returns neither busy nor done
+     - *ECO 2 on release 1.1* (``eco-2``)
 
 ECO 1: TILE_PITCH bits 19:4
 ---------------------------
@@ -431,3 +442,164 @@ Tests
   and FF, the hold-buffer trace, the scan shift of every chain with chain 10 at 2,218 flops,
   and the four-state run; margins as in 1.0 (flat setup at least +20 ps, flat hold at least
   +5 ps).
+
+ECO 2: L2 reset entry and STATUS
+--------------------------------
+
+Releases 1.0 and 1.1 have two faults at reset that an integrator cannot design around.
+``rst_n`` is the ARESETn of the L2 link, yet the core enters reset five or six ``clk``
+cycles after the pin falls, while the L2 resets with the pin. Until then
+``m_axi_arvalid``, ``m_axi_awvalid`` and ``m_axi_wvalid`` can be high while ARESETn is low,
+which AXI4 forbids, and a pulse of four to six cycles can end at the L2 before it starts in
+the core: the L2 then takes a read burst that the core forgets, and the burst's beats
+overflow the load queue. Second, after ``axil_rst_n`` during a job, the STATUS read in the
+``clk_lite`` cycle in which the job's end is seen returns neither busy nor done, so a driver
+that polls busy and then reads done takes a finished job for an aborted one. ECO 2 fixes
+both on the routed 1.1 top and is released as 1.2. Nothing else changes: no port, pin,
+clock, mode or partition, and the partition stays the released ``part-route-3`` layout.
+
+Behaviour
+~~~~~~~~~
+
+- The three valids are the core's valids ANDed with ``l2_open = rst_n & stage2 & late``,
+  where ``stage2`` is the core reset synchronizer's second stage (``core_rst_sync_n``) and
+  ``late`` the second distribution register (``core_rst_late_n``). The pin term makes them
+  low from the cycle in which ``rst_n`` falls; the register terms keep them low after the
+  pin rises until the core's registers hold their reset values.
+- Let the synchronizer take the pin low at ``P`` consecutive edges, the first being edge 1.
+  ``stage2`` is low from edge 2 to edge ``P + 2``, ``late`` from edge 4 to edge ``P + 4``,
+  ``core_rst_n`` from edge 5 to edge ``P + 5``, and every core register holds its reset
+  value from edge 6 to edge ``P + 6``. For ``P`` of 2 or more the pin is still low at edge 2,
+  ``stage2`` is still low at edge 4 and ``late`` at edge 6, so ``l2_open`` is low without a
+  gap from the fall to edge ``P + 4`` and the registers hold the valids low from edge 6 to
+  edge ``P + 6``. After that a valid rises at the earliest one edge later, once the core
+  runs. No AR or AW handshake therefore takes place from the fall until the core has left
+  reset. Without ``late`` the same would need ``P`` of 4, and without ``stage2`` a pin low
+  until edge 4; the first distribution register adds nothing and is left out.
+- A pulse of four cycles, the general minimum, gives ``P`` of at least 3 even when the first
+  stage loses its first edge to metastability, so it is safe with a cycle to spare. A pulse
+  the synchronizer takes at one edge only, or never, is outside the interface: the first
+  leaves a cycle with the link open between the pin's rise and ``stage2``'s fall, and the
+  second resets the L2 and not the core.
+- The first synchronizer stage is left out of ``l2_open``: it may be metastable, and at
+  each change of the pin another input of the gate is already low (the pin at the fall,
+  ``stage2`` at the rise), so the gate's output does not follow it.
+- The core itself is unchanged. While a valid is gated its register may see the L2's ready
+  and take the handshake as done; the core's reset follows within six cycles and clears
+  that state, and the L2, in reset with the pin, has taken nothing.
+- STATUS.busy is ``busy_flag | busy_held | done_held``. After a register reset during a
+  job, ``busy_flag`` is 0, ``busy_held`` follows the job and falls on the same ``clk``
+  edge on which ``done_held`` rises, and ``done_flag`` is set one ``clk_lite`` edge later.
+  With the new term STATUS reads busy in that cycle and done from the next one, so no read
+  returns neither. In every other case ``busy_flag`` is 1 while ``done_held`` is 1 at a
+  ``clk_lite`` edge, so the term changes nothing there; it also reaches the TILE_PITCH
+  write refusal and STATUS.aborted, which read the same ``busy``.
+- ``done_held`` holds until the register file has taken it: its next state at a middle edge
+  is ``done_early | job_done | (done_held & ~done_flag)``. In 1.1 it is high for one
+  ``clk_lite`` cycle, so a job that ends while the register interface is in reset leaves
+  ``done_flag`` at 0, and once the interface leaves reset every read returns neither busy
+  nor done. In 1.2 ``done_held`` waits, STATUS reads busy through it, and done from the
+  ``clk_lite`` edge after the register file is out of reset. In every other case
+  ``done_flag`` is set at the first ``clk_lite`` edge after ``done_held`` rises, so the term
+  keeps ``done_held`` for no longer than in 1.1. No start can clear ``done_flag`` while
+  ``done_held`` is 1, since ``busy`` is 1 then and refuses it.
+- ``ID`` reads ``0x504C5303`` (1.1: ``0x504C5302``, 1.0: ``0x504C5301``).
+- ``rst_n`` must be free of glitches. A pulse that no edge samples, or only one, leaves the
+  core running while the gated valids were low for a moment, and a handshake that the core
+  took in that moment is lost; such pulses are outside the interface in every release.
+
+Registers and gates touched
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Names are those of the 1.1 netlist. No flop is added, and no 1.1 register changes its
+clock. The next-state functions that change are those that read ``busy`` (the STATUS bit of
+the read data, STATUS.aborted, the write responses and the registers whose writes busy
+refuses, among them the start), ``done_held``'s, and ``s_axil_rdata[0]``'s for ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - 1.1 nets and pins
+     - new cells
+   * - A: synchronized reset open
+     - the ``QN`` nets of ``u_core_reset.stage2`` and ``core_rst_late_n`` gain a load
+     - one ``NOR2x2`` beside the reset registers
+   * - B: valids
+     - each valid's port buffer (``rebuffer60500``, ``rebuffer60501``,
+       ``rebuffer59983``) keeps its input and drives a new net; ``rst_n`` gains a load
+     - a ``BUFx12f`` at the ``rst_n`` pin, and for each valid an ``AND3x1`` (reset, valid,
+       synchronized open) and a ``BUFx6f`` that drives the port, both beside the pin: 7
+   * - C: STATUS.busy
+     - ``busy`` is the ``OR2`` ``_29017_`` of ``busy_flag`` and ``busy_held``, and
+       STATUS.aborted's next state reads its complement at ``_29099_`` pin ``B3``; both pins
+       move to new nets. ``busy_held``'s own hold multiplexer and scan output keep the flop
+     - a ``NAND2x1`` and an ``AND2x2`` of the ``QN`` nets of ``busy_held`` and ``done_held``
+       (``busy_held | done_held`` and its complement): 2
+   * - D: ID
+     - ``s_axil_rdata[0]``'s D pin moves to a new net
+     - one ``AO21`` that sets bit 0 under the 1.0 decode of a read of address 0x00, with the
+       read strobe and the decode on its AND inputs and the 1.1 D on its OR input
+   * - E: ``done_held``
+     - its D is the inverse of the ``OA332`` ``_47079_``, whose pins ``A2`` and ``A3`` read
+       ``job_done``'s complement; both move to a new net, and the ``OA332``'s reset and
+       enable terms stay
+     - an ``INVx1`` for ``done_flag`` and an ``OA21x2`` that gives the complement of
+       ``job_done | (done_held & ~done_flag)``: 2
+
+In all 13 cells, each with a new output net, three more new nets between the old port
+buffers and the gates, and 14 1.1 nets whose pins change, so 30 nets are routed again with
+a few neighbours that the router moves. Each gate's inputs were chosen from the traced
+polarity of the ``QN`` nets, and the netlist change is proved against the RTL. The new cells
+of groups A, C, D and E are placed at the mean place of the pins they join, those of group B
+at the pins, and all are legalized with every 1.1 cell locked. Setup and hold are then met on every end that the change reaches,
+found through its whole fan-out, as in ECO 1: SLVT twins on the worst paths up to 30 ps at
+SS, and delay cells where hold is under 10 ps.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``rst_n`` to the three valids is a path from an input to outputs, new in this block. In
+  ``func`` the GPU's reset controller is taken to launch ``rst_n`` on ``clk`` and to reach
+  the pin within 300 ps, and the L2 takes the valids with the L2 port's 470 ps. The path
+  gets ``set_max_delay 615 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports
+  {m_axi_arvalid m_axi_awvalid m_axi_wvalid}]`` (943 less 300 and the 28 ps uncertainty).
+  ``rst_n`` has no input delay in ``func`` and its other cut covers hold only, so this bound
+  is the path's only setup check, and the timer takes the 470 ps output delay from it: 145
+  ps remain inside for the pin buffer, 125 um of wire, the gate and the port buffer. Its
+  hold check stays cut with the rest of ``rst_n``, which may change at any time. A fall
+  later than 300 ps after an edge takes the valids low one cycle later, and the L2 must
+  treat the link as in reset from the edge at which it takes ARESETn low. In ``shift`` and
+  ``capture`` the tester budgets time it as any port-to-port path.
+- The register terms of ``l2_open`` start at ``clk`` registers and end at the L2 outputs
+  with the L2 budget, as the valids did in 1.1.
+- ``done_held`` is a ``clk`` register that changes on middle edges only, and now also reaches
+  ``clk_lite`` registers through ``busy``, as ``busy_held`` always has. ``done_flag``, a
+  ``clk_lite`` register, now reaches ``done_held`` at a middle edge, one ``clk`` period after
+  the ``clk_lite`` edge that sets it. Both clocks come from ``clk``, so these paths are
+  ordinary synchronous paths of one ``clk`` period, timed in every mode at both corners with
+  no exception.
+- ``crossings``: ``rst_n`` stays listed as a reset into its synchronizer. Its path to the
+  valids ends at ports, not at a register of another domain.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+No flop is added, so no clock leaf and no chain changes; the chains keep 2,210, 2,210, 2,218
+and 2,211 flops. In ``shift`` the reset registers shift with their chain, so the valids
+follow the shifted data; they are not observed in scan test.
+
+Tests
+~~~~~
+
+- Bench: run ``test=reset_entry`` (*BICHIR-PLS verification*, section "ECO 2 (release
+  1.2)"). It fails on 1.0 and 1.1, where it is a listed miss, and must pass on 1.2, with
+  every 1.0 and 1.1 run, the four-state runs and hand-made mutants of every changed line.
+  The sign-off bench keeps twelve runs: ``test=random`` with seed 2 runs in the project's
+  own bench only.
+- Netlist: proved equal to the resynthesized patched RTL and to the patched RTL
+  (sign-off's ``equiv`` and ``rtl``).
+- Layout: sign-off of the 1.2 top with its frozen table (ports, pins, pin order, outline,
+  placement, clock tree), flat timing and the clock balance at SS and FF, the hold-buffer
+  trace, the scan shift of every chain, the four-state runs, the pin order and the LEF;
+  margins as in 1.0 (flat setup at least +20 ps, flat hold at least +5 ps).

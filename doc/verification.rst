@@ -160,6 +160,11 @@ or whose oldest shader request or AXI4-Lite transfer waits 30,000 cycles.
      - back-to-back writes and read-modify-writes of overlapping variables on one pixel, each
        followed by a read, then random chains on two quads under back-pressure
      - the rules for requests on one pixel
+   * - ``test=reset_entry``
+     - core resets at every AXI phase and STATUS around the end of a job after a register
+       reset; given in section "ECO 2 (release 1.2)"
+     - the L2 link's reset entry and STATUS by release; a listed miss of releases 1.0 and
+       1.1, and not among the sign-off runs of those releases
 
 The four-state run uses ``test=order``. Its control outputs are every valid and ready of the
 three ports, ``sh_rsp_err``, ``m_axi_wlast``, ``s_axil_bresp``, ``s_axil_rresp`` and
@@ -319,6 +324,58 @@ sources. CI runs these and sign-off's source checks on the patched sources
 of lines (1,238 of 1,239) and 99.5 % of branches (570 of 573), with 30 of 30 mutants of the
 draw over all modules and 18 of 20 in control logic caught, the survivors being the two of
 ``pls_top`` above.
+
+ECO 2 (release 1.2)
+-------------------
+
+The bench of release 1.2 is the released bench with the patches of ECO 1 and then those of
+ECO 2 applied (``make eco2-src``). The model and the runs expect ID 0x504C5303, and
+``test=pitch_hold`` no longer allows the one read with neither busy nor done. The run
+``test=reset_entry`` is part of the released bench, so it runs on every release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - run
+     - stimulus
+     - covers
+   * - ``test=reset_entry``
+     - A store with ``axil_rst_n`` pulsed in its middle, repeated with the STATUS reads one
+       ``clk_lite`` cycle later until every cycle around its end has been read; a store
+       whose register reset lasts past its end; ``rst_n`` pulses of 2 to 7 cycles falling at
+       an AR handshake, at the first, eighth and last R beat of a 16-beat burst, at an AW
+       handshake, at the first, eighth and last W beat and while a B is awaited, each with
+       10 to 15 shader requests held in the core; after each pulse a load and a store
+     - At every edge with ``rst_n`` low the three valids are 0; no AR or AW handshake from
+       the fall to the sixth edge after the rise; then the L2 model, reset with the pin,
+       holds no burst, beat or response that the core forgot, and any later R or B without
+       its burst fails; STATUS aborted and nothing in flight after each pulse, the dropped
+       requests answered by nothing, the next jobs' data and every beat moved once; each
+       STATUS read busy or done and never both, done not before the last B nor long after
+       it; review rows E15 to E20, E24, E33, E42, E43, E48
+
+Pulses of 2 and 3 cycles are shorter than the interface's minimum. They stand for pulses of
+3 and 4 cycles whose first edge the synchronizer loses to metastability, and they are what
+makes each register term of the gate matter.
+
+The run fails on releases 1.0 and 1.1, where it is a listed miss. On both the first failure
+is the STATUS read at edge 3592 (cycle 3594) that returns neither busy nor done, the second
+the same after the register reset held past the store's end (cycle 6978). At cycle 7023 the
+first core reset (2 cycles, at an AR handshake) finds ``m_axi_arvalid`` high with ``rst_n``
+low and the L2 model takes the AR; at cycle 7030 the L2 holds a read burst that the core has
+forgotten, at cycle 7036 its first beat reaches the core with no burst open, and the tile
+engine's ``no_overflow`` assertion on the load queue stops the run. ``make reset-entry-1.0``
+and ``make reset-entry-1.1`` build each release's bench, run it, and pass only while the
+first failure is still that read, so a change in either release's behaviour shows.
+
+On 1.2 all 13 runs pass (``make eco2-bench``), ``test=reset_entry`` in 2.8 s, and
+``test=order``, ``test=pitch_hold`` and ``test=reset_entry`` pass in the four-state
+simulator (``make eco2-bench-four-state``). ``make eco2-mutants-changed`` applies each of 10
+hand-made mutants of the changed lines (``eco/mutants2/``) to its own copy of the patched RTL
+and requires a failing run of ``test=reset_entry``, ``test=lite_reset`` or
+``test=pitch_hold``. The sign-off bench of release 1.2 keeps twelve runs: ``test=random`` with
+seed 2 runs in ``make eco2-bench`` only.
 
 Running
 -------
