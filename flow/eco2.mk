@@ -32,5 +32,5 @@ picture-eco2: $(ECO2_DIR)/final.odb
 
 # the ECO's cells marked in a window around them
 picture-eco2-cells: $(ECO2_DIR)/final.odb
-	PICTURE_AREA="0 0 70 120" PICTURE_CELLS=$(abspath $(ECO2_DIR)/reports/eco2_cells.txt) \
+	PICTURE_AREA="0 0 70 132" PICTURE_CELLS=$(abspath $(ECO2_DIR)/reports/eco2_cells.txt) \
 	  $(call picture,$(TOP_LEFS),$(ECO2_DIR)/final.def,$(ECO2_DIR)/eco2_cells.png,800)

@@ -174,3 +174,49 @@ and the diagnosis.
      - 0
      - 5,992
      - *ECO 1 on release 1.0*
+   * - part-route-3
+     - 44c43db
+     - ``pls_part``
+     - rebuilt unchanged in the whole run of release 1.2 (digests equal), sign-off passed
+     - +49.3
+     - 0
+     - +12.8 (FF)
+     - 0
+     - 0
+     - 1,810
+     - *ECO 2 on release 1.1*
+   * - top-route-3
+     - 44c43db
+     - ``pls_top``
+     - rebuilt unchanged in the whole run of release 1.2 (digests equal), sign-off passed
+       (``make signoff-releases``)
+     - +62.4
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 5,971
+     - *ECO 2 on release 1.1*
+   * - eco-1
+     - 44c43db
+     - ``pls_top`` 1.1
+     - rebuilt unchanged in the whole run of release 1.2 (digests equal), sign-off passed
+       (``make signoff-releases``)
+     - +40.1
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 5,992
+     - *ECO 2 on release 1.1*
+   * - eco-2
+     - 44c43db
+     - ``pls_top`` 1.2
+     - ECO 2 on the routed 1.1 top, sign-off passed, whole run from a clean checkout
+     - +27.4
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 5,993
+     - *ECO 2 on release 1.1*
