@@ -249,3 +249,23 @@ committed scripts.
 Not checked: metastability itself, an L2 that holds its readies high during reset, both resets
 pulsed together after power-up, a core reset during a job that outlived a register reset, and
 a core reset at a tile start (review rows E18, E19, E22, E25, E26).
+
+Release 1.2
+-----------
+
+``make release`` ran on the build of the whole run, from the same checkout moved to commit
+``0147882``, which adds the run's rows to ``runs/signoff.csv`` and changes nothing else that
+the build reads but ``tools/README.rst``. It ended with exit status 0 after 35 min 5 s, with
+the lock and the recorded figures compared for every configuration:
+
+::
+
+   SIGNOFF PASS pls_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pls_top: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS pls_top_eco1: 32 passed; not applicable: antenna, faults
+   SIGNOFF PASS pls_top_eco2: 32 passed; not applicable: antenna, faults
+
+CI (``.ci/run`` with an empty ``HOME``) from a fresh clone of ``4d5995d``, which holds every
+script of this record: 29 steps passed in 20 min 5 s, the 1.2 source checks, four-state runs,
+smoke bench and mutants and the listed misses of ``test=reset_entry`` on 1.0 and 1.1 among
+them.

@@ -17,13 +17,15 @@ a file's date does (`scripts/stamp.sh`), so a kept `build/` is reused safely.
 
 | command | what it does | time on 8 threads |
 |---|---|---|
-| `make ci` | the test command: source checks of both levels and of release 1.1, unit tests, synthesis, the partition to its routed views, early sign-off, floorplan and pin-order checks | 15 minutes from a fresh clone (23 steps) |
+| `make ci` | the test command: source checks of both levels and of releases 1.1 and 1.2, unit tests, the listed misses of `test=reset_entry` on 1.0 and 1.1, synthesis, the partition to its routed views, early sign-off, floorplan and pin-order checks | 20 minutes from a fresh clone (29 steps) |
 | `make final-part` | `pls_part` from synthesis to GDS | under 1 minute |
 | `make final-top` | `pls_top` from synthesis to GDS, with the partition's views | 4 to 5 minutes |
 | `make flat-timing` | timing across both levels, every mode at SS and FF, with the clock balance table | 1 minute |
 | `make hold-buffers` | the top's hold buffers traced to their paths and classed | under 1 minute |
-| `make signoff` | everything from a clean `build/`: both 1.0 layouts and the ECO 1 top on them, the project's own checks, sign-off of `pls_part`, the 1.0 top and the 1.1 top, the hand-off views | 37 minutes (run record *ECO 1 on release 1.0*) |
-| `make release` | the release bars of `pls_part`, the 1.0 top and the 1.1 top on the layouts of `make signoff` | 28 minutes |
+| `make release-digests` | the 1.0 layouts of both levels and the 1.1 top against the digests of their releases in `runs/release_digests.txt` | seconds |
+| `make signoff` | everything from a clean `build/`: both 1.0 layouts, the 1.1 and 1.2 tops on them, the digests, the project's own checks of every release, sign-off of `pls_part` and of the 1.2 top, the hand-off views | 34 minutes (run record *ECO 2 on release 1.1*) |
+| `make signoff-releases` | the whole sign-off of the 1.0 and 1.1 tops on the layouts of `make signoff` | 22 minutes |
+| `make release` | the release bars of `pls_part` and of the 1.0, 1.1 and 1.2 tops on the layouts of `make signoff` | 35 minutes |
 
 ECO 1 (release 1.1) has its own targets, all on the routed 1.0 top:
 
@@ -31,10 +33,18 @@ ECO 1 (release 1.1) has its own targets, all on the routed 1.0 top:
 |---|---|
 | `make eco1-src` | the released RTL, testbench and model with the patches of `eco/` applied, in `build/eco1/src` |
 | `make synth-eco1` | synthesis of the patched RTL, the reference of the ECO's equivalence proof |
-| `make eco1-top` | the ECO stage on the routed 1.0 top (`flow/top_eco1.tcl` with `eco/eco1_netlist.tcl`) and its GDS |
+| `make eco1-top` | the ECO stage on the routed 1.0 top (`flow/top_eco.tcl` with `eco/eco1_netlist.tcl`) and its GDS |
 | `make eco1-function` | sign-off's source checks on the patched sources |
 | `make eco1-bench-four-state eco1-mutants-changed eco1-top-smoke` | the four-state runs, the mutants of the changed lines and the top's smoke bench on the patched sources |
 | `make eco1-checks` | flat timing, hold-buffer trace, scan shift, pin order and hand-off views of the ECO top, each with its fault case |
+
+ECO 2 (release 1.2) has the same set on the routed 1.1 top: `make eco2-src` (ECO 1's patches and
+then ECO 2's, with the constraints, in `build/eco2/src`), `synth-eco2`, `eco2-top` (the same
+stage with `eco/eco2_netlist.tcl`), `eco2-function`, `eco2-bench` (all 13 runs),
+`eco2-bench-four-state`, `eco2-mutants-changed`, `eco2-top-smoke` and `eco2-checks` (ECO 1's
+checks on the 1.2 folder, hand-off views in `build/handoff/pls_top_eco2`). `make
+reset-entry-1.0` and `make reset-entry-1.1` rerun the listed miss of `test=reset_entry` on each
+earlier release. The netlist scripts of both ECOs source `eco/eco_procs.tcl`.
 
 Each layout stage saves its database (`build/pnr/LEVEL/STAGE.odb` and `.def`), and a
 changed input restarts the flow from the stage that reads it.
