@@ -6,8 +6,8 @@ the routed 1.0 top of ``top-route-3`` (plan and reasons: *BICHIR-PLS specificati
 "ECO 1: TILE_PITCH bits 19:4"). The released RTL, testbench and model stay as they are. The
 change is four patches in ``eco/`` (RTL, model, testbench, and the design file of the ECO),
 applied by ``make eco1-src`` to a copy under ``build/eco1/src``, and one layout stage,
-``flow/top_eco1.tcl`` (since ECO 2 ``flow/top_eco.tcl``, run with ``ECO=eco1``), which sources the netlist change ``eco/eco1_netlist.tcl`` on the 1.0
-database. The partition is the released ``part-route-3`` layout.
+``flow/top_eco1.tcl`` (since ECO 2 ``flow/top_eco.tcl``, run with ``ECO=eco1``), which
+sources the netlist change ``eco/eco1_netlist.tcl`` on the 1.0 database. The partition is the released ``part-route-3`` layout.
 
 The figures below come from one whole ``make signoff`` from a fresh clone of commit
 ``e2d1c7c``, with ``build/`` linked to an empty folder. It rebuilt both 1.0 levels, the ECO
