@@ -99,7 +99,8 @@ early-top: build/pls_top/synth/pls_top.v | abstract-part
 # Every step runs, each into its own log, and the summary counts them.
 CI_SIMULATION = function-top function-part conv-test part-test tile-test bench-four-state \
   eco1-function eco1-bench-four-state eco1-mutants-changed eco1-top-smoke \
-  eco2-function eco2-bench-four-state eco2-top-smoke reset-entry-1.0 reset-entry-1.1
+  eco2-function eco2-bench-four-state eco2-top-smoke reset-entry-1.0 reset-entry-1.1 reset-ports-1.0 \
+  reset-ports-1.1 reset-ports-1.2
 CI_FLOW = check-design-files synth-part place-part check-placed-part eq-part early-part \
   final-part scan-sim-part synth-top early-top check-floorplan check-pin-order check-pin-order-fault \
   eco2-mutants-changed

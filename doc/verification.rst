@@ -165,6 +165,11 @@ or whose oldest shader request or AXI4-Lite transfer waits 30,000 cycles.
        reset; given in section "ECO 2 (release 1.2)"
      - the L2 link's reset entry and STATUS by release; a listed miss of releases 1.0 and
        1.1, and not among the sign-off runs of those releases
+   * - ``test=reset_ports``
+     - resets of each domain at every phase of the shader port, the register link and a tile
+       start; given in section "Reset of each port"
+     - the reset entry of the shader port and the register link, and STATUS.error through
+       register resets; a listed miss of releases 1.0, 1.1 and 1.2
 
 The four-state run uses ``test=order``. Its control outputs are every valid and ready of the
 three ports, ``sh_rsp_err``, ``m_axi_wlast``, ``s_axil_bresp``, ``s_axil_rresp`` and
@@ -376,6 +381,114 @@ hand-made mutants of the changed lines (``eco/mutants2/``) to its own copy of th
 and requires a failing run of ``test=reset_entry``, ``test=lite_reset`` or
 ``test=pitch_hold``. The sign-off bench of release 1.2 keeps twelve runs: ``test=random`` with
 seed 2 runs in ``make eco2-bench`` only.
+
+Reset of each port
+------------------
+
+The run ``test=reset_ports`` is written to the reset entry of release 1.3, which extends the
+rule that release 1.2 gives the L2 link to the other two ports. ``sh_req_ready`` and
+``sh_rsp_valid`` are low at every ``clk`` edge from the first after ``rst_n`` falls to the sixth
+after it rises. ``s_axil_bvalid`` and ``s_axil_rvalid`` are low at every ``axil_clk`` edge whose
+cycle before it had ``axil_rst_n`` low, and no AW, W or AR handshake takes place from the fall
+of ``axil_rst_n`` to the third ``axil_clk`` edge after its rise. STATUS.error is read with done
+when the job's L2 error response or its end falls in a register reset.
+
+Both reset pins are driven from registers of their own clocks, so they change just after an
+edge and the value sampled at an edge is the one of the cycle before it. The shader driver and
+the AXI4-Lite master are reset with their pins as registered masters are. Their valids fall
+after the first edge that samples the pin low. The shader driver offers its next request in
+the cycle in which ``rst_n`` rises, and the master its next transfer after the first
+``axil_clk`` edge that samples ``axil_rst_n`` high. The L2 model can hold its readies high
+while it is in reset. ``+case=N`` runs part N alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 47 47
+
+   * - part
+     - stimulus
+     - checks
+   * - 1
+     - ``rst_n`` pulses of 2 to 7 cycles in random reads and writes of four variables, each
+       width at response back-pressure of 0, 40 and 70 %, falling after 20 to 60 requests
+     - the two windows above; the first request after a pulse taken at the first edge
+       ``sh_req_ready`` is high; requests taken once the core has left reset answered once
+       and in order with the right data, those taken before the fall at most once, and no
+       other response; the pixels of writes in flight at the fall, or offered at the first
+       edge after it, read back raw, each of which must hold a value that some prefix of
+       those writes leaves, and every other pixel of the buffer as the reference holds it
+   * - 2
+     - ``axil_rst_n`` pulses of 2 to 7 ``axil_clk`` cycles at an AW offered alone (its W
+       four edges later), a W alone, a B awaited with ``s_axil_bready`` low, an AR offered
+       and an R awaited with ``s_axil_rready`` low; then at 0 to 4 edges after a TILE_CTRL
+       start write is offered, with pulses of 2, 4 and 7 cycles
+     - the two windows above; the transfer dropped; a write, its read-back and an ID read
+       offered in the next cycle and answered normally, the write taken at the first edge
+       its readies are high; after a start, either every STATUS read 0 and no L2 traffic,
+       or busy until the last B response and done at most 32 cycles after it, and the
+       surface
+   * - 3
+     - a store of 256 beats and a whole-pixel load with one L2 error response, which comes
+       in a held register reset that outlasts the job, in a held register reset that ends
+       before the job, or before a register reset of 5 cycles; STATUS read back to back and
+       the job run again with the reads one ``clk_lite`` cycle later until every cycle
+       around its end has been read; then a register reset after done and error are read,
+       and the start of the next job
+     - each read busy or done, never both and never aborted, done not before the last B
+       response or R beat and busy at most 32 cycles after the one or 64 after the other,
+       and done with error; STATUS 0 after the register reset; the next start reads busy
+       alone, and its end done without error
+   * - 4
+     - ``rst_n`` pulses of 2 to 7 cycles in loads and stores with the L2 model's readies
+       high in reset; both resets falling together, the core first, the register
+       interface first (ending first), and a core reset inside a register reset; a core
+       reset in a store that outlived a register reset; ``rst_n`` falling from two cycles
+       before to two after the edge that offers a tile start's B response, pulses of 4
+       and 7 cycles
+     - no AR, AW or W handshake from the fall to the sixth edge after the rise, and the L2
+       link checks of ``test=reset_entry``; a load and a store after each pulse; a shader
+       request and a register write offered as each reset ends and taken at the first
+       edge their readies are high, then the buffer and a store; STATUS aborted alone
+       after the core reset in the store; after a start near its B response, STATUS
+       aborted or never started, never done, and no L2 handshake after the fall
+
+A register pulse cannot lie inside a core reset, because the pin changes only at edges of
+``axil_clk``, which stops in core reset. The variable of part 4's shader traffic has an
+invalid descriptor before and after every register reset, so no request's binding depends on
+when the register reset takes effect. The end of a load is taken as its last R beat, because
+its pixel writes cannot be seen at the ports.
+
+The run fails on releases 1.0, 1.1 and 1.2, where it is a listed miss, and passes on release
+1.3 in 1.6 s, also in the four-state simulator. ``make reset-ports-1.0``,
+``make reset-ports-1.1`` and ``make reset-ports-1.2`` build each release's bench, run it, and
+pass only while the first failure is still the one below. CI runs all three.
+
+.. list-table:: First failure by release
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - release
+     - first failure of the run
+     - first failure of each part
+   * - 1.0, 1.1
+     - cycle 360: ``sh_req_ready`` 1 at edge 1 after ``rst_n`` fell, in the first 2-cycle
+       pulse of part 1
+     - part 2, cycle 478: ``s_axil_bvalid`` 1 at the first ``axil_clk`` edge after the fall;
+       part 3, cycle 1446: STATUS 0x00000000, neither busy nor done; part 4, cycle 701:
+       ``sh_req_ready`` 1 at edge 1
+   * - 1.2
+     - the same
+     - parts 2 and 4 as above; part 3, cycle 1446: STATUS 0x00000002, done without error
+
+On 1.2 part 4 fails on the shader port alone, and the L2 link passes every check with the
+L2 model's readies high in reset.
+
+Each check was seen to fail with its expectation turned the wrong way on a copy of the bench,
+one at a time: the two core windows and the L2 handshakes in them, the purge of requests held
+before the fall, the open pixels (with the old value refused), the first request after a pulse,
+both register windows, the answer after a register pulse, a start that never began, error with
+done, STATUS after a register reset and after the next start, and the three STATUS checks and
+the L2 count of part 4.
 
 Running
 -------

@@ -101,7 +101,7 @@ diff -ru a/model/pls_model.py b/model/pls_model.py
 diff -ru a/tb/pls_tb_ref.sv b/tb/pls_tb_ref.sv
 --- a/tb/pls_tb_ref.sv
 +++ b/tb/pls_tb_ref.sv
-@@ -563,6 +563,17 @@
+@@ -573,6 +573,17 @@
        pixel_known[buffer][p] = 0;
    endfunction
  

@@ -12,7 +12,7 @@ diff -ru a/model/pls_model.py b/model/pls_model.py
  SLVERR = 2
 --- a/tb/pls_tb_ref.sv
 +++ b/tb/pls_tb_ref.sv
-@@ -564,7 +564,7 @@
+@@ -574,7 +574,7 @@
    endfunction
  
    // register interface: identity, and the bits of TILE_PITCH that are stored and read back

@@ -1,7 +1,7 @@
 diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
 --- a/tb/pls_tb.sv
 +++ b/tb/pls_tb.sv
-@@ -2856,11 +2856,8 @@
+@@ -3869,11 +3869,8 @@
        else
          wait (l2_w_beats >= 1024 && l2_b_count == l2_aw_count || cycle > job_start_edge + 60000);
  
