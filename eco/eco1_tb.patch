@@ -9,7 +9,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
    localparam logic [31:0] DESC_MASK = 32'h80000F3F;
    localparam logic [31:0] STATUS_MASK = 32'h0003000F;
  
-@@ -719,7 +718,7 @@
+@@ -720,7 +719,7 @@
      logic [3:0]  fmt;
      logic [1:0]  chan;
      logic [39:0] base;
@@ -18,7 +18,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
    } job_t;
  
    logic [7:0]      surface_expected [logic [39:0]];
-@@ -749,6 +748,56 @@
+@@ -750,6 +749,56 @@
  
    logic [31:0] saved_registers [32];
  
@@ -75,7 +75,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
    // the bench procedures are static methods of a class so that the simulator builds each once,
    // rather than copying its body into every caller
    class bench;
-@@ -945,7 +994,7 @@
+@@ -946,7 +995,7 @@
      endfunction
  
      static function logic [39:0] pixel_address(input job_t job, input int x, input int y);
@@ -84,7 +84,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
      endfunction
  
      static function job_t make_job(input bit load, input bit buffer, input bit whole, input int variable,
-@@ -959,7 +1008,7 @@
+@@ -960,7 +1009,7 @@
        job.fmt = fmt;
        job.chan = chan;
        job.base = base;
@@ -93,7 +93,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
        return job;
      endfunction
  
-@@ -1015,7 +1064,7 @@
+@@ -1016,7 +1065,7 @@
      static task tile_registers(input job_t job);
        reg_write(REG_TILE_BASE_LO, job.base[31:0]);
        reg_write(REG_TILE_BASE_HI, {24'd0, job.base[39:32]});
@@ -102,7 +102,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
      endtask
  
      static task tile_start(input job_t job, input int expect_response = OKAY);
-@@ -1107,9 +1156,9 @@
+@@ -1108,9 +1157,9 @@
        job.chan = surface.chan;
        bpp = job_bpp(job);
        row = 32 * bpp;
@@ -114,7 +114,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
        job.base = {1'b0, random64()} & 40'h7F_FFFF_FFF0;
        return job;
      endfunction
-@@ -1119,7 +1168,7 @@
+@@ -1120,7 +1169,7 @@
        bpp = job_bpp(job);
        for (int y = 0; y < 32; y++)
          for (int x = 0; x < 32 * bpp; x++)
@@ -123,7 +123,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
      endtask
  
      // sustained workload: throughput, latency and the tile rate, and the power activity
-@@ -1839,7 +1888,7 @@
+@@ -1840,7 +1889,7 @@
      endtask
  
      static task compare_registers(input int changed);
@@ -132,7 +132,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
        for (int r = 1; r < 7; r++)
          if (r != 2)
            reg_expect(8'(4 * r), saved_registers[r], masks[r]);
-@@ -2049,7 +2098,7 @@
+@@ -2050,7 +2099,7 @@
        reg_expect(REG_TILE_CTRL, 0, 32'h3FFF);
        reg_expect(REG_TILE_BASE_LO, 0);
        reg_expect(REG_TILE_BASE_HI, 0, 32'hFF);
@@ -141,7 +141,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
        for (int v = 0; v < 15; v++)
          reg_expect(REG_DESC + 8'(4 * v), 0, DESC_MASK);
  
-@@ -3618,6 +3667,379 @@
+@@ -3653,6 +3702,379 @@
        read_back(1'b0);
      endtask
  
@@ -521,7 +521,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
    endclass
  
    // run
-@@ -3657,6 +4079,8 @@
+@@ -3692,6 +4114,8 @@
        "errors": bench::errors_test();
        "mapping": bench::mapping_test();
        "order": bench::order_test();

@@ -1,7 +1,7 @@
 diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
 --- a/tb/pls_tb.sv
 +++ b/tb/pls_tb.sv
-@@ -3869,11 +3869,8 @@
+@@ -3904,11 +3904,8 @@
        else
          wait (l2_w_beats >= 1024 && l2_b_count == l2_aw_count || cycle > job_start_edge + 60000);
  
@@ -14,6 +14,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
        if (status[3:0] !== 4'b0010)
          fail($sformatf("STATUS 0x%08h after a %s that ran through a register reset, expected done", status,
                         load ? "load" : "store"));
+diff -ru a/tb/pls_top_smoke_tb.sv b/tb/pls_top_smoke_tb.sv
 --- a/tb/pls_top_smoke_tb.sv
 +++ b/tb/pls_top_smoke_tb.sv
 @@ -584,7 +584,7 @@
