@@ -8,6 +8,7 @@ include tools/scan_sim.mk
 include tools/scan_sim_top.mk
 -include $(wildcard scripts/*.mk)
 -include flow/eco2.mk
+-include flow/eco3.mk
 -include model/model.mk
 
 VERILATOR ?= verilator
@@ -96,14 +97,16 @@ early-top: build/pls_top/synth/pls_top.v | abstract-part
 	$(SIGNOFF) run signoff/pls_top.toml --early build/pls_top/synth/pls_top.v
 
 # what CI runs, in two lanes side by side: the simulations, and the flow with its checks.
-# Every step runs, each into its own log, and the summary counts them.
-CI_SIMULATION = function-top function-part conv-test part-test tile-test bench-four-state \
-  eco1-function eco1-bench-four-state eco1-mutants-changed eco1-top-smoke \
-  eco2-function eco2-bench-four-state eco2-top-smoke reset-entry-1.0 reset-entry-1.1 reset-ports-1.0 \
-  reset-ports-1.1 reset-ports-1.2
+# Every step runs, each into its own log, and the summary counts them. The source checks are
+# those of the current sources of both levels (the partition and the 1.3 top); the earlier
+# releases keep their listed misses and smoke runs here, and their source checks run in
+# make signoff.
+CI_SIMULATION = function-part eco3-function conv-test part-test tile-test eco3-bench eco3-bench-four-state \
+  eco1-top-smoke eco2-top-smoke eco3-top-smoke reset-entry-1.0 reset-entry-1.1 \
+  reset-ports-1.0 reset-ports-1.1 reset-ports-1.2
 CI_FLOW = check-design-files synth-part place-part check-placed-part eq-part early-part \
   final-part scan-sim-part synth-top early-top check-floorplan check-pin-order check-pin-order-fault \
-  eco2-mutants-changed
+  eco3-mutants-changed
 CI_LOGS = build/ci
 
 ci:
@@ -123,36 +126,44 @@ ci-simulation:
 ci-flow:
 	@$(call run_steps,$(CI_FLOW))
 
-# every level from a clean checkout, the 1.0 and 1.1 databases against their releases, the
-# project's own checks of every level and release, the whole sign-off of the partition and of
-# the 1.2 top, and the hand-off views, outside CI; the runs are recorded in runs/signoff.csv
+# every level from a clean checkout, the 1.0, 1.1 and 1.2 databases against their releases,
+# the project's own checks of every level and release, the source checks of the earlier
+# releases, the whole sign-off of the partition and of the 1.3 top, and the hand-off views,
+# outside CI; the runs are recorded in runs/signoff.csv
 SIGNOFF_DIR = build/signoff
 
 signoff:
 	rm -rf build/pls_part build/pls_top $(PART_PLACE_DIR) $(TOP_PLACE_DIR) $(FLAT_DIR) $(HANDOFF_DIR) build/releases
 	rm -rf $(ECO1_BUILD) $(ECO1_DIR) $(ECO1_FLAT_DIR) $(ECO1_HANDOFF_DIR)
 	rm -rf $(ECO2_BUILD) $(ECO2_DIR) $(ECO2_FLAT_DIR) $(ECO2_HANDOFF_DIR) $(RESET_ENTRY_DIR)
+	rm -rf $(ECO3_BUILD) $(ECO3_DIR) $(ECO3_FLAT_DIR) $(ECO3_HANDOFF_DIR) $(RESET_PORTS_DIR)
 	$(MAKE) final-part abstract-part final-top
-	$(MAKE) eco1-src synth-eco1 eco1-top eco2-src synth-eco2 eco2-top
+	$(MAKE) eco1-src synth-eco1 eco1-top eco2-src synth-eco2 eco2-top eco3-src synth-eco3 eco3-top
 	$(MAKE) release-digests release-digests-fault
+	$(MAKE) function-top eco1-function eco2-function
 	$(MAKE) bench-four-state scan-sim-part scan-sim-top flat-timing hold-buffers check-pin-order
 	$(MAKE) flat-timing-fault flat-timing-balance-fault hold-buffers-fault check-pin-order-fault
 	$(MAKE) handoff
 	$(MAKE) eco1-bench-four-state eco1-mutants-changed eco1-top-smoke eco1-checks
 	$(MAKE) reset-entry-1.0 reset-entry-1.1 eco2-bench eco2-bench-four-state eco2-mutants-changed eco2-top-smoke
 	$(MAKE) eco2-checks
+	$(MAKE) reset-ports-1.0 reset-ports-1.1 reset-ports-1.2 eco3-bench eco3-bench-four-state eco3-mutants-changed \
+	  eco3-top-smoke
+	$(MAKE) eco3-checks
 	$(SIGNOFF) run signoff/pls_part.toml --record --out $(SIGNOFF_DIR)/pls_part
-	$(SIGNOFF) run signoff/pls_top_eco2.toml --record --out $(SIGNOFF_DIR)/pls_top_eco2
+	$(SIGNOFF) run signoff/pls_top_eco3.toml --record --out $(SIGNOFF_DIR)/pls_top_eco3
 
-# the whole sign-off of the 1.0 and 1.1 tops, on the layouts that the sign-off target built
+# the whole sign-off of the 1.0, 1.1 and 1.2 tops, on the layouts that the sign-off target built
 signoff-releases:
 	$(SIGNOFF) run signoff/pls_top.toml --record --out $(SIGNOFF_DIR)/pls_top
 	$(SIGNOFF) run signoff/pls_top_eco1.toml --record --out $(SIGNOFF_DIR)/pls_top_eco1
+	$(SIGNOFF) run signoff/pls_top_eco2.toml --record --out $(SIGNOFF_DIR)/pls_top_eco2
 
 # the release bars on the layouts that the sign-off target built: the partition, the 1.0 top,
-# the ECO 1 top of release 1.1 and the ECO 2 top of release 1.2
+# and the ECO tops of releases 1.1, 1.2 and 1.3
 release:
 	$(SIGNOFF) run signoff/pls_part.toml --release --out $(SIGNOFF_DIR)/release_pls_part
 	$(SIGNOFF) run signoff/pls_top.toml --release --out $(SIGNOFF_DIR)/release_pls_top
 	$(SIGNOFF) run signoff/pls_top_eco1.toml --release --out $(SIGNOFF_DIR)/release_pls_top_eco1
 	$(SIGNOFF) run signoff/pls_top_eco2.toml --release --out $(SIGNOFF_DIR)/release_pls_top_eco2
+	$(SIGNOFF) run signoff/pls_top_eco3.toml --release --out $(SIGNOFF_DIR)/release_pls_top_eco3

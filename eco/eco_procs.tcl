@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 set ::eco_cells {}
 set ::eco_nets {}
 set ::eco_placed {}
+set ::eco_removed {}
 
 # new nets are named PREFIX_net_*, apart from the cells, since a netlist may not give a net
 # and a cell one name
@@ -110,4 +111,31 @@ proc eco_place_cells {} {
     }
   }
   puts "$::eco_prefix: [llength $::eco_cells] cells added, [llength $::eco_nets] $::eco_base nets changed"
+}
+
+# a cell that the change leaves without a load is removed with its output net; the nets on
+# its inputs count as changed
+proc eco_remove {inst_name} {
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "$::eco_prefix: no instance $inst_name"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} {
+        error "$::eco_prefix: $inst_name still drives [$net getName]"
+      }
+      set output $net
+    } elseif {[$net getName] ni $::eco_nets} {
+      lappend ::eco_nets [$net getName]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set ::eco_nets [lsearch -all -inline -not -exact $::eco_nets [$output getName]]
+  odb::dbNet_destroy $output
+  lappend ::eco_removed $inst_name
 }
