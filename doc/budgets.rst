@@ -210,7 +210,8 @@ spends it as follows:
   within the cycle and need a buffer at the pin. The L2 address and data pins lie under
   partitions, and their first buffers are moved into the band straight north of each pin.
 * The register interface copies the address, data and strobes into registers before the
-  decode, and every ``s_axil_*`` output comes straight from a register.
+  decode, and every ``s_axil_*`` output comes straight from a register (from release 1.3
+  through one reset gate and a port buffer beside its pin).
 
 ``rst_n`` and ``axil_rst_n`` may change at any time in ``func``. Each enters a two-flop
 synchronizer, so the constraints bound it by one core period (``set_max_delay`` with the
@@ -221,8 +222,11 @@ stages.
 
 Release 1.2 adds a path from ``rst_n`` to ``m_axi_arvalid``, ``m_axi_awvalid`` and
 ``m_axi_wvalid``, which fall with the pin (*BICHIR-PLS specification*, section "ECO 2: L2
-reset entry and STATUS"). For the cycle of the fall to count, the GPU's reset controller
-must launch ``rst_n`` from a ``clk`` register. Its budget is a bound from pin to pin:
+reset entry and STATUS"). Release 1.3 adds paths from ``rst_n`` to ``sh_req_ready`` and
+``sh_rsp_valid``, and from ``axil_rst_n`` to the register link's three readies and two valids
+(section "ECO 3: shader port and register link reset entry"). For the cycle of the fall to
+count, the GPU's reset controller must launch ``rst_n`` from a ``clk`` register and
+``axil_rst_n`` from an ``axil_clk`` register. Each budget is a bound from pin to pin:
 
 .. list-table::
    :header-rows: 1
@@ -236,6 +240,18 @@ must launch ``rst_n`` from a ``clk`` register. Its budget is a bound from pin to
        ``set_max_delay 615 -ignore_clock_latency``, from which the output delay is taken
      - 145 ps
      - 3000 ps in, 3000 ps out
+   * - ``rst_n`` to ``sh_req_ready`` and ``sh_rsp_valid`` (1.3)
+     - ``rst_n`` within 300 ps of ``clk``, the outputs with the shader port's 330 ps:
+       ``set_max_delay 615 -ignore_clock_latency``
+     - 285 ps
+     - 3000 ps in, 3000 ps out
+   * - ``axil_rst_n`` to ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+       ``s_axil_rvalid`` and ``s_axil_bvalid`` (1.3)
+     - the bound of one core period that every path from ``axil_rst_n`` has, the outputs
+       with the register link's 850 ps at the next rising edge of ``axil_clk``; the reset
+       may reach the pin up to 915 ps after the edge
+     - 93 ps
+     - none: ``test_mode`` holds the outputs low
 
 The 300 ps is less than the L2's 470 ps because both ends of the path are outside the top in
 the same cycle; with 470 on each side nothing would be left. Inside, the 145 ps hold a buffer
@@ -243,6 +259,15 @@ at the ``rst_n`` pin, about 125 um of wire down the west edge, one gate and the 
 beside the valid pins. The path's hold check is cut in ``func`` with the rest of ``rst_n``,
 because a fall that comes early only takes the valids low early. In the test modes the
 tester budgets time it as any path from port to port.
+
+The shader port's paths in 1.3 use ECO 2's buffer at the ``rst_n`` pin, which sits beside the
+shader pins, and one gate and a port buffer at each pin. The register link's path cannot have
+a bound longer than one core period, because the specification allows none, and the link's
+850 ps at the master leave 93 ps of it inside: a wide buffer at the pin drives a ``NAND2``
+beside each port, and an inverter drives the port, about 70 ps at SS on SLVT cells. In the test modes the tester's clock reference arrives
+up to 33 ps later at the outputs than at the inputs at FF, so with 8 ps of uncertainty a path
+from pin to port needs about 41 ps for hold, which a path of 93 ps at SS cannot also give;
+``test_mode`` holds the five outputs low there instead.
 
 Clocks
 ------

@@ -338,7 +338,8 @@ which the synchronizer takes ``rst_n`` low and ``P`` the number of such edges.
        entries that the L2 never saw.
      - holds
      - none; the core reset clears them for every ``P`` of 1 or more
-     - not run: the bench's L2 model drops its readies in reset
+     - ``test=reset_ports`` part 4, the L2 model's readies high in reset (from ECO 3; passes
+       on 1.2)
    * - E19
      - Metastability of the first stage at the fall or the rise delays the chain by one edge.
      - holds
@@ -363,7 +364,8 @@ which the synchronizer takes ``rst_n`` low and ``P`` the number of such edges.
      - ``rst_n`` and ``axil_rst_n`` together, overlapping, or one inside the other.
      - holds
      - none; the L2 gate does not read the register domain
-     - every run starts with both low together; no run asserts them together later
+     - ``test=reset_ports`` part 4: both falling together, either first, and a core reset
+       inside a register reset, with an access as each ends (from ECO 3); row E55
    * - E23
      - ``axil_rst_n`` entirely inside a core reset is never sampled, because ``clk_lite`` is
        stopped, while the master outside may have reset.
@@ -382,13 +384,14 @@ which the synchronizer takes ``rst_n`` low and ``P`` the number of such edges.
      - A core reset during a job that outlived a register reset.
      - wording
      - The interface says that the job is aborted as after any core reset.
-     - not run
+     - ``test=reset_ports`` part 4, STATUS aborted alone (from ECO 3)
    * - E26
      - ``rst_n`` falls in the cycle of a tile start, or one ``clk_lite`` cycle before or
        after.
      - holds (1.0 behaviour)
      - none; ``busy_flag`` is 1 then, and the start ends aborted or refused as in 1.0
-     - not run
+     - ``test=reset_ports`` part 4, ``rst_n`` falling two cycles before to two after the
+       start's B response (from ECO 3)
    * - E27
      - In scan shift the valids toggle with the reset registers' chain data, and the spec
        still said that the raw pin reaches only the first stage.
@@ -486,16 +489,19 @@ which the synchronizer takes ``rst_n`` low and ``P`` the number of such edges.
    * - E44
      - If the shader side resets with ``rst_n``, it can leave reset before the core and send
        a request that the core's reset then drops.
-     - open
-     - The integration notes say that the shader's reset must end no earlier than the
-       core's; the shader port is not gated.
-     - none
+     - fixed in 1.3
+     - ECO 3 gates ``sh_req_ready`` and ``sh_rsp_valid`` with ``l2_open``; the integration
+       notes keep the ordering rule for 1.0 to 1.2.
+     - ``test=reset_ports`` parts 1 and 4, a listed miss of 1.0 to 1.2; mutants
+       ``01_ready_ungated`` to ``04_rsp_valid_pin_only``
    * - E45
      - The register link has the same kind of fault: ``s_axil_rvalid`` and ``s_axil_bvalid``
        can stay high for a few ``axil_clk`` cycles after ``axil_rst_n`` falls.
-     - open
-     - Not part of ECO 2; listed open in the README.
-     - none
+     - fixed in 1.3
+     - ECO 3 gates the register link's readies and valids with ``axil_rst_n`` and its
+       synchronized reset.
+     - ``test=reset_ports`` part 2, a listed miss of 1.0 to 1.2; mutants
+       ``05_lite_open_without_pin`` to ``11_bvalid_ungated``
    * - E46
      - An L2 with a synchronized ARESETn sees the valids fall without a handshake while it
        still runs.
@@ -513,3 +519,119 @@ which the synchronizer takes ``rst_n`` low and ``P`` the number of such edges.
      - minor
      - The bench changes ``rst_n`` between edges; the budget is left to timing.
      - ``test=reset_entry``
+
+ECO 3
+-----
+
+The plan of ECO 3 (*BICHIR-PLS specification*, section "ECO 3: shader port and register link
+reset entry") was read against the specification and the interface alone, by a reader who had
+no part in it, after a first patch had been drafted. The reader judged a draft that also gated
+the core's accept with the synchronized reset and that timed ``axil_rst_n`` to the register
+link with a bound of 1,558 ps; eleven findings came back, none of them a rule broken in a legal
+case, with a table of the cases that hold. Edges are counted as in ECO 2. Rows E59 and E60
+were found after the review, while the layout was closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E49
+     - A master that resets on its clock keeps AW and W high at the first ``axil_clk`` edge
+       after the fall; the register file takes the write there while the port shows no
+       handshake. A TILE_CTRL start then runs its job, and a DESC or BUF_SEL write binds the
+       shader requests of the next one or two ``axil_clk`` cycles.
+     - medium
+     - No change can stop it: the raw pin may reach no register, and the second stage falls
+       after edge 2. The interface says so, and a driver polls STATUS.busy to 0 after a
+       register reset before it programs a register or reuses memory.
+     - ``test=reset_ports`` part 2, falls 0 to 4 edges into a start write (either never
+       started or busy then done, and the surface checked)
+   * - E50
+     - A reset controller on ``clk`` that launches ``axil_rst_n`` at a middle edge leaves 943
+       ps to the master's next edge, so the outputs may still be high there.
+     - medium
+     - The interface requires a launch at a rising edge of ``axil_clk``, and says that the
+       pins are also the resets of the shader port and the register link.
+     - timing: the bound of 943 ps from ``axil_rst_n`` in sign-off ``slack`` and flat timing
+       of ``eco-3``; the bench drives both pins from registers of their clocks
+   * - E51
+     - If ``axil_rst_n`` kept a full false path, the new bound would not act.
+     - holds
+     - The pin's cut covers hold alone and it has no input delay in ``func``, so the bound is
+       the path's setup check. The draft's 1,558 ps bound broke the specification's limit of
+       943 ps on ``set_max_delay`` (sign-off ``sdc``), so the path is held to 943 ps, of
+       which 93 remain inside.
+     - sign-off ``sdc``, ``constrained`` and ``slack`` of ``eco-3``
+   * - E52
+     - If no reset cleared ``error_held``, a failing job aborted by a core reset would make the
+       next clean job read error; if the register reset cleared it, the 1.2 fault would stay.
+     - holds
+     - The core's distributed reset clears ``error_held`` and ``error_early``, and nothing
+       else does; the specification says so.
+     - ``test=reset_ports`` part 3 (the next start reads busy alone and its end done without
+       error); mutant ``13_error_held_until_reset``
+   * - E53
+     - "Cleared by a register reset once done has been read": a register reset clears done and
+       error once the register file has taken the job's end, read or not.
+     - wording
+     - The specification and the interface say "once STATUS has shown the job's done".
+     - ``test=reset_ports`` part 3, register reset after done and error
+   * - E54
+     - A register reset during a failing job leaves done without error in 1.2.
+     - blocker (1.2)
+     - ``error_held`` holds until ``done_flag`` is set (group C).
+     - ``test=reset_ports`` part 3, error in a held register reset, before one and across one;
+       mutant ``12_error_not_held``; ``rtl`` and ``equiv`` of ``eco-3``
+   * - E55
+     - A core reset while the register file is in reset, before it has taken a job's end,
+       resets the held done and error, and STATUS.aborted is held at 0 in the register reset:
+       STATUS reads 0 as if no job had run.
+     - medium
+     - none in this ECO; the interface says that the outcome is lost.
+     - ``test=reset_ports`` part 4, a core reset inside a register reset
+   * - E56
+     - ``axil_rst_n`` falling so that the first stage takes it once and rising while
+       ``clk_lite`` is stopped by a core reset leaves the register file unreset; the gate then
+       reopens the link with its old state.
+     - wording (1.0 rule)
+     - The specification now repeats the interface's rule that the four ``axil_clk`` cycles
+       fall while the core is out of reset.
+     - none: outside the interface (row E23)
+   * - E57
+     - The hold of ``rst_n`` to the shader outputs in the test modes, and ECO 2's ``rst_n``
+       buffer with two more loads, were not stated.
+     - low
+     - The specification gives both: hold to spare, and about 2 ps lost on the L2 valids.
+     - flat timing of ``eco-3`` (``shift`` and ``capture`` hold, and the L2 valids' bound)
+   * - E58
+     - Wording: "for ``P`` of 2 or more" (a pulse of about one cycle can pass), "the shader
+       presents it again" (it resets too), "reset two edges later" (one or two), "readies
+       open at the edge before" (raised), and the valids rising "once a valid is seen" (after
+       a handshake).
+     - wording
+     - rewritten in the specification
+     - none
+   * - E59
+     - The draft's accept gate on the synchronized reset changes nothing at the ports: a
+       shader that resets with ``rst_n`` presents nothing at the edges it closes, and one that
+       does not keeps its request until it is taken after the reset.
+     - design
+     - The accept is left as it is and only the ports are gated, as ECO 2 gates the L2
+       valids; the specification says what the core may take inside.
+     - ``test=reset_ports`` part 1 (open pixels and answers), ``rtl`` of ``eco-3``
+   * - E60
+     - In ``shift`` and ``capture`` the pin-to-port path from ``axil_rst_n`` needs about 41 ps
+       for hold at FF, and in ``func`` the bound leaves 93 ps at SS; the first layout missed
+       hold by 5 ps, and a delay cell then missed the bound, which the specification caps
+       at 943 ps.
+     - design
+     - ``test_mode`` holds the register link's outputs low in scan test, so the pin reaches
+       only its synchronizer there; the specification and the interface say so.
+     - sign-off ``slack`` of ``eco-3`` in every mode; ``test=reset_ports`` part 5 (readies
+       and valids low with ``test_mode`` 1 and a write and a read held at the port); mutant
+       ``15_lite_open_without_test_mode``

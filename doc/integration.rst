@@ -91,10 +91,11 @@ Hand-off views
 
 ``make handoff`` collects the views of both levels from the routed layouts of release 1.0,
 ``make eco1-handoff`` those of the release 1.1 top (``pls_top`` after ECO 1) into
-``build/handoff/pls_top_eco1``, and ``make eco2-checks`` those of the release 1.2 top (after
-ECO 2) into ``build/handoff/pls_top_eco2``, with the release's patched constraints. The 1.1
-and 1.2 tops have the same LEF and pin order as 1.0, which the targets check. Their partition
-views are those of 1.0, since the partition did not change.
+``build/handoff/pls_top_eco1``, ``make eco2-checks`` those of the release 1.2 top (after
+ECO 2) into ``build/handoff/pls_top_eco2``, and ``make eco3-checks`` those of the release 1.3
+top (after ECO 3) into ``build/handoff/pls_top_eco3``, each with the release's patched
+constraints. The 1.1, 1.2 and 1.3 tops have the same LEF and pin order as 1.0, which the
+targets check. Their partition views are those of 1.0, since the partition did not change.
 
 .. list-table::
    :header-rows: 1
@@ -325,10 +326,32 @@ budgets"). In releases 1.0 and 1.1 the valids can stay high until the core enter
 ``rst_n`` must be held low for at least seven ``clk`` cycles while the L2 port may be busy
 (*BICHIR-PLS interface*, table "Reset entry of the L2 link by release"). An L2 that
 synchronizes ARESETn itself sees the valids fall without a handshake while it still runs,
-so it must treat the link as in reset from the edge at which it takes ARESETn low. The
-shader port is not gated this way: if the shader core resets with ``rst_n``, its reset must
-end no earlier than the core's, five or six ``clk`` cycles after ``rst_n`` rises, or a
-request that it sends in between is dropped by the core's reset.
+so it must treat the link as in reset from the edge at which it takes ARESETn low.
+
+In release 1.3 ``rst_n`` gates ``sh_req_ready`` and ``sh_rsp_valid`` in the same way, within
+the same 300 ps launch (285 ps or less inside the block, the shader core keeping its 330 ps),
+and ``axil_rst_n`` gates the register link's readies and valids. That path is timed in
+``func`` for an ``axil_rst_n`` launched by a register of the reset controller on the rising
+edge of ``axil_clk``: the block takes 93 ps or less, the master keeps the link's 850 ps, and
+the reset may reach the pin up to 915 ps after the edge. A master that synchronizes
+``axil_rst_n`` itself must likewise treat the link as in reset from the edge at which it takes
+it low. In both test modes ``test_mode`` holds the register link's readies and valids low. Software that resets the register
+link during a TILE_CTRL write reads STATUS before it starts a job, because the write may
+have started one (*BICHIR-PLS interface*, section "Clocks and resets").
+
+.. list-table:: Shader core reset with ``rst_n``, by release
+   :header-rows: 1
+
+   * - release
+     - rule for the integrator
+   * - 1.0, 1.1, 1.2
+     - the shader port is not gated by ``rst_n``: if the shader core resets with ``rst_n``,
+       its reset must end no earlier than the core's, five or six ``clk`` cycles after
+       ``rst_n`` rises, or a request that it sends in between is taken and then dropped by
+       the core's reset
+   * - 1.3
+     - none: ``sh_req_ready`` is low from the fall of ``rst_n`` until the core has left reset,
+       so the shader core may leave reset at any time after ``rst_n`` rises
 
 .. list-table::
    :header-rows: 1
@@ -418,21 +441,22 @@ input inverted. No lockup latch is used.
    * - 8, 9
      - the top's own registers
      - 2,210 each
-     - ``top-route-3``, ``eco-1``, ``eco-2``, ``eco-2``
+     - ``top-route-3``, ``eco-1``, ``eco-2``, ``eco-3``
    * - 10
      - the top's own registers
-     - 2,210 in release 1.0, 2,218 in releases 1.1 and 1.2
-     - ``top-route-3``, ``eco-1``, ``eco-2``
+     - 2,210 in release 1.0, 2,218 in releases 1.1 to 1.3
+     - ``top-route-3``, ``eco-1``, ``eco-2``, ``eco-3``
    * - 11
      - the top's own registers
      - 2,211
-     - ``top-route-3``, ``eco-1``, ``eco-2``
+     - ``top-route-3``, ``eco-1``, ``eco-2``, ``eco-3``
 
 Sign-off compares the netlist with the RTL at ``scan_en`` 0, so the chains are checked by
 the shift simulation of all twelve chains on the routed netlists alone, which passed in
 ``top-route-3`` and ``eco-1``. Test patterns written for chain 10 of release 1.0 do not fit
 release 1.1, whose chain 10 holds the eight new flops of ECO 1 after ``job_pitch[15]`` and
-``row_pitch[11]``. ECO 2 adds no flop, so release 1.2 has the chains of 1.1.
+``row_pitch[11]``. ECO 2 and ECO 3 add no flop, so releases 1.2 and 1.3 have the chains of
+1.1.
 
 Cells
 -----

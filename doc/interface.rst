@@ -19,10 +19,12 @@ Clocks and resets
      - core clock, 0.943 ns
    * - ``rst_n``
      - in
-     - core reset, active low, any timing; synchronized inside
+     - core reset, active low, any timing; synchronized inside. Also the reset of the L2
+       link and of the shader port, so the L2 side and the shader core are reset with it
    * - ``axil_rst_n``
      - in
-     - register-interface reset, active low, any timing; synchronized inside
+     - register-interface reset, active low, any timing; synchronized inside. Also the
+       ARESETn of the register link, so the AXI4-Lite master is reset with it
    * - ``axil_clk``
      - out
      - ``clk`` divided by 2 (``clk`` itself when ``test_mode`` is 1), held low while the
@@ -32,7 +34,9 @@ Clocks and resets
      - scan shift enable, 0 in functional operation
    * - ``test_mode``
      - in
-     - 1 during scan test, 0 in functional operation
+     - 1 during scan test, 0 in functional operation; from release 1.3 it also holds
+       ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_rvalid`` and
+       ``s_axil_bvalid`` low
    * - ``scan_in[11:0]``
      - in
      - scan chain inputs; chains 0 to 7 run through ``u_part0`` to ``u_part3`` (two each),
@@ -69,9 +73,66 @@ within 300 ps of the edge; a later fall may reach the L2 one cycle later.
      - at least seven ``clk`` cycles: a pulse of four to six can end at the L2 before it
        starts in the core, and the L2 then takes a read burst that the core forgets, whose
        beats overflow the load queue after the core's reset
-   * - 1.2
+   * - 1.2, 1.3
      - low from the cycle of the fall until the core has left reset
      - the general minimum of four ``clk`` cycles
+
+``rst_n`` is also the reset of the shader port, and the shader core must be reset with it.
+From release 1.3, ``sh_req_ready`` and ``sh_rsp_valid`` follow the same rule as the L2
+valids: both are low in every cycle in which ``rst_n`` is low, counting the cycle of its
+fall, and stay low after it rises until the core has left reset. No request is taken and no
+response is returned in that time. The responses that the core still holds are dropped with
+the rest of its state, since a shader core in reset could not take them. A request that the
+shader presents in the cycle of the fall, and later until the core enters reset, may still be
+taken inside the core, as may a response be popped, while the port shows no handshake; the
+core's reset drops them, the shader presents such a request again after the reset (or drops
+it in its own reset), and such a write may reach the pixel storage first, as the writes
+of the dropped requests may. The cycle of the fall counts under the timing of the L2 valids
+(``rst_n`` from a ``clk`` register, at the pin within 300 ps of the edge).
+
+``axil_rst_n`` is the ARESETn of the register link. From release 1.3, ``s_axil_awready``,
+``s_axil_wready`` and ``s_axil_arready`` are low from the cycle in which ``axil_rst_n``
+falls until the register interface has left reset, so no AW, W or AR handshake takes place
+in that time, and ``s_axil_rvalid`` and ``s_axil_bvalid`` are low in every ``axil_clk``
+cycle in which ``axil_rst_n`` is low, counting the cycle of its fall. A register access in
+the first ``axil_clk`` cycle after the register interface has left reset is served normally.
+The cycle of the fall counts when ``axil_rst_n`` is driven from a register on the rising edge
+of ``axil_clk`` and reaches the pin within 915 ps of the edge. A fall at any other time is
+still taken, but the outputs may change anywhere in that cycle and fall one cycle later, so
+the master treats the link as in reset from the edge at which it takes its reset low.
+
+The register file itself runs until its reset arrives two ``axil_clk`` edges after the fall.
+A write whose readies were raised at the edge before the fall, or at the first edge after
+it, is taken inside at the next edge if the master's valids are still high there, as those
+of a master that resets on its clock are, while the port shows no handshake. Its register
+changes act until the register file resets one or two edges later. A TILE_CTRL start
+outlives the reset: the job runs to its end with the parameters held before the reset,
+STATUS shows it busy and then done, and the writes that busy refuses are refused meanwhile.
+A DESC or BUF_SEL write binds the shader requests accepted in the one or two ``axil_clk``
+cycles before the reset arrives. After a reset of the register link a driver therefore polls
+STATUS.busy until it reads 0 before it programs a register, and before it reuses memory that
+a job may use.
+
+.. list-table:: Reset entry of the shader port and the register link by release
+   :header-rows: 1
+
+   * - release
+     - ``sh_req_ready`` and ``sh_rsp_valid`` after ``rst_n`` falls
+     - register link after ``axil_rst_n`` falls
+   * - 1.0, 1.1, 1.2
+     - may stay high until the core enters reset, five or six ``clk`` cycles after the fall.
+       A shader core that resets with ``rst_n`` must leave reset no earlier than the core
+       (six ``clk`` cycles after ``rst_n`` rises), or a request it sends first can be taken
+       and then dropped by the core's reset
+     - ``s_axil_rvalid`` and ``s_axil_bvalid`` may stay high until the register interface
+       enters reset, two or three ``axil_clk`` cycles after the fall, and the readies may be
+       high then too; a pulse that ends at the master before the register interface has
+       reset can let the master start a transfer that the reset drops
+   * - 1.3
+     - low from the cycle of the fall until the core has left reset; any pulse of the
+       general minimum is safe whatever the shader core's reset does
+     - readies and valids low from the cycle of the fall until the register interface has
+       left reset
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -88,19 +149,33 @@ Reset of one domain alone
        tile-job registers keep their values. ``sh_req_ready``, ``m_axi_arvalid``,
        ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_rready``, ``m_axi_bready``,
        ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low while the
-       core domain is in reset. ``rst_n`` is the ARESETn of the L2 link, so the L2 side must
-       be reset with it and drop its outstanding transfers.
+       core domain is in reset, and from 1.3 ``sh_req_ready`` and ``sh_rsp_valid`` are low from
+       the cycle of the fall (section above). ``rst_n`` is the ARESETn of the L2 link and the
+       reset of the shader port, so the L2 side and the shader core must be reset with it and
+       drop their outstanding transfers.
    * - ``axil_rst_n`` low, ``rst_n`` high
-     - Descriptors, BUF_SEL, the tile-job registers and STATUS return to their reset values.
+     - Descriptors, BUF_SEL, the tile-job registers and STATUS return to their reset values
+       (from 1.3, STATUS.error is set again if the core still holds a failing job's error,
+       below).
        A transfer in progress on the AXI4-Lite port is dropped, and the master outside must be
-       reset with it. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low.
+       reset with it. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low,
+       and from 1.3 they and ``s_axil_rvalid`` and ``s_axil_bvalid`` are low from the cycle
+       of the fall (section above).
        The core finishes every request that it has accepted, each with the descriptor and
        buffer that it was accepted with, and a running tile job runs to its end with the
        parameters it started with. Until it ends, STATUS.busy reads 1 and the writes that
        busy refuses are refused; from its end STATUS.done reads 1, and no read returns
        neither (1.0 and 1.1: done rises one ``clk_lite`` cycle after busy falls, so one read
-       in between returns neither). A core reset before the job's end aborts it as above.
+       in between returns neither). From 1.3 STATUS.error reads 1 with done if the job had an
+       error response, before or after the register reset (1.0 to 1.2: an error response
+       before the register reset, or while the register interface is in reset, is lost, and
+       done reads 1 without error). A core reset before the job's end aborts it as above.
        Requests accepted while the descriptors read invalid return ``sh_rsp_err``.
+
+Both resets together, in either order or one inside the other, reset both domains. A core
+reset that comes while the register interface is in reset, before the register file has
+taken a running job's end, loses the job's outcome: STATUS reads 0 afterwards, as if no job
+had run, although the job may have written memory.
 
 After a reset ends, the first cycle in which a ready is high may carry a transfer, and it is
 served normally.
@@ -150,8 +225,9 @@ unsigned or two's-complement 32-bit integer for UINT and SINT.
 Shader response port
 --------------------
 
-Every accepted request returns exactly one response, in the order of acceptance. A write's
-response carries zero data.
+Every accepted request returns exactly one response, in the order of acceptance, unless a
+core reset drops it. A write's response carries zero data. From release 1.3 a response that
+is offered when ``rst_n`` falls is withdrawn in that cycle without a handshake, and dropped.
 
 .. list-table::
    :header-rows: 1
@@ -442,10 +518,15 @@ write to ID or STATUS changes nothing and is answered with OKAY. There are no Ax
      - 0x504C5303
      - as 1.1
      - 1,048,560 bytes
+   * - 1.3
+     - 0x504C5304
+     - as 1.1
+     - 1,048,560 bytes
 
 Software tells the releases apart by ID. Release 1.2 also changes the reset entry of the L2
-link and STATUS at the end of a job after a register reset (section "Clocks and resets" and
-"Reset of one domain alone"). A 1.0 driver that writes bits 19:16 of TILE_PITCH
+link and STATUS at the end of a job after a register reset, and release 1.3 the reset entry
+of the shader port and the register link and STATUS.error after a register reset (sections
+"Clocks and resets" and "Reset of one domain alone"). A 1.0 driver that writes bits 19:16 of TILE_PITCH
 with anything but 0 gets a different row step on 1.1.
 
 A DESC write with bit 31 set and a bad format code, a bad channel code, an offset that is not
@@ -474,7 +555,8 @@ shader read of the variable would return, and a load writes the variable with wh
 write would, given the unpack of the surface pixel. Other bytes of the pixel are kept. With
 whole pixel, the 16 bytes are copied unchanged. When every write burst has its B response
 (store) or every pixel is written (load), busy falls and done rises. An error response on
-the L2 port sets error; the job still runs to its end.
+the L2 port sets error; the job still runs to its end. Done and error are cleared by the next
+start, and by a register reset once STATUS has shown the job's done.
 
 Shader requests to the buffer of a running job are served, and their order against the
 job's accesses to the same pixel is free. A tile job's result is defined only when no

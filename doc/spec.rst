@@ -90,7 +90,9 @@ link. What each does alone is given in *BICHIR-PLS interface*, section "Reset of
 alone". The synchronizer stages are scanned like every other flop, so in scan test each
 domain's reset is set through its chain, and the raw pin reaches only the first stage (from
 release 1.2 ``rst_n`` also reaches the gates of the three L2 valids, section *ECO 2: L2 reset
-entry and STATUS*).
+entry and STATUS*, and from release 1.3 the gates of the shader port's ready and response
+valid, and ``axil_rst_n`` those of the register link's readies and valids, section *ECO 3:
+shader port and register link reset entry*).
 
 .. list-table:: Timing modes
    :header-rows: 1
@@ -329,6 +331,16 @@ report, a review or a failing test, and is recorded in the run records.
        can let the L2 take a burst that the core forgets, and one STATUS read after a
        register reset during a job returns neither busy nor done
      - *ECO 2 on release 1.1* (``eco-2``)
+   * - ``pls_top``, ``pls_shader_in``, ``pls_lite_cross``, ``pls_regs``
+     - ECO 3 for release 1.3: the shader port's ready and response valid gated with ``rst_n``
+       and the synchronized reset, the register link's readies and valids with
+       ``axil_rst_n`` and its synchronized reset, STATUS.error held with done, ``ID``
+       0x504C5304. Made as patches after ECO 2's and as an ECO on the routed 1.2 top (section
+       *ECO 3: shader port and register link reset entry*)
+     - in 1.0 to 1.2 a short core reset can let the shader port take a request that the
+       core's reset drops, the register link's valids can be high while ``axil_rst_n`` is
+       low, and a register reset during a failing job can leave done without error
+     - *ECO 3 on release 1.2* (``eco-3``)
 
 ECO 1: TILE_PITCH bits 19:4
 ---------------------------
@@ -603,3 +615,192 @@ Tests
   placement, clock tree), flat timing and the clock balance at SS and FF, the hold-buffer
   trace, the scan shift of every chain, the four-state runs, the pin order and the LEF;
   margins as in 1.0 (flat setup at least +20 ps, flat hold at least +5 ps).
+
+ECO 3: shader port and register link reset entry
+------------------------------------------------
+
+Release 1.2 keeps the L2 link out of a transfer while the core is in reset, but two other
+ports still break the rule that no port accepts a transfer while the logic behind it is in
+reset, and one STATUS bit can still be lost. The core enters reset five or six ``clk``
+cycles after ``rst_n`` falls, and ``sh_req_ready`` stays high until then, so a shader core
+that resets with ``rst_n`` and sends in the first cycle after its own reset can have a
+request taken that the core's reset then drops. On the register link, ``s_axil_rvalid`` and
+``s_axil_bvalid`` can stay high for some ``axil_clk`` cycles after ``axil_rst_n`` falls, and
+a short pulse can end at the master before the register file has reset. Third, STATUS.error
+is raised by a one-cycle pulse, as done was in 1.1, so a register reset during a failing job
+can leave done without error. ECO 3 fixes all three on the routed 1.2 top and is released as
+1.3. Nothing else changes: no port, pin, clock, mode or partition, and the partition stays
+the released ``part-route-3`` layout.
+
+Behaviour
+~~~~~~~~~
+
+- ``sh_req_ready`` is the core's ready ANDed with ``l2_open`` of ECO 2 (``rst_n``, the core
+  reset synchronizer's second stage and the late distribution register), so it follows the
+  rule of the L2 valids: low from the cycle in which ``rst_n`` falls until the core has left
+  reset, for any pulse still low when the second stage falls after edge 2, as every pulse of
+  the general minimum is.
+- ``sh_rsp_valid`` is the response register ANDed with ``l2_open``. The shader core is reset
+  with ``rst_n``, as the L2 is, so a response is returned neither in the cycle of the fall nor
+  later; the responses still held are dropped as the reset drops the rest.
+- The register link's readies (``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``) and
+  valids (``s_axil_rvalid``, ``s_axil_bvalid``) are the register file's ANDed with
+  ``lite_open = axil_rst_n & stage2 & ~test_mode``, where ``stage2`` is the register reset
+  synchronizer's second stage (``lite_rst_n``). The ``test_mode`` term holds the five outputs
+  low in scan test, so that the pin reaches only its synchronizer there, as before (section
+  "Timing of the new paths"). Let that synchronizer take the pin low at ``P`` consecutive
+  ``axil_clk`` edges, the first being edge 1. ``stage2`` is low from edge 2 to edge ``P + 2``
+  and the register file holds its reset values from edge 3 to edge ``P + 3``. For a pulse
+  still low when ``stage2`` falls after edge 2, as every pulse of the general minimum is,
+  ``lite_open`` is low without a gap from the fall to edge ``P + 2``. After that the readies
+  stay low until a master's valids have been seen, one edge after the register file runs,
+  and the valids until a handshake. No AW, W or AR handshake therefore takes place from the
+  fall until the register file has left reset, and the slave's valids are low at every edge
+  with ``axil_rst_n`` low. A pulse of four ``axil_clk`` cycles gives ``P`` of 3 at least.
+  As before, the four ``axil_clk`` cycles of a pulse must fall while the core is out of
+  reset, because ``axil_clk`` stops in core reset. A pulse that does not leaves the register
+  file unreset: the gate closes the link while the pin is low, and then reopens it with the
+  register file's old state.
+- The core and the register file are unchanged inside, and the raw pins may reach no
+  register but their synchronizers' first stages, so the logic behind a gated port goes on
+  until its reset arrives. The core's accept and pop logic read the registers, not the
+  ports: from the fall until the core enters reset, a request that the shader still presents
+  can be taken inside, and a response popped, while the port shows no handshake. With a
+  shader core that resets with ``rst_n`` this is a request presented at the first clk edge
+  after the fall (or the second, if its own reset takes two edges). The core's reset drops it
+  as if it had been accepted just before the reset, and a write among them may reach the
+  pixel storage, as those of the dropped requests may.
+- On the register link, a write whose readies were raised at the edge before the fall, or at
+  the first edge after it, is taken by the register file at the next edge if the master's
+  valids are still high there, as a master that resets on its clock keeps them for that edge,
+  while the port shows no handshake. Its register changes are reset with the register file
+  one or two edges later, but they act until then. A TILE_CTRL start outlives the reset: the
+  job runs to its end with the parameters held before the reset, STATUS reads busy and then
+  done for it, and the writes that busy refuses are refused meanwhile. A DESC or BUF_SEL write
+  binds the shader requests accepted in the one or two ``axil_clk`` cycles before the reset
+  arrives. A driver that resets the register link therefore polls STATUS.busy until it reads
+  0 before it programs a register, and before it reuses memory that a job may use. No change
+  in this ECO can prevent this, because the pin may not reach the register file and its
+  second synchronizer stage falls only after edge 2.
+- ``error_held`` holds until the register file has taken the job's done: its next state at a
+  middle edge is ``error_early | job_error | (error_held & ~done_flag)``. ``done_flag`` is 0
+  from a job's start until its done is taken, so an error anywhere in the job keeps
+  ``error_held`` at 1 until then, and ``error_flag`` is set again at the first ``clk_lite``
+  edge after a register reset. STATUS.error therefore reads 1 together with done after a
+  failing job, whatever register reset came during it. Both are cleared by the next start,
+  and, as in 1.2, by a register reset that comes after the register file has taken the job's
+  end (one ``clk_lite`` edge after it), whether or not software has read them;
+  ``error_held`` falls on the middle edge after ``done_flag`` rises, as ``done_held`` does.
+  ``error_held`` and ``error_early`` are reset by the core's distributed reset alone, as
+  ``done_held`` is, so a core reset clears a failing job's error with the job, and the next
+  job starts clean.
+- A core reset while the register file is in reset, before it has taken a job's end, loses
+  the job's outcome: the core's held done and error are reset, and STATUS.aborted is a bit of
+  the register file, held at 0 in its reset. STATUS then reads 0, as if no job had run; the
+  interface says so.
+- ``ID`` reads ``0x504C5304`` (1.2: ``0x504C5303``, 1.1: ``0x504C5302``, 1.0:
+  ``0x504C5301``).
+
+Registers and gates touched
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Names are those of the 1.2 netlist. No flop is added, and no 1.2 register changes its
+clock. The next-state functions that change are ``error_held``'s and those of
+``s_axil_rdata`` bits 0 to 2 for ``ID``; the other changes reach ports only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - 1.2 nets and pins
+     - new cells
+   * - A: shader port
+     - the ``QN`` nets of ``u_core_reset.stage2`` and ``core_rst_late_n`` gain a load; the
+       port drivers ``_28985_`` (ready) and ``_28984_`` (response valid) drive new nets, with
+       their 1.2 loads (the accept ``AND2`` ``_30426_`` and the pop gates ``_46768_`` and
+       ``_46782_``); ECO 2's ``rst_n`` buffer gains two loads
+     - a ``NOR2x2`` of the reset registers, and for each port an ``AND3x1`` and a ``BUFx6f``
+       that drives it, both beside the pin: 5
+   * - B: register link
+     - the five port drivers drive new nets, with their 1.2 loads; the ``QN`` net of
+       ``u_lite_reset.stage2``, ``test_mode`` and ``axil_rst_n`` gain a load each
+     - a ``NOR2x1`` of ``stage2``'s ``QN`` and ``test_mode``, a ``BUFx12f`` at the
+       ``axil_rst_n`` pin, and for each port, beside its pin, an ``AND2x2`` of the port's signal
+       and that ``NOR2``, a ``NAND2x1p5`` of the buffered pin and the ``AND2``, and an
+       ``INVx4`` that drives the port: 17
+   * - C: ``error_held``
+     - its next state reads ``job_error``'s complement at pin ``A1`` of the ``AO21``
+       ``_30944_``, which moves to a new net
+     - an ``OA21x2`` of the ``QN`` nets of ``error_held`` and ``job_error`` and ECO 2's
+       ``done_flag`` inverter: 1
+   * - D: ID
+     - bit 0's D returns to ECO 1's clearing gate and bit 1's to its 1.0 net, which leaves
+       ECO 2's and ECO 1's setting gates ``eco2_read_data_set0`` and ``eco1_read_data_set1``
+       without a load; they are removed. Bit 2's D moves to a new net
+     - one ``AO21`` that sets bit 2 under the read of address 0x00: 1
+
+In all 24 cells are added and two removed, with 21 1.2 nets whose pins change, 7 nets
+between the old port drivers and the gates, and a net for each new cell that does not drive
+a port. The new cells of
+groups C and D and the reset gates of groups A and B are placed at the mean place of the
+pins they join, the port gates and drivers at the pins, and all are
+legalized with every 1.2 cell locked. Setup and hold are then met on every end that the
+change reaches, through its whole fan-out, as in ECO 2.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``rst_n`` to ``sh_req_ready`` and ``sh_rsp_valid`` has ECO 2's bound: in ``func`` the GPU's
+  reset controller launches ``rst_n`` on ``clk`` within 300 ps, so ``set_max_delay 615
+  -ignore_clock_latency`` from the pin to both ports, of which the shader port's 330 ps output
+  budget leaves 285 ps inside.
+- ``axil_rst_n`` to the five register link outputs is new. It is held by the bound of one
+  core period that every path from the pin has, since the specification allows no longer
+  bound. The master takes the outputs with the link's 850 ps at the next rising edge of
+  ``axil_clk``, so 93 ps remain inside for the pin's buffer, a ``NAND2`` and the port's
+  inverter, which take about 70 at SS on SLVT cells.
+  ``axil_rst_n`` has no input delay in ``func`` and its cut covers hold alone, as for
+  ``rst_n``, so the bound is the path's setup check. A reset launched on a rising edge of
+  ``axil_clk`` may reach the pin up to 915 ps after the edge (1,886 less 28 of uncertainty and
+  943), later than the link's other inputs. A controller on ``clk`` that launches at a middle
+  edge leaves only 943 ps to the master's next edge, and the outputs may still be high there.
+  The hold check stays cut, because a fall that comes early only takes the outputs low early.
+  A later fall takes the outputs low one cycle later, and the master must treat the link as
+  in reset from the edge at which it takes ``axil_rst_n`` low.
+- In ``shift`` and ``capture`` ``rst_n`` reaches the shader outputs as port-to-port paths
+  inside the tester budgets, with hold to spare. From ``axil_rst_n`` the same path would need
+  about 41 ps at the fast corner for hold (the tester's clock reference arrives up to 33 ps
+  later at the outputs than at the inputs, and 8 ps of uncertainty), while the bound above
+  leaves 93 ps at the slow corner, which no cell chain meets together. ``test_mode`` therefore
+  holds the five outputs low in scan test, and the pin reaches only its synchronizer there.
+- ECO 2's buffer at ``rst_n`` gains the two shader gates as loads, which costs its path to
+  the L2 valids about 2 ps; it keeps more than 20 ps of its 145.
+- The synchronized terms start at ``clk`` or ``clk_lite`` registers and end at ports with
+  the shader or register link budget.
+  ``done_flag``, a ``clk_lite`` register, now also reaches ``error_held`` at a middle edge, as
+  it reaches ``done_held`` since 1.2. These are ordinary synchronous paths, timed in every
+  mode at both corners with no exception.
+- ``crossings``: both pins stay listed as resets into their synchronizers. Their new paths
+  end at ports, not at registers.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+No flop is added, so no clock leaf and no chain changes. In ``shift`` the core reset
+registers shift with their chains, so the shader port's gated outputs follow the shifted data;
+they are not observed in scan test. The register link's five outputs are held low by
+``test_mode`` in both test modes.
+
+Tests
+~~~~~
+
+- Bench: run ``test=reset_ports`` (*BICHIR-PLS verification*, section "ECO 3 (release
+  1.3)"). It fails on 1.0, 1.1 and 1.2, where it is a listed miss, and must pass on 1.3, with
+  every earlier run, the four-state runs and hand-made mutants of every changed line.
+- Netlist: proved equal to the resynthesized patched RTL and to the patched RTL (sign-off's
+  ``equiv`` and ``rtl``).
+- Layout: sign-off of the 1.3 top with its frozen table (ports, pins, pin order, outline,
+  placement except the two removed gates, clock tree), flat timing and the clock balance at SS
+  and FF, the new paths against their bounds, the hold-buffer trace, the scan shift of every
+  chain, the four-state runs, the pin order and the LEF; margins as in 1.0 (flat setup at
+  least +20 ps, flat hold at least +5 ps).
