@@ -451,6 +451,11 @@ while it is in reset. ``+case=N`` runs part N alone.
        edge their readies are high, then the buffer and a store; STATUS aborted alone
        after the core reset in the store; after a start near its B response, STATUS
        aborted or never started, never done, and no L2 handshake after the fall
+   * - 5
+     - last, ``test_mode`` set to 1 and a write and a read of ID held at the register link,
+       with its ready inputs low, for 32 ``clk`` cycles
+     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_rvalid`` and
+       ``s_axil_bvalid`` low at every edge
 
 A register pulse cannot lie inside a core reset, because the pin changes only at edges of
 ``axil_clk``, which stops in core reset. The variable of part 4's shader traffic has an
@@ -459,7 +464,7 @@ when the register reset takes effect. The end of a load is taken as its last R b
 its pixel writes cannot be seen at the ports.
 
 The run fails on releases 1.0, 1.1 and 1.2, where it is a listed miss, and passes on release
-1.3 in 1.6 s, also in the four-state simulator. ``make reset-ports-1.0``,
+1.3 in about 2 s, also in the four-state simulator. ``make reset-ports-1.0``,
 ``make reset-ports-1.1`` and ``make reset-ports-1.2`` build each release's bench, run it, and
 pass only while the first failure is still the one below. CI runs all three.
 
@@ -489,6 +494,24 @@ before the fall, the open pixels (with the old value refused), the first request
 both register windows, the answer after a register pulse, a start that never began, error with
 done, STATUS after a register reset and after the next start, and the three STATUS checks and
 the L2 count of part 4.
+
+ECO 3 (release 1.3)
+-------------------
+
+The bench of release 1.3 is the released bench with the patches of ECO 1, ECO 2 and then
+ECO 3 applied (``make eco3-src``). The ECO 3 patches of the bench and the model only change
+ID to 0x504C5304, since ``test=reset_ports`` is part of the released bench and is written to
+the reset entry of 1.3 (section "Reset of each port"). On 1.3 all 15 runs pass (``make
+eco3-bench``), and ``test=order``, ``test=pitch_hold``, ``test=reset_entry`` and
+``test=reset_ports`` pass in the four-state simulator (``make eco3-bench-four-state``). Part 5
+is seen to fail on 1.2, where the readies open with ``test_mode`` 1.
+
+``make eco3-mutants-changed`` applies each of 15 hand-made mutants of the changed lines
+(``eco/mutants3/``) to its own copy of the patched RTL and requires a failing run of
+``test=reset_ports``, ``test=reset_entry``, ``test=lite_reset`` or ``test=errors``; all 15 are
+caught, each by the first failure named in the run record *ECO 3 on release 1.2*. The
+sign-off bench of release 1.3 keeps twelve runs, the most that sign-off takes:
+``test=random`` with seed 2 and ``test=pitch`` run in ``make eco3-bench`` only, which CI runs.
 
 Running
 -------
