@@ -220,3 +220,36 @@ and the diagnosis.
      - 0
      - 5,993
      - *ECO 2 on release 1.1*
+   * - part-route-3
+     - 0b8ba6f
+     - ``pls_part``
+     - rebuilt unchanged in the whole run of release 1.3 (digests equal), sign-off passed
+     - +49.3
+     - 0
+     - +12.8 (FF)
+     - 0
+     - 0
+     - 1,810
+     - *ECO 3 on release 1.2*
+   * - eco-2
+     - 0b8ba6f
+     - ``pls_top`` 1.2
+     - rebuilt unchanged in the whole run of release 1.3 (digests equal)
+     - +27.4
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 5,993
+     - *ECO 3 on release 1.2*
+   * - eco-3
+     - 0b8ba6f
+     - ``pls_top`` 1.3
+     - ECO 3 on the routed 1.2 top, sign-off passed, whole run from a clean checkout
+     - +23.1
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 5,996
+     - *ECO 3 on release 1.2*

@@ -95,3 +95,31 @@ pls_top_eco2,setup_slack_ns,0.027378
 pls_top_eco2,synth_cells,28039
 pls_top_eco2,timed_endpoints,59705
 pls_top_eco2,wire_length_um,611601
+pls_top_eco3,bench_rd_cycles_per_quad,1
+pls_top_eco3,bench_rd_latency_cycles,9
+pls_top_eco3,bench_rd_latency_min_cycles,9
+pls_top_eco3,bench_rmw_cycles_per_quad,2
+pls_top_eco3,bench_rmw_distinct_cycles_per_quad,2
+pls_top_eco3,bench_rmw_same_pixel_cycles_per_quad,2
+pls_top_eco3,bench_tile_cycles_per_pixel,1
+pls_top_eco3,bench_tile_load_cycles_per_pixel,1
+pls_top_eco3,bench_tile_load_job_cycles_per_pixel,1.015
+pls_top_eco3,bench_tile_shading_cycles_per_quad,1
+pls_top_eco3,bench_tile_store_cycles_per_pixel,1
+pls_top_eco3,bench_tile_store_job_cycles_per_pixel,1.027
+pls_top_eco3,bench_wr16_cycles_per_quad,1
+pls_top_eco3,bench_wr8_cycles_per_quad,1
+pls_top_eco3,bench_wr_cycles_per_quad,1
+pls_top_eco3,cell_area_um2,5995.92
+pls_top_eco3,core_area_um2,95036.4
+pls_top_eco3,die_area_um2,97776
+pls_top_eco3,excepted_endpoints,41
+pls_top_eco3,exceptions,14
+pls_top_eco3,hold_slack_ns,0.012276
+pls_top_eco3,max_delays_ns,1.558
+pls_top_eco3,period_ns,0.943
+pls_top_eco3,power_mw,159.22
+pls_top_eco3,setup_slack_ns,0.023093
+pls_top_eco3,synth_cells,27843
+pls_top_eco3,timed_endpoints,59695
+pls_top_eco3,wire_length_um,611800
