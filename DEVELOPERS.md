@@ -17,15 +17,15 @@ a file's date does (`scripts/stamp.sh`), so a kept `build/` is reused safely.
 
 | command | what it does | time on 8 threads |
 |---|---|---|
-| `make ci` | the test command: source checks of both levels and of releases 1.1 and 1.2, unit tests, the listed misses of `test=reset_entry` on 1.0 and 1.1, synthesis, the partition to its routed views, early sign-off, floorplan and pin-order checks | 20 minutes from a fresh clone (29 steps) |
+| `make ci` | the test command: source checks of both levels' current sources (the partition and the 1.3 top), unit tests, the 1.3 bench, four-state runs and mutants of ECO 3's changed lines, the smoke benches of 1.1 to 1.3, the listed misses of `test=reset_entry` on 1.0 and 1.1 and of `test=reset_ports` on 1.0 to 1.2, synthesis, the partition to its routed views, early sign-off, floorplan and pin-order checks | 15 minutes from a fresh clone (29 steps) |
 | `make final-part` | `pls_part` from synthesis to GDS | under 1 minute |
 | `make final-top` | `pls_top` from synthesis to GDS, with the partition's views | 4 to 5 minutes |
 | `make flat-timing` | timing across both levels, every mode at SS and FF, with the clock balance table | 1 minute |
 | `make hold-buffers` | the top's hold buffers traced to their paths and classed | under 1 minute |
-| `make release-digests` | the 1.0 layouts of both levels and the 1.1 top against the digests of their releases in `runs/release_digests.txt` | seconds |
-| `make signoff` | everything from a clean `build/`: both 1.0 layouts, the 1.1 and 1.2 tops on them, the digests, the project's own checks of every release, sign-off of `pls_part` and of the 1.2 top, the hand-off views | 34 minutes (run record *ECO 2 on release 1.1*) |
-| `make signoff-releases` | the whole sign-off of the 1.0 and 1.1 tops on the layouts of `make signoff` | 22 minutes |
-| `make release` | the release bars of `pls_part` and of the 1.0, 1.1 and 1.2 tops on the layouts of `make signoff` | 35 minutes |
+| `make release-digests` | the 1.0 layouts of both levels and the 1.1 and 1.2 tops against the digests of their releases in `runs/release_digests.txt` | seconds |
+| `make signoff` | everything from a clean `build/`: both 1.0 layouts, the 1.1, 1.2 and 1.3 tops on them, the digests, the source checks of releases 1.0 to 1.2, the project's own checks of every release, sign-off of `pls_part` and of the 1.3 top, the hand-off views | 63 minutes (run record *ECO 3 on release 1.2*) |
+| `make signoff-releases` | the whole sign-off of the 1.0, 1.1 and 1.2 tops on the layouts of `make signoff` | not run for release 1.3; the 1.0 and 1.1 tops took 22 minutes in the run of ECO 2 |
+| `make release` | the release bars of `pls_part` and of the 1.0, 1.1, 1.2 and 1.3 tops on the layouts of `make signoff` | 35 minutes for four configurations (release 1.2); not yet timed with five |
 
 ECO 1 (release 1.1) has its own targets, all on the routed 1.0 top:
 
@@ -44,7 +44,15 @@ stage with `eco/eco2_netlist.tcl`), `eco2-function`, `eco2-bench` (all 13 runs),
 `eco2-bench-four-state`, `eco2-mutants-changed`, `eco2-top-smoke` and `eco2-checks` (ECO 1's
 checks on the 1.2 folder, hand-off views in `build/handoff/pls_top_eco2`). `make
 reset-entry-1.0` and `make reset-entry-1.1` rerun the listed miss of `test=reset_entry` on each
-earlier release. The netlist scripts of both ECOs source `eco/eco_procs.tcl`.
+earlier release.
+
+ECO 3 (release 1.3) has the same set again on the routed 1.2 top: `make eco3-src` (the patches
+of ECO 1, ECO 2 and ECO 3 in `build/eco3/src`), `synth-eco3`, `eco3-top` (`eco/eco3_netlist.tcl`),
+`eco3-function`, `eco3-bench` (all 15 runs), `eco3-bench-four-state`, `eco3-mutants-changed` (15
+mutants in `eco/mutants3/`), `eco3-top-smoke` and `eco3-checks` (hand-off views in
+`build/handoff/pls_top_eco3`). `make reset-ports-1.0`, `reset-ports-1.1` and `reset-ports-1.2`
+rerun the listed miss of `test=reset_ports` on each earlier release. The netlist scripts of the
+three ECOs source `eco/eco_procs.tcl`.
 
 Each layout stage saves its database (`build/pnr/LEVEL/STAGE.odb` and `.def`), and a
 changed input restarts the flow from the stage that reads it.
