@@ -253,6 +253,45 @@ while ``test_mode`` is 1. On 1.3 all 15 runs pass, ``test=reset_ports`` in about
    15_lite_open_without_test_mode: caught, BENCH FAIL cycle 86370: register link ready or valid not low with test_mode 1: 111 00
    mutants of the changed lines: 15, 0 surviving
 
+Repeat of the whole run, and the release bars
+---------------------------------------------
+
+The machine was replaced after the run of ``0b8ba6f``, with an empty ``/var/cache``. One
+whole ``make signoff`` from a fresh clone of commit ``8059409`` (which adds the run's rows to
+``runs/signoff.csv`` and changes no source, script or configuration), with ``build/`` linked
+to an empty folder, ended with exit status 0 after 56 min 51 s on 8 threads:
+
+::
+
+   release-digests: the 1.0, 1.1 and 1.2 databases equal their releases'
+   SIGNOFF PASS pls_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pls_top_eco3: 31 passed; not applicable: antenna, faults, record
+
+Both ``--record`` runs wrote their figures to the clone's ``runs/signoff.csv``, and the file
+was left byte for byte as committed, so every recorded figure of the partition and of the
+1.3 top repeated. The 1.3 top's databases of that run have these SHA-256 digests:
+
+::
+
+   build/pnr/pls_top_eco3/final.def 7c7e86f4644cca5470edf1a9de246d171750e6e67d49f36e5763ad317aef4a7a
+   build/pnr/pls_top_eco3/final.v   e1a0765af03dcdcd8d4b574fbfeee4723720d814acb1c7faa2ba7cb46d61d84d
+   build/pnr/pls_top_eco3/final.odb 7ac4dd2b67f3a20e9e917755f7b5bcf7940fe6e2971d6bb9193c6a7ad617b4f3
+
+The mutant check numbers its draw per configuration: the survivor in ``pls_part_pack``
+(``u_part3.u_pack.b_last`` stuck at 1) is number 109 in the draws of 1.0 to 1.2 and number
+110 in that of 1.3; the survivor in ``pls_part_issue`` is number 92 in all four.
+
+``make release`` in the same clone, on that build, ran the release bars of all five
+configurations and ended with exit status 0 after 57 min 30 s:
+
+::
+
+   SIGNOFF PASS pls_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pls_top: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS pls_top_eco1: 32 passed; not applicable: antenna, faults
+   SIGNOFF PASS pls_top_eco2: 32 passed; not applicable: antenna, faults
+   SIGNOFF PASS pls_top_eco3: 32 passed; not applicable: antenna, faults
+
 What failed on the way
 ----------------------
 

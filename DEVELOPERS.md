@@ -23,9 +23,9 @@ a file's date does (`scripts/stamp.sh`), so a kept `build/` is reused safely.
 | `make flat-timing` | timing across both levels, every mode at SS and FF, with the clock balance table | 1 minute |
 | `make hold-buffers` | the top's hold buffers traced to their paths and classed | under 1 minute |
 | `make release-digests` | the 1.0 layouts of both levels and the 1.1 and 1.2 tops against the digests of their releases in `runs/release_digests.txt` | seconds |
-| `make signoff` | everything from a clean `build/`: both 1.0 layouts, the 1.1, 1.2 and 1.3 tops on them, the digests, the source checks of releases 1.0 to 1.2, the project's own checks of every release, sign-off of `pls_part` and of the 1.3 top, the hand-off views | 63 minutes (run record *ECO 3 on release 1.2*) |
+| `make signoff` | everything from a clean `build/`: both 1.0 layouts, the 1.1, 1.2 and 1.3 tops on them, the digests, the source checks of releases 1.0 to 1.2, the project's own checks of every release, sign-off of `pls_part` and of the 1.3 top, the hand-off views | 57 to 63 minutes (run record *ECO 3 on release 1.2*) |
 | `make signoff-releases` | the whole sign-off of the 1.0, 1.1 and 1.2 tops on the layouts of `make signoff` | not run for release 1.3; the 1.0 and 1.1 tops took 22 minutes in the run of ECO 2 |
-| `make release` | the release bars of `pls_part` and of the 1.0, 1.1, 1.2 and 1.3 tops on the layouts of `make signoff` | 35 minutes for four configurations (release 1.2); not yet timed with five |
+| `make release` | the release bars of `pls_part` and of the 1.0, 1.1, 1.2 and 1.3 tops on the layouts of `make signoff` | 57 minutes (release 1.3, five configurations) |
 
 ECO 1 (release 1.1) has its own targets, all on the routed 1.0 top:
 

@@ -24,7 +24,9 @@ still rebuild releases 1.0, 1.1 and 1.2 byte for byte. One whole `make signoff` 
 checkout of commit `0b8ba6f` built the 1.0 levels and the 1.1, 1.2 and 1.3 tops, found
 the 1.0, 1.1 and 1.2 databases equal to their releases', ran every check of the project on
 every release, and ended with SIGNOFF PASS for `pls_part` (run `part-route-3`) and for the 1.3
-`pls_top` (run `eco-3`). The release bars of 1.3 (`make release`) have not run yet.
+`pls_top` (run `eco-3`). On a replaced machine the whole run repeated from a clean checkout of
+`8059409` with the same figures (56 min 51 s), and `make release` on its build passed the
+release bars of all five configurations.
 
 | release | reset entry of the L2 link | shader port after `rst_n` falls | register link after `axil_rst_n` falls | STATUS after a register reset during a job |
 |---|---|---|---|---|
@@ -120,13 +122,15 @@ Open, or left as it is:
   are not judged. The staging macros and SRAMs are black boxes in DRC and LVS, with
   typical-only timing views, so their timing, power and the IR drop are estimates.
 - The two scan shift benches (partition and top) share most of their lines.
-- Two drawn mutants in partition code (92 in `pls_part_issue`, 109 in `pls_part_pack`) survive
-  the top's control draw in every release, 18 of 20 caught against a bar of 14. Neither can be
-  told apart at the ports (*BICHIR-PLS verification*, section "Coverage and mutants").
+- Two drawn mutants in partition code (92 in `pls_part_issue`, 109 in `pls_part_pack`,
+  numbered 110 in the draw of 1.3) survive the top's control draw in every release, 18 of 20
+  caught against a bar of 14. Neither can be told apart at the ports (*BICHIR-PLS
+  verification*, section "Coverage and mutants").
 - Test patterns for the scan chains are not part of the project; chain 10 of releases 1.1 to
   1.3 is eight flops longer than in 1.0.
 - `make signoff-releases` (the whole sign-off of the 1.0, 1.1 and 1.2 tops) was not run for
-  release 1.3, and `make release` has not run yet for it.
+  release 1.3; `make release` ran the release bars of all five configurations on the build of
+  the repeated whole run.
 
 ## Releases
 
@@ -135,7 +139,7 @@ Open, or left as it is:
 | 1.0 | `part-route-3`, `top-route-3` | one whole `make signoff` from a clean checkout of `83b3dbf`, SIGNOFF PASS at both levels, 21 min 37 s | `make release` at `b2436b3`, SIGNOFF PASS at both levels, 15 min 15 s |
 | 1.1 | `part-route-3`, `eco-1` | one whole `make signoff` from a clean checkout of `e2d1c7c`, SIGNOFF PASS for `pls_part`, the 1.0 `pls_top` and the 1.1 `pls_top`, 37 min 6 s | `make release` at `5106df1`, SIGNOFF PASS for `pls_part`, the 1.0 `pls_top` and the 1.1 `pls_top`, 27 min 34 s |
 | 1.2 | `part-route-3`, `eco-2` | one whole `make signoff` from a clean checkout of `44c43db`, SIGNOFF PASS for `pls_part` and the 1.2 `pls_top`, 34 min 10 s; `make signoff-releases` on that build, SIGNOFF PASS for the 1.0 and 1.1 tops, 21 min 34 s | `make release` at `0147882`, SIGNOFF PASS for `pls_part` and the 1.0, 1.1 and 1.2 `pls_top`, 35 min 5 s |
-| 1.3 | `part-route-3`, `eco-3` | one whole `make signoff` from a clean checkout of `0b8ba6f`, SIGNOFF PASS for `pls_part` and the 1.3 `pls_top`, 63 min 20 s | not run yet |
+| 1.3 | `part-route-3`, `eco-3` | one whole `make signoff` from a clean checkout of `0b8ba6f`, SIGNOFF PASS for `pls_part` and the 1.3 `pls_top`, 63 min 20 s | `make release` at `8059409`, on the build of its repeated whole run, SIGNOFF PASS for `pls_part` and the 1.0, 1.1, 1.2 and 1.3 `pls_top`, 57 min 30 s |
 
 Release 1.0 (record *Whole sign-off run from a clean checkout, and release 1.0*) is the
 layouts of both levels built from commit `83b3dbf`; the commit `b2436b3` that passed its
@@ -159,7 +163,12 @@ Release 1.3 (record *ECO 3 on release 1.2*) is the partition of 1.0 and the top 
 built on the 1.2 top by the same stage. It keeps the 1.0 ports, pins, pin order, outline and
 LEF, and the 1.2 placement, but for the two gates of earlier IDs that it removes, and clock
 tree. The whole run of `0b8ba6f` rebuilt the 1.0, 1.1 and 1.2 databases equal to their
-releases' digests. Its release bars have not run yet.
+releases' digests. After a machine replacement one whole `make signoff` from a clean
+checkout of `8059409`, which adds that run's rows to `runs/signoff.csv`, repeated it with
+exit status 0 in 56 min 51 s and left `runs/signoff.csv` unchanged, so every recorded figure
+repeated; `make release` on that build passed the release bars of `pls_part` and of the
+1.0, 1.1, 1.2 and 1.3 tops, with the lock and the recorded figures compared for all five.
+The commits after `8059409` change documents and run records alone.
 
 ## Building and testing
 
