@@ -341,6 +341,13 @@ report, a review or a failing test, and is recorded in the run records.
        core's reset drops, the register link's valids can be high while ``axil_rst_n`` is
        low, and a register reset during a failing job can leave done without error
      - *ECO 3 on release 1.2* (``eco-3``)
+   * - none (layout only)
+     - ECO 4 for release 1.4: groups of spare cells in free sites of ``pls_part`` and
+       ``pls_top``, tied off and unused, as placement ECOs on the routed 1.3 databases of both
+       levels (section *ECO 4: spare cells*); the function is unchanged
+     - neither level of 1.3 holds a spare cell, so any later fix would change the base layers
+       of both; the reserve lets the next fix be made in metal only
+     - *ECO 4 on release 1.3* (``part-eco-4``, ``eco-4``)
 
 ECO 1: TILE_PITCH bits 19:4
 ---------------------------
@@ -804,3 +811,176 @@ Tests
   and FF, the new paths against their bounds, the hold-buffer trace, the scan shift of every
   chain, the four-state runs, the pin order and the LEF; margins as in 1.0 (flat setup at
   least +20 ps, flat hold at least +5 ps).
+
+ECO 4: spare cells
+------------------
+
+Release 1.3 holds no spare cell at either level, so any later fix must change the base
+layers of both. ECO 4 adds groups of spare cells in free sites of ``pls_part`` and of
+``pls_top``, as placement ECOs on the routed databases, and is released as 1.4. Every 1.3 cell
+stays where it is, the function is unchanged, and no RTL, model, test, constraint, port, pin,
+clock or mode changes. The reserve is made for the next job, a metal-only change.
+
+One group
+~~~~~~~~~
+
+The mix comes from the kinds of change that the open review rows and the hazards of this
+specification would need: gating an enable or a valid with a reset or a condition, as ECO 2
+and ECO 3 did and as rows E49 and E59 would (a request taken as ``rst_n`` falls), holding a
+bit until it is read, as row E55 would need for a job's outcome, inverting a polarity, a 2:1
+select, and one more register stage. Every cell is RVT, as 79% of the top's logic and 90% of
+the partition's is, in the drive of the logic around it (the most used strength of each kind
+in the 1.3 netlists).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - reason
+   * - ``INVx1``
+     - 2
+     - a polarity inverted; with the AO22 the select's complement; with the NAND2 an AND,
+       with the NOR2 an OR
+   * - ``BUFx4``
+     - 1
+     - a load split off a slow net, or a late copy of a signal; the repair's most used buffer
+   * - ``NAND2x1``
+     - 1
+     - an active-low gate, or with a tie cut off an inverter
+   * - ``NOR2x1``
+     - 1
+     - an enable closed by either of two conditions, such as a reset or a busy flag
+   * - ``AND2x2``
+     - 1
+     - an enable or a valid gated with a condition, as the ECO 2 and ECO 3 gates are
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - a gate with a set or a clear in one stage: a held bit (row E55), an accept closed by a
+       reset (rows E49, E59)
+   * - ``XOR2x2``
+     - 1
+     - a polarity chosen by a signal, or a one-bit compare
+   * - ``AO22x1``
+     - 1
+     - a 2:1 select, with one ``INVx1`` for the select's complement (the kit has no mux cell)
+   * - ``SDFHx1``
+     - 2
+     - one more register stage for a valid and one bit, or a held bit; the scan flop that
+       every other flop is, so a later fix can stitch it into a chain
+   * - ``TIELOx1``
+     - 2
+     - one for the 21 logic inputs and one for the flops' ``CLK``, ``D``, ``SE`` and ``SI``
+   * - ``TIEHIx1``
+     - 1
+     - a constant 1 for a fix that needs one (a NAND2 used as an inverter); its output is open
+
+A group is 12 spares and 3 tie cells, 15 cells, 6.80 um of row (1.84 um2) before padding.
+The cells take the names ``spare_gNN_ROLE`` (``inv0``, ``inv1``, ``buf``, ``nand2``,
+``nor2``, ``and2``, ``aoi21``, ``oai21``, ``xor2``, ``ao22``, ``flop0``, ``flop1``,
+``tie_logic``, ``tie_flop``, ``tie_high``) and the tie nets ``spare_gNN_low_logic`` and
+``spare_gNN_low_flop``. A group is complete when it has all fifteen.
+
+Ties: every spare input is tied through a tie cell of its own group, never straight to a
+rail, so that a fix can free it by cutting a wire above the cell; every spare output is left
+open. The spare flops have ``CLK``, ``D``, ``SE`` and ``SI`` tied low: a flop on the clock tree
+would change its sinks, skew and power, and one in a chain would change the chain lengths
+that the tester is given, so they stay out of both until a fix uses them. They hold an
+unknown value in simulation and drive nothing. Spares and their ties are ``dont_touch``, and
+none is in the clock tree.
+
+Reach and count
+~~~~~~~~~~~~~~~
+
+Every flop of a level lies within the level's reach of the centre of a complete group, in
+Manhattan distance from the flop's centre to the mean of the group's cell centres: 25 um in
+the partition and 40 um at the top. The partition's flops of the top are not the top's.
+
+A Manhattan disc of radius R covers an area of 2R squared. The 5.4 um bins that hold a flop cover
+3,560 um2 in the partition and 15,630 um2 at the top, so at least three and five groups are
+needed, and the flops' spread over columns, channels and strips raises that. The count is
+found on the 1.3 databases by a greedy cover. Candidate centres lie on a grid of 0.54 um in
+the partition and 2.16 um at the top, each where its window (2.16 x 4.32 um) has free sites
+for one and a half groups. Each round takes the centre that reaches the most flops still
+unreached, until every flop is reached, with 1 um of the reach kept for the group's cells
+lying around the centre. The stage makes that cover, and the counts it gives on the 1.3
+databases are the plan's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flops
+     - groups
+     - cells added
+     - share of the level's cells
+   * - ``pls_part``
+     - 2,322
+     - 12
+     - 180
+     - 1.5% of 11,812
+   * - ``pls_top``
+     - 8,849
+     - 20
+     - 300
+     - 0.8% of 37,838
+
+Where a group may not go
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+No cell of a group lies:
+
+- within the 1.08 um halo of a macro (the SRAM banks in the partition, the staging register
+  files at the top), or in the 4.32 um pin channel along its pin edge, which holds a soft
+  placement blockage and keeps the pins' access and their hold buffers free;
+- within 3.24 um of a partition at the top: the 1.08 um halo and the 2.16 um channels between
+  partitions, which carry the top's wires to the partitions' pins;
+- within 5.40 um of the notch's edges at the top, where the grid and the wires turn;
+- within 5.40 um of an edge with pins (the partition's north edge, the top's west and south
+  edges), where the port buffers stand in the first rows;
+- in a bin of 5.40 x 5.40 um (one strap pitch) whose cells, fill aside, cover more than 70%
+  of its sites, so that a metal fix can still route there;
+- in any other placement blockage.
+
+The top's share is lower than the partition's because its reach is larger: a group serves
+about 440 of its flops, against 190 in the partition. Fill and decap cells are not cells of
+the design. They are taken out, the groups go into the free sites, and fill is placed again.
+Bins above the limit are 24 of 224 in the partition, most of them beside the banks where
+rows are short, and 5 of 1,170 at the top.
+
+A metal-only change on 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The next change keeps every cell of 1.4 where it is, and changes wires and vias only. It may
+use M2 to M4 and the vias V1 to V3, at both levels: M1 is inside the cells, the partition's
+pins and straps are on M5 and M6, the top's straps on M5 to M9 and its pins on M4, M6 and M7,
+so the masks of M5 and above, the pins and the grid stay as they are. Sign-off's ``[frozen]``
+table for that change keeps ``base_layers`` (the same cells in the same places, fill too) and
+names these ``layers``.
+
+A spare is reached by cutting its input from the tie net (the tie cell keeps its other loads)
+and connecting it, and its open output, to the changed nets. The router does it in its
+incremental mode: global routing started incrementally, the wires of the changed and the tie
+nets destroyed, global routing ended, and detailed routing, with the other nets' wires kept.
+
+Cost near a group: a wire of 25 um (partition) or 40 um (top) on M3 and M4 is about
+0.9 to 1.5 kOhm and 4 to 8 fF, which with a x1 or x2 driver adds about 10 ps (partition) and
+20 ps (top) at SS to the path through the spare, against the 20 ps of setup margin that the
+releases keep. A fix on a path with less slack than that takes a spare nearer than the reach.
+
+Cells, nets and goals
+~~~~~~~~~~~~~~~~~~~~~
+
+- Cells added: the groups above, nothing else; no cell moved, removed or resized.
+- Nets routed new: the two tie nets of each group. The tie cell with no load has no net.
+- Nets rerouted: the tie nets, and the neighbours that detailed routing moves in the
+  incremental mode; the goal allows 60 more than the tie nets.
+- Sign-off of each 1.4 level with the 1.3 limits and a ``[frozen]`` table from the 1.3
+  ``final.def``: ports, pins, outline, placement and clock tree, at the top also the pin order,
+  and the logic where the comparison accepts dead cells. Each exception is listed with its
+  reason.
+- Own checks: the spare check (counts by type, the worst reach, each spare input on its own
+  group's tie cell, each output open) and its fault cases, the scan shift of every chain with
+  the spare flops named outside the chains, flat timing of the 1.4 top with the 1.4 partition
+  (at least +20 ps setup and +5 ps hold), the clock balance, the hold-buffer trace, the reset
+  paths, the pin order, and the LEF of both levels equal to 1.0's.
