@@ -9,6 +9,7 @@ include tools/scan_sim_top.mk
 -include $(wildcard scripts/*.mk)
 -include flow/eco2.mk
 -include flow/eco3.mk
+-include flow/eco4.mk
 -include model/model.mk
 
 VERILATOR ?= verilator
