@@ -99,14 +99,15 @@ early-top: build/pls_top/synth/pls_top.v | abstract-part
 
 # what CI runs, in two lanes side by side: the simulations, and the flow with its checks.
 # Every step runs, each into its own log, and the summary counts them. The source checks are
-# those of the current sources of both levels (the partition and the 1.3 top); the earlier
-# releases keep their listed misses and smoke runs here, and their source checks run in
-# make signoff.
+# those of the current sources of both levels (the partition and the 1.3 top, whose sources
+# release 1.4 keeps); the earlier releases keep their listed misses and smoke runs here, and
+# their source checks run in make signoff. The partition's spare stage and its spare check
+# run behind the partition route; the top's run in make signoff.
 CI_SIMULATION = function-part eco3-function conv-test part-test tile-test eco3-bench eco3-bench-four-state \
   eco1-top-smoke eco2-top-smoke eco3-top-smoke reset-entry-1.0 reset-entry-1.1 \
   reset-ports-1.0 reset-ports-1.1 reset-ports-1.2
 CI_FLOW = check-design-files synth-part place-part check-placed-part eq-part early-part \
-  final-part scan-sim-part synth-top early-top check-floorplan check-pin-order check-pin-order-fault \
+  final-part part-eco4 eco4-spare-check-part eco4-spare-check-fault scan-sim-part synth-top early-top check-floorplan check-pin-order check-pin-order-fault \
   eco3-mutants-changed
 CI_LOGS = build/ci
 
@@ -127,10 +128,11 @@ ci-simulation:
 ci-flow:
 	@$(call run_steps,$(CI_FLOW))
 
-# every level from a clean checkout, the 1.0, 1.1 and 1.2 databases against their releases,
-# the project's own checks of every level and release, the source checks of the earlier
-# releases, the whole sign-off of the partition and of the 1.3 top, and the hand-off views,
-# outside CI; the runs are recorded in runs/signoff.csv
+# every level from a clean checkout, the 1.0 to 1.3 databases against their releases, the
+# project's own checks of every level and release, the source checks of the earlier releases,
+# the whole sign-off of both 1.4 levels and of the 1.0 partition, which the release bars of
+# the 1.0 to 1.3 tops need as their level, and the hand-off views, outside CI; the runs are
+# recorded in runs/signoff.csv
 SIGNOFF_DIR = build/signoff
 
 signoff:
@@ -138,8 +140,10 @@ signoff:
 	rm -rf $(ECO1_BUILD) $(ECO1_DIR) $(ECO1_FLAT_DIR) $(ECO1_HANDOFF_DIR)
 	rm -rf $(ECO2_BUILD) $(ECO2_DIR) $(ECO2_FLAT_DIR) $(ECO2_HANDOFF_DIR) $(RESET_ENTRY_DIR)
 	rm -rf $(ECO3_BUILD) $(ECO3_DIR) $(ECO3_FLAT_DIR) $(ECO3_HANDOFF_DIR) $(RESET_PORTS_DIR)
+	rm -rf $(ECO4_PART_DIR) $(ECO4_DIR) $(ECO4_WORK) $(ECO4_FLAT_DIR) build/e4check
 	$(MAKE) final-part abstract-part final-top
 	$(MAKE) eco1-src synth-eco1 eco1-top eco2-src synth-eco2 eco2-top eco3-src synth-eco3 eco3-top
+	$(MAKE) part-eco4 abstract-part-eco4 eco4-top
 	$(MAKE) release-digests release-digests-fault
 	$(MAKE) function-top eco1-function eco2-function
 	$(MAKE) bench-four-state scan-sim-part scan-sim-top flat-timing hold-buffers check-pin-order
@@ -151,20 +155,26 @@ signoff:
 	$(MAKE) reset-ports-1.0 reset-ports-1.1 reset-ports-1.2 eco3-bench eco3-bench-four-state eco3-mutants-changed \
 	  eco3-top-smoke
 	$(MAKE) eco3-checks
+	$(MAKE) eco4-spare-check-part eco4-spare-check-top eco4-spare-check-fault
+	$(MAKE) eco4-checks
 	$(SIGNOFF) run signoff/pls_part.toml --record --out $(SIGNOFF_DIR)/pls_part
-	$(SIGNOFF) run signoff/pls_top_eco3.toml --record --out $(SIGNOFF_DIR)/pls_top_eco3
+	$(SIGNOFF) run signoff/pls_part_eco4.toml --record --out $(SIGNOFF_DIR)/pls_part_eco4
+	$(SIGNOFF) run signoff/pls_top_eco4.toml --record --out $(SIGNOFF_DIR)/pls_top_eco4
 
-# the whole sign-off of the 1.0, 1.1 and 1.2 tops, on the layouts that the sign-off target built
+# the whole sign-off of the 1.0 to 1.3 tops, on the layouts that the sign-off target built
 signoff-releases:
 	$(SIGNOFF) run signoff/pls_top.toml --record --out $(SIGNOFF_DIR)/pls_top
 	$(SIGNOFF) run signoff/pls_top_eco1.toml --record --out $(SIGNOFF_DIR)/pls_top_eco1
 	$(SIGNOFF) run signoff/pls_top_eco2.toml --record --out $(SIGNOFF_DIR)/pls_top_eco2
+	$(SIGNOFF) run signoff/pls_top_eco3.toml --record --out $(SIGNOFF_DIR)/pls_top_eco3
 
-# the release bars on the layouts that the sign-off target built: the partition, the 1.0 top,
-# and the ECO tops of releases 1.1, 1.2 and 1.3
+# the release bars on the layouts that the sign-off target built: the 1.0 partition, the 1.0
+# top, the ECO tops of releases 1.1, 1.2 and 1.3, and both 1.4 levels
 release:
 	$(SIGNOFF) run signoff/pls_part.toml --release --out $(SIGNOFF_DIR)/release_pls_part
 	$(SIGNOFF) run signoff/pls_top.toml --release --out $(SIGNOFF_DIR)/release_pls_top
 	$(SIGNOFF) run signoff/pls_top_eco1.toml --release --out $(SIGNOFF_DIR)/release_pls_top_eco1
 	$(SIGNOFF) run signoff/pls_top_eco2.toml --release --out $(SIGNOFF_DIR)/release_pls_top_eco2
 	$(SIGNOFF) run signoff/pls_top_eco3.toml --release --out $(SIGNOFF_DIR)/release_pls_top_eco3
+	$(SIGNOFF) run signoff/pls_part_eco4.toml --release --out $(SIGNOFF_DIR)/release_pls_part_eco4
+	$(SIGNOFF) run signoff/pls_top_eco4.toml --release --out $(SIGNOFF_DIR)/release_pls_top_eco4

@@ -11,6 +11,18 @@ pls_part,setup_slack_ns,0.049254
 pls_part,synth_cells,10054
 pls_part,timed_endpoints,15498
 pls_part,wire_length_um,100156
+pls_part_eco4,cell_area_um2,1831.58
+pls_part_eco4,core_area_um2,8297.3
+pls_part_eco4,die_area_um2,9107.25
+pls_part_eco4,excepted_endpoints,0
+pls_part_eco4,exceptions,3
+pls_part_eco4,hold_slack_ns,0.012752
+pls_part_eco4,period_ns,0.943
+pls_part_eco4,power_mw,27.5941
+pls_part_eco4,setup_slack_ns,0.049247
+pls_part_eco4,synth_cells,10054
+pls_part_eco4,timed_endpoints,15498
+pls_part_eco4,wire_length_um,100258
 pls_top,bench_rd_cycles_per_quad,1
 pls_top,bench_rd_latency_cycles,9
 pls_top,bench_rd_latency_min_cycles,9
@@ -123,3 +135,31 @@ pls_top_eco3,setup_slack_ns,0.023093
 pls_top_eco3,synth_cells,27843
 pls_top_eco3,timed_endpoints,59695
 pls_top_eco3,wire_length_um,611800
+pls_top_eco4,bench_rd_cycles_per_quad,1
+pls_top_eco4,bench_rd_latency_cycles,9
+pls_top_eco4,bench_rd_latency_min_cycles,9
+pls_top_eco4,bench_rmw_cycles_per_quad,2
+pls_top_eco4,bench_rmw_distinct_cycles_per_quad,2
+pls_top_eco4,bench_rmw_same_pixel_cycles_per_quad,2
+pls_top_eco4,bench_tile_cycles_per_pixel,1
+pls_top_eco4,bench_tile_load_cycles_per_pixel,1
+pls_top_eco4,bench_tile_load_job_cycles_per_pixel,1.015
+pls_top_eco4,bench_tile_shading_cycles_per_quad,1
+pls_top_eco4,bench_tile_store_cycles_per_pixel,1
+pls_top_eco4,bench_tile_store_job_cycles_per_pixel,1.027
+pls_top_eco4,bench_wr16_cycles_per_quad,1
+pls_top_eco4,bench_wr8_cycles_per_quad,1
+pls_top_eco4,bench_wr_cycles_per_quad,1
+pls_top_eco4,cell_area_um2,6032.66
+pls_top_eco4,core_area_um2,95036.4
+pls_top_eco4,die_area_um2,97776
+pls_top_eco4,excepted_endpoints,41
+pls_top_eco4,exceptions,14
+pls_top_eco4,hold_slack_ns,0.012276
+pls_top_eco4,max_delays_ns,1.558
+pls_top_eco4,period_ns,0.943
+pls_top_eco4,power_mw,159.221
+pls_top_eco4,setup_slack_ns,0.023093
+pls_top_eco4,synth_cells,27843
+pls_top_eco4,timed_endpoints,59695
+pls_top_eco4,wire_length_um,611981

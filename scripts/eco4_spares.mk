@@ -95,3 +95,24 @@ eco4-spare-check-fault: $(wildcard $(ECO4_FAULT_DEF))
 	@echo "$@: the group fault fails, as it must: $$(grep -m 1 '^FAIL reach' $(ECO4_FAULT_DIR)/group/check.log)"
 	@echo "$@: the ground fault fails, as it must: $$(grep -m 1 'on the supply net' $(ECO4_FAULT_DIR)/ground/check.log)"
 	@echo "$@: the unread fault fails, as it must: $$(head -1 $(ECO4_FAULT_DIR)/unread/check.log)"
+
+# the spares' share of leakage, from the power of each 1.4 level's whole sign-off run, and the
+# 1.0 partition's leakage beside the 1.4 partition's
+ECO4_POWER_RUNS ?= build/signoff
+.PHONY: eco4-spare-leakage
+
+eco4_leakage = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["power"]["figures"]["leakage_power_mw"]["value"])' $(1)
+
+eco4-spare-leakage:
+	@for run in pls_part pls_part_eco4 pls_top_eco4; do \
+	  [ -s $(ECO4_POWER_RUNS)/$$run/report.json ] || { echo "$@: no whole run of $$run in $(ECO4_POWER_RUNS)"; exit 1; }; \
+	done
+	@for run in pls_part_eco4 pls_top_eco4; do \
+	  awk -F '\t' -v run=$$run 'NR == 1 {if ($$5 != "leakage_w") {print run ": no leakage column"; exit 1}; next} \
+	    NF != 6 {print run ": unparsed line " NR; exit 1} \
+	    {total += $$5} $$1 ~ /(^|\/)spare_g[0-9]+_/ {spare += $$5; count++} \
+	    END {if (count == 0) {print run ": no spare cell"; exit 1}; \
+	      printf "%s: %d spare cells leak %.4f uW of %.4f uW, %.3f%%\n", run, count, spare * 1e6, total * 1e6, 100 * spare / total}' \
+	    $(ECO4_POWER_RUNS)/$$run/power/instances.tsv || exit 1; \
+	done
+	@echo "pls_part (1.0): leakage $$($(call eco4_leakage,$(ECO4_POWER_RUNS)/pls_part/report.json)) mW; pls_part_eco4: $$($(call eco4_leakage,$(ECO4_POWER_RUNS)/pls_part_eco4/report.json)) mW; pls_top_eco4: $$($(call eco4_leakage,$(ECO4_POWER_RUNS)/pls_top_eco4/report.json)) mW"
