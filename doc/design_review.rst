@@ -635,3 +635,233 @@ were found after the review, while the layout was closed.
      - sign-off ``slack`` of ``eco-3`` in every mode; ``test=reset_ports`` part 5 (readies
        and valids low with ``test_mode`` 1 and a write and a read held at the port); mutant
        ``15_lite_open_without_test_mode``
+
+ECO 4
+-----
+
+The plan of ECO 4 (*BICHIR-PLS specification*, section "ECO 4: spare cells") was read against
+the specification alone by a reader who had no part in it, who also measured the 1.3 and
+1.4 layouts that the plan's stage had built. Twenty findings came back, seven of them cases
+that hold, each with its figures. The measured figures of the rows are those of the first
+1.4 layouts, with 20 groups at the top; row E69 moved the top's west groups and gave 21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E61
+     - The cost of a fix wire is understated. With the kit's wire values (M3 36 ohm and
+       0.154 fF a micron, M4 20 ohm and 0.189 fF), 25 um is 0.5 to 0.9 kOhm and 3.8 to 4.7 fF,
+       and 40 um is 0.8 to 1.5 kOhm and 6.2 to 7.6 fF. The x1 spares (``INVx1``, ``NAND2x1``,
+       ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``SDFHx1``) add 4.4 to 6.9 ps a fF at
+       SS (RVT Liberty, 20 ps input slew), so one 25 um wire costs 17 to 32 ps and one 40 um
+       wire 27 to 52 ps, against the plan's 10 and 20 ps. A spare off the path also needs a
+       second wire, out to the spare and back to the sink, and the old driver sees the first.
+     - major
+     - The specification gives the cost of both wires by the Liberty slopes, about 20 um of
+       wire in all for an x1 spare within 20 ps, and sends a fix on a path with less than
+       about 30 ps (partition) or 50 ps (top) of slack to an x2 or x4 spare or a nearer group.
+     - none on 1.4: no run checks the estimate; flat timing of the release that makes the
+       first metal-only fix
+   * - E62
+     - The router procedure named for the metal-only change does not keep M5 and above. ECO 4
+       used the same incremental mode with the other nets' wires kept, and at the top 4 of the
+       48 rerouted neighbour nets changed pieces above M4: ``net57244`` and ``_02872_`` on M5,
+       ``_19437_`` on M5 and M6, ``_18983_`` on M6 and M7 (routed pieces of the eco-3 and eco-4
+       ``final.def`` compared net by net). The partition's 9 neighbours changed on M2 to M4
+       and V1 only.
+     - major
+     - The specification routes the metal-only change with the signal layers set to M2 to M4,
+       and its sign-off keeps ``base_layers`` and names those layers.
+     - sign-off frozen of the metal-only change (``base_layers`` and ``layers``); none on 1.4
+   * - E63
+     - The 1.3 scan shift check fails on 1.4 before it shifts: it compares the netlist's
+       ``SDF`` flops with the chain total, 2,346 against 2,322 in the partition and 8,889
+       against 8,849 at the top. It also reads the lengths from the stitch's ``cts.log``, which
+       the ECO 4 folders do not have, and the top run links the 1.3 partition netlist.
+     - minor
+     - The 1.4 scan shift (``make eco4-checks``) takes the lengths from the stage's chain
+       report, names the spare flops outside the chains and links the 1.4 partition netlist;
+       the 1.3 check is left as it is for 1.3.
+     - scan shift check of 1.4, with its fault case
+   * - E64
+     - The spare flops are registers without a clock. ``check_setup`` on the 1.4 partition
+       (SS, func constraints, its SPEF) lists the 24 ``spare_gNN_flop0/1`` ``CLK`` pins and
+       nothing else, and the top has 40 by the same construction. D, SE and SI are constant,
+       so no endpoint is left unconstrained. The draft frozen table of part-eco-4 excepts them
+       from the clock tree and the logic only, and the specification still says that every
+       flop is on a scan chain. The crossings check was not run.
+     - minor
+     - The spare flops are excepted from the frozen clock tree and logic with the reason;
+       sign-off's slack, structure, crossings and constrained checks passed both 1.4 levels
+       with them as they are. Flat timing of 1.4 lists their ``CLK`` pins by name. The
+       specification says that they are outside the chains.
+     - sign-off slack, structure and crossings of part-eco-4 and eco-4
+   * - E65
+     - Fill and decap are placed again, so the 1.3 placement is not kept as a whole. 492 of
+       the partition's 24,082 fill and decap cells and 1,186 of the top's 128,728 differ in name
+       or place, and decap area falls by 25.0 um2 (0.9%) and 41.9 um2 (0.2%). A frozen
+       placement from the 1.3 ``final.def`` that counts fill fails on them.
+     - minor
+     - The specification says that fill and decap are placed again and that the next change
+       keeps the fill of 1.4; sign-off's placement comparison leaves fill out and passed.
+     - sign-off frozen of part-eco-4 and eco-4
+   * - E66
+     - The counts are what the greedy rounds left, not what the reach needs. In the
+       partition g01 (21 flops) and g06 reach no flop that another group misses, and at the
+       top g02, g09 and g10, so 10 and 17 of the laid groups already reach every flop. The
+       partition's g02 serves one flop alone (``u_tile.g_entry[1].high[17]``), and the top's
+       g07 one (``part_rst_n[3]``), so 15 cells were laid for each. The top's cover also keeps
+       more margin than stated, since it counts a flop within 17 squares of 2.16 um (36.7 to
+       38.9 um) rather than 39 um.
+     - minor
+     - The specification states the margins and keeps the extra groups as reserve (two in the
+       partition, four at the top after the run of the wider pin-edge band).
+     - the spare check (counts and the worst reach, 23.65 and 37.91 um)
+   * - E67
+     - The reach of a group's cells, not of its centre, uses up the 1 um kept for them: the
+       worst flop is 24.71 um from ``spare_g12_and2`` in the partition and 39.20 um from
+       ``spare_g16_flop1`` at the top. The lower bound of three and five groups takes the
+       whole reach; with the 1 um kept, discs of 24 and 39 um need four and six. The bin areas
+       of 3,560 and 15,630 um2 count bins from the die's corner (122 and 536 bins), and from
+       the core's corner they are 3,732 and 15,076 um2.
+     - wording
+     - The specification states the bound with the kept margin (four and six groups) and the
+       bins' origin.
+     - the spare check (worst reach)
+   * - E68
+     - ``BUFx4`` is not the most used buffer at the top (``BUFx2`` 4,861, ``BUFx4`` 605), only
+       in the partition (745 against 662). The top's 37,838 cells leave out its 265 tie cells,
+       while the 1.3 ``final.v`` holds 38,103 instances with partitions and macros; the
+       partition's 11,812 counts its four banks. The shares stay 1.5% and 0.8%.
+     - wording
+     - The specification gives the counts as counted and the reason for ``BUFx4`` at the
+       top.
+     - none
+   * - E69
+     - The 5.4 um band along an edge with pins does not hold the port buffers. At the top 423
+       of the 1,085 cells on west-edge port nets stand further in, up to 46.4 um (hold buffers
+       of ``sh_req_quad``), and in the partition 145 of 449 stand more than 5.4 um from the
+       north edge, up to 28.4 um. The top's g04, g09, g17 and g19 lie 0.054 um outside the
+       band, g04 one row from the port inverter ``_28496_``, the partition's g08 one site from
+       ``hold1351``, and routing moved the port net ``sh_rsp_data[50]`` (-0.07 fF).
+     - minor
+     - The pin-edge keep-out is now 8.64 um, past the deepest port buffer (7.56 um); the
+       top's groups at the west edge moved in and the cover laid 21 groups in place of 20. The
+       other cells on port nets stay among the logic, where fixes at the ports need spares,
+       and the specification says so.
+     - the stage's keep-outs; the spare check measures the reach, not the band
+   * - E70
+     - The pin channel keep-out stops at the macro's ends. The partition's g05 stands at x
+       82.67 to 85.00 um, y 44.28 to 46.17 um, over the north end of ``u_bank3``'s channel
+       (x 81.00 to 85.32 um, up to 44.16 um, the bank's top pin at 43.8 um). At the top g18
+       stands 0.27 um below the halo of ``u_tile.u_loadq.u_lo`` at the south end of its
+       channel, and g20 one site west of that channel. No stated keep-out is broken.
+     - minor
+     - none in this ECO: the channel ends are outside the stated keep-outs and passed DRC and
+       routing; a later floorplan could lengthen the boxes.
+     - the spare check, given the longer boxes
+   * - E71
+     - Halos, channels, partitions and the notch hold. The least clearances of a group cell
+       are 1.262 um to a bank (halo 1.08 um), 4.96 um below and 5.45 um beside a staging macro
+       (halo and channel 5.40 um), 3.240 um to a partition (g06, g07) and 13.8 um to the notch
+       region (g12). No bin with a spare is above 70% after placement, but one partition bin
+       (x 39.96 to 45.36 um, y 61.56 to 66.96 um) was at 69.9% in 1.3 and took a cell of g07.
+       Detailed routing ended at 0 violations at both levels.
+     - holds
+     - none
+     - the spare check; sign-off drc of part-eco-4 and eco-4
+   * - E72
+     - Manhattan reach ignores that banks, staging macros and partitions block M1 to M4 (M1
+       to M6 for the partition's abstract). A grid search around them (0.27 um in the
+       partition, 0.54 um at the top) gives a worst distance of 23.76 and 37.80 um, within the
+       reach. The store queue's 9 control flops between the staging macro columns, reached by
+       g20 alone, are in reach only through the 0.96 um gap between ``u_loadq.u_lo`` and
+       ``u_loadq.u_hi`` (4 of 20 M4 tracks used). Around the column they would be about 72 um
+       away.
+     - holds
+     - none; the spare check could measure the distance around blocked areas, so that a
+       later floorplan cannot close the gap unseen
+     - the spare check (Manhattan distance only)
+   * - E73
+     - The partition's cover is made on its own database, and Manhattan distance is unchanged
+       by MX, so the worst reach of 23.65 um holds in ``u_part0`` as in the other three, and the
+       north pin-edge keep-out turns with the partition. The 1.4 abstract LEF equals 1.3's. A
+       fix on partition spares changes all four instances alike, so a fix for one instance
+       alone must be made at the top.
+     - holds
+     - The specification says that a fix on partition spares changes every copy alike, and a
+       fix for one copy is made at the top.
+     - the spare check of part-eco-4
+   * - E74
+     - A top fix can reach a partition's input only through that net's own V4, because the
+       pins are on M5 and V4 is not among the allowed vias. 1,775 top nets end at partition
+       pins, 177 of them with more than one load and 21 at several partitions. On such a net a
+       fix for one load must cut it where it branches, which may lie on M5 to M7. The branch
+       layers were not traced net by net.
+     - minor
+     - The specification says that such a net can be split only where it branches, which may
+       be on M5 or above; the nets are not listed.
+     - none until a fix
+   * - E75
+     - The plan prices no clock connection for a spare flop. A fix that uses one joins a leaf
+       with 25 to 40 um of wire (3.8 to 7.6 fF), which delays every sink of that leaf by 6 to
+       13 ps at SS behind a ``BUFx4`` (1.4 to 1.7 ps a fF) and puts the new flop at the leaf's
+       far end. Clock
+       nets carry ``CTS_NDR_0`` (double spacing) and route on M4 and above, so the branch must
+       be M4 at double spacing, while the trees were built to a 30 ps skew limit.
+     - minor
+     - The specification gives the cost of a spare flop's clock branch and asks for a leaf
+       with skew to spare and the clock balance checked again.
+     - none until a fix; clock balance of that release
+   * - E76
+     - Ties hold. The logic tie drives 21 inputs, 12.7 to 17.1 fF with 1.5 fF of wire on the
+       longest tie net (``spare_g04_low_logic``, 7.8 um), the flop tie 8, and the timer shows no
+       capacitance, slew or fanout violation. Every spare input is on its own group's tie net
+       (348 and 580) and none is on a rail. Each input joins its tie by a V1 from M2, so a fix
+       frees it within the allowed layers.
+     - holds
+     - none
+     - the spare check
+   * - E77
+     - The kit's technology and cell LEFs hold no antenna rule and no diode cell, so neither
+       the router nor sign-off's DRC checks the charge on a gate. The tie nets are short (at
+       most 7.8 um), but a fix's 25 to 80 um of M2 to M4 into an x1 input is unchecked, and a
+       metal-only change can neither add a diode nor jump to M5.
+     - minor
+     - The specification says that antenna effects are unchecked in this kit and fix wires
+       into spares are kept short.
+     - none: the kit has no antenna rule
+   * - E78
+     - The function is unchanged. Every 1.3 net has the same pins in 1.4 at both levels
+       (12,351 and 40,030 nets compared in ``final.def``), the only new nets are the 24 and 40
+       tie nets, and no spare pin is on another net. The spare outputs are constant or, for
+       the flops' ``QN``, unknown in four-state simulation, with no load, so nothing reaches a
+       port or a chain, and the scan testbench compares only ``scan_out``.
+     - holds
+     - none
+     - sign-off equiv and rtl of part-eco-4 and eco-4, with row E64
+   * - E79
+     - Neighbour nets and IR hold. Routing moved 9 neighbour nets in the partition and 48 at
+       the top (goals 84 and 100), by -0.07 to +0.35 fF. In the partition the worst hold slack
+       through each of the 9 at FF in ``func`` moved by -0.005 to +0.34 ps (1.3 and 1.4 netlists
+       with their SPEF), and at the top every scene's worst hold is unchanged (11.12 ps in
+       ``shift`` and ``capture`` at FF). At default activity the spares add 24.2 uW to the
+       partition's 27.98 mW (0.09%), since the timer toggles the tie nets and the unclocked
+       flops, which the IR estimate's margin (0.62% against 1%) covers.
+     - holds
+     - none
+     - flat timing of 1.4; sign-off slack and ir of part-eco-4 and eco-4
+   * - E80
+     - ``dont_touch`` of the spares and tie nets lives only in ``final.odb``. The DEF and
+       Verilog that sign-off and the open tools read do not carry it, and the spares are
+       ``PLACED``, not ``FIXED``, so a later step that starts from the DEF may resize, remove
+       or move them.
+     - minor
+     - The specification starts the metal-only change from ``final.odb``.
+     - the spare check of the metal-only change

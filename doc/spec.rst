@@ -844,7 +844,8 @@ in the 1.3 netlists).
        with the NOR2 an OR
    * - ``BUFx4``
      - 1
-     - a load split off a slow net, or a late copy of a signal; the repair's most used buffer
+     - a load split off a slow net, or a late copy of a signal; the partition's most used
+       buffer, and at the top, where ``BUFx2`` is, the drive for a fix wire of 40 um
    * - ``NAND2x1``
      - 1
      - an active-low gate, or with a tie cut off an inverter
@@ -896,15 +897,19 @@ Every flop of a level lies within the level's reach of the centre of a complete 
 Manhattan distance from the flop's centre to the mean of the group's cell centres: 25 um in
 the partition and 40 um at the top. The partition's flops of the top are not the top's.
 
-A Manhattan disc of radius R covers an area of 2R squared. The 5.4 um bins that hold a flop cover
-3,560 um2 in the partition and 15,630 um2 at the top, so at least three and five groups are
-needed, and the flops' spread over columns, channels and strips raises that. The count is
-found on the 1.3 databases by a greedy cover. Candidate centres lie on a grid of 0.54 um in
-the partition and 2.16 um at the top, each where its window (2.16 x 4.32 um) has free sites
-for one and a half groups. Each round takes the centre that reaches the most flops still
-unreached, until every flop is reached, with 1 um of the reach kept for the group's cells
-lying around the centre. The stage makes that cover, and the counts it gives on the 1.3
-databases are the plan's:
+A Manhattan disc of radius R covers an area of 2R squared. The 5.4 um bins, counted from
+the die's corner, that hold a flop cover 3,560 um2 in the partition and 15,630 um2 at the top,
+so with 1 um of the reach kept (below) at least four and six groups are needed, and the
+flops' spread over columns, channels and strips raises that. The count is found on the 1.3
+databases by a greedy cover. Candidate centres lie on a grid of 0.54 um in the partition and
+2.16 um at the top, each where its window (2.16 x 4.32 um) has free sites for one and a half
+groups. Each round takes the centre that reaches the most flops still unreached, until every
+flop is reached, with 1 um of the reach kept for the group's cells lying around the centre.
+A flop counts for a centre only where its whole grid square lies within that reach, so at the
+top the cover works to between 36.7 and 38.9 um. Because of those margins a few groups reach
+no flop that another group misses (two in the partition, four at the top); they are kept as
+reserve. The stage makes that cover, and the counts it gives on the 1.3 databases are the
+plan's:
 
 .. list-table::
    :header-rows: 1
@@ -921,8 +926,8 @@ databases are the plan's:
      - 1.5% of 11,812
    * - ``pls_top``
      - 8,849
-     - 20
-     - 300
+     - 21
+     - 315
      - 0.8% of 37,838
 
 Where a group may not go
@@ -936,14 +941,18 @@ No cell of a group lies:
 - within 3.24 um of a partition at the top: the 1.08 um halo and the 2.16 um channels between
   partitions, which carry the top's wires to the partitions' pins;
 - within 5.40 um of the notch's edges at the top, where the grid and the wires turn;
-- within 5.40 um of an edge with pins (the partition's north edge, the top's west and south
-  edges), where the port buffers stand in the first rows;
+- within 8.64 um of an edge with pins (the partition's north edge, the top's west and south
+  edges), where the port buffers stand, the deepest 7.56 um from its edge. The other cells on
+  port nets (hold buffers, registers) lie further in among the logic, where fixes at the
+  ports, such as those of rows E49 and E59, need spares;
 - in a bin of 5.40 x 5.40 um (one strap pitch) whose cells, fill aside, cover more than 70%
   of its sites, so that a metal fix can still route there;
 - in any other placement blockage.
 
-The top's share is lower than the partition's because its reach is larger: a group serves
-about 440 of its flops, against 190 in the partition. Fill and decap cells are not cells of
+The cell counts are the placed cells without fill, decap and tap, macros and partitions
+included and the top's 265 tie cells aside. The top's share is lower than the partition's
+because its reach is larger: a group serves about 420 of its flops, against 190 in the
+partition. Fill and decap cells are not cells of
 the design. They are taken out, the groups go into the free sites, and fill is placed again.
 Bins above the limit are 24 of 224 in the partition, most of them beside the banks where
 rows are short, and 5 of 1,170 at the top.
@@ -956,17 +965,30 @@ use M2 to M4 and the vias V1 to V3, at both levels: M1 is inside the cells, the 
 pins and straps are on M5 and M6, the top's straps on M5 to M9 and its pins on M4, M6 and M7,
 so the masks of M5 and above, the pins and the grid stay as they are. Sign-off's ``[frozen]``
 table for that change keeps ``base_layers`` (the same cells in the same places, fill too) and
-names these ``layers``.
+names these ``layers``. The change starts from ``final.odb``, which alone carries the spares'
+``dont_touch``.
 
 A spare is reached by cutting its input from the tie net (the tie cell keeps its other loads)
 and connecting it, and its open output, to the changed nets. The router does it in its
 incremental mode: global routing started incrementally, the wires of the changed and the tie
-nets destroyed, global routing ended, and detailed routing, with the other nets' wires kept.
+nets destroyed, global routing ended, and detailed routing, with the other nets' wires kept
+and the signal layers set to M2 to M4. Without that limit the router moves neighbours on M5
+and above: in ECO 4, 4 of the 48 neighbour nets that it moved at the top changed wires on M5
+to M7. A spare in the partition changes all four copies alike, so a fix for one copy alone is
+made at the top, and a top net with loads in several partitions can be split only where it
+branches, which may be on M5 or above. The kit has no antenna rules and no diode cell, so a
+fix wire into a spare input is not checked for charge, and is kept short where it can be.
 
-Cost near a group: a wire of 25 um (partition) or 40 um (top) on M3 and M4 is about
-0.9 to 1.5 kOhm and 4 to 8 fF, which with a x1 or x2 driver adds about 10 ps (partition) and
-20 ps (top) at SS to the path through the spare, against the 20 ps of setup margin that the
-releases keep. A fix on a path with less slack than that takes a spare nearer than the reach.
+Cost near a group: with the kit's wire values (M3 36 ohm and 0.154 fF a micron, M4 20 ohm
+and 0.189 fF), 25 um of wire is 0.5 to 0.9 kOhm and 3.8 to 4.7 fF and 40 um is 0.8 to 1.5 kOhm
+and 6.2 to 7.6 fF. An x1 spare slows by 4.4 to 6.9 ps a fF at SS, so one wire of the full
+reach costs 17 to 32 ps in the partition and 27 to 52 ps at the top, and a spare off the path
+needs a wire out and one back. With 20 ps of setup margin an x1 spare takes about 20 um of
+wire in all; a fix on a path with less than about 30 ps (partition) or 50 ps (top) of slack
+uses an x2 or x4 cell (``AND2x2``, ``XOR2x2``, ``BUFx4``) or a nearer group. A spare flop that
+becomes a register stage joins a clock leaf with up to 40 um of M4 at the tree's double
+spacing, 4 to 8 fF, which delays that leaf's sinks by 6 to 13 ps at SS. The leaf is chosen
+with skew to spare, and the clock balance of the release is checked again.
 
 Cells, nets and goals
 ~~~~~~~~~~~~~~~~~~~~~
@@ -975,6 +997,8 @@ Cells, nets and goals
 - Nets routed new: the two tie nets of each group. The tie cell with no load has no net.
 - Nets rerouted: the tie nets, and the neighbours that detailed routing moves in the
   incremental mode; the goal allows 60 more than the tie nets.
+- Fill and decap are placed again around the groups, so the comparison with 1.3 leaves them
+  out, and the next change keeps the fill of 1.4.
 - Sign-off of each 1.4 level with the 1.3 limits and a ``[frozen]`` table from the 1.3
   ``final.def``: ports, pins, outline, placement and clock tree, at the top also the pin order,
   and the logic where the comparison accepts dead cells. Each exception is listed with its
