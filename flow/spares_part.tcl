@@ -36,10 +36,11 @@ set spare_window {1.08 2.16}
 set spare_free_share 1.5
 
 # keep-outs, in um: the macros' halo (their pin channels are placement blockages), the edges
-# with pins, and bins of one strap pitch whose cells cover more than the limit of their sites
+# with pins, where the port buffers of both levels stand within 7.56 um, and bins of one strap
+# pitch whose cells cover more than the limit of their sites
 set spare_macro_keepout 1.08
 set spare_pin_edges {north}
-set spare_pin_edge_keepout 5.4
+set spare_pin_edge_keepout 8.64
 set spare_bin 5.4
 set spare_bin_limit 0.70
 

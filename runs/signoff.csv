@@ -150,7 +150,7 @@ pls_top_eco4,bench_tile_store_job_cycles_per_pixel,1.027
 pls_top_eco4,bench_wr16_cycles_per_quad,1
 pls_top_eco4,bench_wr8_cycles_per_quad,1
 pls_top_eco4,bench_wr_cycles_per_quad,1
-pls_top_eco4,cell_area_um2,6032.66
+pls_top_eco4,cell_area_um2,6034.5
 pls_top_eco4,core_area_um2,95036.4
 pls_top_eco4,die_area_um2,97776
 pls_top_eco4,excepted_endpoints,41
@@ -162,4 +162,4 @@ pls_top_eco4,power_mw,159.221
 pls_top_eco4,setup_slack_ns,0.023093
 pls_top_eco4,synth_cells,27843
 pls_top_eco4,timed_endpoints,59695
-pls_top_eco4,wire_length_um,611981
+pls_top_eco4,wire_length_um,611992

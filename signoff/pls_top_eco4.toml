@@ -107,10 +107,10 @@ to = ["u_part*.scan_in"]
 modes = ["func"]
 reason = "scan_en holds every flop on D in the functional mode, so scan_in reaches only the SI pins of the partitions' first chain flops, which ignore it; the chains are timed in the shift mode"
 
-# twenty groups of fifteen cells from the cover of the plan
+# twenty-one groups of fifteen cells from the cover of the plan
 [[goal]]
 figure = "cells_added"
-max = 300
+max = 315
 
 [[goal]]
 figure = "cells_moved"
@@ -127,4 +127,4 @@ max = 0
 # two tie nets a group, and neighbours that detailed routing moves
 [[goal]]
 figure = "nets_rerouted"
-max = 100
+max = 102
