@@ -94,8 +94,11 @@ Hand-off views
 ``build/handoff/pls_top_eco1``, ``make eco2-checks`` those of the release 1.2 top (after
 ECO 2) into ``build/handoff/pls_top_eco2``, and ``make eco3-checks`` those of the release 1.3
 top (after ECO 3) into ``build/handoff/pls_top_eco3``, each with the release's patched
-constraints. The 1.1, 1.2 and 1.3 tops have the same LEF and pin order as 1.0, which the
-targets check. Their partition views are those of 1.0, since the partition did not change.
+constraints. ``make eco4-checks`` collects both levels of release 1.4 into
+``build/handoff/pls_part_eco4`` and ``build/handoff/pls_top_eco4``, each with the spare list
+of section "Spare cells". The 1.1 to 1.4 tops have the same LEF and pin order as 1.0, and the
+1.4 partition the same LEF as 1.0's, which the targets check. The partition views of 1.1 to
+1.3 are those of 1.0, since the partition did not change there.
 
 .. list-table::
    :header-rows: 1
@@ -485,6 +488,55 @@ Cells
 placed cells stand 1,888 over the 36,000 that the floorplan assumed, fewer than its hold
 buffers. Sign-off's size check, which leaves buffers and ties aside, counts 27,804 cells,
 under the 36,000 planned and its limit of 54,000.
+
+Spare cells
+-----------
+
+Release 1.4 holds groups of spare cells at both levels for a later fix in metal only
+(*BICHIR-PLS specification*, section "ECO 4: spare cells"). A group is two ``INVx1``, one
+each of ``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``AOI21x1``, ``OAI21x1``,
+``XOR2x2`` and ``AO22x1``, and two ``SDFHx1``, all RVT, with two ``TIELOx1`` and one
+``TIEHIx1``. The logic inputs hang on ``spare_gNN_low_logic``, the flops' ``CLK``, ``D``,
+``SE`` and ``SI`` on ``spare_gNN_low_flop``, and every output is open. The spare flops are in
+no scan chain and on no clock tree, and hold an unknown value in simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - cells
+     - reach
+     - worst flop distance
+     - run
+   * - ``pls_part`` (each copy)
+     - 12
+     - 180
+     - 25 um
+     - 23.65 um
+     - ``part-eco-4``
+   * - ``pls_top``
+     - 21
+     - 315
+     - 40 um
+     - 37.91 um
+     - ``eco-4``
+
+``make eco4-spare-check-part`` and ``make eco4-spare-check-top`` write the spare list of each
+level (``reports/spare_list.tsv``: instance, cell, role, group, place, orientation and tie
+net), which the hand-off carries. The partition's places are in the partition's own
+coordinates, and each copy at the top has all 180 cells, under its instance name.
+
+A fix made with the spares starts from ``final.odb``, which holds the spares' ``dont_touch``,
+keeps every cell where it is and changes M2 to M4 and the vias V1 to V3 only. In the router's
+incremental mode, with the signal layers set to M2 to M4, the input of the spare is taken off
+its tie net, the wires of the tie net and of every net whose pins change are removed, and
+those nets are routed again. The sign-off of such a change keeps ``base_layers`` in its ``[frozen]`` table and
+names these layers. One wire of the full reach into an x1 spare adds about 17 to 32 ps
+(partition) or 27 to 52 ps (top) at SS, an estimate from the kit's wire values and Liberty
+slopes, so a fix on a path with less than about 30 ps (partition) or 50 ps (top) of setup
+slack takes an x2 or x4 spare or a nearer group (*BICHIR-PLS specification*, section "ECO 4:
+spare cells").
 
 Macros
 ------

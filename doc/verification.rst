@@ -513,6 +513,26 @@ caught, each by the first failure named in the run record *ECO 3 on release 1.2*
 sign-off bench of release 1.3 keeps twelve runs, the most that sign-off takes:
 ``test=random`` with seed 2 and ``test=pitch`` run in ``make eco3-bench`` only, which CI runs.
 
+ECO 4 (release 1.4)
+-------------------
+
+ECO 4 adds spare cells at both levels and changes no RTL, model, test or constraint, so the
+bench, its four-state runs and the mutants of 1.3 stand for 1.4 unchanged. The RTL has no
+spares, and neither do those runs. The netlist runs account for them by name:
+
+- The scan shift of each 1.4 level (``make eco4-checks``) counts the netlist's scan flops as
+  the chain lengths plus the spare flops ``spare_gNN_flop0`` and ``flop1``, listed by name
+  with the reason, 24 in the partition and 40 at the top. The spare flops are outside the
+  chains so that the tester's chain lengths stay those of 1.3, and their ``CLK``, ``D``,
+  ``SE`` and ``SI`` are tied low, so in the four-state simulator they hold X from the start
+  and drive nothing. An unlisted flop or a spare flop taken off the list fails the count.
+- The spare check reads each routed DEF and finds every spare input on its own group's tie
+  cell, every output open and every flop within reach of a complete group. A group taken out,
+  an input moved onto VSS and a statement that does not read each fail it.
+- Flat timing of the 1.4 top leaves out the spare flops' ``CLK`` pins from its
+  unconstrained endpoints, each by name and only on its own group's tie net, and a spare
+  clock moved to another group's tie net fails.
+
 Running
 -------
 

@@ -253,3 +253,27 @@ and the diagnosis.
      - 0
      - 5,996
      - *ECO 3 on release 1.2*
+   * - part-eco-4
+     - b7a2c6c
+     - ``pls_part`` 1.4
+     - spare groups on the routed ``part-route-3``, sign-off passed, whole run from a clean
+       checkout
+     - +49.2
+     - 0
+     - +12.8 (FF)
+     - 0
+     - 0
+     - 1,832
+     - *ECO 4 on release 1.3*
+   * - eco-4
+     - b7a2c6c
+     - ``pls_top`` 1.4
+     - spare groups on the routed 1.3 top with the partition of ``part-eco-4``, sign-off
+       passed, whole run from a clean checkout
+     - +23.1
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 6,035
+     - *ECO 4 on release 1.3*

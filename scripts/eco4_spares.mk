@@ -110,9 +110,10 @@ eco4-spare-leakage:
 	@for run in pls_part_eco4 pls_top_eco4; do \
 	  awk -F '\t' -v run=$$run 'NR == 1 {if ($$5 != "leakage_w") {print run ": no leakage column"; exit 1}; next} \
 	    NF != 6 {print run ": unparsed line " NR; exit 1} \
-	    {total += $$5} $$1 ~ /(^|\/)spare_g[0-9]+_/ {spare += $$5; count++} \
+	    {total += $$5} $$2 ~ /_ASAP7_/ {cells += $$5} $$1 ~ /(^|\/)spare_g[0-9]+_/ {spare += $$5; count++} \
 	    END {if (count == 0) {print run ": no spare cell"; exit 1}; \
-	      printf "%s: %d spare cells leak %.4f uW of %.4f uW, %.3f%%\n", run, count, spare * 1e6, total * 1e6, 100 * spare / total}' \
+	      printf "%s: %d spare cells leak %.4f uW of %.4f uW, %.3f%%; of the standard cells %.4f uW, %.2f%%\n", \
+	        run, count, spare * 1e6, total * 1e6, 100 * spare / total, cells * 1e6, 100 * spare / cells}' \
 	    $(ECO4_POWER_RUNS)/$$run/power/instances.tsv || exit 1; \
 	done
 	@echo "pls_part (1.0): leakage $$($(call eco4_leakage,$(ECO4_POWER_RUNS)/pls_part/report.json)) mW; pls_part_eco4: $$($(call eco4_leakage,$(ECO4_POWER_RUNS)/pls_part_eco4/report.json)) mW; pls_top_eco4: $$($(call eco4_leakage,$(ECO4_POWER_RUNS)/pls_top_eco4/report.json)) mW"

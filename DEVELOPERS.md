@@ -17,15 +17,15 @@ a file's date does (`scripts/stamp.sh`), so a kept `build/` is reused safely.
 
 | command | what it does | time on 8 threads |
 |---|---|---|
-| `make ci` | the test command: source checks of both levels' current sources (the partition and the 1.3 top), unit tests, the 1.3 bench, four-state runs and mutants of ECO 3's changed lines, the smoke benches of 1.1 to 1.3, the listed misses of `test=reset_entry` on 1.0 and 1.1 and of `test=reset_ports` on 1.0 to 1.2, synthesis, the partition to its routed views, early sign-off, floorplan and pin-order checks | 15 minutes from a fresh clone (29 steps) |
+| `make ci` | the test command: source checks of both levels' current sources (the partition and the 1.3 top), unit tests, the 1.3 bench, four-state runs and mutants of ECO 3's changed lines, the smoke benches of 1.1 to 1.3, the listed misses of `test=reset_entry` on 1.0 and 1.1 and of `test=reset_ports` on 1.0 to 1.2, synthesis, the partition to its routed views and its spare stage with the spare check, early sign-off, floorplan and pin-order checks | 14 minutes from a fresh clone (32 steps) |
 | `make final-part` | `pls_part` from synthesis to GDS | under 1 minute |
 | `make final-top` | `pls_top` from synthesis to GDS, with the partition's views | 4 to 5 minutes |
 | `make flat-timing` | timing across both levels, every mode at SS and FF, with the clock balance table | 1 minute |
 | `make hold-buffers` | the top's hold buffers traced to their paths and classed | under 1 minute |
-| `make release-digests` | the 1.0 layouts of both levels and the 1.1 and 1.2 tops against the digests of their releases in `runs/release_digests.txt` | seconds |
-| `make signoff` | everything from a clean `build/`: both 1.0 layouts, the 1.1, 1.2 and 1.3 tops on them, the digests, the source checks of releases 1.0 to 1.2, the project's own checks of every release, sign-off of `pls_part` and of the 1.3 top, the hand-off views | 57 to 63 minutes (run record *ECO 3 on release 1.2*) |
-| `make signoff-releases` | the whole sign-off of the 1.0, 1.1 and 1.2 tops on the layouts of `make signoff` | not run for release 1.3; the 1.0 and 1.1 tops took 22 minutes in the run of ECO 2 |
-| `make release` | the release bars of `pls_part` and of the 1.0, 1.1, 1.2 and 1.3 tops on the layouts of `make signoff` | 57 minutes (release 1.3, five configurations) |
+| `make release-digests` | the 1.0 layouts of both levels and the 1.1, 1.2 and 1.3 tops against the digests of their releases in `runs/release_digests.txt` | seconds |
+| `make signoff` | everything from a clean `build/`: both 1.0 layouts, the 1.1, 1.2 and 1.3 tops on them, both 1.4 levels, the digests, the source checks of releases 1.0 to 1.2, the project's own checks of every release, sign-off of both 1.4 levels and of the 1.0 partition, the hand-off views | 73 minutes (run record *ECO 4 on release 1.3*) |
+| `make signoff-releases` | the whole sign-off of the 1.0 to 1.3 tops on the layouts of `make signoff` | not run for releases 1.3 and 1.4; the 1.0 and 1.1 tops took 22 minutes in the run of ECO 2, a top about 13 minutes on this machine |
+| `make release` | the release bars of `pls_part` and of the 1.0, 1.1, 1.2 and 1.3 tops, and of both 1.4 levels, on the layouts of `make signoff` | not yet run for release 1.4 (seven configurations); 57 minutes for the five of release 1.3 |
 
 ECO 1 (release 1.1) has its own targets, all on the routed 1.0 top:
 
@@ -53,6 +53,16 @@ mutants in `eco/mutants3/`), `eco3-top-smoke` and `eco3-checks` (hand-off views 
 `build/handoff/pls_top_eco3`). `make reset-ports-1.0`, `reset-ports-1.1` and `reset-ports-1.2`
 rerun the listed miss of `test=reset_ports` on each earlier release. The netlist scripts of the
 three ECOs source `eco/eco_procs.tcl`.
+
+ECO 4 (release 1.4) has no patch: `make part-eco4` runs the spare stage `flow/eco4_spares.tcl`
+on the routed 1.0 partition (settings `flow/spares_part.tcl`) into
+`build/pnr/pls_part_eco4`, `make abstract-part-eco4` writes its views, and `make eco4-top`
+runs the same stage on the routed 1.3 top with those views (`flow/spares_top.tcl`) into
+`build/pnr/pls_top_eco4`. `make eco4-spare-check-part`, `eco4-spare-check-top` and
+`eco4-spare-check-fault` check the groups, their reach and their ties and write the spare
+lists; `make eco4-checks` runs the project's own checks of both 1.4 levels and writes their
+hand-off views; `make eco4-spare-leakage` reads the spares' leakage from the whole sign-off
+runs; `make picture-part-eco4` and `picture-eco4` mark the groups.
 
 Each layout stage saves its database (`build/pnr/LEVEL/STAGE.odb` and `.def`), and a
 changed input restarts the flow from the stage that reads it.

@@ -9,69 +9,78 @@ port, steering and merge, descriptors, the register interface and the tile load/
 engine with four `fakeregfile_128x64`. The partition `pls_part`, placed four times, owns one
 pixel of every 2 x 2 quad and holds four `fakeram_256x64`.
 
-![pls_top of release 1.3 after routing, run eco-3](doc/images/pls_top_eco3_routed.png)
+![pls_top of release 1.4, run eco-4, with its twenty-one spare groups marked](doc/images/pls_top_eco4_spares.png)
 
-Release 1.3 is the current release. It is release 1.2 with ECO 3, which brings the shader port
+Release 1.4 is the current release. It is release 1.3 with ECO 4, which adds groups of spare
+cells to both levels for a later fix in metal only: 12 groups of 15 cells in each partition
+and 21 at the top, tied off and unused, every flop within 25 um (partition) or 40 um (top) of
+a complete group. Every 1.3 cell stays where it is, and the function, ports, pins, clocks and
+modes are those of 1.3. Release 1.3 was release 1.2 with ECO 3, which brings the shader port
 and the register link under the reset rule that ECO 2 gave the L2 link: `sh_req_ready` and
 `sh_rsp_valid` are low from the cycle in which `rst_n` falls until the core has left reset,
 and the register link's readies and valids from the cycle in which `axil_rst_n` falls until
-the register interface has left reset. STATUS.error now reads with done after a failing job
+the register interface has left reset. STATUS.error reads with done after a failing job
 whatever register reset came during it, and ID reads 0x504C5304. Release 1.2 was release 1.1
 with ECO 2 (the L2 link's reset entry and STATUS busy and done after a register reset), and
 release 1.1 was release 1.0 with ECO 1 (TILE_PITCH bits 19:4). Each ECO was made on the
-routed top of the release before as one scripted stage, and the released RTL and scripts
-still rebuild releases 1.0, 1.1 and 1.2 byte for byte. One whole `make signoff` from a clean
-checkout of commit `0b8ba6f` built the 1.0 levels and the 1.1, 1.2 and 1.3 tops, found
-the 1.0, 1.1 and 1.2 databases equal to their releases', ran every check of the project on
-every release, and ended with SIGNOFF PASS for `pls_part` (run `part-route-3`) and for the 1.3
-`pls_top` (run `eco-3`). On a replaced machine the whole run repeated from a clean checkout of
-`8059409` with the same figures (56 min 51 s), and `make release` on its build passed the
-release bars of all five configurations.
+routed layout of the release before as one scripted stage, and the released RTL and scripts
+still rebuild releases 1.0 to 1.3 byte for byte. One whole `make signoff` from a clean
+checkout of commit `b7a2c6c` built the 1.0 levels, the 1.1, 1.2 and 1.3 tops and both 1.4
+levels, found the 1.0 to 1.3 databases equal to their releases', ran every check of the
+project on every release, and ended with SIGNOFF PASS for the 1.4 `pls_part` (run
+`part-eco-4`), the 1.4 `pls_top` (run `eco-4`) and the 1.0 partition, in 73 min 10 s, with
+every figure in `runs/signoff.csv` repeated.
 
 | release | reset entry of the L2 link | shader port after `rst_n` falls | register link after `axil_rst_n` falls | STATUS after a register reset during a job |
 |---|---|---|---|---|
 | 1.0, 1.1 | the valids may stay high until the core enters reset, 5 or 6 cycles after `rst_n` falls; hold `rst_n` low at least 7 cycles while the L2 port may be busy | `sh_req_ready` and `sh_rsp_valid` may stay high until the core enters reset; a shader core that resets with `rst_n` must leave reset no earlier than the core | `s_axil_rvalid` and `s_axil_bvalid` may stay high until the register interface enters reset | one read at the job's end returns neither busy nor done, and every read does if the job ends while the register interface is in reset; an error response before or during the register reset is lost |
 | 1.2 | the valids are low from the cycle of the fall until the core has left reset; the general minimum of 4 cycles is safe | as 1.0 | as 1.0 | busy until the job's end, done from then on; an error response before or during the register reset is lost |
-| 1.3 | as 1.2 | both low from the cycle of the fall until the core has left reset | readies and valids low from the cycle of the fall until the register interface has left reset; held low in scan test | busy until the job's end, then done, with error if the job had an error response |
+| 1.3, 1.4 | as 1.2 | both low from the cycle of the fall until the core has left reset | readies and valids low from the cycle of the fall until the register interface has left reset; held low in scan test | busy until the job's end, then done, with error if the job had an error response |
 
 ## Targets and results
 
-The figures of release 1.3 and of the partition come from the whole run of `make signoff` at
-commit `0b8ba6f` (record *ECO 3 on release 1.2*); those of 1.0, 1.1 and 1.2 are in their
-records (*Whole sign-off run from a clean checkout, and release 1.0*, *ECO 1 on release 1.0*,
-*ECO 2 on release 1.1*), since the run rebuilt their layouts byte for byte. Sources are the
-sign-off reports, flat timing and the reset paths' table (`make eco3-checks`,
-`make eco3-reset-paths`), the hold-buffer trace and the testbench runs of the sign-off command.
-Paths through the SRAM macros, their power and the IR drop rest on the macros' abstract,
-typical-only views, so those figures are estimates.
+The figures of release 1.4 come from the whole run of `make signoff` at commit `b7a2c6c`
+(record *ECO 4 on release 1.3*), and those of 1.3 and the 1.0 partition from the whole run at
+`0b8ba6f` (record *ECO 3 on release 1.2*), which the run of `b7a2c6c` rebuilt byte for byte;
+1.0, 1.1 and 1.2 are in their records (*Whole sign-off run from a clean checkout, and release
+1.0*, *ECO 1 on release 1.0*, *ECO 2 on release 1.1*). Sources are the sign-off reports, flat
+timing and the reset paths' table (`make eco4-checks`, `make eco3-checks`), the hold-buffer
+trace, the spare check and the testbench runs of the sign-off command. Paths through the SRAM
+macros, their power and the IR drop rest on the macros' abstract, typical-only views, so
+those figures are estimates.
 
-| target | limit | `pls_part` | `pls_top` 1.3 | status |
-|---|---|---|---|---|
-| core clock, setup | 0.943 ns at SS, 28 ps uncertainty, 5% OCV | +49.3 ps | +23.1 ps (`axil_rst_n` to the register link's readies and valids; `clk` paths +40.1 ps) | met |
-| hold | 8 ps uncertainty, SS and FF, every mode | +12.8 ps | +12.3 ps | met |
-| flat timing across both levels | setup and hold, `func`, `shift` and `capture`, SS and FF, at least +20 ps and +5 ps | | setup +22.68 ps (`axil_rst_n` to the register link; `clk` +33.41 ps), hold +10.51 ps | met |
-| `rst_n` to the L2 valids | 145 ps inside the top (`rst_n` within 300 ps of `clk`, L2 budget 470 ps) | | 119.7 ps at SS, +25.3 ps | met |
-| `rst_n` to `sh_req_ready` and `sh_rsp_valid` | 285 ps inside the top (shader budget 330 ps) | | 138.4 ps at SS, +146.6 ps | met |
-| `axil_rst_n` to the register link's readies and valids | 93 ps inside the top (one core period, the link's 850 ps) | | 70.3 ps at SS, +22.7 ps | met |
-| clock balance across the levels | each partition's mean within 30 ps of the top's, SS and FF | | +9.1 ps worst (`u_part0` at SS) | met |
-| clock slew at the registers | 60 ps at TT | 31.9 ps | 27.0 ps | met |
-| AXI4-Lite clock `clk_lite` | 530 MHz, divided from the core clock | | flat setup +215.55 ps (SS), hold +17.77 ps (FF) | met |
-| forwarded clock `axil_clk` | the register interface's budgets at its pin | | flat setup +657.82 ps (SS), hold +19.68 ps (FF) | met |
-| scan shift | 100 MHz, full scan, clock gating | 2 chains, every flop | 12 chains, every flop (chain 10 at 2,218) | met (shift simulation of every chain) |
-| port budgets | shader 330 ps, L2 470 ps, AXI4-Lite 850 ps | derived budgets | as limited | met |
-| partition utilization | 54% at the floorplan | 53.4% | | met |
-| channels between partitions | at most 12 um | | 2.16 um | met |
-| layers | partition M1-M6, top to M7, M8-M9 power | M6 | M7, grid to M9 | met |
-| static IR drop (estimate) | 1% partition, 2% top | 0.59% | 1.16% | met |
-| SLVT share | at most 28% of cells | 2.9% of 11,808 routed cells | 8.5% of 38,095 routed cells | met |
-| hold buffers at the top | fewer than 3,000, each traced | | 2,531, in 24 classes | met |
-| cells | ceilings 44,000 and 36,000 | 10,054 synthesized | 27,843 synthesized, 38,095 placed | met |
-| ECO 3 change (frozen table and goals of its sign-off) | no 1.2 cell moved; at most 27 cells added, 2 removed, 7 resized, 60 nets rerouted | | 24 cells added, 0 moved, 2 removed, 0 resized, 47 nets rerouted | met |
-| read and write throughput | 1 quad a cycle | | 1.000 | met (testbench) |
-| read-modify-write throughput | 1 quad every 2 cycles | | 2.000 | met (testbench) |
-| read latency | at most 11 cycles | | 9 | met (testbench) |
-| tile traffic | 1 pixel a cycle with shading | | 1.000 | met (testbench) |
-| coverage | 90% of lines and branches | 99.7%, 98.9% | 99.9%, 99.5% | met |
+| target | limit | `pls_part` 1.0 to 1.3 | `pls_part` 1.4 | `pls_top` 1.3 | `pls_top` 1.4 | status |
+|---|---|---|---|---|---|---|
+| core clock, setup | 0.943 ns at SS, 28 ps uncertainty, 5% OCV | +49.3 ps | +49.2 ps | +23.1 ps (`axil_rst_n` to the register link's readies and valids; `clk` paths +40.1 ps) | +23.1 ps (the same path) | met |
+| hold | 8 ps uncertainty, SS and FF, every mode | +12.8 ps | +12.8 ps | +12.3 ps | +12.3 ps | met |
+| flat timing across both levels | setup and hold, `func`, `shift` and `capture`, SS and FF, at least +20 ps and +5 ps | | | setup +22.68 ps (`axil_rst_n` to the register link; `clk` +33.41 ps), hold +10.51 ps | setup +22.68 ps (the same paths), hold +10.81 ps | met |
+| `rst_n` to the L2 valids | 145 ps inside the top (`rst_n` within 300 ps of `clk`, L2 budget 470 ps) | | | 119.7 ps at SS, +25.3 ps | unchanged | met |
+| `rst_n` to `sh_req_ready` and `sh_rsp_valid` | 285 ps inside the top (shader budget 330 ps) | | | 138.4 ps at SS, +146.6 ps | unchanged | met |
+| `axil_rst_n` to the register link's readies and valids | 93 ps inside the top (one core period, the link's 850 ps) | | | 70.3 ps at SS, +22.7 ps | unchanged | met |
+| clock balance across the levels | each partition's mean within 30 ps of the top's, SS and FF | | | +9.1 ps worst (`u_part0` at SS) | +9.1 ps | met |
+| clock slew at the registers | 60 ps at TT | 31.9 ps | 31.9 ps | 27.0 ps | 27.0 ps | met |
+| AXI4-Lite clock `clk_lite` | 530 MHz, divided from the core clock | | | flat setup +215.55 ps (SS), hold +17.77 ps (FF) | flat setup +215.18 ps, hold +17.77 ps | met |
+| forwarded clock `axil_clk` | the register interface's budgets at its pin | | | flat setup +657.82 ps (SS), hold +19.68 ps (FF) | unchanged | met |
+| scan shift | 100 MHz, full scan, clock gating | 2 chains, every flop | 2 chains, every flop but the 24 spare flops | 12 chains, every flop (chain 10 at 2,218) | 12 chains, every flop but the 42 spare flops | met (shift simulation of every chain) |
+| port budgets | shader 330 ps, L2 470 ps, AXI4-Lite 850 ps | derived budgets | derived budgets | as limited | as limited | met |
+| partition utilization | 54% at the floorplan | 53.4% | 53.4% (floorplan of 1.0) | | | met |
+| channels between partitions | at most 12 um | | | 2.16 um | 2.16 um | met |
+| layers | partition M1-M6, top to M7, M8-M9 power | M6 | M6 | M7, grid to M9 | M7, grid to M9 | met |
+| static IR drop (estimate) | 1% partition, 2% top | 0.59% | 0.59% | 1.16% | 1.16% | met |
+| SLVT share | at most 28% of cells | 2.9% of 11,808 routed cells | 2.9% of 11,988 | 8.5% of 38,095 routed cells | 8.4% of 38,410 | met |
+| hold buffers at the top | fewer than 3,000, each traced | | | 2,531, in 24 classes | 2,531, the same | met |
+| cells | ceilings 44,000 and 36,000 | 10,054 synthesized | 10,054 synthesized; 11,988 routed with spares, 11,808 without | 27,843 synthesized, 38,095 placed | 27,843 synthesized; 38,410 routed with spares, 38,095 without | met |
+| spare cells (specification, "ECO 4: spare cells") | every flop within 25 um (partition) or 40 um (top) of a complete group | none | 180 in 12 groups, worst flop 23.65 um | none | 315 in 21 groups, worst flop 37.91 um | met (spare check) |
+| ECO 3 change (frozen table and goals of its sign-off) | no 1.2 cell moved; at most 27 cells added, 2 removed, 7 resized, 60 nets rerouted | | | 24 cells added, 0 moved, 2 removed, 0 resized, 47 nets rerouted | | met |
+| ECO 4 change (frozen tables and goals of both sign-offs) | no 1.3 cell moved, removed or resized; at most 180 and 315 cells added, 84 and 102 nets rerouted | | 168 cells added as sign-off counts them (the 12 open tie-high cells aside), 33 nets rerouted | | 294 added, 88 rerouted | met |
+| read and write throughput | 1 quad a cycle | | | 1.000 | 1.000 | met (testbench) |
+| read-modify-write throughput | 1 quad every 2 cycles | | | 2.000 | 2.000 | met (testbench) |
+| read latency | at most 11 cycles | | | 9 | 9 | met (testbench) |
+| tile traffic | 1 pixel a cycle with shading | | | 1.000 | 1.000 | met (testbench) |
+| coverage | 90% of lines and branches | 99.7%, 98.9% | 99.7%, 98.9% | 99.9%, 99.5% | 99.9%, 99.5% | met |
+
+The spares leak 0.28% of the partition's standard-cell leakage and 0.07% of the top's
+(`make eco4-spare-leakage`, from each 1.4 run's power at TT).
 
 ## Closed and open
 
@@ -86,9 +95,12 @@ hold buffer at the top (run record *Hold buffers, clock balance and margins*); E
 and ECO 3, each with its review (*BICHIR-PLS design review*, sections "ECO 1" to "ECO 3"),
 patches, netlist change proved equal to the patched RTL and to its synthesis, layout stage and
 own sign-off configuration with a frozen table (run records *ECO 1 on release 1.0*, *ECO 2 on
-release 1.1* and *ECO 3 on release 1.2*); the reset entry of all three links and STATUS after
+release 1.1* and *ECO 3 on release 1.2*); ECO 4, the spare groups of both levels, with its
+plan, review, layout stage, spare check and the sign-off of both 1.4 levels with their frozen
+tables (record *ECO 4 on release 1.3*); the reset entry of all three links and STATUS after
 a register reset (release 1.3, runs `test=reset_entry` and `test=reset_ports`); the hand-off
-views of both levels and of the 1.1, 1.2 and 1.3 tops, whose LEF and pin order equal 1.0's;
+views of both levels and of the 1.1 to 1.4 tops and the 1.4 partition, whose LEF and pin
+order equal 1.0's, with the spare lists of 1.4;
 the shader-port pin order for the core team, held to the built one by sign-off.
 `signoff/pending` is empty.
 
@@ -128,9 +140,29 @@ Open, or left as it is:
   verification*, section "Coverage and mutants").
 - Test patterns for the scan chains are not part of the project; chain 10 of releases 1.1 to
   1.3 is eight flops longer than in 1.0.
-- `make signoff-releases` (the whole sign-off of the 1.0, 1.1 and 1.2 tops) was not run for
-  release 1.3; `make release` ran the release bars of all five configurations on the build of
-  the repeated whole run.
+- `make signoff-releases` (the whole sign-off of the 1.0 to 1.3 tops) was not run for
+  releases 1.3 and 1.4; `make release` ran their release bars on the build of the whole run.
+- No metal-only change has been made on 1.4, so reaching a spare in the router's incremental
+  mode with M2 to M4 alone is planned, not tried. The cost of a spare at the full reach (17 to
+  32 ps in the partition and 27 to 52 ps at the top for one wire to an x1 spare, at SS) is an
+  estimate from the kit's wire values and Liberty slopes, and exceeds the 20 ps of setup
+  margin, so such a fix takes a stronger spare or a nearer group (review row E61).
+- The spare flops hold an unknown value in every simulation and drive nothing: no run
+  observes them. They are outside the scan chains, so a fix that uses one leaves it
+  unscanned unless the fix also stitches it.
+- One group of the top (`g08`) serves a single flop at the east end of the band, which no
+  other group reaches within 40 um.
+- Sign-off counts a cell as added only where a signal pin is connected, so its figures leave
+  out the open tie-high cell of each group (168 of 180 and 294 of 315); the spare check counts
+  all of them.
+- Left as they are from the review of ECO 4 (*BICHIR-PLS design review*, section "ECO 4"):
+  the pin channels' keep-outs end at their macros' ends, where two groups stand (E70); the
+  store queue's flops between the staging macros are in reach of their group only through a
+  0.96 um gap, since the reach is measured in a straight Manhattan line (E72); a top net with
+  loads in several partitions can be split only where it branches (E74); and the kit has no
+  antenna rule, so fix wires into spare inputs are not checked for charge (E77). Two groups
+  in the partition and four at the top reach no flop that another misses, and are kept as
+  reserve (E66).
 
 ## Releases
 
@@ -140,6 +172,7 @@ Open, or left as it is:
 | 1.1 | `part-route-3`, `eco-1` | one whole `make signoff` from a clean checkout of `e2d1c7c`, SIGNOFF PASS for `pls_part`, the 1.0 `pls_top` and the 1.1 `pls_top`, 37 min 6 s | `make release` at `5106df1`, SIGNOFF PASS for `pls_part`, the 1.0 `pls_top` and the 1.1 `pls_top`, 27 min 34 s |
 | 1.2 | `part-route-3`, `eco-2` | one whole `make signoff` from a clean checkout of `44c43db`, SIGNOFF PASS for `pls_part` and the 1.2 `pls_top`, 34 min 10 s; `make signoff-releases` on that build, SIGNOFF PASS for the 1.0 and 1.1 tops, 21 min 34 s | `make release` at `0147882`, SIGNOFF PASS for `pls_part` and the 1.0, 1.1 and 1.2 `pls_top`, 35 min 5 s |
 | 1.3 | `part-route-3`, `eco-3` | one whole `make signoff` from a clean checkout of `0b8ba6f`, SIGNOFF PASS for `pls_part` and the 1.3 `pls_top`, 63 min 20 s | `make release` at `8059409`, on the build of its repeated whole run, SIGNOFF PASS for `pls_part` and the 1.0, 1.1, 1.2 and 1.3 `pls_top`, 57 min 30 s |
+| 1.4 | `part-eco-4`, `eco-4` | one whole `make signoff` from a clean checkout of `b7a2c6c`, SIGNOFF PASS for the 1.4 `pls_part` and `pls_top` and the 1.0 `pls_part`, 73 min 10 s | `make release` not yet run for 1.4 |
 
 Release 1.0 (record *Whole sign-off run from a clean checkout, and release 1.0*) is the
 layouts of both levels built from commit `83b3dbf`; the commit `b2436b3` that passed its
@@ -170,36 +203,47 @@ repeated; `make release` on that build passed the release bars of `pls_part` and
 1.0, 1.1, 1.2 and 1.3 tops, with the lock and the recorded figures compared for all five.
 The commits after `8059409` change documents and run records alone.
 
+Release 1.4 (record *ECO 4 on release 1.3*) is the partition of ECO 4 and the top of ECO 4,
+each built by the spare stage `flow/eco4_spares.tcl` on the routed 1.3 layout of its level,
+the top with the 1.4 partition. It keeps the 1.3 netlist, placement and clock tree of both
+levels, the spare cells aside, and the 1.0 ports, pins, pin order, outline and LEF of both.
+The whole run of `b7a2c6c` rebuilt the 1.0 to 1.3 databases equal to their releases' digests,
+the 1.3 digests now among them.
+
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the source checks of the
-sign-off command on the current sources of both levels, the partition and the 1.3 top (lock,
-design, bench, mutants and coverage), the converter, partition and tile-engine unit tests, all
-15 bench runs of 1.3, its four-state runs and the mutants of ECO 3's changed lines, the smoke
-bench of releases 1.1 to 1.3, the listed misses of `test=reset_entry` on 1.0 and 1.1 and of
-`test=reset_ports` on 1.0 to 1.2, synthesis of both levels, the partition through placement
-(with its constraint and supply checks and its equivalence to the RTL) and on to its routed
-views and scan shift simulation, early sign-off of both levels, the floorplan checks and the
-check of the shader-port pin order, with its fault case. The source checks of releases 1.0,
-1.1 and 1.2, their four-state runs and the mutants of ECO 1's and ECO 2's changed lines moved
-to `make signoff` with ECO 3.
+sign-off command on the current sources of both levels, the partition and the 1.3 top, whose
+sources release 1.4 keeps (lock, design, bench, mutants and coverage), the converter,
+partition and tile-engine unit tests, all 15 bench runs of 1.3, its four-state runs and the
+mutants of ECO 3's changed lines, the smoke bench of releases 1.1 to 1.3, the listed misses of
+`test=reset_entry` on 1.0 and 1.1 and of `test=reset_ports` on 1.0 to 1.2, synthesis of both
+levels, the partition through placement (with its constraint and supply checks and its
+equivalence to the RTL) and on to its routed views, its spare stage of ECO 4 with the spare
+check and its fault cases, and its scan shift simulation, early sign-off of both levels, the
+floorplan checks and the check of the shader-port pin order, with its fault case. The source
+checks of releases 1.0, 1.1 and 1.2, their four-state runs and the mutants of ECO 1's and
+ECO 2's changed lines run in `make signoff`, as do the top's spare stage and check.
 
 `make signoff` rebuilds both levels of release 1.0 from a clean `build/` to GDS, applies ECO 1
-to the routed 1.0 top, ECO 2 to the routed 1.1 top and ECO 3 to the routed 1.2 top, and checks
-the 1.0, 1.1 and 1.2 databases against the digests of their releases
-(`runs/release_digests.txt`). It then runs the source checks of releases 1.0 to 1.2, the
-project's own checks on every release (four-state runs, scan shift simulations, flat timing
-with its clock balance table, the hold-buffer classes, the pin order, the mutants of the
-changed lines, the smoke benches, the listed misses, and the fault case of each), the whole
-sign-off of `pls_part` and of the 1.3 top with `--record`, and collects the hand-off views in
-`build/handoff` (both levels of 1.0, and `pls_top_eco1` to `pls_top_eco3` for the 1.1, 1.2 and
-1.3 tops, each with its LEF and pin order checked equal to 1.0's). The views are GDS, LEF,
-Liberty at SS, TT and FF, netlists, SPEF and the constraints of each mode, and the shader-port
-pin order. `make eco3-reset-paths` tables the paths from both reset pins to the ports that
-they gate. `make signoff-releases` runs the whole sign-off of the 1.0, 1.1 and 1.2 tops on
-that build, and `make release` the release bars of all five configurations. `make model` runs
-the protocol models, outside CI, with `rumur`. `DEVELOPERS.md` gives the build folder, the
-commands and their times.
+to the routed 1.0 top, ECO 2 to the routed 1.1 top, ECO 3 to the routed 1.2 top and ECO 4 to
+the routed 1.0 partition and 1.3 top, and checks the 1.0 to 1.3 databases against the digests
+of their releases (`runs/release_digests.txt`). It then runs the source checks of releases
+1.0 to 1.2, the project's own checks on every release (four-state runs, scan shift
+simulations, flat timing with its clock balance table, the hold-buffer classes, the pin
+order, the mutants of the changed lines, the smoke benches, the listed misses, the spare check
+of both 1.4 levels, and the fault case of each), the whole sign-off of both 1.4 levels and of
+the 1.0 partition, which the release bars of the 1.0 to 1.3 tops take as their level, with
+`--record`, and collects the hand-off views in `build/handoff` (both levels of 1.0,
+`pls_top_eco1` to `pls_top_eco3` for the 1.1, 1.2 and 1.3 tops, and `pls_part_eco4` and
+`pls_top_eco4` for release 1.4 with their spare lists, each LEF and pin order checked equal
+to 1.0's). The views are GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and the
+constraints of each mode, and the shader-port pin order. `make eco3-reset-paths` tables the
+paths from both reset pins to the ports that they gate, and `make eco4-spare-leakage` gives
+the spares' share of each 1.4 level's leakage. `make signoff-releases` runs the whole
+sign-off of the 1.0 to 1.3 tops on that build, and `make release` the release bars of all
+seven configurations. `make model` runs the protocol models, outside CI, with `rumur`.
+`DEVELOPERS.md` gives the build folder, the commands and their times.
 
 The project needs the tools named in `tools/README.rst` (synthesis, place and route,
 four-state simulation and equivalence), Verilator, OpenROAD and KLayout, the ASAP7 platform
