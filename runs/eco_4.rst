@@ -19,7 +19,21 @@ their releases, ran the source checks of releases 1.0 to 1.2, every check of the
 every release with the spare check and ``make eco4-checks`` on 1.4, the whole sign-off of
 ``pls_part`` (1.0), ``pls_part_eco4`` and ``pls_top_eco4`` with ``--record``, and the
 hand-off views, and ended with exit status 0 after 73 min 10 s on 8 threads. ``--record``
-left ``runs/signoff.csv`` unchanged, so every recorded figure repeated. The sign-off figures and
+left ``runs/signoff.csv`` unchanged, so every recorded figure repeated. ``make release`` on the
+same build then passed the release bars of all seven configurations in 71 min 11 s:
+
+::
+
+   SIGNOFF PASS pls_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pls_top: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS pls_top_eco1: 32 passed; not applicable: antenna, faults
+   SIGNOFF PASS pls_top_eco2: 32 passed; not applicable: antenna, faults
+   SIGNOFF PASS pls_top_eco3: 32 passed; not applicable: antenna, faults
+   SIGNOFF PASS pls_part_eco4: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS pls_top_eco4: 32 passed; not applicable: antenna, faults
+
+CI from a fresh clone with an empty ``HOME`` (``.ci/run``, 32 steps, the partition's spare
+stage and check among them) passed in 14 min 24 s, beside the first part of that whole run. The sign-off figures and
 the own checks were first taken on a build of the same stage in the working folder, whose
 1.4 ``final.def`` files have the digests of the clean run's (section "Digests").
 

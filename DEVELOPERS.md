@@ -25,7 +25,7 @@ a file's date does (`scripts/stamp.sh`), so a kept `build/` is reused safely.
 | `make release-digests` | the 1.0 layouts of both levels and the 1.1, 1.2 and 1.3 tops against the digests of their releases in `runs/release_digests.txt` | seconds |
 | `make signoff` | everything from a clean `build/`: both 1.0 layouts, the 1.1, 1.2 and 1.3 tops on them, both 1.4 levels, the digests, the source checks of releases 1.0 to 1.2, the project's own checks of every release, sign-off of both 1.4 levels and of the 1.0 partition, the hand-off views | 73 minutes (run record *ECO 4 on release 1.3*) |
 | `make signoff-releases` | the whole sign-off of the 1.0 to 1.3 tops on the layouts of `make signoff` | not run for releases 1.3 and 1.4; the 1.0 and 1.1 tops took 22 minutes in the run of ECO 2, a top about 13 minutes on this machine |
-| `make release` | the release bars of `pls_part` and of the 1.0, 1.1, 1.2 and 1.3 tops, and of both 1.4 levels, on the layouts of `make signoff` | not yet run for release 1.4 (seven configurations); 57 minutes for the five of release 1.3 |
+| `make release` | the release bars of `pls_part` and of the 1.0, 1.1, 1.2 and 1.3 tops, and of both 1.4 levels, on the layouts of `make signoff` | 71 minutes (release 1.4, seven configurations) |
 
 ECO 1 (release 1.1) has its own targets, all on the routed 1.0 top:
 

@@ -172,7 +172,7 @@ Open, or left as it is:
 | 1.1 | `part-route-3`, `eco-1` | one whole `make signoff` from a clean checkout of `e2d1c7c`, SIGNOFF PASS for `pls_part`, the 1.0 `pls_top` and the 1.1 `pls_top`, 37 min 6 s | `make release` at `5106df1`, SIGNOFF PASS for `pls_part`, the 1.0 `pls_top` and the 1.1 `pls_top`, 27 min 34 s |
 | 1.2 | `part-route-3`, `eco-2` | one whole `make signoff` from a clean checkout of `44c43db`, SIGNOFF PASS for `pls_part` and the 1.2 `pls_top`, 34 min 10 s; `make signoff-releases` on that build, SIGNOFF PASS for the 1.0 and 1.1 tops, 21 min 34 s | `make release` at `0147882`, SIGNOFF PASS for `pls_part` and the 1.0, 1.1 and 1.2 `pls_top`, 35 min 5 s |
 | 1.3 | `part-route-3`, `eco-3` | one whole `make signoff` from a clean checkout of `0b8ba6f`, SIGNOFF PASS for `pls_part` and the 1.3 `pls_top`, 63 min 20 s | `make release` at `8059409`, on the build of its repeated whole run, SIGNOFF PASS for `pls_part` and the 1.0, 1.1, 1.2 and 1.3 `pls_top`, 57 min 30 s |
-| 1.4 | `part-eco-4`, `eco-4` | one whole `make signoff` from a clean checkout of `b7a2c6c`, SIGNOFF PASS for the 1.4 `pls_part` and `pls_top` and the 1.0 `pls_part`, 73 min 10 s | `make release` not yet run for 1.4 |
+| 1.4 | `part-eco-4`, `eco-4` | one whole `make signoff` from a clean checkout of `b7a2c6c`, SIGNOFF PASS for the 1.4 `pls_part` and `pls_top` and the 1.0 `pls_part`, 73 min 10 s | `make release` at `b7a2c6c`, on the build of its whole run, SIGNOFF PASS for the 1.0 and 1.4 `pls_part` and the 1.0 to 1.4 `pls_top`, 71 min 11 s |
 
 Release 1.0 (record *Whole sign-off run from a clean checkout, and release 1.0*) is the
 layouts of both levels built from commit `83b3dbf`; the commit `b2436b3` that passed its
@@ -208,7 +208,11 @@ each built by the spare stage `flow/eco4_spares.tcl` on the routed 1.3 layout of
 the top with the 1.4 partition. It keeps the 1.3 netlist, placement and clock tree of both
 levels, the spare cells aside, and the 1.0 ports, pins, pin order, outline and LEF of both.
 The whole run of `b7a2c6c` rebuilt the 1.0 to 1.3 databases equal to their releases' digests,
-the 1.3 digests now among them.
+the 1.3 digests now among them, and left `runs/signoff.csv` unchanged; `make release` on that
+build passed the release bars of all seven configurations, with the lock and the recorded
+figures compared for each. The commits after `b7a2c6c` change documents, run records,
+pictures and the output of `make eco4-spare-leakage`, which also gives the standard cells'
+share, alone.
 
 ## Building and testing
 
