@@ -1008,3 +1008,177 @@ Cells, nets and goals
   the spare flops named outside the chains, flat timing of the 1.4 top with the 1.4 partition
   (at least +20 ps setup and +5 ps hold), the clock balance, the hold-buffer trace, the reset
   paths, the pin order, and the LEF of both levels equal to 1.0's.
+
+ECO 5: power recovery
+---------------------
+
+Release 1.4 meets every target, and most of its paths hold far more slack than the margins
+need. Each shader core of the GPU holds one engine, so each milliwatt counts ten times. ECO 5
+recovers power at both levels on the routed databases of 1.4 and is released as 1.5: the same
+function, ports, pins, pin order, outline, placement of every kept cell, spare groups and ID,
+and every target and margin of 1.4. No RTL, model, test, constraint, port, pin, clock or mode
+changes.
+
+Power of release 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's power check runs each level's workload on its final netlist with the extracted
+wires at TT. The partition's activity is that of its own bench's rate run: a buffer fill,
+back-to-back writes and reads of whole quads at full rate in both widths, latency probes and
+read-modify-writes on one pixel, 4.81 us in all, which is the sustained shader traffic that one
+partition sees. The top's activity is that of ``test=workload``, 9.49 us: back-to-back writes,
+reads of eight formats, read-modify-writes, a store and a load of a whole tile at full rate on
+the other buffer, then mixed traffic; it is the run from which the throughput figures come.
+The simulation has no cell delays, so glitches are left out, and the macros' power is what
+their Liberty and the limits' ``macro_mw`` state. At the top each partition copy counts with
+its own run's power, so the top's ``power_mw`` holds four partitions and the top's own cells.
+
+The standard cells' power of a level is ``power_mw`` less ``macro_power_mw`` of its sign-off
+run; at the top the partitions are macros, so the figure is the top's own cells. From the 1.4
+runs, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``power_mw``
+     - macros
+     - standard cells
+     - clock
+     - sequential
+     - combinational
+     - internal
+     - switching
+     - leakage
+   * - ``pls_part`` (``part-eco-4``)
+     - 27.594
+     - 23.987
+     - 3.607
+     - 0.626
+     - 1.492
+     - 1.489
+     - 13.703
+     - 1.368
+     - 0.523
+   * - ``pls_top`` (``eco-4``, own cells)
+     - 48.845
+     - 31.451
+     - 17.394
+     - 3.423
+     - 6.617
+     - 7.354
+     - 31.957
+     - 8.323
+     - 0.565
+
+Internal, switching and leakage include the macros. The standard cells leak 7 uW in the
+partition and 49 uW at the top at TT, so leakage is not where the power is: the flops' clock
+pins, the clock tree, the hold buffers and the repair buffers are. By the power of each
+instance at TT, the partition's flops take 1.36 mW (38% of its standard cells), its clock
+buffers 0.59 mW (16%) and its 1,367 hold buffers 0.43 mW (12%: 717 ``BUFx4`` and 650
+``BUFx2``). The top's flops take 6.6 mW (38%), its clock buffers 3.3 mW (19%, of which 2.1 mW
+in 744 leaf buffers that drive registers alone), the buffers of timing and slew repair 3.6 mW
+(21%, 5,696 cells, 2,787 of them ``BUFx2``) and its 2,531 hold buffers 0.43 mW (2%).
+
+Levers
+~~~~~~
+
+The saving of a change is estimated from the instance's 1.4 power and the Liberty tables at TT:
+its internal energy and the input capacitance that its driver sees.
+
+- Hold chains that the trace of the release finds unneeded at SS and FF in every mode (the
+  path keeps at least the 10 ps margin of repair without the chain's delay) come out: 226
+  buffers in 192 chains of the partition, 312 in 246 of the top. Estimate 0.03 mW in the
+  partition (0.8%) and 0.05 mW at the top (0.3%). Cost: the hold of those paths falls by the
+  chain's delay and stays above the margin. A chain that branches, or that drives a port,
+  stays.
+- The kit's delay cells for buffers. ``HB1xp67`` to ``HB4xp67`` are buffers of a third to a
+  sixth of the internal energy of ``BUFx2`` and ``BUFx4`` (0.06 to 0.08 pJ against 0.19 and
+  0.38 at TT), and as slow or slower: ``HB2xp67`` takes about the delay of ``BUFx4`` on one
+  fewer site. A hold buffer takes the slowest one that fits in its own sites, so its hold only
+  grows; any other buffer takes ``HB1xp67``, the fastest. Estimate 0.25 mW in the partition
+  (7%), 0.08 mW on the top's hold buffers and 0.2 to 0.3 mW on its repair buffers (1.5%), where
+  the setup slack allows. The flow bars the kit's weak cells for its own repair; the delay
+  cells are freed here, as the top's hold repair has freed them since release 1.0, and routed
+  clean there.
+- One drive strength down on cells whose every path keeps the margins, within the slew,
+  capacitance and fanout limits: estimate 0.04 mW in the partition (1%) and 0.1 mW at the top
+  (0.6%), mostly two-drive inverters and gates and the few larger flops.
+- One threshold slower (SLVT to LVT, LVT to RVT; RVT is the slowest that the flow reads): the
+  internal energy falls 4% from LVT to RVT and 15% from SLVT to LVT, and the input capacitance
+  3%. Estimate 0.01 mW in the partition and 0.05 mW at the top. The threshold flavours share
+  footprints and pins, so such a cell needs no new wire.
+- The clock tree's buffer sizes. The partition's tree is kept: the levers above reach the target
+  there, and its clock latency is what the top's tree and the partition's timing views were
+  balanced on. At the top the levers above reach about 0.5 mW (3%), short of the target, so the
+  top's leaf buffers, which drive registers alone, may go one size down and one threshold
+  slower where the slew at their registers' clock pins stays within 50 ps at SS (the limit is
+  60 ps at TT; 27.0 ps in 1.4): estimate 0.3 to 0.4 mW (2%). Cost: a leaf's registers are
+  clocked 2 to 10 ps later at SS, which moves setup and hold of every path that they launch or
+  capture, and the top's mean latency against the partitions' (+9.1 ps of the 30 allowed in
+  1.4). Every leaf change is judged on its registers' paths, and the balance is checked again.
+  Trunk buffers, clock gates, the partitions' delay cells and the macros' clock buffers stay.
+
+Target: the standard cells' power at TT with the same workloads at least 5% lower than 1.4's at
+each level, that is at most 3.427 mW in the partition and 16.524 mW at the top. The estimates
+reach 7 to 9% in the partition and 5 to 6% at the top, where the leaves are needed.
+
+The workload and its window are those of 1.4, and the netlists compute the same function
+without cell delays, so each net toggles as often in 1.5 as in 1.4 and a saving is capacitance
+and energy, not a different workload. The ten shader cores' figure is ten times each level's.
+
+How a change is judged
+~~~~~~~~~~~~~~~~~~~~~~
+
+One stage on each level's routed database, with the release's extracted wires, every mode
+(``func``, ``shift``, ``capture``) at SS and FF in one session:
+
+- Margins on every path through a changed cell, over every mode and corner: setup at least
+  30 ps, hold at least 12 ps, or what the path had in 1.4 if that was less. 30 ps covers the
+  flat timing target of +20 ps with the difference between the levels and the sign-off's
+  extraction; 12 ps covers the +5 ps of flat hold with the 4 to 6 ps that a partition's hold
+  loses in flat timing. The paths of the cell's driver count too, since a smaller input changes
+  its load.
+- Changes go in batches of one kind at a time, leaves first at the top, then delay cells,
+  sizes and thresholds, each kind twice or more, and come back one by one where a path falls
+  under its margin or a pin breaks a slew or capacitance limit; a cell that came back tries its
+  next candidate in a later batch. A leaf may go down two sizes in two batches.
+- After routing, the wires are extracted again, and a change on a path (or on a net that the
+  path crosses, or at the clock leaf of a register at its ends) that falls more than 5 ps of
+  setup or 2 ps of hold under the margins goes back, and its nets route again, in at most three
+  rounds.
+- The partition's port paths change too: they are judged against the budgets of its
+  constraints, whose inputs switch at the clock edge. At the top an input of a partition
+  arrives a clock-to-output and a wire after the edge, and the partition's registers are
+  clocked within the balance of the top's (+9.1 ps), so the partition's hold at its inputs is
+  the stricter of the two. The top is then judged on the new partition views.
+
+What stays
+~~~~~~~~~~
+
+- No 1.4 cell moves. A smaller, delay or other-threshold cell keeps its origin and orientation
+  and fits in the sites that it held; the freed sites take fill.
+- Spare groups, their tie cells and every ``dont_touch`` cell, clock gates, macros, the clock
+  tree of the partition and the top's trunk: untouched.
+- Cells come out only as traced hold buffers. No cell is added.
+- Only the nets of a resized, delay or removed cell are routed again, in the router's
+  incremental mode; a threshold swap keeps its wires.
+
+Goals
+~~~~~
+
+- ``cells_moved`` 0 and ``cells_added`` 0 at both levels.
+- ``cells_removed``: the unneeded hold buffers, 226 in the partition and 312 at the top.
+- ``cells_resized``: every cell with another master, counted by the stage's report; the goal
+  is the stage's count.
+- ``nets_rerouted``: the nets of resized and removed cells, with the neighbours that detailed
+  routing moves, about 2,000 in the partition and 4,500 at the top.
+- The standard cells' power: ``power_mw`` less ``macro_power_mw`` at most 3.427 mW in the
+  partition and 16.524 mW at the top.
+- Sign-off of each 1.5 level with the 1.4 limits and a ``[frozen]`` table from the 1.4
+  ``final.def``: ports, pins, outline, logic (sizes and removed buffers are accepted), clock
+  tree, at the top also the pin order. Own checks on the 1.5 top with the 1.5 partition: flat
+  timing (+20 ps setup, +5 ps hold in every mode and corner, each clock alone), the reset
+  paths, the clock balance, the hold-buffer trace at both levels with the classes before and
+  after, the scan shift of every chain, the pin order, the spare check with its reach
+  unchanged, the SLVT share, and the LEF of both levels equal to 1.0's.
