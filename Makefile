@@ -10,6 +10,7 @@ include tools/scan_sim_top.mk
 -include flow/eco2.mk
 -include flow/eco3.mk
 -include flow/eco4.mk
+-include flow/eco5.mk
 -include model/model.mk
 
 VERILATOR ?= verilator
