@@ -865,3 +865,179 @@ that hold, each with its figures. The measured figures of the rows are those of 
      - minor
      - The specification starts the metal-only change from ``final.odb``.
      - the spare check of the metal-only change
+
+ECO 5
+-----
+
+The plan of ECO 5 (*BICHIR-PLS specification*, section "ECO 5: power recovery") was read against
+the specification alone by a reader who had no part in it, who also timed the 1.4 layouts and
+a scratch run of the plan's stage in sessions of their own. Fifteen findings came back, four of
+them cases that hold. The measured figures are those of the scratch run, before the fixes in
+the fix column went into the plan and the stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E81
+     - The hold chain removal cuts side loads. ``chain_of`` counts only hold-buffer loads, so a
+       chain whose inner net also feeds logic is taken as a line, and that net is destroyed.
+       In the 1.5 partition (same DEF as the trial), 5 ``AO21`` pins lose their net, for
+       example ``_11363_/A1`` (was ``net480`` of ``hold480``). That is 20 floating inputs in the
+       flat top, so the function changes.
+     - major
+     - A chain is a line only if each inner net has exactly one load. Otherwise it stays as
+       "branches". Once the removal is done, the stage must fail on any input that has no net.
+       Taken: a chain is a line only where every net between its buffers feeds the next buffer
+       alone; four chains of the partition stay for that, and the stage fails if a removal leaves
+       an input on no net.
+     - Sign-off ``equiv`` and ``[frozen]`` logic on the 1.5 partition. Today the stage itself and
+       the flat timing only warn.
+   * - E82
+     - The top was never judged on the new partition views. The trial top read
+       ``pls_part_eco4/abstract``. With the 1.5 views, 107 ends fail setup at func_SS: 76 at
+       ``u_part3`` inputs, 24 at ``u_part2`` and 7 ``scan_out`` ports. The worst is
+       ``scan_out[3]`` at -115.4 ps (1.4: +111.1). Flat SS gives WNS -119.34 ps and TNS -3,545.6
+       (1.4: +22.68). ``u_part3/rq_data[53]`` reaches -52.9 ps with no top cell changed.
+     - major
+     - Judge the partition's port paths on each of the four placed contexts (the worst top arrival
+       and required time per pin), not on the 520 ps budgets. The 1.4 top spends more than its
+       budget. Alternatively, keep port-path cells at their 1.4 delay. Run the top on the 1.5
+       views only. Taken: the top's 1.4 slack at each partition pin, worst over the four copies,
+       bounds each port path of the partition (less 40 ps of setup, 14 ps of hold), and the top
+       stage runs on the 1.5 views.
+     - Flat timing (eco5-flat-timing) catches it. The stage needs a check that the views it
+       read are those of ``ECO5_PART_VIEWS``.
+   * - E83
+     - Delay cells were used as buffers on long nets. 1,222 slew or length repair buffers
+       (``load_slew*``, ``max_length*``) at the top and 62 in the partition became ``HB1xp67``,
+       whose max capacitance is 23 fF against 92 to 369 fF. Four ``BUFx8`` went the same way.
+       The routed top has 33 max-slew violations up to 360.5 ps against 320 (1.4: none), for
+       example at ``rebuffer60503``, ``load_slew57876`` and ``max_length55188``. An HB1 stage
+       takes 105 to 155 ps at SS.
+     - major
+     - Keep repair buffers and any driver of more than about 10 fF off the delay cells. In the
+       routed rounds, also give back the drivers of slew or capacitance violators and of their
+       loads. Taken: slew and length repair buffers and drivers of macro pins stay buffers, and
+       after routing a change whose output breaks a slew or capacitance limit goes back.
+     - ``final_scenes.rpt`` lists the violators, but nothing fails on them. Add a slew and
+       capacitance gate to the stage and sign-off's limits.
+   * - E84
+     - The clock leaves move far more than the plan estimates (2 to 10 ps). At SS the top's
+       registers are clocked +14.5 ps later on mean and up to +30.2 ps; at FF +6.4 and +15.6.
+       ``u_steer`` is +16.0 ps on mean and ``u_merge`` +12.9. The flat balance moves from
+       +9.1..+1.7 to -4.2..-11.5 ps at SS, which costs every top-to-partition setup path.
+       Clock-pin slew reaches 53.1 ps at SS on 203 pins of 18 leaves, against 50 (TT max 36.8).
+     - major
+     - Judge leaves on the 1.5 partition views and on the routed slew. Cap the mean shift against
+       the partitions (for example 5 ps) and do not downsize leaves of registers at the partition
+       links. Partly taken: leaves are judged on the 1.5 views and on the routed slew (a leaf
+       whose registers pass 50 ps at SS goes back). The mean shift is not capped; the balance
+       stays inside its 30 ps and is checked by flat timing.
+     - The clock balance table in flat timing. The 50 ps SS slew aim has no check after
+       routing.
+   * - E85
+     - The hold trace's "unneeded" verdict uses a 10 ps margin, but changes are judged at 12 ps.
+       Six top ends fall to 10.57 to 11.92 ps after chain removal, for example
+       ``u_lite_cross.job_start/D``, which goes from 34.11 to 10.57 at func_FF
+       (``hold67221``, 23.2 ps), and ``u_tile.u_conv.stage_field[3][6]/SI``, which goes from
+       26.26 to 11.17 in all three modes at FF. Flat FF hold is 10.57.
+     - minor
+     - Set ``hold_trace_margin`` to the 12 ps hold margin, and re-time the paths of removed chains
+       under the same undo rule as the other changes. Taken: the removal verdict uses the plan's
+       12 ps margin.
+     - eco5-hold-buffers (classes before and after) and flat timing at FF.
+   * - E86
+     - A cell with slack in func at SS but thin in shift or capture, or in hold at FF. On the
+       trial, no end through a resized or swapped cell falls under 30/12 in any mode at either
+       level. The worst is 35.80 setup and 17.51 hold (capture_FF) in the partition, and 35.26
+       and 16.29 at the top on the 1.4 views. The shift and capture minima come only from the
+       removed chains (E85).
+     - none
+     - none
+     - Stage session over the three modes at SS and FF, and flat timing.
+   * - E87
+     - The reset paths lose their port drivers. ``eco3_ready_port`` and ``eco3_rsp_valid_port``
+       (``BUFx6f``) became ``HB1xp67``, at 130 ps. ``rst_n`` to ``sh_req_ready`` falls from
+       149.1 to 66.3 ps of its 615 ps bound, and to ``sh_rsp_valid`` from 146.6 to 64.8 ps.
+       L2 valids are at 26.0 (was 25.3), and ``axil_rst_n`` paths are unchanged at 22.6.
+     - minor
+     - Keep the ECO 2 and ECO 3 reset gates and port drivers out of every change. Their bounds are
+       figures of the interface. Taken: the gates and port drivers of ECO 1 to ECO 3 (eco1_* to
+       eco3_*) stay.
+     - eco5-reset-paths.
+   * - E88
+     - The partition views are void for balance. The partition's ``pls_part_*.latency`` files of
+       1.4 and 1.5 hold ``-inf``, because the spare flops' CLK is tied low, so any balance taken
+       from the view is void. Only the flat table is valid.
+     - minor
+     - Leave spare flops (CLK on a tie net) out of the mean latency in the abstract stage. Not
+       taken here: the abstract stage is released. Listed as open; flat timing holds the balance.
+     - Nothing today. Add a check that the latency file is a finite number.
+   * - E89
+     - Macro pins are timed on flat constraints. The ``fakeram_256x64`` and
+       ``fakeregfile_128x64`` constraints are a flat 50 ps for slews of 9 to 227 ps, so a slow
+       delay cell at a macro pin is not seen. 3 SRAM pins in the partition and 31 macro or
+       partition pins at the top are now driven by changed cells (4 by HB). The worst SRAM hold
+       is 12.03 ps (``u_bank2`` ``wd_in[48]``). ``addr_in[3]`` goes from 18.79 to 16.48.
+     - minor
+     - Keep drivers of macro pins off the delay cells, and check their slew against the macro's
+       227 ps. Taken: drivers of macro pins stay buffers. No macro-pin slew report was added.
+     - Not covered. Add a macro-pin slew report to the stage.
+   * - E90
+     - Clock gate enables. The partition has 2 downsized ENA drivers and the top has 16
+       (``AND3x4`` to ``AND3x1`` among them). The worst ENA setup is 36.42 ps at func_SS
+       (``u_tile.u_storeq.u_read_gate``), and the gates themselves are kept.
+     - none
+     - none
+     - Stage session and flat timing.
+   * - E91
+     - Cells step down twice. The stage runs each kind twice, so "one step" becomes two: 456
+       ``INVx3`` went to ``INVx1`` and ``AND3x4`` to ``AND3x1`` at the top, and 114
+       ``INVx1_SL`` to ``_R`` and ``XOR2x2_SL`` to ``_R`` on the ECO 1 row step. The estimates
+       assume one step.
+     - minor
+     - Either allow two steps in the plan and redo the estimate, or have ``candidates`` refuse a
+       cell that has already changed that kind. Taken in the plan: each batch of sizes takes one
+       step, and batches repeat.
+     - Counts in ``power_changes.tsv``.
+   * - E92
+     - Activity and power figures. No 1.5 power was measured. The zero-delay workload leaves
+       out the load-side internal power of slow HB edges (up to 360 ps), and the leaf saving
+       rests on the clock-gate duty of a full-rate window. The input capacitance rises for
+       ``BUFx4`` to ``HB3xp67`` and ``HB4xp67`` (0.51 to 0.57 and 0.68 fF; 652 partition cells).
+     - minor
+     - Take each saving from the sign-off power of the 1.5 netlist with the same windows, per
+       class. Give the leaf saving on a second, mixed-traffic window. Taken: the records give the
+       sign-off power of the 1.5 netlists; no second window was run.
+     - Sign-off ``power_mw`` less ``macro_power_mw`` at both levels.
+   * - E93
+     - SLVT share and IR drop. The SLVT share goes from 2.90 to 2.86% in the partition and from
+       8.44 to 5.93% at the top (limit 28%). IR drop was not run. The power only falls, and no
+       cell moves.
+     - none
+     - none
+     - eco5-slvt-share, and sign-off ``ir_drop_pct``.
+   * - E94
+     - Spare groups and tie cells. Neither level's change list holds a ``spare_*``, ``TIE*`` or
+       ``ICG*`` cell (1,914 changes in the partition, 9,103 at the top), and the spare reports
+       are copied from 1.4.
+     - none
+     - none
+     - eco5-spare-check and its fault cases.
+   * - E95
+     - Router and goals. The router reroutes 12,080 nets at the top and 2,726 in the partition,
+       against goals of about 4,500 and 2,000. The global router dropped the detailed wires of 2,563
+       (top) and 122 (partition) kept nets. The whole level is refilled, not only the freed
+       sites. ``cells_resized`` is "the stage's count", so it cannot fail. The ``[frozen]``
+       clock tree must also accept the top's resized leaves.
+     - minor
+     - State the goals from the trial, and fix ``cells_resized`` in advance. Name the leaf resizes
+       as an exception of the frozen clock tree. Taken: the goals state the scratch run's counts,
+       and the top's frozen clock tree excepts the leaves.
+     - Sign-off ``[frozen]`` and ``nets_rerouted``.

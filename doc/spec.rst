@@ -348,6 +348,14 @@ report, a review or a failing test, and is recorded in the run records.
      - neither level of 1.3 holds a spare cell, so any later fix would change the base layers
        of both; the reserve lets the next fix be made in metal only
      - *ECO 4 on release 1.3* (``part-eco-4``, ``eco-4``)
+   * - none (layout only)
+     - ECO 5 for release 1.5: power recovery on the routed 1.4 databases of both levels,
+       traced hold chains out, cells to smaller drives, the kit's delay cells or slower
+       thresholds in their own sites, and the top's clock leaves (section *ECO 5: power
+       recovery*); the function is unchanged
+     - most paths of 1.4 hold far more slack than the margins need, and each milliwatt of the
+       engine counts ten times in the GPU
+     - *ECO 5 on release 1.4* (``part-eco-5``, ``eco-5``)
 
 ECO 1: TILE_PITCH bits 19:4
 ---------------------------
@@ -1060,9 +1068,9 @@ runs, in mW:
      - 13.703
      - 1.368
      - 0.523
-   * - ``pls_top`` (``eco-4``, own cells)
-     - 48.845
-     - 31.451
+   * - ``pls_top`` (``eco-4``)
+     - 159.221
+     - 141.827
      - 17.394
      - 3.423
      - 6.617
@@ -1071,7 +1079,9 @@ runs, in mW:
      - 8.323
      - 0.565
 
-Internal, switching and leakage include the macros. The standard cells leak 7 uW in the
+At the top the macros are the four partition copies and the four register files, and the
+other groups are those of the top's own instances; internal, switching and leakage include the
+register files and SRAMs. The standard cells leak 7 uW in the
 partition and 49 uW at the top at TT, so leakage is not where the power is: the flops' clock
 pins, the clock tree, the hold buffers and the repair buffers are. By the power of each
 instance at TT, the partition's flops take 1.36 mW (38% of its standard cells), its clock
@@ -1086,23 +1096,28 @@ Levers
 The saving of a change is estimated from the instance's 1.4 power and the Liberty tables at TT:
 its internal energy and the input capacitance that its driver sees.
 
-- Hold chains that the trace of the release finds unneeded at SS and FF in every mode (the
-  path keeps at least the 10 ps margin of repair without the chain's delay) come out: 226
-  buffers in 192 chains of the partition, 312 in 246 of the top. Estimate 0.03 mW in the
-  partition (0.8%) and 0.05 mW at the top (0.3%). Cost: the hold of those paths falls by the
-  chain's delay and stays above the margin. A chain that branches, or that drives a port,
-  stays.
+- Hold chains that the trace of the release finds unneeded at SS and FF in every mode come
+  out: the path keeps the 12 ps hold margin of this plan without the chain's delay (the trace's
+  own summary counts at the 10 ps of repair: 226 buffers in 192 chains of the partition, 312
+  in 246 of the top; at 12 ps, 181 in 163 and 253 in 190). Estimate 0.03 mW in the partition
+  (0.8%) and 0.05 mW at the top (0.3%). Cost: the hold of those paths falls by the chain's
+  delay and stays above the margin. A chain stays where it branches, where a net between its
+  buffers feeds another cell, or where it drives a port; the stage fails if a removal leaves
+  any input on no net.
 - The kit's delay cells for buffers. ``HB1xp67`` to ``HB4xp67`` are buffers of a third to a
   sixth of the internal energy of ``BUFx2`` and ``BUFx4`` (0.06 to 0.08 pJ against 0.19 and
   0.38 at TT), and as slow or slower: ``HB2xp67`` takes about the delay of ``BUFx4`` on one
   fewer site. A hold buffer takes the slowest one that fits in its own sites, so its hold only
-  grows; any other buffer takes ``HB1xp67``, the fastest. Estimate 0.25 mW in the partition
-  (7%), 0.08 mW on the top's hold buffers and 0.2 to 0.3 mW on its repair buffers (1.5%), where
-  the setup slack allows. The flow bars the kit's weak cells for its own repair; the delay
-  cells are freed here, as the top's hold repair has freed them since release 1.0, and routed
-  clean there.
-- One drive strength down on cells whose every path keeps the margins, within the slew,
-  capacitance and fanout limits: estimate 0.04 mW in the partition (1%) and 0.1 mW at the top
+  grows; any other buffer takes ``HB1xp67``, the fastest. The buffers of slew and length
+  repair (``load_slew*``, ``max_length*``) drive the loads that needed them and stay buffers,
+  and so does any buffer that drives a macro pin, whose timing rests on the macro's abstract
+  view. Estimate 0.25 mW in the partition (7%), 0.08 mW on the top's hold buffers and 0.2 mW on
+  its timing-repair buffers (1.2%), where the setup slack allows. The flow bars the kit's weak
+  cells for its own repair; the delay cells are freed here, as the top's hold repair has freed
+  them since release 1.0, and routed clean there.
+- One drive strength down in each batch of sizes, on cells whose every path keeps the
+  margins, within the slew, capacitance and fanout limits; batches repeat, so a cell may go
+  down more than one step (``INVx3`` to ``INVx1``): estimate 0.04 mW in the partition (1%) and 0.1 mW at the top
   (0.6%), mostly two-drive inverters and gates and the few larger flops.
 - One threshold slower (SLVT to LVT, LVT to RVT; RVT is the slowest that the flow reads): the
   internal energy falls 4% from LVT to RVT and 15% from SLVT to LVT, and the input capacitance
@@ -1112,18 +1127,23 @@ its internal energy and the input capacitance that its driver sees.
   there, and its clock latency is what the top's tree and the partition's timing views were
   balanced on. At the top the levers above reach about 0.5 mW (3%), short of the target, so the
   top's leaf buffers, which drive registers alone, may go one size down and one threshold
-  slower where the slew at their registers' clock pins stays within 50 ps at SS (the limit is
-  60 ps at TT; 27.0 ps in 1.4): estimate 0.3 to 0.4 mW (2%). Cost: a leaf's registers are
-  clocked 2 to 10 ps later at SS, which moves setup and hold of every path that they launch or
-  capture, and the top's mean latency against the partitions' (+9.1 ps of the 30 allowed in
-  1.4). Every leaf change is judged on its registers' paths, and the balance is checked again.
-  Trunk buffers, clock gates, the partitions' delay cells and the macros' clock buffers stay.
+  slower where the slew at their registers' clock pins stays within 50 ps at SS, also after
+  routing (the limit is 60 ps at TT; 27.0 ps in 1.4), in two batches of sizes and one of
+  thresholds: estimate 0.3 to 0.4 mW (2%). Cost: the top's registers are clocked later, by
+  about 15 ps on the mean at SS and up to 30 ps on the leaves that change most (measured on a
+  scratch run of the stage), which moves setup and hold of every path that they launch or
+  capture, and the top's mean latency against the partitions': the partitions' offsets go
+  from between +1.7 and +9.1 ps to between about -12 and -4 ps at SS, inside the 30 ps of
+  the balance. Every leaf change is judged on its registers' paths with the partition views
+  of 1.5, and the balance is checked again. Trunk buffers, clock gates, the partitions' delay
+  cells and the macros' clock buffers stay.
 
 Target: the standard cells' power at TT with the same workloads at least 5% lower than 1.4's at
 each level, that is at most 3.427 mW in the partition and 16.524 mW at the top. The estimates
 reach 7 to 9% in the partition and 5 to 6% at the top, where the leaves are needed.
 
-The workload and its window are those of 1.4, and the netlists compute the same function
+The figures above are estimates; the records take each saving from the sign-off power of
+the 1.5 netlists. The workload and its window are those of 1.4, and the netlists compute the same function
 without cell delays, so each net toggles as often in 1.5 as in 1.4 and a saving is capacitance
 and energy, not a different workload. The ten shader cores' figure is ten times each level's.
 
@@ -1146,12 +1166,18 @@ One stage on each level's routed database, with the release's extracted wires, e
 - After routing, the wires are extracted again, and a change on a path (or on a net that the
   path crosses, or at the clock leaf of a register at its ends) that falls more than 5 ps of
   setup or 2 ps of hold under the margins goes back, and its nets route again, in at most three
-  rounds.
-- The partition's port paths change too: they are judged against the budgets of its
-  constraints, whose inputs switch at the clock edge. At the top an input of a partition
-  arrives a clock-to-output and a wire after the edge, and the partition's registers are
-  clocked within the balance of the top's (+9.1 ps), so the partition's hold at its inputs is
-  the stricter of the two. The top is then judged on the new partition views.
+  rounds; so does a change whose output then breaks a slew or capacitance limit, and a leaf
+  whose registers' clock slew then passes 50 ps at SS.
+- The partition's port paths may change, but its budgets (520 ps of the 943) are not the top's
+  paths: the 1.4 top spends more than its share on some of them (``scan_out`` has 52 ps of
+  setup at the top, a ``rq_data`` bit 133 ps), and a first stage that judged the port paths
+  on the budgets alone broke the top by 52 ps on ``scan_out`` through the new views. So the
+  top's 1.4 slack at each partition pin, worst over the four copies and every mode (SS for
+  setup, FF for hold), is written first, and each port path of the partition may lose no more
+  than that slack less 40 ps of setup or 14 ps of hold; a change that takes more goes back
+  with the rest of that port's batch. The top is then judged on the partition's 1.5 views.
+- The reset gates and port drivers of ECO 1 to ECO 3 (``eco1_*`` to ``eco3_*``) stay: the
+  reset paths have bounds of their own in the interface.
 
 What stays
 ~~~~~~~~~~
@@ -1168,16 +1194,19 @@ Goals
 ~~~~~
 
 - ``cells_moved`` 0 and ``cells_added`` 0 at both levels.
-- ``cells_removed``: the unneeded hold buffers, 226 in the partition and 312 at the top.
-- ``cells_resized``: every cell with another master, counted by the stage's report; the goal
-  is the stage's count.
-- ``nets_rerouted``: the nets of resized and removed cells, with the neighbours that detailed
-  routing moves, about 2,000 in the partition and 4,500 at the top.
+- ``cells_removed``: the unneeded hold buffers at the 12 ps margin, 181 in the partition and
+  253 at the top.
+- ``cells_resized``: every cell with another master, at most the count of a scratch run of the
+  stage with these settings: 1,660 in the partition and 7,136 at the top.
+- ``nets_rerouted``: the nets of resized, delay and removed cells, with the neighbours that
+  detailed routing moves; the scratch run routed 2,694 nets again in the partition and 10,644
+  at the top, and the goal allows a tenth more.
 - The standard cells' power: ``power_mw`` less ``macro_power_mw`` at most 3.427 mW in the
   partition and 16.524 mW at the top.
 - Sign-off of each 1.5 level with the 1.4 limits and a ``[frozen]`` table from the 1.4
   ``final.def``: ports, pins, outline, logic (sizes and removed buffers are accepted), clock
-  tree, at the top also the pin order. Own checks on the 1.5 top with the 1.5 partition: flat
+  tree, at the top also the pin order; the top's clock leaves are excepted, since the plan
+  resizes them. Own checks on the 1.5 top with the 1.5 partition: flat
   timing (+20 ps setup, +5 ps hold in every mode and corner, each clock alone), the reset
   paths, the clock balance, the hold-buffer trace at both levels with the classes before and
   after, the scan shift of every chain, the pin order, the spare check with its reach
