@@ -103,12 +103,14 @@ early-top: build/pls_top/synth/pls_top.v | abstract-part
 # those of the current sources of both levels (the partition and the 1.3 top, whose sources
 # release 1.4 keeps); the earlier releases keep their listed misses and smoke runs here, and
 # their source checks run in make signoff. The partition's spare stage and its spare check
-# run behind the partition route; the top's run in make signoff.
+# run behind the partition route, and the hold-buffer trace of its 1.4 database behind them;
+# the top's spare stage, both levels' power recovery (ECO 5), whose partition stage needs the
+# 1.4 top, and their checks run in make signoff.
 CI_SIMULATION = function-part eco3-function conv-test part-test tile-test eco3-bench eco3-bench-four-state \
   eco1-top-smoke eco2-top-smoke eco3-top-smoke reset-entry-1.0 reset-entry-1.1 \
   reset-ports-1.0 reset-ports-1.1 reset-ports-1.2
 CI_FLOW = check-design-files synth-part place-part check-placed-part eq-part early-part \
-  final-part part-eco4 eco4-spare-check-part eco4-spare-check-fault scan-sim-part synth-top early-top check-floorplan check-pin-order check-pin-order-fault \
+  final-part part-eco4 eco4-spare-check-part eco4-spare-check-fault hold-buffers-part hold-buffers-part-fault scan-sim-part synth-top early-top check-floorplan check-pin-order check-pin-order-fault \
   eco3-mutants-changed
 CI_LOGS = build/ci
 
@@ -129,11 +131,12 @@ ci-simulation:
 ci-flow:
 	@$(call run_steps,$(CI_FLOW))
 
-# every level from a clean checkout, the 1.0 to 1.3 databases against their releases, the
+# every level from a clean checkout, the 1.0 to 1.4 databases against their releases, the
 # project's own checks of every level and release, the source checks of the earlier releases,
-# the whole sign-off of both 1.4 levels and of the 1.0 partition, which the release bars of
-# the 1.0 to 1.3 tops need as their level, and the hand-off views, outside CI; the runs are
-# recorded in runs/signoff.csv
+# the whole sign-off of both 1.5 levels, of both 1.4 levels and of the 1.0 partition, which the
+# release bars of the 1.0 to 1.3 tops need as their level, and the hand-off views, outside CI;
+# the runs are recorded in runs/signoff.csv. The partition's power recovery (ECO 5) runs here
+# and not in CI, because its port allowances come from the 1.4 top.
 SIGNOFF_DIR = build/signoff
 
 signoff:
@@ -142,9 +145,12 @@ signoff:
 	rm -rf $(ECO2_BUILD) $(ECO2_DIR) $(ECO2_FLAT_DIR) $(ECO2_HANDOFF_DIR) $(RESET_ENTRY_DIR)
 	rm -rf $(ECO3_BUILD) $(ECO3_DIR) $(ECO3_FLAT_DIR) $(ECO3_HANDOFF_DIR) $(RESET_PORTS_DIR)
 	rm -rf $(ECO4_PART_DIR) $(ECO4_DIR) $(ECO4_WORK) $(ECO4_FLAT_DIR) build/e4check
+	rm -rf $(ECO5_PART_DIR) $(ECO5_DIR) $(ECO5_WORK) $(ECO5_FLAT_DIR) build/hold_part_fault
 	$(MAKE) final-part abstract-part final-top
 	$(MAKE) eco1-src synth-eco1 eco1-top eco2-src synth-eco2 eco2-top eco3-src synth-eco3 eco3-top
 	$(MAKE) part-eco4 abstract-part-eco4 eco4-top
+	$(MAKE) hold-buffers-part hold-buffers-part-fault
+	$(MAKE) part-eco5 abstract-part-eco5 eco5-top
 	$(MAKE) release-digests release-digests-fault
 	$(MAKE) function-top eco1-function eco2-function
 	$(MAKE) bench-four-state scan-sim-part scan-sim-top flat-timing hold-buffers check-pin-order
@@ -158,9 +164,13 @@ signoff:
 	$(MAKE) eco3-checks
 	$(MAKE) eco4-spare-check-part eco4-spare-check-top eco4-spare-check-fault
 	$(MAKE) eco4-checks
+	$(MAKE) eco5-checks
 	$(SIGNOFF) run signoff/pls_part.toml --record --out $(SIGNOFF_DIR)/pls_part
 	$(SIGNOFF) run signoff/pls_part_eco4.toml --record --out $(SIGNOFF_DIR)/pls_part_eco4
 	$(SIGNOFF) run signoff/pls_top_eco4.toml --record --out $(SIGNOFF_DIR)/pls_top_eco4
+	$(SIGNOFF) run signoff/pls_part_eco5.toml --record --out $(SIGNOFF_DIR)/pls_part_eco5
+	$(SIGNOFF) run signoff/pls_top_eco5.toml --record --out $(SIGNOFF_DIR)/pls_top_eco5
+	$(MAKE) eco5-power-levers eco5-power-levers-fault eco5-margins
 
 # the whole sign-off of the 1.0 to 1.3 tops, on the layouts that the sign-off target built
 signoff-releases:
@@ -170,7 +180,7 @@ signoff-releases:
 	$(SIGNOFF) run signoff/pls_top_eco3.toml --record --out $(SIGNOFF_DIR)/pls_top_eco3
 
 # the release bars on the layouts that the sign-off target built: the 1.0 partition, the 1.0
-# top, the ECO tops of releases 1.1, 1.2 and 1.3, and both 1.4 levels
+# top, the ECO tops of releases 1.1, 1.2 and 1.3, and both 1.4 and 1.5 levels
 release:
 	$(SIGNOFF) run signoff/pls_part.toml --release --out $(SIGNOFF_DIR)/release_pls_part
 	$(SIGNOFF) run signoff/pls_top.toml --release --out $(SIGNOFF_DIR)/release_pls_top
@@ -179,3 +189,5 @@ release:
 	$(SIGNOFF) run signoff/pls_top_eco3.toml --release --out $(SIGNOFF_DIR)/release_pls_top_eco3
 	$(SIGNOFF) run signoff/pls_part_eco4.toml --release --out $(SIGNOFF_DIR)/release_pls_part_eco4
 	$(SIGNOFF) run signoff/pls_top_eco4.toml --release --out $(SIGNOFF_DIR)/release_pls_top_eco4
+	$(SIGNOFF) run signoff/pls_part_eco5.toml --release --out $(SIGNOFF_DIR)/release_pls_part_eco5
+	$(SIGNOFF) run signoff/pls_top_eco5.toml --release --out $(SIGNOFF_DIR)/release_pls_top_eco5
