@@ -7,6 +7,13 @@
 # a change that the routed wires show short of the margins goes back, and no kept cell moves.
 source flow/eco5_load.tcl
 
+# the sign-off's slew at SS came out up to a fifth above this session's on changed nets, so
+# the slew limit is judged here with a margin
+foreach mode $modes {
+  set_mode $mode
+  set_max_transition $judged_max_slew [current_design]
+}
+
 proc scene_slacks {} {
   set slacks {}
   foreach scene [sta::scenes] {
@@ -130,6 +137,44 @@ foreach inst [$block getInsts] {
 foreach name [level_kept_cells] {
   dict set kept $name 1
 }
+# the drivers of the level's outputs: the sign-off times them with the loads of its own port
+# table, and an output that logic holds constant has no slew in this session
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set kept [[$iterm getInst] getName] 1
+    }
+  }
+}
+
+# the trees of the test controls: constant in every mode of the session, so its limits see no
+# slew on them, while the sign-off judges their slew all the same
+foreach port $kept_trees {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "power: the level has no port $port"
+  }
+  set nets [list [$bterm getNet]]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
+          && ![dict exists $seen [$inst getName]]} {
+        dict set seen [$inst getName] 1
+        dict set kept [$inst getName] 1
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  puts "power: [dict size $seen] cells of the $port tree kept"
+}
 foreach pattern $kept_names {
   foreach inst [$block getInsts] {
     if {[string match $pattern [$inst getName]]} {
@@ -157,7 +202,22 @@ foreach pattern $clock_leaf_cells {
     }
   }
 }
-puts "power: [dict size $kept] cells kept out of every change, [dict size $clock_leaves] clock leaves of them may change"
+# the clock trunk's buffers above the leaves, which may take a slower threshold all together
+set clock_trunk {}
+foreach pattern $clock_trunk_cells {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match $pattern $name] && ![dict exists $clock_leaves $name] && ![$inst isDoNotTouch]
+        && [string match BUF* [[$inst getMaster] getName]]} {
+      set pin [sta::find_pin $name/Y]
+      if {$pin ne "NULL" && [sta::is_clock $pin]} {
+        dict set clock_trunk $name 1
+      }
+    }
+  }
+}
+puts "power: [dict size $kept] cells kept out of every change, [dict size $clock_leaves] clock leaves and\
+  [dict size $clock_trunk] trunk buffers of them may change"
 
 # the level above: each port path may lose only the slack that the level above has on it
 proc port_cone {bterm} {
@@ -506,8 +566,17 @@ proc limit_violators {} {
   set insts {}
   while {[gets $handle line] >= 0} {
     set first [lindex [string trim $line] 0]
-    if {[regexp {^(.+)/[A-Z0-9]+$} $first -> inst] && [string match *VIOLATED* $line]} {
+    if {[regexp {^(.+)/([A-Z0-9]+)$} $first -> inst pin_name] && [string match *VIOLATED* $line]} {
       dict set insts $inst 1
+      # a load pin's slew is its driver's doing
+      set db_inst [$::block findInst $inst]
+      if {$db_inst ne "NULL" && [$db_inst findITerm $pin_name] ne "NULL"
+          && [[$db_inst findITerm $pin_name] isInputSignal] && [[$db_inst findITerm $pin_name] getNet] ne "NULL"} {
+        set driver [driver_iterm [[$db_inst findITerm $pin_name] getNet]]
+        if {$driver ne "NULL"} {
+          dict set insts [[$driver getInst] getName] 1
+        }
+      }
     }
   }
   close $handle
@@ -531,7 +600,48 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the trunk in one batch, kept only if no mode or corner then falls under its margin, or under
+# what it had if that was less
+proc trunk_round {} {
+  global block changes clock_trunk setup_margin hold_margin
+  set start [scene_slacks]
+  set batch {}
+  foreach name [dict keys $clock_trunk] {
+    set inst [$block findInst $name]
+    set to [lindex [candidates $inst vt] 0]
+    if {$to ne ""} {
+      dict set batch $name [list [[$inst getMaster] getName] $to]
+      swap $inst $to
+    }
+  }
+  set ok 1
+  dict for {scene pair} [scene_slacks] {
+    lassign $pair setup hold
+    lassign [dict get $start $scene] setup0 hold0
+    if {$setup < min($setup_margin, $setup0) || $hold < min($hold_margin, $hold0)} {
+      puts [format "power: the trunk batch leaves %s at setup %.2f (%.2f), hold %.2f (%.2f)" \
+        $scene $setup $setup0 $hold $hold0]
+      set ok 0
+    }
+  }
+  if {!$ok} {
+    dict for {name pair} $batch {
+      swap [$block findInst $name] [lindex $pair 0]
+    }
+    puts "power: trunk round: [dict size $batch] buffers given back"
+    return 0
+  }
+  dict for {name pair} $batch {
+    dict set changes $name [list clock_trunk {*}$pair]
+  }
+  puts "power: trunk round: [dict size $batch] buffers one threshold slower"
+  return [dict size $batch]
+}
+
 proc round_of {kind guard} {
+  if {$kind eq "clock_trunk"} {
+    return [trunk_round]
+  }
   global block kept changes start_slacks setup_margin hold_margin violators tried clock_leaves
   set clock_kind [string match clock_* $kind]
   set batch {}

@@ -12,6 +12,9 @@ set hold_trace_margin 12.0
 set setup_margin 30.0
 set hold_margin 12.0
 
+# the slew limit of the kit, 320 ps, less a fifth: changes are judged against this, in ps
+set judged_max_slew 256.0
+
 # on the routed wires, a path with a change may fall this far under the margins before the
 # change goes back, in ps, in at most this many rounds of routing
 set route_allowance_setup 5.0
@@ -26,10 +29,16 @@ set recovery_rounds {delay 0 delay 0 delay 0 delay 0 size 0 size 0 delay 0 vt 0 
 set clock_leaf_cells {}
 set clock_slew_limit 50.0
 
+# clock buffers above the leaves that may all take a slower threshold together, by name
+set clock_trunk_cells {}
+
 # cells never changed, by master and by name: the gates and port drivers of the earlier ECOs
 # hold the reset paths to their own bounds
 set kept_masters {ICG* TIE*}
 set kept_names {eco1_* eco2_* eco3_*}
+
+# ports whose buffer trees stay: the test controls, held constant in every mode here
+set kept_trees {scan_en test_mode}
 
 # the port paths may change, but each may lose only the slack that the top has on it in 1.4,
 # worst over the partition's four copies, less these margins, in ps: the partition's budgets
