@@ -77,6 +77,9 @@ def main():
         else:
             if name not in after:
                 sys.exit(f"power levers: {name} is gone from {arguments.after} without a change")
+            if after[name][0] != cell:
+                sys.exit(f"power levers: {name} is {cell} before and {after[name][0]} after, "
+                         "but the change list does not name it")
             kind = "unchanged cells"
         power_after = after[name][1] if name in after else 0.0
         saved[kind] = saved.get(kind, 0.0) + power - power_after
