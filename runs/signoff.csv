@@ -23,6 +23,19 @@ pls_part_eco4,setup_slack_ns,0.049247
 pls_part_eco4,synth_cells,10054
 pls_part_eco4,timed_endpoints,15498
 pls_part_eco4,wire_length_um,100258
+pls_part_eco5,cell_area_um2,1799.43
+pls_part_eco5,core_area_um2,8297.3
+pls_part_eco5,die_area_um2,9107.25
+pls_part_eco5,excepted_endpoints,0
+pls_part_eco5,exceptions,3
+pls_part_eco5,hold_slack_ns,0.012434
+pls_part_eco5,period_ns,0.943
+pls_part_eco5,power_mw,27.3495
+pls_part_eco5,setup_slack_ns,0.043572
+pls_part_eco5,standard_cell_power_mw,3.36245
+pls_part_eco5,synth_cells,10054
+pls_part_eco5,timed_endpoints,15498
+pls_part_eco5,wire_length_um,100287
 pls_top,bench_rd_cycles_per_quad,1
 pls_top,bench_rd_latency_cycles,9
 pls_top,bench_rd_latency_min_cycles,9
@@ -163,3 +176,32 @@ pls_top_eco4,setup_slack_ns,0.023093
 pls_top_eco4,synth_cells,27843
 pls_top_eco4,timed_endpoints,59695
 pls_top_eco4,wire_length_um,611992
+pls_top_eco5,bench_rd_cycles_per_quad,1
+pls_top_eco5,bench_rd_latency_cycles,9
+pls_top_eco5,bench_rd_latency_min_cycles,9
+pls_top_eco5,bench_rmw_cycles_per_quad,2
+pls_top_eco5,bench_rmw_distinct_cycles_per_quad,2
+pls_top_eco5,bench_rmw_same_pixel_cycles_per_quad,2
+pls_top_eco5,bench_tile_cycles_per_pixel,1
+pls_top_eco5,bench_tile_load_cycles_per_pixel,1
+pls_top_eco5,bench_tile_load_job_cycles_per_pixel,1.015
+pls_top_eco5,bench_tile_shading_cycles_per_quad,1
+pls_top_eco5,bench_tile_store_cycles_per_pixel,1
+pls_top_eco5,bench_tile_store_job_cycles_per_pixel,1.027
+pls_top_eco5,bench_wr16_cycles_per_quad,1
+pls_top_eco5,bench_wr8_cycles_per_quad,1
+pls_top_eco5,bench_wr_cycles_per_quad,1
+pls_top_eco5,cell_area_um2,5905.53
+pls_top_eco5,core_area_um2,95036.4
+pls_top_eco5,die_area_um2,97776
+pls_top_eco5,excepted_endpoints,41
+pls_top_eco5,exceptions,14
+pls_top_eco5,hold_slack_ns,0.009389
+pls_top_eco5,max_delays_ns,1.558
+pls_top_eco5,period_ns,0.943
+pls_top_eco5,power_mw,157.349
+pls_top_eco5,setup_slack_ns,0.022955
+pls_top_eco5,standard_cell_power_mw,16.5021
+pls_top_eco5,synth_cells,27843
+pls_top_eco5,timed_endpoints,59695
+pls_top_eco5,wire_length_um,614125
