@@ -160,7 +160,7 @@ chip's grid adds its own drop up to the M9 pins, which is counted in neither sha
 chip holds the block's cells to 3% in all, the measured drops below leave 1.25% for its own
 grid, an estimate like the drops themselves.
 
-.. list-table:: Power and static drop, all estimates (macro power assumed)
+.. list-table:: Power and static drop of release 1.5, all estimates (macro power assumed)
    :header-rows: 1
 
    * - figure
@@ -168,25 +168,42 @@ grid, an estimate like the drops themselves.
      - limit
      - run
    * - power at the workload, whole block
-     - 159.2 mW
+     - 157.3 mW (1.4: 159.2 mW)
      -
-     - ``top-route-3``
+     - ``eco-5``
    * - of which macros and partitions
-     - 141.8 mW
+     - 140.8 mW
      -
-     - ``top-route-3``
+     - ``eco-5``
+   * - of which the top's standard cells
+     - 16.50 mW (1.4: 17.39 mW)
+     -
+     - ``eco-5``
    * - power at the workload, one partition
-     - 27.6 mW
+     - 27.35 mW (1.4: 27.59 mW)
      -
-     - ``part-route-3``
+     - ``part-eco-5``
+   * - of which its standard cells
+     - 3.36 mW (1.4: 3.61 mW)
+     -
+     - ``part-eco-5``
    * - static drop, top grid
-     - 1.16% (8.1 mV)
+     - 1.15% (8.0 mV)
      - 2%
-     - ``top-route-3``
+     - ``eco-5``
    * - static drop, inside a partition
      - 0.59%
      - 1%
-     - ``part-route-3``
+     - ``part-eco-5``
+
+For the chip's power budget, one engine takes 157.3 mW at the workload of release 1.5, and
+the GPU's ten shader cores 1.573 W. Each partition copy takes 27.35 mW, 24.0 mW of it its
+four SRAMs as assumed; its standard cells take 3.36 mW, of which 0.63 mW is its clock tree and
+1.49 mW its flops. Release 1.5's power recovery (*BICHIR-PLS specification*, section "ECO 5:
+power recovery") kept the partition's clock tree, so its clock latency and the balance that
+the top was closed with stand; the partition's port paths changed only within the slack that
+the top has on them, so a top that reuses the 1.5 partition views sees the same paths
+within those bounds. The workloads have no cell delays, so glitch power is not in the figures.
 
 Sign-off counts each ``fakeram_256x64`` as 3.0 mW and each ``fakeregfile_128x64`` as
 2.0 mW, the values that *BICHIR-PLS specification*, section "Power and layers", assumes. The

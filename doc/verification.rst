@@ -533,6 +533,21 @@ spares, and neither do those runs. The netlist runs account for them by name:
   unconstrained endpoints, each by name and only on its own group's tie net, and a spare
   clock moved to another group's tie net fails.
 
+ECO 5 (release 1.5)
+-------------------
+
+ECO 5 recovers power in the layouts and changes no RTL, model, test or constraint; the bench
+is locked, so the bench, its four-state runs and the mutants of 1.3 stand for 1.5 unchanged.
+The netlists change only in buffers, sizes and thresholds, which the sign-off's equivalence
+and RTL checks compare register by register, and its gate-level runs pass on both 1.5
+netlists. The project's own checks of 1.5 (``make eco5-checks``) run the scan shift of every
+chain with the 1.5 netlists, whose scan paths now pass delay cells where hold buffers were,
+flat timing, the reset paths, the hold-buffer classes before and after against the stage's
+change list, the pin order, the spare check with every 1.4 flop in its own sites, the SLVT
+share and the hand-off views, each with a fault case. The lever table of the record fails on a
+cell whose master changed without a line in the stage's list, and on a power table cut short.
+The savings are those of the sign-off's workloads, without cell delays.
+
 Running
 -------
 

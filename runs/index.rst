@@ -277,3 +277,27 @@ and the diagnosis.
      - 0
      - 6,035
      - *ECO 4 on release 1.3*
+   * - part-eco-5
+     - bd6529e
+     - ``pls_part`` 1.5
+     - power recovery on the routed 1.4 partition, sign-off passed, whole run from a clean
+       checkout
+     - +43.6
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 1,799
+     - *ECO 5 on release 1.4*
+   * - eco-5
+     - bd6529e
+     - ``pls_top`` 1.5
+     - power recovery on the routed 1.4 top with the partition of ``part-eco-5``, sign-off
+       passed, whole run from a clean checkout
+     - +23.0
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 5,906
+     - *ECO 5 on release 1.4*

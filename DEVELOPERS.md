@@ -64,6 +64,19 @@ lists; `make eco4-checks` runs the project's own checks of both 1.4 levels and w
 hand-off views; `make eco4-spare-leakage` reads the spares' leakage from the whole sign-off
 runs; `make picture-part-eco4` and `picture-eco4` mark the groups.
 
+ECO 5 (release 1.5) has no patch either. `make hold-buffers-part` traces the 1.4 partition's
+hold buffers (`scripts/hold_buffers_part.tcl`, with `HOLD_PART_RESULTS` and `HOLD_PART_OUT`
+for another database), and `flow/eco5.mk` traces the 1.4 top's and writes the top's slack at
+each partition pin (`flow/eco5_part_ports.tcl`) under `build/eco5_work`. `make part-eco5` then
+runs the power stage `flow/eco5_power.tcl` on the routed 1.4 partition (settings
+`flow/power_part.tcl`) into `build/pnr/pls_part_eco5` in about 30 s, `make abstract-part-eco5`
+writes its views, and `make eco5-top` runs it on the routed 1.4 top with those views
+(`flow/power_top.tcl`) into `build/pnr/pls_top_eco5` in about 2 min. Each writes its change
+list (`reports/power_changes.tsv`), the scene slacks before and after and the chains.
+`make eco5-checks` runs the own checks of 1.5 in about 4 min; after the whole sign-off runs,
+`make eco5-power-levers` and `eco5-margins` give the record's tables, and `make
+picture-part-eco5` and `picture-eco5` mark the changed cells.
+
 Each layout stage saves its database (`build/pnr/LEVEL/STAGE.odb` and `.def`), and a
 changed input restarts the flow from the stage that reads it.
 
