@@ -24,7 +24,23 @@ with ``--record``, the hand-off views and the record's tables, and ended with ex
 after 90 min 52 s on 8 threads. ``--record`` added the rows of the two 1.5 configurations to
 ``runs/signoff.csv`` and changed no other row, so every earlier figure repeated. The 1.5
 databases of that run are byte for byte those of the stage's scratch build on which the
-pictures and the review's fixes were checked. ``make release`` on the same build was started after the run.
+pictures and the review's fixes were checked. ``make release`` on the same build, from the checkout at ``6339556`` that records those rows, then passed the release bars of all nine configurations in 91 min 26 s:
+
+::
+
+   SIGNOFF PASS pls_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pls_top: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS pls_top_eco1: 32 passed; not applicable: antenna, faults
+   SIGNOFF PASS pls_top_eco2: 32 passed; not applicable: antenna, faults
+   SIGNOFF PASS pls_top_eco3: 32 passed; not applicable: antenna, faults
+   SIGNOFF PASS pls_part_eco4: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS pls_top_eco4: 32 passed; not applicable: antenna, faults
+   SIGNOFF PASS pls_part_eco5: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS pls_top_eco5: 32 passed; not applicable: antenna, faults
+
+CI from a fresh clone of ``790b39f`` with an empty ``HOME`` passed 34 of 34 steps in 13 min 23 s; the later commits change the lever table's script, ``runs/signoff.csv`` and documents.
+
+The sign-off runs of both 1.5 levels:
 
 ::
 

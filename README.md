@@ -195,7 +195,7 @@ Open, or left as it is:
 | 1.2 | `part-route-3`, `eco-2` | one whole `make signoff` from a clean checkout of `44c43db`, SIGNOFF PASS for `pls_part` and the 1.2 `pls_top`, 34 min 10 s; `make signoff-releases` on that build, SIGNOFF PASS for the 1.0 and 1.1 tops, 21 min 34 s | `make release` at `0147882`, SIGNOFF PASS for `pls_part` and the 1.0, 1.1 and 1.2 `pls_top`, 35 min 5 s |
 | 1.3 | `part-route-3`, `eco-3` | one whole `make signoff` from a clean checkout of `0b8ba6f`, SIGNOFF PASS for `pls_part` and the 1.3 `pls_top`, 63 min 20 s | `make release` at `8059409`, on the build of its repeated whole run, SIGNOFF PASS for `pls_part` and the 1.0, 1.1, 1.2 and 1.3 `pls_top`, 57 min 30 s |
 | 1.4 | `part-eco-4`, `eco-4` | one whole `make signoff` from a clean checkout of `b7a2c6c`, SIGNOFF PASS for the 1.4 `pls_part` and `pls_top` and the 1.0 `pls_part`, 73 min 10 s | `make release` at `b7a2c6c`, on the build of its whole run, SIGNOFF PASS for the 1.0 and 1.4 `pls_part` and the 1.0 to 1.4 `pls_top`, 71 min 11 s |
-| 1.5 | `part-eco-5`, `eco-5` | one whole `make signoff` from a clean checkout of `bd6529e`, SIGNOFF PASS for the 1.5 and 1.4 `pls_part` and `pls_top` and the 1.0 `pls_part`, 90 min 52 s | `make release` on the build of that whole run: started after the run, its result goes here when it ends |
+| 1.5 | `part-eco-5`, `eco-5` | one whole `make signoff` from a clean checkout of `bd6529e`, SIGNOFF PASS for the 1.5 and 1.4 `pls_part` and `pls_top` and the 1.0 `pls_part`, 90 min 52 s | `make release` at `6339556`, on the build of its whole run, SIGNOFF PASS for the 1.0, 1.4 and 1.5 `pls_part` and the 1.0 to 1.5 `pls_top`, 91 min 26 s |
 
 Release 1.0 (record *Whole sign-off run from a clean checkout, and release 1.0*) is the
 layouts of both levels built from commit `83b3dbf`; the commit `b2436b3` that passed its
@@ -243,8 +243,9 @@ top with the 1.5 partition. It keeps the 1.4 function, ports, pins, pin order, o
 spare groups and the placement of every kept cell, and the 1.0 LEF of both levels.
 The whole run of `bd6529e` rebuilt the 1.0 to 1.4 databases equal to their releases'
 digests, the 1.4 digests now among them, and added only the rows of the two 1.5
-configurations to `runs/signoff.csv`; the commit after it records those rows. The commits after
-`bd6529e` change documents, run records, pictures and `runs/signoff.csv` alone.
+configurations to `runs/signoff.csv`; `make release` on that build, from the checkout at
+`6339556` that records those rows, passed the release bars of all nine configurations. The
+commits after `bd6529e` change documents, run records, pictures and `runs/signoff.csv` alone.
 
 ## Building and testing
 
