@@ -1,4 +1,4 @@
-# The released databases of 1.0 (both levels), 1.1, 1.2, 1.3 and 1.4 (both levels) must come out of every build unchanged:
+# The released databases of 1.0 (both levels), 1.1, 1.2, 1.3, 1.4 and 1.5 (both levels) must come out of every build unchanged:
 # runs/release_digests.txt holds their SHA-256 digests, written by release-digests-write from
 # the release builds.
 RELEASE_DIGESTS = runs/release_digests.txt
@@ -6,6 +6,8 @@ ECO2_DIR ?= build/pnr/pls_top_eco2
 ECO3_DIR ?= build/pnr/pls_top_eco3
 ECO4_PART_DIR ?= build/pnr/pls_part_eco4
 ECO4_DIR ?= build/pnr/pls_top_eco4
+ECO5_PART_DIR ?= build/pnr/pls_part_eco5
+ECO5_DIR ?= build/pnr/pls_top_eco5
 RELEASE_FILES = \
   1.0=$(PART_PLACE_DIR)/final.def 1.0=$(PART_PLACE_DIR)/final.v 1.0=$(PART_PLACE_DIR)/final.odb \
   1.0=$(TOP_PLACE_DIR)/final.def 1.0=$(TOP_PLACE_DIR)/final.v 1.0=$(TOP_PLACE_DIR)/final.odb \
@@ -13,7 +15,9 @@ RELEASE_FILES = \
   1.2=$(ECO2_DIR)/final.def 1.2=$(ECO2_DIR)/final.v 1.2=$(ECO2_DIR)/final.odb \
   1.3=$(ECO3_DIR)/final.def 1.3=$(ECO3_DIR)/final.v 1.3=$(ECO3_DIR)/final.odb \
   1.4=$(ECO4_PART_DIR)/final.def 1.4=$(ECO4_PART_DIR)/final.v 1.4=$(ECO4_PART_DIR)/final.odb \
-  1.4=$(ECO4_DIR)/final.def 1.4=$(ECO4_DIR)/final.v 1.4=$(ECO4_DIR)/final.odb
+  1.4=$(ECO4_DIR)/final.def 1.4=$(ECO4_DIR)/final.v 1.4=$(ECO4_DIR)/final.odb \
+  1.5=$(ECO5_PART_DIR)/final.def 1.5=$(ECO5_PART_DIR)/final.v 1.5=$(ECO5_PART_DIR)/final.odb \
+  1.5=$(ECO5_DIR)/final.def 1.5=$(ECO5_DIR)/final.v 1.5=$(ECO5_DIR)/final.odb
 
 .PHONY: release-digests release-digests-fault release-digests-write
 
@@ -24,17 +28,17 @@ digests_check = awk '/^\#/ {next} NF != 3 || $$3 !~ /^[0-9a-f]{64}$$/ {print FIL
 	  && sha256sum --strict --check $(1).sha256
 
 release-digests: $(PART_PLACE_DIR)/final.odb $(TOP_PLACE_DIR)/final.odb $(ECO1_DIR)/final.odb $(ECO2_DIR)/final.odb \
-  $(ECO3_DIR)/final.odb $(ECO4_PART_DIR)/final.odb $(ECO4_DIR)/final.odb
+  $(ECO3_DIR)/final.odb $(ECO4_PART_DIR)/final.odb $(ECO4_DIR)/final.odb $(ECO5_PART_DIR)/final.odb $(ECO5_DIR)/final.odb
 	@mkdir -p build/releases
 	@cp $(RELEASE_DIGESTS) build/releases/digests.txt
 	@$(call digests_check,build/releases/digests.txt) > build/releases/check.log 2>&1 \
 	  || { cat build/releases/check.log; echo "$@: a released database differs from its release"; exit 1; }
 	@sed 's/^/  /' build/releases/check.log
-	@echo "$@: the 1.0, 1.1, 1.2, 1.3 and 1.4 databases equal their releases'"
+	@echo "$@: the 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5 databases equal their releases'"
 
 # a list with one digest changed, and one with a line that does not read, must fail
 release-digests-fault: $(PART_PLACE_DIR)/final.odb $(TOP_PLACE_DIR)/final.odb $(ECO1_DIR)/final.odb $(ECO2_DIR)/final.odb \
-  $(ECO3_DIR)/final.odb $(ECO4_PART_DIR)/final.odb $(ECO4_DIR)/final.odb
+  $(ECO3_DIR)/final.odb $(ECO4_PART_DIR)/final.odb $(ECO4_DIR)/final.odb $(ECO5_PART_DIR)/final.odb $(ECO5_DIR)/final.odb
 	@rm -rf build/releases/fault
 	@mkdir -p build/releases/fault
 	@awk '!/^#/ && !done {$$3 = substr($$3, 1, 63) (substr($$3, 64) == "0" ? "1" : "0"); done = 1} {print}' \
@@ -53,15 +57,16 @@ release-digests-fault: $(PART_PLACE_DIR)/final.odb $(TOP_PLACE_DIR)/final.odb $(
 # the generator, run once on the release builds: RELEASE_BUILD names the build folder of each
 # release, as in RELEASE_BUILD_1.0=/path/to/build RELEASE_BUILD_1.1=/path/to/build
 # RELEASE_BUILD_1.2=/path/to/build RELEASE_BUILD_1.3=/path/to/build RELEASE_BUILD_1.4=/path/to/build
+# RELEASE_BUILD_1.5=/path/to/build
 release-digests-write:
 	@test -n "$(RELEASE_BUILD_1.0)" -a -n "$(RELEASE_BUILD_1.1)" -a -n "$(RELEASE_BUILD_1.2)" \
-	  -a -n "$(RELEASE_BUILD_1.3)" -a -n "$(RELEASE_BUILD_1.4)" \
-	  || { echo "$@: set RELEASE_BUILD_1.0 to RELEASE_BUILD_1.4"; exit 1; }
+	  -a -n "$(RELEASE_BUILD_1.3)" -a -n "$(RELEASE_BUILD_1.4)" -a -n "$(RELEASE_BUILD_1.5)" \
+	  || { echo "$@: set RELEASE_BUILD_1.0 to RELEASE_BUILD_1.5"; exit 1; }
 	@{ echo "# SHA-256 of the released databases: release, file, digest"; \
 	  echo "# written by 'make release-digests-write' (scripts/releases.mk) from the release builds"; \
 	  for entry in $(RELEASE_FILES); do \
 	    release=$${entry%%=*}; file=$${entry#*=}; \
-	    case $$release in 1.0) root="$(RELEASE_BUILD_1.0)";; 1.1) root="$(RELEASE_BUILD_1.1)";; 1.2) root="$(RELEASE_BUILD_1.2)";; 1.3) root="$(RELEASE_BUILD_1.3)";; *) root="$(RELEASE_BUILD_1.4)";; esac; \
+	    case $$release in 1.0) root="$(RELEASE_BUILD_1.0)";; 1.1) root="$(RELEASE_BUILD_1.1)";; 1.2) root="$(RELEASE_BUILD_1.2)";; 1.3) root="$(RELEASE_BUILD_1.3)";; 1.4) root="$(RELEASE_BUILD_1.4)";; *) root="$(RELEASE_BUILD_1.5)";; esac; \
 	    source=$$root/$${file#build/}; \
 	    [ -s $$source ] || { echo "$@: $$source is missing" >&2; exit 1; }; \
 	    echo "$$release $$file $$(sha256sum $$source | cut -d ' ' -f 1)"; \
