@@ -191,3 +191,6 @@ release:
 	$(SIGNOFF) run signoff/pls_top_eco4.toml --release --out $(SIGNOFF_DIR)/release_pls_top_eco4
 	$(SIGNOFF) run signoff/pls_part_eco5.toml --release --out $(SIGNOFF_DIR)/release_pls_part_eco5
 	$(SIGNOFF) run signoff/pls_top_eco5.toml --release --out $(SIGNOFF_DIR)/release_pls_top_eco5
+
+# the 1.12 GHz grade, last, because its rules name the RTL lists above
+-include flow/grade.mk

@@ -12,6 +12,11 @@ set corner [lindex $corners 0]
 set level [setting LEVEL part]
 source flow/settings_$level.tcl
 
+# a grade's own settings of the level, where they differ from the release's
+if {[setting GRADE_SETTINGS ""] ne ""} {
+  source [setting GRADE_SETTINGS ""]
+}
+
 set_thread_count 8
 
 # technology and cells

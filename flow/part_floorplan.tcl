@@ -15,6 +15,12 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [snap_up [expr {sqrt($core_area / $aspect_ratio)}] $x_grid]
 set core_height [snap_up [expr {$core_area / $core_width}] $y_grid]
 
+# a grade that must drop in where a release stands takes that release's core
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+  set core_area [expr {$core_width * $core_height}]
+}
+
 # four banks side by side along the south edge, each with its pin channel on the left
 set banks [instances_of $sram_master]
 set bank_width [um [[[lindex $banks 0] getMaster] getWidth]]

@@ -28,11 +28,18 @@ foreach bterm [$block getBTerms] {
       set logic 1
     }
   }
+  # a grade may name a buffer of its own for a pin (port_buffer_by_port), given even where
+  # the pin meets no logic gate
+  set cell $port_buffer
+  if {[info exists port_buffer_by_port] && [dict exists $port_buffer_by_port [$bterm getName]]} {
+    set cell [dict get $port_buffer_by_port [$bterm getName]]
+    set logic 1
+  }
   if {$logic} {
     lassign [$bterm getFirstPinLocation] found x y
     set x [expr {$x == [$die xMin] ? $x + [dbu 1.0] : $x}]
     set y [expr {$y == [$die yMin] ? $y + [dbu 1.0] : $y}]
-    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net \
+    insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name port_buffer -net_name port_net \
       -location [list [um $x] [um $y]]
     incr port_buffers
   }

@@ -38,3 +38,13 @@ module AO22x2_ASAP7_75t_R (
   assign Y = (A1 & A2) | (B1 & B2);
 
 endmodule
+
+module AND2x6_ASAP7_75t_SL (
+  input  wire A,
+  input  wire B,
+  output wire Y
+);
+
+  assign Y = A & B;
+
+endmodule

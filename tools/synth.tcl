@@ -47,10 +47,12 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $sdc
 
-# instantiated clock gates and the divider's select stay, even where their enable looks constant, and the
+# instantiated clock gates, the divider's select and the grade's reset gates stay, even where their enable looks constant, and the
 # divider's output net keeps its name, which the constraints look up
 set_dont_touch [get_cells -quiet -hierarchical *u_icg]
 set_dont_touch [get_cells -quiet -hierarchical *u_bypass_*]
+# the 1.12 GHz grade's reset gates at the ports, where a reset pin enters only the last gate
+set_dont_touch [get_cells -quiet -hierarchical *u_reset_gate_*]
 set divider_nets [get_nets -quiet -hierarchical *.clk_div]
 if {[llength $divider_nets]} {
   set_dont_touch $divider_nets

@@ -1,0 +1,182 @@
+# The 1.12 GHz grade of release 1.5 (specification, section "1.12 GHz grade"): the function of
+# 1.5 built anew at both levels at a core period of 892 ps, with 1.5's outline, pins and pin
+# order. The released sources stay as they are: the grade's patches in grade/ are applied to
+# a copy of the 1.5 sources under build/grade/src, and the 1.0 stages run on it with the
+# grade's settings of each level (grade/settings_part.tcl, grade/settings_top.tcl) sourced
+# after the release's. The routed databases of the 1.0 stages go through the spare stage of
+# ECO 4, whose result is the grade's layout.
+
+GRADE_BUILD = build/grade
+GRADE_SRC = $(GRADE_BUILD)/src
+GRADE_PATCHES = $(sort $(wildcard grade/*.patch))
+GRADE_PART_RTL = $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(PART_RTL))
+GRADE_TOP_RTL = $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(TOP_RTL))
+GRADE_PART_SDC = $(GRADE_SRC)/constraints/pls_part_func.sdc
+GRADE_TOP_SDC = $(GRADE_SRC)/constraints/pls_top_func.sdc
+GRADE_PART_SYNTH = $(GRADE_BUILD)/pls_part/synth/pls_part.v
+GRADE_TOP_SYNTH = $(GRADE_BUILD)/pls_top/synth/pls_top.v
+GRADE_PART_ROUTE = build/pnr/pls_part_1120mhz_route
+GRADE_PART_DIR = build/pnr/pls_part_1120mhz
+GRADE_PART_VIEWS = $(GRADE_PART_DIR)/abstract
+GRADE_TOP_ROUTE = build/pnr/pls_top_1120mhz_route
+GRADE_TOP_DIR = build/pnr/pls_top_1120mhz
+
+.PHONY: grade-src synth-part-grade synth-top-grade place-part-grade route-part-grade part-grade \
+  abstract-part-grade place-top-grade route-top-grade top-grade grade
+
+grade: part-grade abstract-part-grade top-grade
+
+# a fresh copy of the 1.5 sources (the released ones with the patches of ECO 1 to ECO 3, and
+# the partition's constraints) with the grade's patches applied in name order; a patch that
+# does not apply exactly stops the build
+grade-src: $(GRADE_SRC)/applied
+
+$(GRADE_BUILD)/src.sha: $(ECO3_SRC)/applied FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp.sh $@ $(ECO3_COPIED) $(ECO3_PATCHES) constraints/pls_part_func.sdc constraints/pls_part_shift.sdc \
+	  constraints/pls_part_capture.sdc $(GRADE_PATCHES)
+
+$(GRADE_SRC)/applied: $(GRADE_BUILD)/src.sha
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r $(ECO3_SRC)/rtl $(ECO3_SRC)/tb $(ECO3_SRC)/model $(ECO3_SRC)/constraints $(GRADE_SRC)/
+	cp constraints/pls_part_*.sdc $(GRADE_SRC)/constraints/
+	for patch in $(GRADE_PATCHES); do \
+	  patch -d $(GRADE_SRC) -p1 --forward --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	find $(GRADE_SRC) -name '*.orig' -o -name '*.rej' | { ! grep .; }
+	touch $@
+
+$(GRADE_PART_RTL) $(GRADE_TOP_RTL) $(GRADE_SRC)/constraints/pls_part_shift.sdc $(GRADE_SRC)/constraints/pls_part_capture.sdc \
+  $(GRADE_SRC)/constraints/pls_top_shift.sdc $(GRADE_SRC)/constraints/pls_top_capture.sdc $(GRADE_PART_SDC) $(GRADE_TOP_SDC): \
+  $(GRADE_SRC)/applied ;
+
+# synthesis of both levels with the released script and the grade's constraints
+synth-part-grade: $(GRADE_PART_SYNTH)
+synth-top-grade: $(GRADE_TOP_SYNTH)
+
+$(GRADE_BUILD)/pls_part/synth/inputs.sha: $(GRADE_SRC)/applied FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp.sh $@ -s "$(SYNTH_VERSION)" $(GRADE_PART_RTL) $(GRADE_PART_SDC) tools/synth.tcl tools/tools.mk
+
+$(GRADE_PART_SYNTH): $(GRADE_BUILD)/pls_part/synth/inputs.sha
+	mkdir -p $(@D)
+	$(call synthesize,pls_part,$(@D),$(GRADE_PART_SDC),$(GRADE_PART_RTL))
+
+$(GRADE_BUILD)/pls_top/synth/inputs.sha: $(GRADE_SRC)/applied FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp.sh $@ -s "$(SYNTH_VERSION)" $(GRADE_TOP_RTL) $(GRADE_TOP_SDC) tools/synth.tcl tools/tools.mk
+
+$(GRADE_TOP_SYNTH): $(GRADE_BUILD)/pls_top/synth/inputs.sha
+	mkdir -p $(@D)
+	$(call synthesize,pls_top,$(@D),$(GRADE_TOP_SDC),$(GRADE_TOP_RTL),pls_part)
+
+# partition: the 1.0 stages with the grade's settings
+GRADE_PART_SETTINGS = grade/settings_part.tcl
+GRADE_PART_FLOW = flow/common.tcl flow/settings_part.tcl $(GRADE_PART_SETTINGS) $(GRADE_PART_SDC)
+GRADE_PART_ENV = LEVEL=part NETLIST=$(GRADE_PART_SYNTH) SDC=$(GRADE_PART_SDC) RESULTS=$(GRADE_PART_ROUTE) \
+  GRADE_SETTINGS=$(GRADE_PART_SETTINGS)
+GRADE_PART_REPAIR_ENV = CORNERS="SS FF" $(GRADE_PART_ENV)
+$(eval $(call stage_rules,$(GRADE_PART_ROUTE),floorplan,$(GRADE_PART_SYNTH) $(GRADE_PART_FLOW) flow/part_floorplan.tcl flow/scan_swap.tcl,$(GRADE_PART_ENV),flow/part_floorplan.tcl))
+$(eval $(call stage_rules,$(GRADE_PART_ROUTE),pdn,$(GRADE_PART_ROUTE)/floorplan.odb $(GRADE_PART_FLOW),$(GRADE_PART_ENV),flow/part_pdn.tcl))
+$(eval $(call stage_rules,$(GRADE_PART_ROUTE),place_global,$(GRADE_PART_ROUTE)/pdn.odb $(GRADE_PART_FLOW),$(GRADE_PART_ENV),flow/place_global.tcl))
+$(eval $(call stage_rules,$(GRADE_PART_ROUTE),place_detail,$(GRADE_PART_ROUTE)/place_global.odb $(GRADE_PART_FLOW),$(GRADE_PART_ENV),flow/place_detail.tcl))
+$(eval $(call stage_rules,$(GRADE_PART_ROUTE),cts,$(GRADE_PART_ROUTE)/place_detail.odb $(GRADE_PART_FLOW) $(PART_STEPS) flow/scan_stitch.tcl,$(GRADE_PART_REPAIR_ENV),flow/part_cts.tcl))
+$(eval $(call stage_rules,$(GRADE_PART_ROUTE),grt,$(GRADE_PART_ROUTE)/cts.odb $(GRADE_PART_FLOW),$(GRADE_PART_REPAIR_ENV),flow/part_groute.tcl))
+$(eval $(call stage_rules,$(GRADE_PART_ROUTE),drt,$(GRADE_PART_ROUTE)/grt.odb $(GRADE_PART_FLOW) $(PART_STEPS),$(GRADE_PART_REPAIR_ENV),flow/part_droute.tcl))
+$(eval $(call stage_rules,$(GRADE_PART_ROUTE),final,$(GRADE_PART_ROUTE)/drt.odb $(GRADE_PART_FLOW),$(GRADE_PART_REPAIR_ENV),flow/part_final.tcl))
+
+place-part-grade: $(GRADE_PART_ROUTE)/place_detail.odb
+route-part-grade: $(GRADE_PART_ROUTE)/final.odb
+
+# the partition's spare groups, by the spare stage of ECO 4 on the routed database
+GRADE_SPARE_STAGE = flow/eco4_spares.tcl
+GRADE_PART_SPARE_ENV = LEVEL=part CORNERS="SS FF" SDC=$(GRADE_PART_SDC) RESULTS=$(GRADE_PART_DIR) \
+  RELEASE=$(GRADE_PART_ROUTE) GRADE_SETTINGS=$(GRADE_PART_SETTINGS)
+
+$(GRADE_PART_DIR)/final.sha: $(GRADE_PART_ROUTE)/final.odb FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp.sh $@ -s "$(PNR_VERSION)" -s '$(GRADE_PART_SPARE_ENV)' $(GRADE_PART_ROUTE)/final.odb \
+	  $(GRADE_PART_FLOW) $(GRADE_SPARE_STAGE) flow/spares_part.tcl
+
+$(GRADE_PART_DIR)/final.odb: $(GRADE_PART_DIR)/final.sha
+	rm -rf $(GRADE_PART_DIR)/reports $(GRADE_PART_DIR)/logs $(GRADE_PART_VIEWS)
+	mkdir -p $(GRADE_PART_DIR)/reports $(GRADE_PART_DIR)/logs
+	$(call layout_stage,$(GRADE_PART_SPARE_ENV),$(GRADE_SPARE_STAGE),$(GRADE_PART_DIR)/logs/spares.log)
+
+$(GRADE_PART_DIR)/final.gds.sha: $(GRADE_PART_DIR)/final.odb FORCE
+	@scripts/stamp.sh $@ -s "$(PART_MACRO_LEFS)" $(GRADE_PART_DIR)/final.def flow/gds_merge.py
+
+$(GRADE_PART_DIR)/final.gds: $(GRADE_PART_DIR)/final.gds.sha
+	klayout -zz -r flow/gds_merge.py -rd def_file=$(GRADE_PART_DIR)/final.def -rd gds_file=$@ \
+	  -rd macro_lefs="$(PART_MACRO_LEFS)" > $(GRADE_PART_DIR)/logs/gds_merge.log 2>&1 \
+	  || { cat $(GRADE_PART_DIR)/logs/gds_merge.log; exit 1; }
+
+part-grade: $(GRADE_PART_DIR)/final.gds
+
+# the partition's views, one session a corner, by the released abstract stage
+GRADE_PART_VIEW_ENV = VIEW_STAGE=final LEVEL=part SDC=$(GRADE_PART_SDC) RESULTS=$(GRADE_PART_DIR) \
+  GRADE_SETTINGS=$(GRADE_PART_SETTINGS)
+
+$(GRADE_PART_VIEWS)/views_%.sha: $(GRADE_PART_DIR)/final.odb FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp.sh $@ -s "$(PNR_VERSION)" -s '$(GRADE_PART_VIEW_ENV)' $< $(GRADE_PART_FLOW) flow/part_abstract.tcl
+
+$(GRADE_PART_VIEWS)/pls_part.lef $(GRADE_PART_VIEWS)/pls_part_SS.lib $(GRADE_PART_VIEWS)/pls_part_SS.latency &: \
+  $(GRADE_PART_VIEWS)/views_SS.sha
+	$(call layout_stage,CORNER=SS $(GRADE_PART_VIEW_ENV),flow/part_abstract.tcl,$(GRADE_PART_DIR)/logs/abstract_SS.log)
+
+$(GRADE_PART_VIEWS)/pls_part_TT.lib: $(GRADE_PART_VIEWS)/views_TT.sha
+	$(call layout_stage,CORNER=TT $(GRADE_PART_VIEW_ENV),flow/part_abstract.tcl,$(GRADE_PART_DIR)/logs/abstract_TT.log)
+
+$(GRADE_PART_VIEWS)/pls_part_FF.lib: $(GRADE_PART_VIEWS)/views_FF.sha
+	$(call layout_stage,CORNER=FF $(GRADE_PART_VIEW_ENV),flow/part_abstract.tcl,$(GRADE_PART_DIR)/logs/abstract_FF.log)
+
+abstract-part-grade: $(GRADE_PART_VIEWS)/pls_part.lef $(GRADE_PART_VIEWS)/pls_part_SS.lib \
+  $(GRADE_PART_VIEWS)/pls_part_TT.lib $(GRADE_PART_VIEWS)/pls_part_FF.lib
+
+# top: the 1.0 stages with the grade's partition views and settings
+GRADE_TOP_SETTINGS = grade/settings_top.tcl
+GRADE_TOP_FLOW = flow/common.tcl flow/settings_top.tcl $(GRADE_TOP_SETTINGS) $(GRADE_TOP_SDC)
+GRADE_TOP_ENV = LEVEL=top NETLIST=$(GRADE_TOP_SYNTH) SDC=$(GRADE_TOP_SDC) RESULTS=$(GRADE_TOP_ROUTE) \
+  PARTITION_VIEWS=$(GRADE_PART_VIEWS) GRADE_SETTINGS=$(GRADE_TOP_SETTINGS)
+GRADE_TOP_REPAIR_FLOW = $(GRADE_TOP_FLOW) flow/top_scenes.tcl flow/steps.tcl $(LAYOUT_HOOKS) \
+  $(GRADE_SRC)/constraints/pls_top_shift.sdc $(GRADE_SRC)/constraints/pls_top_capture.sdc \
+  $(GRADE_PART_VIEWS)/pls_part_FF.lib $(GRADE_PART_VIEWS)/pls_part_SS.latency
+$(eval $(call stage_rules,$(GRADE_TOP_ROUTE),floorplan,$(GRADE_TOP_SYNTH) $(GRADE_TOP_FLOW) flow/top_floorplan.tcl flow/scan_swap.tcl $(GRADE_PART_VIEWS)/pls_part.lef $(GRADE_PART_VIEWS)/pls_part_SS.lib,$(GRADE_TOP_ENV),flow/top_floorplan.tcl))
+$(eval $(call stage_rules,$(GRADE_TOP_ROUTE),pdn,$(GRADE_TOP_ROUTE)/floorplan.odb $(GRADE_TOP_FLOW),$(GRADE_TOP_ENV),flow/top_pdn.tcl))
+$(eval $(call stage_rules,$(GRADE_TOP_ROUTE),place_global,$(GRADE_TOP_ROUTE)/pdn.odb $(GRADE_TOP_FLOW),$(GRADE_TOP_ENV),flow/place_global.tcl))
+$(eval $(call stage_rules,$(GRADE_TOP_ROUTE),place_detail,$(GRADE_TOP_ROUTE)/place_global.odb $(GRADE_TOP_FLOW),$(GRADE_TOP_ENV),flow/place_detail.tcl))
+$(eval $(call stage_rules,$(GRADE_TOP_ROUTE),cts,$(GRADE_TOP_ROUTE)/place_detail.odb $(GRADE_TOP_REPAIR_FLOW) flow/top_scan.tcl flow/scan_stitch.tcl,$(GRADE_TOP_ENV),flow/top_cts.tcl))
+$(eval $(call stage_rules,$(GRADE_TOP_ROUTE),grt,$(GRADE_TOP_ROUTE)/cts.odb $(GRADE_TOP_REPAIR_FLOW),$(GRADE_TOP_ENV),flow/top_groute.tcl))
+$(eval $(call stage_rules,$(GRADE_TOP_ROUTE),drt,$(GRADE_TOP_ROUTE)/grt.odb $(GRADE_TOP_REPAIR_FLOW),$(GRADE_TOP_ENV),flow/top_droute.tcl))
+$(eval $(call stage_rules,$(GRADE_TOP_ROUTE),final,$(GRADE_TOP_ROUTE)/drt.odb $(GRADE_TOP_REPAIR_FLOW),$(GRADE_TOP_ENV),flow/top_final.tcl))
+
+place-top-grade: $(GRADE_TOP_ROUTE)/place_detail.odb
+route-top-grade: $(GRADE_TOP_ROUTE)/final.odb
+
+# the top's spare groups, by the spare stage of ECO 4 on the routed database
+GRADE_TOP_SPARE_ENV = LEVEL=top SDC=$(GRADE_TOP_SDC) RESULTS=$(GRADE_TOP_DIR) RELEASE=$(GRADE_TOP_ROUTE) \
+  PARTITION_VIEWS=$(GRADE_PART_VIEWS) GRADE_SETTINGS=$(GRADE_TOP_SETTINGS)
+GRADE_TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(GRADE_PART_VIEWS)/pls_part.lef
+
+$(GRADE_TOP_DIR)/final.sha: $(GRADE_TOP_ROUTE)/final.odb FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp.sh $@ -s "$(PNR_VERSION)" -s '$(GRADE_TOP_SPARE_ENV)' $(GRADE_TOP_ROUTE)/final.odb \
+	  $(GRADE_TOP_ROUTE)/final.spef $(GRADE_TOP_REPAIR_FLOW) $(GRADE_PART_VIEWS)/pls_part.lef \
+	  $(GRADE_PART_VIEWS)/pls_part_SS.lib $(GRADE_SPARE_STAGE) flow/spares_top.tcl
+
+$(GRADE_TOP_DIR)/final.odb: $(GRADE_TOP_DIR)/final.sha
+	rm -rf $(GRADE_TOP_DIR)/reports $(GRADE_TOP_DIR)/logs
+	mkdir -p $(GRADE_TOP_DIR)/reports $(GRADE_TOP_DIR)/logs
+	$(call layout_stage,$(GRADE_TOP_SPARE_ENV),$(GRADE_SPARE_STAGE),$(GRADE_TOP_DIR)/logs/spares.log)
+
+$(GRADE_TOP_DIR)/final.gds.sha: $(GRADE_TOP_DIR)/final.odb $(GRADE_PART_DIR)/final.gds FORCE
+	@scripts/stamp.sh $@ -s "$(GRADE_TOP_LEFS)" $(GRADE_TOP_DIR)/final.def $(GRADE_PART_DIR)/final.gds flow/gds_merge.py
+
+$(GRADE_TOP_DIR)/final.gds: $(GRADE_TOP_DIR)/final.gds.sha
+	klayout -zz -r flow/gds_merge.py -rd def_file=$(GRADE_TOP_DIR)/final.def -rd gds_file=$@ \
+	  -rd macro_lefs="$(abspath $(GRADE_TOP_LEFS))" -rd macro_gds="$(abspath $(GRADE_PART_DIR)/final.gds)" \
+	  > $(GRADE_TOP_DIR)/logs/gds_merge.log 2>&1 || { cat $(GRADE_TOP_DIR)/logs/gds_merge.log; exit 1; }
+
+top-grade: $(GRADE_TOP_DIR)/final.gds

@@ -1,0 +1,12 @@
+# The top of the 1.12 GHz grade (specification, section "1.12 GHz grade"): the settings that
+# differ from release 1.5's, sourced after flow/settings_top.tcl. The outline, the notch and
+# the pins follow from the partition's outline and pins, which the grade keeps.
+
+# Repair behind the tree works to 25 ps of setup slack in place of 5: the grade's sign-off
+# asks +20 ps of flat setup, and at 5 ps the first build left fourteen endpoints of the tile
+# engine and the L2 port between 0 and 20 ps on the router's own extraction.
+set setup_margin 25
+
+# axil_rst_n's own buffer, which repair may not size: the flow's BUFx2 took 45 ps of the
+# register link's reset path to drive the five reset gates beside their ports
+set port_buffer_by_port {axil_rst_n BUFx6f_ASAP7_75t_SL}
