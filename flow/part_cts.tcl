@@ -126,6 +126,10 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 set options {}
+# a grade's own setup margin for repair, where it sets one
+if {[info exists setup_margin]} {
+  lappend options -setup_margin $setup_margin
+}
 if {$setup_repair_keeps_logic} {
   lappend options -skip_pin_swap
 }

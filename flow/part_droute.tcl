@@ -10,6 +10,10 @@ detailed_route -output_drc $results/reports/drt_violations.rpt -droute_end_iter 
 # hold and setup on extracted wires, shift paths included
 unset_case_analysis [get_ports scan_en]
 set options {}
+# a grade's own setup margin for repair, where it sets one
+if {[info exists setup_margin]} {
+  lappend options -setup_margin $setup_margin
+}
 if {$setup_repair_keeps_logic} {
   lappend options -skip_pin_swap
 }

@@ -13,6 +13,10 @@ report_corners $results/reports/grt_before_repair.rpt
 global_route -start_incremental
 repair_design
 set options {}
+# a grade's own setup margin for repair, where it sets one
+if {[info exists setup_margin]} {
+  lappend options -setup_margin $setup_margin
+}
 if {$setup_repair_keeps_logic} {
   lappend options -skip_pin_swap
 }

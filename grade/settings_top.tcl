@@ -7,6 +7,7 @@
 # engine and the L2 port between 0 and 20 ps on the router's own extraction.
 set setup_margin 25
 
-# axil_rst_n's own buffer, which repair may not size: the flow's BUFx2 took 45 ps of the
-# register link's reset path to drive the five reset gates beside their ports
-set port_buffer_by_port {axil_rst_n BUFx6f_ASAP7_75t_SL}
+# The reset pins' own buffers, which repair may not size: the flow's BUFx2 at axil_rst_n took
+# 45 ps of the register link's reset path to drive the five reset gates beside their ports,
+# and rst_n drives the L2 valids' gates 130 um away, at the west end of the south edge.
+set port_buffer_by_port {rst_n BUFx12f_ASAP7_75t_SL axil_rst_n BUFx6f_ASAP7_75t_SL}

@@ -48,3 +48,21 @@ module AND2x6_ASAP7_75t_SL (
   assign Y = A & B;
 
 endmodule
+
+module ICGx2_ASAP7_75t_SL (
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE,
+  output wire GCLK
+);
+
+  reg enable_latch;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK)
+      enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule

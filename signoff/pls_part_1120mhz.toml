@@ -40,6 +40,15 @@ output_ns = [0.0, 0.520]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# the scan outputs reach the top's south pins, which take the L2 budget, across the top
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+input_ns = [0.0, 0.520]
+output_ns = [0.0, 0.630]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["shift", "capture"]
