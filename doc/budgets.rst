@@ -420,3 +420,70 @@ lies more than 30 ps from the mean of the top's registers on ``clk``.
      - +3.6 ps
 
 Each partition's port registers lie about 2 ps after its other registers.
+
+The 1.12 GHz grade
+------------------
+
+The grade (*BICHIR-PLS specification*, section "1.12 GHz grade") runs ``clk`` at 892 ps and
+``clk_lite`` and ``axil_clk`` at 1784 ps, with the same floorplan, so each split is derived
+again from the same wires. Its constraints are those of 1.5 with ``grade/constraints.patch``
+applied (``build/grade/src/constraints``).
+
+.. list-table:: Split of one 892 ps period, SS corner
+   :header-rows: 1
+
+   * - part
+     - request link (top to partition)
+     - response link (partition to top)
+   * - top side, as for 943 ps
+     - 70 ps clock to output, 370 ps of buffered wire to ``u_part3``, 22 ps of derate: 462 ps
+     - 370 ps of wire, 25 ps of setup, 20 ps of derate: 415 ps
+   * - top-side budget
+     - 520 ps (58 ps to spare for the skew to the partition's mean arrival)
+     - 520 ps (105 ps to spare)
+   * - uncertainty
+     - 28 ps
+     - 28 ps
+   * - partition side
+     - 344 ps
+     - 344 ps
+   * - total
+     - 892 ps
+     - 892 ps
+
+The whole 51 ps that the period loses come off the partition's side, which had the room: the
+grade's partition signs off with +58.7 ps of setup against these budgets (``grade-1120``).
+Every port group keeps the link budget of 520 ps, except the scan outputs. In ``func`` they
+reach the top's ``scan_out`` pins on the south edge, which take the L2 budget of 470 ps, across
+up to 360 um of the top's wire from the north edge of ``u_part3`` to the pins at 65 to 73 um
+(about 155 ps at SS in the grade's builds), so the partition's ``scan_out*`` get 630 ps of
+output delay, and 234 ps remain inside the partition. With the link's 520 ps, one build left
+``scan_out[7]`` 22 ps short at the top.
+
+.. list-table:: Top budgets of the grade
+   :header-rows: 1
+
+   * - ports
+     - ``func``
+     - left inside the top in ``func``
+   * - ``sh_*``
+     - 330 ps
+     - 534 ps
+   * - ``m_axi_*``, ``scan_in*``, ``scan_out*``
+     - 470 ps
+     - 394 ps
+   * - ``s_axil_*``
+     - 850 ps
+     - 906 ps of the 1784 ps period
+   * - ``rst_n`` to the L2 valids
+     - launch within 250 ps, L2 470 ps
+     - 144 ps
+   * - ``rst_n`` to ``sh_req_ready`` and ``sh_rsp_valid``
+     - launch within 250 ps, shader 330 ps
+     - 284 ps
+   * - ``axil_rst_n`` to the register link's readies and valids
+     - launch on ``axil_clk`` within 250 ps, link 850 ps
+     - 656 ps less the reference registers' latency spread
+   * - ``rst_n``, ``axil_rst_n`` to registers
+     - none, and 250 ps for ``axil_rst_n``
+     - 892 ps, no hold check

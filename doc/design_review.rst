@@ -1041,3 +1041,178 @@ the fix column went into the plan and the stage.
        as an exception of the frozen clock tree. Taken: the goals state the scratch run's counts,
        and the top's frozen clock tree excepts the leaves.
      - Sign-off ``[frozen]`` and ``nets_rerouted``.
+
+1.12 GHz grade
+--------------
+
+The plan of the grade (*BICHIR-PLS specification*, section "1.12 GHz grade") was read against
+the specification alone by a reader who had no part in it and ran no tool. Twenty-four findings
+came back; four are cases that hold. Figures in the last column are those of the grade's
+final build (``grade-1120``) unless a row names another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E96
+     - Scan outputs of ``u_part3``. The top's side of ``u_part3/scan_out[1]`` to
+       ``scan_out[7]`` is about 155 ps of wire and the L2's 470 ps against the partition's new
+       630 ps, and the plan does not show that the partition meets the 234 ps that remain. The
+       record of a 22 ps failure at 520 ps does not reconcile with the sum.
+     - risk
+     - At 520 ps the partition may spend 344 ps on its side, and in build 7 it did: the top's
+       path then failed by 22 ps although the wire alone fits. At 630 ps the partition's
+       sign-off holds its scan outputs to 234 ps. The plan's text now says so.
+     - Partition sign-off (``scan_out*`` against 630 ps); flat timing of the grade (every scan
+       output, each partition).
+   * - E97
+     - Scan inputs in ``func``. The same 360 um run from the south pins into ``u_part3``; at the
+       L2's 470 ps the partition's 520 ps input budget does not add up.
+     - gap
+     - None needed: the top's constraints leave ``scan_in`` no setup path in ``func``
+       (``scan_en`` holds every flop on D), as since 1.0; the hold check stays.
+     - Flat timing, hold of every mode at FF.
+   * - E98
+     - Response link, tile return and the reset distribution to ``u_part3`` are not shown to
+       fit 520 ps at 892 ps, and the clock balance is missing from the sums.
+     - gap
+     - The budget document now derives both directions; flat timing times every such path
+       with the real clock arrivals.
+     - Flat timing (``func`` at SS, +20 ps) and the clock balance (30 ps).
+   * - E99
+     - Hold at the partition boundary in the short ``u_part0`` context, with SLVT and stronger
+       drivers at FF; ECO 5 saw a partition lose 4 to 6 ps of hold in flat timing.
+     - risk
+     - Hold repair keeps its 10 ps margin at both levels.
+     - Flat timing, hold of every mode at FF (+5 ps).
+   * - E100
+     - The far partition beyond the notch: the corridor under the notch carries all of
+       ``u_part3``'s links and the scan wires.
+     - risk
+     - As E96 to E98.
+     - Flat timing; routing overflow of the top's global route (none).
+   * - E101
+     - The 25 ps repair margin is below the 30 ps that ECO 5 found the flat target to need, and
+       the row adder has no fallback.
+     - risk
+     - Kept at 25 ps in the stages; a scripted ECO behind the spare stage repairs the top once
+       more to 30 ps on the extracted wires. The row adder closes at repair without a fallback.
+     - Flat timing (``next_row`` and the store queue's read gate among the reported ends).
+   * - E102
+     - The register link's row of the first table hides every other register-link path.
+     - gap
+     - None needed: the link's own paths have hundreds of picoseconds.
+     - Flat timing of each clock alone (``clk_lite``, ``axil_clk``).
+   * - E103
+     - ``rst_n`` to the L2 valids: 144 ps inside against 95 to 133 ps in the first builds, with
+       the shift mode's hold on the same wires; the first table's +0.6 ps does not match.
+     - risk
+     - The +0.6 ps is build 1's, under 1.5's launch of 300 ps (94 ps inside); the 95 to 133 ps
+       are builds 2 to 5. The port buffer of ``rst_n`` is a ``BUFx12f``.
+     - The grade's reset-path table, ``func`` at SS and ``shift`` and ``capture`` at FF.
+   * - E104
+     - ``rst_n``'s launch moves from 300 to 250 ps, an interface change that a reset controller
+       built for 1.5 may miss by up to 50 ps; the text says 144 where 1.5 had 145.
+     - gap
+     - Stated as a change of the grade in the integration notes and the README's open list;
+       144 is 892 less 28, 250 and 470.
+     - Integration notes, section "The 1.12 GHz grade".
+   * - E105
+     - ``axil_rst_n``'s launch rule is not a drop-in: the first rule (250 ps) asked far more
+       than 1.5's 915 ps; ``axil_clk`` stops while the core is in reset; the reference of the
+       launch is not stated; a looser rule would keep more of 1.5's interface.
+     - gap
+     - The rule is now 600 ps from the edge of ``axil_clk`` at its pin, the reference of every
+       budget of the link, set by the synchronizer's bound of one core period with the pin's
+       buffer and the shift mode's hold delay on it. While ``axil_clk`` is stopped the reset is
+       asynchronous, and the gates hold the outputs low with no edge for the master to take.
+     - The grade's reset-path table; integration notes.
+   * - E106
+     - The ``axil_rst_n`` constraints can conflict: a bound of one core period from the pin
+       alone would override the ``axil_clk`` check on the outputs; a minimum input delay could
+       open hold checks; the crossing check must still take the pin as a reset.
+     - risk
+     - The bound ends at registers (``-to [all_registers -data_pins]``), the hold cut from both
+       reset pins stays, and the crossing of the sign-off configuration names the pin.
+     - Sign-off ``exceptions``, ``crossings`` and ``slack``; the reset-path table.
+   * - E107
+     - ECO 3's gating inside ``pls_lite_cross`` or ``pls_shader_in`` could fold the pin into an
+       ``AND4`` again in front of the new gates.
+     - risk
+     - None needed: ECO 3's gates of these ports are in ``pls_top``, which the grade replaces.
+     - The reset-path reports: ``axil_rst_n``, its ``BUFx6f``, ``u_reset_gate_*``, the port.
+   * - E108
+     - Nothing in the plan puts the reset gates beside their pins or keeps an output buffer
+       out.
+     - gap
+     - None needed: the flow buffers inputs only, and placement puts each gate beside its pin.
+     - The reset-path reports (gate to port directly).
+   * - E109
+     - Case 3, read latency, order of responses on one pixel and the RMW interlock.
+     - none
+     - None: no stage is added.
+     - The grade's bench runs (latency, throughput, RMW, order).
+   * - E110
+     - Case 4, the divided clock and the forwarded ``axil_clk`` at 560.5 MHz.
+     - none
+     - None: the divider and the forward are 1.5's; the master must close at 1784 ps.
+     - Sign-off ``clocks``; flat timing of each clock alone.
+   * - E111
+     - Reset metastability, the shader gates and the scan modes.
+     - none
+     - None: as ECO 2 and ECO 3.
+     - The grade's bench runs (``test=reset_entry``, ``test=reset_ports``), four-state runs.
+   * - E112
+     - No estimate of the SLVT share with repair to 25 ps at a shorter period.
+     - risk
+     - Measured.
+     - The grade's SLVT share check at both levels.
+   * - E113
+     - IR drop with more current: the macros' power in the IR check is the limits', not scaled,
+       and only static drop is checked.
+     - risk
+     - None in the grade: the sign-off's IR check takes the locked macro figures.
+     - Sign-off ``ir`` of both levels; listed open in the README.
+   * - E114
+     - Scan is not a drop-in: new chains, new lengths and order, and no per-chain shift run is
+       named.
+     - gap
+     - The shift of every chain is simulated on the grade's netlists; the chain report is part
+       of the hand-off views. Test patterns are not part of the project.
+     - The grade's scan shift runs.
+   * - E115
+     - No test list and no proof that the grade's RTL equals 1.5's; the new kit cells need
+       simulation models and must not be black boxes in equivalence.
+     - gap
+     - The grade's RTL of both levels is proved equal to the synthesized 1.5 netlists of its
+       level with eqcheck (the kit cells from Liberty), the models of ``AND2x6_ASAP7_75t_SL``
+       and ``ICGx2_ASAP7_75t_SL`` are in ``macros/asap7_cells.v``, and the bench runs on the
+       grade's RTL.
+     - ``make grade-equal-1.5``; sign-off ``equiv``, ``rtl``, ``bench`` and ``gatesim``.
+   * - E116
+     - The frozen table leaves out the LEF and the power pins.
+     - gap
+     - The grade's LEF of both levels is compared with 1.5's.
+     - ``make grade-lef-compare``.
+   * - E117
+     - Spares on denser databases: the cover may need more groups or miss its reach.
+     - risk
+     - Measured.
+     - The grade's spare check at both levels; flat timing after the spare stage.
+   * - E118
+     - Skipping the power stage is weakly argued, and power has no bound.
+     - note
+     - The plan now says that ECO 5's stage needs a finished release's hold trace and port
+       slacks, and that the grade's power is measured against 1.5's with no target.
+     - The grade's record: sign-off power of both levels against 1.5.
+   * - E119
+     - Small inconsistencies: +0.6 ps against 95 to 133 ps, 144 against 145, "new" scan
+       outputs that read as new ports, the ``ID`` that cannot tell the grades apart.
+     - note
+     - Text fixed; the ``ID`` stays 0x504C5304, since the function is the same.
+     - This table.

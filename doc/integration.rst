@@ -572,3 +572,68 @@ layout. The following rest on those views:
 The DRC deck also ran on sampled windows (203 of 1,014 at the top in ``top-route-3``, 36 of
 99 in the partition in ``part-route-3``), and left unjudged the markers of rules that
 stock blocks break too. The chip's own DRC and LVS, with the real macros, decide.
+
+The 1.12 GHz grade (release 2.0)
+--------------------------------
+
+Release 2.0 drops in where release 1.5 stands: the same outline, notch, pins, pin sides and
+shader-port pin order, the same function and ``ID`` (0x504C5304), and the same partition
+outline and pins. What the chip must do differently is below (*BICHIR-PLS specification*,
+section "1.12 GHz grade").
+
+.. list-table:: Clocks of the grade
+   :header-rows: 1
+
+   * - clock
+     - period
+     - modes
+   * - ``clk``
+     - 892 ps (1.12 GHz)
+     - ``func``
+   * - ``clk``
+     - 10 ns (at most 100 MHz)
+     - ``shift``, ``capture``
+   * - ``axil_clk``
+     - 1,784 ps (560.5 MHz), ``clk`` in the test modes
+     - all
+
+The port budgets are 1.5's: ``sh_*`` 330 ps, ``m_axi_*`` 470 ps, ``scan_in*`` and
+``scan_out*`` 470 ps in ``func``, ``s_axil_*`` 850 ps against ``axil_clk``, 3 ns in the test
+modes, with the same reference edges, driver and load. The uncertainty (28 ps of setup, 8 ps
+of hold) must still cover the chip clock's jitter, now of a 892 ps period.
+
+The reset timing of the grade differs from 1.5's in two rules, both for the GPU's reset
+controller:
+
+.. list-table:: Reset launch by grade
+   :header-rows: 1
+
+   * - reset
+     - 1.06 GHz (releases 1.2 to 1.5)
+     - 1.12 GHz (release 2.0)
+   * - ``rst_n``
+     - launched by a ``clk`` register, reaches the pin within 300 ps; the block takes 145 ps
+       or less to the L2 valids and 285 ps or less to the shader port's ready and response
+       valid
+     - within 250 ps; the block takes 144 ps or less to the L2 valids and 284 ps or less to
+       the shader port
+   * - ``axil_rst_n``
+     - launched by a register on the rising edge of ``axil_clk``, may reach the pin up to
+       915 ps after the edge; the block takes 93 ps or less to the register link's readies
+       and valids
+     - launched by a register of the reset controller on the rising edge of ``axil_clk``
+       beside the block, reaches the pin within 250 ps of the edge, with ``axil_clk`` as the
+       other link inputs see it; the block's path to the register link's readies and valids
+       is timed against the link's clock from that launch, and its path to the synchronizer
+       within one core period of 892 ps
+
+Derivation: the master takes the register link's readies and valids with the link's 850 ps at
+the next rising edge of ``axil_clk``, 1,784 ps after the launch. Under 1.5's rule, a bound of
+one core period from the pin, 892 less 850 would leave 42 ps inside the block, less than the
+pin's driver, one buffer and one gate into the port's 10 fF take at SS (about 50 ps). With the
+launch within 250 ps, 1,784 less 28, 850 and 250 leaves 656 ps, from which the constraints
+still take the clock latencies of the reference registers. For ``rst_n`` the L2 valid gates
+lie 130 um from the pin, at the west end of the south edge, and the 50 ps of launch that the
+grade takes from the reset controller keep the block's share at 1.5's 144 ps. A reset
+controller that cannot meet 250 ps on ``axil_rst_n`` must register the reset on
+``axil_clk`` once more beside the block.

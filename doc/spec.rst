@@ -356,6 +356,16 @@ report, a review or a failing test, and is recorded in the run records.
      - most paths of 1.4 hold far more slack than the margins need, and each milliwatt of the
        engine counts ten times in the GPU
      - *ECO 5 on release 1.4* (``part-eco-5``, ``eco-5``)
+   * - ``pls_top``, ``pls_clock_gate``
+     - the 1.12 GHz grade, release 2.0: the L2 valids and the register link's readies and
+       valids driven by kit ``AND2x6_ASAP7_75t_SL`` cells (``u_reset_gate_*``) whose second
+       input is the reset pin, and the clock gates' cell ``ICGx2_ASAP7_75t_SL``. Made as
+       patches on a copy of the 1.5 sources (section *1.12 GHz grade*); the released RTL and
+       1.5 are unchanged, and the function is unchanged
+     - at 892 ps synthesis folded ``axil_rst_n`` into an ``AND4`` and the path took 85 ps
+       against a bound of 42 ps; the RVT clock gate's setup was the largest item of the L2
+       wready path to the store queue's read gate
+     - *1.12 GHz grade* (``grade-1120``)
 
 ECO 1: TILE_PITCH bits 19:4
 ---------------------------
@@ -1220,3 +1230,167 @@ Goals
   paths, the clock balance, the hold-buffer trace at both levels with the classes before and
   after, the scan shift of every chain, the pin order, the spare check with its reach
   unchanged, the SLVT share, and the LEF of both levels equal to 1.0's.
+
+1.12 GHz grade
+--------------
+
+Release 2.0 is a faster grade of the engine: the function of release 1.5 (the 1.0 RTL with the
+patches of ECO 1 to ECO 3, ``ID`` 0x504C5304 and the interface included) built anew at both
+levels with ``clk`` at 0.892 ns (1.12 GHz) and ``clk_lite`` and ``axil_clk`` at 1.784 ns
+(560.5 MHz, ``clk`` divided by two). It has 1.5's outline, notch, pin sides, top pins and
+shader-port pin order, so that the GPU floorplan and the core team take it unchanged, and the
+partition keeps 1.5's outline and pins. Release 1.5 stays the 1.06 GHz grade. The port
+budgets (shader 330 ps, L2 470 ps, AXI4-Lite 850 ps), uncertainty, scan shift at 100 MHz, IR
+drop, layers and cells are those of 1.0; the limits of the grade are those of 1.0 with the
+new periods and a ``max_delay_ns`` of 0.892.
+
+Where 1.5 stands at 0.892 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels were synthesized, placed and routed from the 1.5 sources with only the periods
+and the reset bounds of the constraints changed (the grade's first build). The worst setup
+path of each class in ``func`` at SS, on the router's extraction of the routed databases
+(``scripts/grade_paths.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst path
+     - slack
+   * - partition: input queue to pack, the busy check and its grant, unpack
+     - none under +60 ps (the partition's sign-off reads +72.6 ps)
+     - above +60 ps
+   * - steering and merge buses across the block, the partition links
+     - none under +60 ps
+     - above +60 ps
+   * - tile engine
+     - ``u_tile.u_axi.next_row[0]`` to ``next_row[33]``, the row address adder
+     - -1.1 ps
+   * - L2 port
+     - ``m_axi_wready`` to the enable of the store queue's read gate
+     - +6.9 ps
+   * - shader port
+     - none under +60 ps
+     - above +60 ps
+   * - register link
+     - ``axil_rst_n`` to ``s_axil_rvalid`` (the reset bound, below)
+     - -67.8 ps
+   * - ``rst_n`` to the L2 valids
+     - the reset bound, below
+     - +0.6 ps
+   * - scan pins in ``func``
+     - ``u_part3/scan_out[1]`` to ``scan_out[7]``
+     - +21.7 ps
+
+The paths that the plan had counted as the partition's (about -7 ps at 1.5's figures) close in
+the rebuild, where repair works at the new period. What fails is the register link's reset
+entry, with the tile engine's row adder and the L2 port at the margin.
+
+Reset bounds
+~~~~~~~~~~~~
+
+The reset paths keep the rules of ECO 2 and ECO 3: each gate's output falls with its reset pin,
+and each bound is the period less the uncertainty, the reset's launch and the far side's port
+budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - inside at 1.06 GHz
+     - 1.5
+     - same rule at 0.892 ns
+     - grade
+   * - ``rst_n`` to ``m_axi_arvalid``, ``awvalid``, ``wvalid``
+     - 145 ps (launch within 300 ps of ``clk``, L2 470 ps)
+     - 119.0 ps
+     - 94 ps
+     - 144 ps: launch within 250 ps; gate beside each pin
+   * - ``rst_n`` to ``sh_req_ready``, ``sh_rsp_valid``
+     - 285 ps (shader 330 ps)
+     - 137.8 ps
+     - 234 ps
+     - 284 ps with the 250 ps launch
+   * - ``axil_rst_n`` to the register link's readies and valids
+     - 93 ps (one core period, the link's 850 ps)
+     - 70.4 ps
+     - 42 ps
+     - launch on ``axil_clk`` within 250 ps, timed against ``axil_clk``: 656 ps before
+       the reference registers' latencies
+
+The fixes, in the order of preference:
+
+- Design. Each reset pin enters only the last gate of its port: the L2 valids and the register
+  link's five readies and valids are driven by an ``AND2x6_ASAP7_75t_SL`` of the kit
+  (``u_reset_gate_*``), whose A input is the rest of the term, from registers, and whose B
+  input is the pin. Synthesis keeps the cells (before, it folded the pin into an ``AND4``),
+  and layout sizes and places them beside the ports. ``axil_rst_n`` gets a ``BUFx6f`` as its
+  port buffer and ``rst_n`` a ``BUFx12f``, where the flow puts a ``BUFx2`` that repair may not
+  size. With this, the register link's reset path is a buffer and a gate: about 50 ps at SS,
+  of which the pin's driver and the ports' 10 fF take most.
+- Interface. 42 ps is less than the pin's driver, one buffer and one gate into the port's
+  load at SS, and a bound above one core period is not taken. At the grade the GPU's reset
+  controller launches ``axil_rst_n`` as it does ``rst_n``: on ``axil_clk``, from a register
+  beside the block, within 250 ps of the edge (at 1.06 GHz the pin could see it up to 915 ps
+  after the edge). The constraints time ``axil_rst_n`` against the register clock's mean
+  arrival like the link's other inputs, with 250 ps of input delay; the bound of one core
+  period holds its path to the synchronizer, with the 250 ps. ``rst_n``'s launch tightens from
+  300 to 250 ps, which keeps 1.06 GHz's 144 ps inside for the L2 valids: the path from the
+  west pin to the gates at the west end of the south edge crosses 130 um, and with the shift
+  mode's hold on the same wires it took 95 to 133 ps in the first builds. Both rules are in
+  *BICHIR-PLS integration notes*.
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+- Partition port budgets, derived again from the top floorplan at 892 ps (*BICHIR-PLS
+  partition budgets*). The links keep 520 ps on the top side: the longest, to ``u_part3``,
+  takes about 462 ps there (70 ps clock to output, 370 ps of buffered wire, 22 ps of derate),
+  and the partition side is 344 ps, which the partition meets with +40 ps. The partition's scan
+  outputs are new: they reach the top's ``scan_out`` pins on the south edge, which take the L2
+  budget of 470 ps, across up to 360 um of the top's wire from ``u_part3`` (about 155 ps), so
+  they get 630 ps on the top side; at the link's 520 ps ``scan_out[7]`` failed by 22 ps in one
+  build.
+- Floorplan and macro placement: unchanged. The outline, the notch, the partitions' and the
+  staging macros' places follow from the partition's outline and pins, which the grade keeps.
+- Synthesis and placement settings: setup repair works to 25 ps of slack at both levels (5 ps
+  at the top and 0 in the partition before), because the flat timing asks +20 ps and the
+  router's extraction reads a few picoseconds more slack than the sign-off's; the first build
+  left the row adder at -1 ps with 5 ps.
+- RTL: the reset gates above, and the clock-gate wrapper's cell ``ICGx2_ASAP7_75t_SL`` in place
+  of ``ICGx2_ASAP7_75t_R`` at both levels: the store queue's read gate takes its enable from
+  ``m_axi_wready``, and the RVT cell's setup of about 60 ps at SS (36 ps for SLVT) was the
+  largest item of that path. No register stage is added: the read latency stays at 9 of 11
+  cycles, the order of responses on a pixel and the read-modify-write interlock are 1.5's,
+  and the busy check and the grant it gates stay in one cycle.
+
+The function is 1.5's: the reset gates compute the same AND, the clock gates the same latch.
+
+Margins, spares and power stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Margins as in every release: flat setup at least +20 ps and flat hold at least +5 ps in every
+  mode and corner, each clock alone; the clock balance across the levels within 30 ps; the
+  clock slew at the registers within 60 ps; SLVT at most 28% of the cells at each level;
+  static IR drop within 1% in the partition and 2% at the top.
+- Spare groups as in ECO 4, laid by its spare stage on each level's routed database (the same
+  mix; every flop within 25 um in the partition and 40 um at the top of a complete group).
+- ECO 5's power stage does not run on the grade: it trades setup slack for power down to
+  30 ps, and the grade's worst paths at both levels lie between 20 and 45 ps.
+- The power of both levels at TT at 1.12 GHz with the workloads of 1.5 is the sign-off's power
+  check; it rests on the macros' views where they are only Liberty. There is no power target.
+
+How it is made
+~~~~~~~~~~~~~~
+
+The released sources and scripts stay as they are. ``flow/grade.mk`` copies the 1.5 sources
+(``build/eco3/src`` and the partition's constraints) to ``build/grade/src`` and applies the
+grade's patches in ``grade/`` (``constraints.patch``, ``rtl.patch``), then runs the 1.0 stages
+at both levels (synthesis, floorplan, power grid, placement, scan, clock trees, routing, fill)
+with the grade's settings sourced after the release's (``grade/settings_part.tcl``,
+``grade/settings_top.tcl``: 1.5's partition core, the repair margin, the reset pins' buffers),
+and ECO 4's spare stage behind routing. The partition's views and the top come from the
+grade's partition. Sign-off configurations ``pls_part_1120mhz`` and ``pls_top_1120mhz``
+include the grade's limits and hold a ``[frozen]`` table against the 1.5 ``final.def`` of
+their level that keeps ports, pins and outline, and at the top also the pin order.

@@ -47,7 +47,7 @@ $(GRADE_SRC)/applied: $(GRADE_BUILD)/src.sha
 	find $(GRADE_SRC) -name '*.orig' -o -name '*.rej' | { ! grep .; }
 	touch $@
 
-$(GRADE_PART_RTL) $(GRADE_TOP_RTL) $(GRADE_SRC)/constraints/pls_part_shift.sdc $(GRADE_SRC)/constraints/pls_part_capture.sdc \
+$(sort $(GRADE_PART_RTL) $(GRADE_TOP_RTL)) $(GRADE_SRC)/constraints/pls_part_shift.sdc $(GRADE_SRC)/constraints/pls_part_capture.sdc \
   $(GRADE_SRC)/constraints/pls_top_shift.sdc $(GRADE_SRC)/constraints/pls_top_capture.sdc $(GRADE_PART_SDC) $(GRADE_TOP_SDC): \
   $(GRADE_SRC)/applied ;
 
@@ -180,3 +180,46 @@ $(GRADE_TOP_DIR)/final.gds: $(GRADE_TOP_DIR)/final.gds.sha
 	  > $(GRADE_TOP_DIR)/logs/gds_merge.log 2>&1 || { cat $(GRADE_TOP_DIR)/logs/gds_merge.log; exit 1; }
 
 top-grade: $(GRADE_TOP_DIR)/final.gds
+
+# the grade's partition through global placement: its constraints and supplies in every mode,
+# and its equivalence to the grade's RTL with scan held off; the constraints of both levels
+# before routing, the top as synthesized with the grade partition's views
+.PHONY: check-placed-part-grade eq-part-grade early-part-grade early-top-grade early-grade
+GRADE_PART_PLACED = $(GRADE_PART_ROUTE)/place_global.odb
+
+check-placed-part-grade: $(GRADE_PART_PLACED)
+	mkdir -p $(GRADE_BUILD)/pls_part/check
+	for mode in func shift capture; do \
+	  DB=$(GRADE_PART_PLACED) SDC=$(GRADE_SRC)/constraints/pls_part_$$mode.sdc \
+	    $(call run_layout,scripts/check_placed.tcl,$(GRADE_BUILD)/pls_part/check/$$mode.log) || exit 1; \
+	done
+	scripts/placed_faults.sh $(GRADE_BUILD)/pls_part/check/func.log $(GRADE_BUILD)/pls_part/check/shift.log \
+	  $(GRADE_BUILD)/pls_part/check/capture.log
+
+eq-part-grade: $(GRADE_BUILD)/pls_part/eq/equivalent
+
+$(GRADE_BUILD)/pls_part/eq.sha: $(GRADE_PART_PLACED) FORCE
+	@scripts/stamp.sh $@ -s "$(EQUIV_VERSION) $(SYNTH_VERSION)" $(GRADE_PART_PLACED) $(GRADE_PART_RTL) \
+	  $(PROVE_EQUAL_FILES) tools/tools.mk
+
+$(GRADE_BUILD)/pls_part/eq/equivalent: $(GRADE_BUILD)/pls_part/eq.sha $(GRADE_PART_SYNTH)
+	mkdir -p $(GRADE_BUILD)/pls_part/placed
+	DB=$(GRADE_PART_PLACED) NETLIST=$(GRADE_BUILD)/pls_part/placed/pls_part.v \
+	  $(call run_layout,scripts/write_netlist.tcl,$(GRADE_BUILD)/pls_part/placed/write_netlist.log)
+	$(call prove_equal,pls_part,$(GRADE_BUILD)/pls_part/eq,$(GRADE_BUILD)/pls_part/placed/pls_part.v,$(GRADE_BUILD)/pls_part/synth/stages,$(GRADE_PART_RTL))
+
+early-grade: early-part-grade early-top-grade
+
+early-part-grade: $(GRADE_PART_PLACED)
+	$(SIGNOFF) run signoff/pls_part_1120mhz.toml --early $(GRADE_PART_ROUTE)/place_global.def \
+	  --out build/signoff/early_pls_part_1120mhz
+
+early-top-grade: $(GRADE_TOP_SYNTH) abstract-part-grade
+	$(SIGNOFF) run signoff/pls_top_1120mhz.toml --early $(GRADE_TOP_SYNTH) --out build/signoff/early_pls_top_1120mhz
+
+# the grade's RTL of each level against the synthesized 1.5 netlist of that level, scan held
+# off: the reset gates and the SLVT clock gates leave the function as it was
+.PHONY: grade-equal-1.5
+grade-equal-1.5: $(GRADE_SRC)/applied build/pls_part/synth/pls_part.v $(ECO3_SYNTH)
+	$(call prove_equal,pls_part,$(GRADE_BUILD)/equal_1.5/pls_part,build/pls_part/synth/pls_part.v,build/pls_part/synth/stages,$(GRADE_PART_RTL))
+	$(call prove_equal,pls_top,$(GRADE_BUILD)/equal_1.5/pls_top,$(ECO3_SYNTH),$(ECO3_BUILD)/synth/stages,--blackbox pls_part $(GRADE_TOP_RTL))

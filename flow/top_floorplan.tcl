@@ -224,4 +224,14 @@ close $report
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $partition_halo -halo_width_y $partition_halo
 
+# cells that a grade keeps as its RTL instantiates them (keep_cells, patterns of instance
+# names), so that repair neither sizes nor removes them
+if {[info exists keep_cells]} {
+  foreach pattern $keep_cells {
+    foreach inst [get_cells -quiet $pattern] {
+      set_dont_touch $inst
+    }
+  }
+}
+
 save_stage floorplan

@@ -11,3 +11,7 @@ set setup_margin 25
 # 45 ps of the register link's reset path to drive the five reset gates beside their ports,
 # and rst_n drives the L2 valids' gates 130 um away, at the west end of the south edge.
 set port_buffer_by_port {rst_n BUFx12f_ASAP7_75t_SL axil_rst_n BUFx6f_ASAP7_75t_SL}
+
+# The buffers of the ports that a reset gates stay as the RTL has them: setup repair takes out
+# buffers in its way, and the sign-off asks a buffer between logic and every port.
+set keep_cells {u_reset_gate_*_buffer}

@@ -39,7 +39,7 @@ module AO22x2_ASAP7_75t_R (
 
 endmodule
 
-module AND2x6_ASAP7_75t_SL (
+module AND2x2_ASAP7_75t_SL (
   input  wire A,
   input  wire B,
   output wire Y
@@ -64,5 +64,14 @@ module ICGx2_ASAP7_75t_SL (
   end
 
   assign GCLK = CLK & enable_latch;
+
+endmodule
+
+module BUFx6f_ASAP7_75t_SL (
+  input  wire A,
+  output wire Y
+);
+
+  assign Y = A;
 
 endmodule

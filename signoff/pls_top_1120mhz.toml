@@ -47,6 +47,15 @@ modes = ["func"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 
+# axil_rst_n at the grade: launched on axil_clk by the reset controller, at the pin within
+# 600 ps of the edge of axil_clk at its pin (specification, section "1.12 GHz grade")
+[[timing.port]]
+name = "axil_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # the pin order that the core team gets, against the one the final top brings
 [[rebuilt]]
 committed = "doc/shader_pin_order.txt"
