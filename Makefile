@@ -16,7 +16,7 @@ include tools/scan_sim_top.mk
 VERILATOR ?= verilator
 SIGNOFF ?= signoff
 FORCE:
-.PHONY: FORCE ci ci-simulation ci-flow signoff signoff-releases release synth-part synth-top eq-part early early-part early-top \
+.PHONY: FORCE ci ci-simulation ci-flow ci-grade signoff signoff-releases release synth-part synth-top eq-part early early-part early-top \
   check-placed-part check-design-files function-part function-top
 
 PART_RTL := $(shell python3 scripts/rtl_files.py pls_part 2>/dev/null)
@@ -112,13 +112,17 @@ CI_SIMULATION = function-part eco3-function conv-test part-test tile-test eco3-b
 CI_FLOW = check-design-files synth-part place-part check-placed-part eq-part early-part \
   final-part part-eco4 eco4-spare-check-part eco4-spare-check-fault hold-buffers-part hold-buffers-part-fault scan-sim-part synth-top early-top check-floorplan check-pin-order check-pin-order-fault \
   eco3-mutants-changed
+# the 1.12 GHz grade in a lane of its own: its partition through global placement with its
+# constraint and supply checks and its equivalence to the grade's RTL, and the early sign-off of
+# both grade levels, the top's with the views of the grade's routed partition
+CI_GRADE = check-placed-part-grade eq-part-grade early-part-grade early-top-grade
 CI_LOGS = build/ci
 
 ci:
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
-	@$(MAKE) --no-print-directory -j2 ci-simulation ci-flow || true
-	@scripts/ci_summary.sh $(CI_LOGS) $(CI_SIMULATION) $(CI_FLOW)
+	@$(MAKE) --no-print-directory -j3 ci-simulation ci-flow ci-grade || true
+	@scripts/ci_summary.sh $(CI_LOGS) $(CI_SIMULATION) $(CI_FLOW) $(CI_GRADE)
 
 run_steps = for step in $(1); do \
 	  MAKEFLAGS= $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; \
@@ -131,12 +135,17 @@ ci-simulation:
 ci-flow:
 	@$(call run_steps,$(CI_FLOW))
 
+ci-grade:
+	@$(call run_steps,$(CI_GRADE))
+
 # every level from a clean checkout, the 1.0 to 1.4 databases against their releases, the
 # project's own checks of every level and release, the source checks of the earlier releases,
 # the whole sign-off of both 1.5 levels, of both 1.4 levels and of the 1.0 partition, which the
 # release bars of the 1.0 to 1.3 tops need as their level, and the hand-off views, outside CI;
 # the runs are recorded in runs/signoff.csv. The partition's power recovery (ECO 5) runs here
-# and not in CI, because its port allowances come from the 1.4 top.
+# and not in CI, because its port allowances come from the 1.4 top. Then the 1.12 GHz grade:
+# both levels built, its RTL proved against 1.5's netlists, its function and layout checks, and
+# the whole sign-off of both grade levels, whose hand-off views go to build/grade_work/handoff.
 SIGNOFF_DIR = build/signoff
 
 signoff:
@@ -146,6 +155,8 @@ signoff:
 	rm -rf $(ECO3_BUILD) $(ECO3_DIR) $(ECO3_FLAT_DIR) $(ECO3_HANDOFF_DIR) $(RESET_PORTS_DIR)
 	rm -rf $(ECO4_PART_DIR) $(ECO4_DIR) $(ECO4_WORK) $(ECO4_FLAT_DIR) build/e4check
 	rm -rf $(ECO5_PART_DIR) $(ECO5_DIR) $(ECO5_WORK) $(ECO5_FLAT_DIR) build/hold_part_fault
+	rm -rf $(GRADE_BUILD) $(GRADE_PART_ROUTE) $(GRADE_PART_DIR) $(GRADE_TOP_ROUTE) $(GRADE_TOP_DIR) $(GRADE_WORK) \
+	  $(GRADE_FLAT_DIR)
 	$(MAKE) final-part abstract-part final-top
 	$(MAKE) eco1-src synth-eco1 eco1-top eco2-src synth-eco2 eco2-top eco3-src synth-eco3 eco3-top
 	$(MAKE) part-eco4 abstract-part-eco4 eco4-top
@@ -171,6 +182,11 @@ signoff:
 	$(SIGNOFF) run signoff/pls_part_eco5.toml --record --out $(SIGNOFF_DIR)/pls_part_eco5
 	$(SIGNOFF) run signoff/pls_top_eco5.toml --record --out $(SIGNOFF_DIR)/pls_top_eco5
 	$(MAKE) eco5-power-levers eco5-power-levers-fault eco5-margins
+	$(MAKE) grade grade-equal-1.5
+	$(MAKE) grade-function-checks
+	$(MAKE) grade-checks
+	$(SIGNOFF) run signoff/pls_part_1120mhz.toml --record --out $(SIGNOFF_DIR)/pls_part_1120mhz
+	$(SIGNOFF) run signoff/pls_top_1120mhz.toml --record --out $(SIGNOFF_DIR)/pls_top_1120mhz
 
 # the whole sign-off of the 1.0 to 1.3 tops, on the layouts that the sign-off target built
 signoff-releases:
@@ -180,7 +196,8 @@ signoff-releases:
 	$(SIGNOFF) run signoff/pls_top_eco3.toml --record --out $(SIGNOFF_DIR)/pls_top_eco3
 
 # the release bars on the layouts that the sign-off target built: the 1.0 partition, the 1.0
-# top, the ECO tops of releases 1.1, 1.2 and 1.3, and both 1.4 and 1.5 levels
+# top, the ECO tops of releases 1.1, 1.2 and 1.3, both 1.4 and 1.5 levels, and both levels of
+# the 1.12 GHz grade (release 2.0)
 release:
 	$(SIGNOFF) run signoff/pls_part.toml --release --out $(SIGNOFF_DIR)/release_pls_part
 	$(SIGNOFF) run signoff/pls_top.toml --release --out $(SIGNOFF_DIR)/release_pls_top
@@ -191,6 +208,8 @@ release:
 	$(SIGNOFF) run signoff/pls_top_eco4.toml --release --out $(SIGNOFF_DIR)/release_pls_top_eco4
 	$(SIGNOFF) run signoff/pls_part_eco5.toml --release --out $(SIGNOFF_DIR)/release_pls_part_eco5
 	$(SIGNOFF) run signoff/pls_top_eco5.toml --release --out $(SIGNOFF_DIR)/release_pls_top_eco5
+	$(SIGNOFF) run signoff/pls_part_1120mhz.toml --release --out $(SIGNOFF_DIR)/release_pls_part_1120mhz
+	$(SIGNOFF) run signoff/pls_top_1120mhz.toml --release --out $(SIGNOFF_DIR)/release_pls_top_1120mhz
 
 # the 1.12 GHz grade, last, because its rules name the RTL lists above
 -include flow/grade.mk

@@ -482,8 +482,8 @@ output delay, and 234 ps remain inside the partition. With the link's 520 ps, on
      - launch within 250 ps, shader 330 ps
      - 284 ps
    * - ``axil_rst_n`` to the register link's readies and valids
-     - launch on ``axil_clk`` within 250 ps, link 850 ps
-     - 656 ps less the reference registers' latency spread
+     - launch on ``axil_clk`` within 600 ps of its edge at the pin, link 850 ps
+     - 306 ps less the spread of the forwarded clock's latency
    * - ``rst_n``, ``axil_rst_n`` to registers
-     - none, and 250 ps for ``axil_rst_n``
-     - 892 ps, no hold check
+     - none for ``rst_n``; 600 ps for ``axil_rst_n``
+     - 892 ps; no hold check for ``rst_n``

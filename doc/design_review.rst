@@ -1100,8 +1100,10 @@ final build (``grade-1120``) unless a row names another.
      - The 25 ps repair margin is below the 30 ps that ECO 5 found the flat target to need, and
        the row adder has no fallback.
      - risk
-     - Kept at 25 ps in the stages; a scripted ECO behind the spare stage repairs the top once
-       more to 30 ps on the extracted wires. The row adder closes at repair without a fallback.
+     - The top's repair works to 40 ps, the partition's to 25 ps. A scripted ECO that repaired
+       the top once more to 30 ps on the extracted wires was tried and dropped (one end under
+       30 ps, not repaired, 80 hold buffers added). The row adder closes at repair without a
+       fallback.
      - Flat timing (``next_row`` and the store queue's read gate among the reported ends).
    * - E102
      - The register link's row of the first table hides every other register-link path.

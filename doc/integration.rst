@@ -621,19 +621,22 @@ controller:
      - launched by a register on the rising edge of ``axil_clk``, may reach the pin up to
        915 ps after the edge; the block takes 93 ps or less to the register link's readies
        and valids
-     - launched by a register of the reset controller on the rising edge of ``axil_clk``
-       beside the block, reaches the pin within 250 ps of the edge, with ``axil_clk`` as the
-       other link inputs see it; the block's path to the register link's readies and valids
-       is timed against the link's clock from that launch, and its path to the synchronizer
-       within one core period of 892 ps
+     - launched by a register of the reset controller on the rising edge of ``axil_clk``,
+       reaches the pin within 600 ps of the edge of ``axil_clk`` at its pin, the reference of
+       the link's other budgets; the block's path to the register link's readies and valids
+       is timed against ``axil_clk`` from that launch, and the 600 ps with its path to the
+       synchronizer within one core period of 892 ps
 
 Derivation: the master takes the register link's readies and valids with the link's 850 ps at
 the next rising edge of ``axil_clk``, 1,784 ps after the launch. Under 1.5's rule, a bound of
 one core period from the pin, 892 less 850 would leave 42 ps inside the block, less than the
 pin's driver, one buffer and one gate into the port's 10 fF take at SS (about 50 ps). With the
-launch within 250 ps, 1,784 less 28, 850 and 250 leaves 656 ps, from which the constraints
+launch within 600 ps, 1,784 less 28, 850 and 600 leaves 306 ps, from which the constraints
 still take the clock latencies of the reference registers. For ``rst_n`` the L2 valid gates
 lie 130 um from the pin, at the west end of the south edge, and the 50 ps of launch that the
-grade takes from the reset controller keep the block's share at 1.5's 144 ps. A reset
-controller that cannot meet 250 ps on ``axil_rst_n`` must register the reset on
-``axil_clk`` once more beside the block.
+grade takes from the reset controller keep the block's share at 144 ps (145 ps in 1.5). A
+reset controller that cannot meet 600 ps on ``axil_rst_n`` must register the reset on
+``axil_clk`` once more near the block. While ``axil_clk`` is stopped, in core reset, the
+reset is asynchronous, and the gates hold the outputs low with no edge for the master to
+take. ``axil_rst_n`` has a hold check in ``func`` at the grade, with a minimum delay of 0 ps
+after the edge, as the link's other inputs.

@@ -358,8 +358,10 @@ report, a review or a failing test, and is recorded in the run records.
      - *ECO 5 on release 1.4* (``part-eco-5``, ``eco-5``)
    * - ``pls_top``, ``pls_clock_gate``
      - the 1.12 GHz grade, release 2.0: the L2 valids and the register link's readies and
-       valids driven by kit ``AND2x6_ASAP7_75t_SL`` cells (``u_reset_gate_*``) whose second
-       input is the reset pin, and the clock gates' cell ``ICGx2_ASAP7_75t_SL``. Made as
+       valids driven by kit ``AND2x2_ASAP7_75t_SL`` cells (``u_reset_gate_*``) whose second
+       input is the reset pin, a kit ``BUFx6f_ASAP7_75t_SL`` behind each of them and behind
+       the shader port's ready and response valid, and the clock gates' cell
+       ``ICGx2_ASAP7_75t_SL``. Made as
        patches on a copy of the 1.5 sources (section *1.12 GHz grade*); the released RTL and
        1.5 are unchanged, and the function is unchanged
      - at 892 ps synthesis folded ``axil_rst_n`` into an ``AND4`` and the path took 85 ps
@@ -1316,30 +1318,36 @@ budget.
      - 93 ps (one core period, the link's 850 ps)
      - 70.4 ps
      - 42 ps
-     - launch on ``axil_clk`` within 250 ps, timed against ``axil_clk``: 656 ps before
-       the reference registers' latencies
+     - launch on ``axil_clk`` within 600 ps of its edge at the pin, timed against
+       ``axil_clk``: 306 ps, less the spread of the forwarded clock's latency
 
 The fixes, in the order of preference:
 
 - Design. Each reset pin enters only the last gate of its port: the L2 valids and the register
-  link's five readies and valids are driven by an ``AND2x6_ASAP7_75t_SL`` of the kit
+  link's five readies and valids are driven by an ``AND2x2_ASAP7_75t_SL`` of the kit
   (``u_reset_gate_*``), whose A input is the rest of the term, from registers, and whose B
-  input is the pin. Synthesis keeps the cells (before, it folded the pin into an ``AND4``),
-  and layout sizes and places them beside the ports. ``axil_rst_n`` gets a ``BUFx6f`` as its
-  port buffer and ``rst_n`` a ``BUFx12f``, where the flow puts a ``BUFx2`` that repair may not
-  size. With this, the register link's reset path is a buffer and a gate: about 50 ps at SS,
-  of which the pin's driver and the ports' 10 fF take most.
+  input is the pin, and each of them and the shader port's two gated outputs leave through a
+  ``BUFx6f_ASAP7_75t_SL`` of their own (``u_reset_gate_*_buffer``), since the sign-off asks a
+  buffer between logic and every port. Synthesis keeps the cells (before, it folded the pin
+  into an ``AND4``); layout sizes the gates, keeps the buffers and places both beside the
+  ports. ``axil_rst_n`` gets a ``BUFx6f`` as its port buffer and ``rst_n`` a ``BUFx12f``, where
+  the flow puts a ``BUFx2`` that repair may not size. With this, the register link's reset
+  path is two buffers and a gate: about 75 ps at SS, of which the pin's driver and the ports'
+  10 fF take most.
 - Interface. 42 ps is less than the pin's driver, one buffer and one gate into the port's
-  load at SS, and a bound above one core period is not taken. At the grade the GPU's reset
-  controller launches ``axil_rst_n`` as it does ``rst_n``: on ``axil_clk``, from a register
-  beside the block, within 250 ps of the edge (at 1.06 GHz the pin could see it up to 915 ps
-  after the edge). The constraints time ``axil_rst_n`` against the register clock's mean
-  arrival like the link's other inputs, with 250 ps of input delay; the bound of one core
-  period holds its path to the synchronizer, with the 250 ps. ``rst_n``'s launch tightens from
-  300 to 250 ps, which keeps 1.06 GHz's 144 ps inside for the L2 valids: the path from the
-  west pin to the gates at the west end of the south edge crosses 130 um, and with the shift
-  mode's hold on the same wires it took 95 to 133 ps in the first builds. Both rules are in
-  *BICHIR-PLS integration notes*.
+  load at SS, and a bound above one core period is not taken. At the grade the reset
+  controller's register on ``axil_clk`` brings ``axil_rst_n`` to the pin within 600 ps of the
+  edge of ``axil_clk`` at its pin, the reference of every budget of the link (at 1.06 GHz the
+  pin could see it up to 915 ps after the edge). The constraints time ``axil_rst_n`` as an
+  input of the link, with 600 ps of input delay and its hold check, and the bound of one core
+  period ends at registers, where it holds the 600 ps and the pin's path to its synchronizer
+  (about 160 ps with the buffer and the hold delay that scan shift needs). While ``axil_clk``
+  is stopped, in core reset, the reset is asynchronous, and the gates hold the outputs low
+  with no edge for the master to take. ``rst_n``'s launch tightens from 300 to 250 ps, which
+  leaves 144 ps inside for the L2 valids (145 at 1.06 GHz): the path from the west pin to the
+  gates at the west end of the south edge crosses 130 um, and with the shift mode's hold on
+  the same wires it took 95 to 133 ps in builds 2 to 5 (build 1's +0.6 ps is under 1.5's
+  300 ps, with 94 ps inside). Both rules are in *BICHIR-PLS integration notes*.
 
 Fixes by class
 ~~~~~~~~~~~~~~
@@ -1348,16 +1356,24 @@ Fixes by class
   partition budgets*). The links keep 520 ps on the top side: the longest, to ``u_part3``,
   takes about 462 ps there (70 ps clock to output, 370 ps of buffered wire, 22 ps of derate),
   and the partition side is 344 ps, which the partition meets with +40 ps. The partition's scan
-  outputs are new: they reach the top's ``scan_out`` pins on the south edge, which take the L2
-  budget of 470 ps, across up to 360 um of the top's wire from ``u_part3`` (about 155 ps), so
-  they get 630 ps on the top side; at the link's 520 ps ``scan_out[7]`` failed by 22 ps in one
-  build.
+  outputs get a budget of their own: they reach the top's ``scan_out`` pins on the south edge,
+  which take the L2 budget of 470 ps, across up to 360 um of the top's wire from ``u_part3``
+  (about 155 ps), so they get 630 ps on the top side and 234 ps inside the partition. At the
+  link's 520 ps the partition may spend 344 ps on them, and in build 7 it did: the top's path
+  from ``u_part3`` to ``scan_out[7]`` then failed by 22 ps.
 - Floorplan and macro placement: unchanged. The outline, the notch, the partitions' and the
   staging macros' places follow from the partition's outline and pins, which the grade keeps.
-- Synthesis and placement settings: setup repair works to 25 ps of slack at both levels (5 ps
-  at the top and 0 in the partition before), because the flat timing asks +20 ps and the
-  router's extraction reads a few picoseconds more slack than the sign-off's; the first build
-  left the row adder at -1 ps with 5 ps.
+- Synthesis and placement settings: setup repair works to 25 ps of slack in the partition and
+  40 ps at the top (0 and 5 ps before), because the flat timing asks +20 ps and the router's
+  extraction reads more slack than flat timing with the partitions' registers: the first build
+  left the row adder at -1 ps with 5 ps, and at 25 ps the top's worst ends lay between +12
+  and +21 ps, a different class in each build. The partition's latency views leave out the
+  spare flops, whose tied clock pins made them read -inf since release 1.4 (review row E88),
+  so that the top's tree takes up the gap to the partitions' registers again.
+- A scripted ECO on the routed top, behind the spare stage, repairs the slew of the trees of
+  ``scan_en`` and ``test_mode``, which are constant in every mode, so that timing and repair
+  see no slew on them: one build's sign-off found an ``INVx1`` of the ``scan_en`` tree driving
+  25 fF with 363 ps of slew against 320 ps.
 - RTL: the reset gates above, and the clock-gate wrapper's cell ``ICGx2_ASAP7_75t_SL`` in place
   of ``ICGx2_ASAP7_75t_R`` at both levels: the store queue's read gate takes its enable from
   ``m_axi_wready``, and the RVT cell's setup of about 60 ps at SS (36 ps for SLVT) was the
@@ -1376,8 +1392,10 @@ Margins, spares and power stage
   static IR drop within 1% in the partition and 2% at the top.
 - Spare groups as in ECO 4, laid by its spare stage on each level's routed database (the same
   mix; every flop within 25 um in the partition and 40 um at the top of a complete group).
-- ECO 5's power stage does not run on the grade: it trades setup slack for power down to
-  30 ps, and the grade's worst paths at both levels lie between 20 and 45 ps.
+- ECO 5's power stage does not run on the grade: it starts from a finished release, whose
+  hold-buffer trace and, at the partition, the top's slack at each partition pin it reads, and
+  it trades setup slack for power down to 30 ps. A power recovery of the grade would be a
+  release of its own.
 - The power of both levels at TT at 1.12 GHz with the workloads of 1.5 is the sign-off's power
   check; it rests on the macros' views where they are only Liberty. There is no power target.
 
@@ -1389,8 +1407,8 @@ The released sources and scripts stay as they are. ``flow/grade.mk`` copies the 
 grade's patches in ``grade/`` (``constraints.patch``, ``rtl.patch``), then runs the 1.0 stages
 at both levels (synthesis, floorplan, power grid, placement, scan, clock trees, routing, fill)
 with the grade's settings sourced after the release's (``grade/settings_part.tcl``,
-``grade/settings_top.tcl``: 1.5's partition core, the repair margin, the reset pins' buffers),
-and ECO 4's spare stage behind routing. The partition's views and the top come from the
+``grade/settings_top.tcl``: 1.5's partition core, the repair margin, the reset pins' buffers,
+the kept port buffers), and ECO 4's spare stage behind routing. The partition's views and the top come from the
 grade's partition. Sign-off configurations ``pls_part_1120mhz`` and ``pls_top_1120mhz``
 include the grade's limits and hold a ``[frozen]`` table against the 1.5 ``final.def`` of
 their level that keeps ports, pins and outline, and at the top also the pin order.

@@ -4,7 +4,7 @@
 # a copy of the 1.5 sources under build/grade/src, and the 1.0 stages run on it with the
 # grade's settings of each level (grade/settings_part.tcl, grade/settings_top.tcl) sourced
 # after the release's. The routed databases of the 1.0 stages go through the spare stage of
-# ECO 4, whose result is the grade's layout.
+# ECO 4 and, at the top, a scripted ECO behind it, whose result is the grade's layout.
 
 GRADE_BUILD = build/grade
 GRADE_SRC = $(GRADE_BUILD)/src
@@ -155,21 +155,37 @@ $(eval $(call stage_rules,$(GRADE_TOP_ROUTE),final,$(GRADE_TOP_ROUTE)/drt.odb $(
 place-top-grade: $(GRADE_TOP_ROUTE)/place_detail.odb
 route-top-grade: $(GRADE_TOP_ROUTE)/final.odb
 
-# the top's spare groups, by the spare stage of ECO 4 on the routed database
-GRADE_TOP_SPARE_ENV = LEVEL=top SDC=$(GRADE_TOP_SDC) RESULTS=$(GRADE_TOP_DIR) RELEASE=$(GRADE_TOP_ROUTE) \
+# the top's spare groups, by the spare stage of ECO 4 on the routed database, and the scripted
+# ECO behind it, which repairs the slew of the trees that are constant in every mode; the
+# ECO's folder takes the spare stage's reports, so that the grade's layout has them beside it
+GRADE_TOP_SPARES = build/pnr/pls_top_1120mhz_spares
+GRADE_TOP_SPARE_ENV = LEVEL=top SDC=$(GRADE_TOP_SDC) RESULTS=$(GRADE_TOP_SPARES) RELEASE=$(GRADE_TOP_ROUTE) \
+  PARTITION_VIEWS=$(GRADE_PART_VIEWS) GRADE_SETTINGS=$(GRADE_TOP_SETTINGS)
+GRADE_TOP_ECO_ENV = LEVEL=top SDC=$(GRADE_TOP_SDC) RESULTS=$(GRADE_TOP_DIR) RELEASE=$(GRADE_TOP_SPARES) \
   PARTITION_VIEWS=$(GRADE_PART_VIEWS) GRADE_SETTINGS=$(GRADE_TOP_SETTINGS)
 GRADE_TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(GRADE_PART_VIEWS)/pls_part.lef
 
-$(GRADE_TOP_DIR)/final.sha: $(GRADE_TOP_ROUTE)/final.odb FORCE
+$(GRADE_TOP_SPARES)/final.sha: $(GRADE_TOP_ROUTE)/final.odb FORCE
 	@mkdir -p $(@D)
 	@scripts/stamp.sh $@ -s "$(PNR_VERSION)" -s '$(GRADE_TOP_SPARE_ENV)' $(GRADE_TOP_ROUTE)/final.odb \
 	  $(GRADE_TOP_ROUTE)/final.spef $(GRADE_TOP_REPAIR_FLOW) $(GRADE_PART_VIEWS)/pls_part.lef \
 	  $(GRADE_PART_VIEWS)/pls_part_SS.lib $(GRADE_SPARE_STAGE) flow/spares_top.tcl
 
+$(GRADE_TOP_SPARES)/final.odb: $(GRADE_TOP_SPARES)/final.sha
+	rm -rf $(GRADE_TOP_SPARES)/reports $(GRADE_TOP_SPARES)/logs
+	mkdir -p $(GRADE_TOP_SPARES)/reports $(GRADE_TOP_SPARES)/logs
+	$(call layout_stage,$(GRADE_TOP_SPARE_ENV),$(GRADE_SPARE_STAGE),$(GRADE_TOP_SPARES)/logs/spares.log)
+
+$(GRADE_TOP_DIR)/final.sha: $(GRADE_TOP_SPARES)/final.odb FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp.sh $@ -s "$(PNR_VERSION)" -s '$(GRADE_TOP_ECO_ENV)' $(GRADE_TOP_SPARES)/final.odb \
+	  $(GRADE_TOP_REPAIR_FLOW) flow/grade_eco.tcl
+
 $(GRADE_TOP_DIR)/final.odb: $(GRADE_TOP_DIR)/final.sha
 	rm -rf $(GRADE_TOP_DIR)/reports $(GRADE_TOP_DIR)/logs
 	mkdir -p $(GRADE_TOP_DIR)/reports $(GRADE_TOP_DIR)/logs
-	$(call layout_stage,$(GRADE_TOP_SPARE_ENV),$(GRADE_SPARE_STAGE),$(GRADE_TOP_DIR)/logs/spares.log)
+	cp -p $(GRADE_TOP_SPARES)/reports/* $(GRADE_TOP_DIR)/reports/
+	$(call layout_stage,$(GRADE_TOP_ECO_ENV),flow/grade_eco.tcl,$(GRADE_TOP_DIR)/logs/eco.log)
 
 $(GRADE_TOP_DIR)/final.gds.sha: $(GRADE_TOP_DIR)/final.odb $(GRADE_PART_DIR)/final.gds FORCE
 	@scripts/stamp.sh $@ -s "$(GRADE_TOP_LEFS)" $(GRADE_TOP_DIR)/final.def $(GRADE_PART_DIR)/final.gds flow/gds_merge.py
@@ -223,3 +239,26 @@ early-top-grade: $(GRADE_TOP_SYNTH) abstract-part-grade
 grade-equal-1.5: $(GRADE_SRC)/applied build/pls_part/synth/pls_part.v $(ECO3_SYNTH)
 	$(call prove_equal,pls_part,$(GRADE_BUILD)/equal_1.5/pls_part,build/pls_part/synth/pls_part.v,build/pls_part/synth/stages,$(GRADE_PART_RTL))
 	$(call prove_equal,pls_top,$(GRADE_BUILD)/equal_1.5/pls_top,$(ECO3_SYNTH),$(ECO3_BUILD)/synth/stages,--blackbox pls_part $(GRADE_TOP_RTL))
+
+# pictures of both routed levels of the grade, for the README and the run record
+.PHONY: picture-grade
+picture-grade: $(GRADE_PART_DIR)/final.odb $(GRADE_TOP_DIR)/final.odb
+	$(call picture,$(PART_LEFS),$(GRADE_PART_DIR)/final.def,$(GRADE_PART_DIR)/final_small.png,400)
+	$(call picture,$(GRADE_TOP_LEFS),$(GRADE_TOP_DIR)/final.def,$(GRADE_TOP_DIR)/final_small.png,600)
+
+# the grade partition's latency views must hold finite figures (the top balances its tree on
+# them); a view that reads -inf, as the 1.4 and 1.5 views do, must fail
+.PHONY: grade-latency-check grade-latency-check-fault
+grade_latency_check = awk 'NF != 1 || $$1 !~ /^-?[0-9]+(\.[0-9]+)?$$/ {print FILENAME ": not a finite latency: " $$0; bad = 1} \
+	  END {exit bad}' $(1)
+
+grade-latency-check: abstract-part-grade
+	@$(call grade_latency_check,$(GRADE_PART_VIEWS)/pls_part_SS.latency)
+	@echo "$@: $$(cat $(GRADE_PART_VIEWS)/pls_part_SS.latency) ps, the mean clock latency of the grade partition's registers at SS"
+
+grade-latency-check-fault:
+	@mkdir -p $(GRADE_BUILD)/latency_fault && echo "-inf" > $(GRADE_BUILD)/latency_fault/pls_part_SS.latency
+	@if $(call grade_latency_check,$(GRADE_BUILD)/latency_fault/pls_part_SS.latency) > $(GRADE_BUILD)/latency_fault/check.log; then \
+	  echo "$@: a latency of -inf passed"; exit 1; \
+	fi
+	@echo "$@: a latency of -inf fails, as it must: $$(cat $(GRADE_BUILD)/latency_fault/check.log)"

@@ -36,8 +36,21 @@ write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 # the top to balance them with its own.
 set total 0.0
 set count 0
+# a grade leaves out the registers that latency_skip names, such as the spare flops, whose
+# clock pins are tied
+set skipped [expr {[info exists latency_skip] ? $latency_skip : {}}]
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+  set cell [get_cells -of_objects $pin]
+  set skip 0
+  foreach pattern $skipped {
+    if {[string match $pattern [get_full_name $cell]]} {
+      set skip 1
+    }
+  }
+  if {$skip} {
+    continue
+  }
+  if {[string match SDF* [get_property $cell ref_name]]} {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
     incr count
   }

@@ -8,3 +8,8 @@ set core_size {101.088 82.080}
 # across the levels, and with the SLVT clock gates the first build left the pack and unpack
 # channels at +20 ps on the router's own extraction.
 set setup_margin 25
+
+# The partition's latency views leave the spare flops out: their clock pins are tied, so with
+# them the mean read -inf (design review, row E88), and the top's tree could not take up the
+# gap to the partitions' registers.
+set latency_skip {spare_*}

@@ -2,10 +2,11 @@
 # differ from release 1.5's, sourced after flow/settings_top.tcl. The outline, the notch and
 # the pins follow from the partition's outline and pins, which the grade keeps.
 
-# Repair behind the tree works to 25 ps of setup slack in place of 5: the grade's sign-off
-# asks +20 ps of flat setup, and at 5 ps the first build left fourteen endpoints of the tile
-# engine and the L2 port between 0 and 20 ps on the router's own extraction.
-set setup_margin 25
+# Repair behind the tree works to 40 ps of setup slack in place of 5: the grade's sign-off
+# asks +20 ps of flat setup; at 5 ps the first build left fourteen endpoints of the tile
+# engine and the L2 port between 0 and 20 ps on the router's own extraction, and at 25 ps
+# builds 6 to 13 left their worst ends between +12 and +21 ps, a different class each time.
+set setup_margin 40
 
 # The reset pins' own buffers, which repair may not size: the flow's BUFx2 at axil_rst_n took
 # 45 ps of the register link's reset path to drive the five reset gates beside their ports,
