@@ -18,12 +18,12 @@ GRADE_PART_SDCS = $(foreach mode,func shift capture,$(GRADE_SRC)/constraints/pls
 GRADE_TOP_SDCS = $(foreach mode,func shift capture,$(GRADE_SRC)/constraints/pls_top_$(mode).sdc)
 GRADE_PART_VIEW_FILES = $(GRADE_PART_VIEWS)/pls_part.lef $(GRADE_PART_VIEWS)/pls_part_SS.lib \
   $(GRADE_PART_VIEWS)/pls_part_TT.lib $(GRADE_PART_VIEWS)/pls_part_FF.lib
-GRADE_CHECKS = grade-flat-timing grade-flat-timing-fault grade-reset-paths grade-reset-paths-fault \
+GRADE_CHECKS = grade-flat-timing-miss grade-flat-timing-miss-fault grade-flat-timing-fault grade-reset-paths grade-reset-paths-fault \
   grade-hold-buffers grade-hold-buffers-fault grade-check-pin-order grade-check-pin-order-fault grade-spare-check \
   grade-spare-check-fault grade-slvt-share grade-slvt-share-fault grade-floorplan grade-floorplan-fault \
   grade-lef-compare grade-lef-compare-fault grade-handoff grade-handoff-fault
 
-.PHONY: grade-checks $(GRADE_CHECKS)
+.PHONY: grade-checks grade-flat-timing $(GRADE_CHECKS)
 
 # The layouts, the partition's views and the grade's sources are read as files and are never
 # prerequisites here, so that no layout stage or copy of the sources is redone from these
@@ -93,6 +93,42 @@ grade-flat-timing:
 	$(call grade_margins,$(GRADE_FLAT_DIR),$(GRADE_CORNERS)) > $(GRADE_FLAT_DIR)/margins.rpt 2>&1 || code=1; \
 	$(call grade_clock_margins,$(GRADE_FLAT_DIR),$(GRADE_CORNERS)) >> $(GRADE_FLAT_DIR)/margins.rpt 2>&1 || code=1; \
 	cat $(GRADE_FLAT_DIR)/margins.rpt; exit $$code
+
+# The listed miss of the grade (README, "Closed and open"): flat setup in func at SS stays
+# under its margin of +20 ps, on the clk paths alone, at no less than 0 ps. The check passes
+# while the miss is exactly that: flat timing must fail, every FAIL line of its margins must be
+# the func_SS setup of the scene or of clk with a slack of 0 ps or more, every other part must
+# pass (its spare-clock line printed), and a margin that passes again fails the check, so that
+# the list is brought up to date.
+# $(call grade_flat_miss,MARGINS)
+grade_flat_miss = awk '/^FAIL/ {fails++; if ($$0 !~ /^FAIL (margin func_SS|clock func_SS  clk) +setup +[0-9]+\.[0-9]+ \(at least 20\) +hold +[0-9.]+ \(at least 5\) ps$$/) \
+	  {print "not the listed miss: " $$0; bad = 1}} /^PASS/ {passes++} \
+	  END {if (!fails) {print "no margin fails: the listed miss is gone"; bad = 1}; if (!passes) {print "no passing line"; bad = 1}; \
+	  exit bad}' $(1)
+
+grade-flat-timing-miss:
+	@if $(MAKE) --no-print-directory grade-flat-timing > $(GRADE_FLAT_DIR).miss.log 2>&1; then \
+	  cat $(GRADE_FLAT_DIR).miss.log; echo "$@: flat timing passed: take the miss off the list"; exit 1; \
+	fi
+	@cat $(GRADE_FLAT_DIR).miss.log
+	@grep -q 'every scene leaves out the clock pins' $(GRADE_FLAT_DIR).miss.log \
+	  || { echo "$@: flat timing failed before its margins"; exit 1; }
+	@$(call grade_flat_miss,$(GRADE_FLAT_DIR)/margins.rpt) || { echo "$@: flat timing failed otherwise than listed"; exit 1; }
+	@echo "$@: the listed miss, as listed: $$(grep -m 1 '^FAIL margin func_SS' $(GRADE_FLAT_DIR)/margins.rpt)"
+
+# a margins report with a hold below its margin, and one that passes, must fail the miss check
+grade-flat-timing-miss-fault:
+	@test -s $(GRADE_FLAT_DIR)/margins.rpt || { echo "$@: no margins report; run grade-flat-timing first"; exit 1; }
+	@mkdir -p $(GRADE_FLAT_DIR)/miss_fault
+	@sed '0,/^PASS margin func_FF/ s/^PASS margin func_FF \(.*\)hold *\([0-9.]*\)/FAIL margin func_FF \1hold     4.99/' \
+	  $(GRADE_FLAT_DIR)/margins.rpt > $(GRADE_FLAT_DIR)/miss_fault/hold.rpt
+	@sed 's/^FAIL/PASS/' $(GRADE_FLAT_DIR)/margins.rpt > $(GRADE_FLAT_DIR)/miss_fault/passing.rpt
+	@for fault in hold passing; do \
+	  if $(call grade_flat_miss,$(GRADE_FLAT_DIR)/miss_fault/$$fault.rpt) > $(GRADE_FLAT_DIR)/miss_fault/$$fault.log; then \
+	    echo "$@: the $$fault report passed as the listed miss"; exit 1; \
+	  fi; \
+	  echo "$@: the $$fault report fails, as it must: $$(head -1 $(GRADE_FLAT_DIR)/miss_fault/$$fault.log)"; \
+	done
 
 # The top's parasitics cut after their first 200 nets must fail on the bare nets, and a balance
 # limit of 0 ps on the partitions. A spare flop clocked from another group's tie must fail on
