@@ -548,6 +548,29 @@ share and the hand-off views, each with a fault case. The lever table of the rec
 cell whose master changed without a line in the stage's list, and on a power table cut short.
 The savings are those of the sign-off's workloads, without cell delays.
 
+1.12 GHz grade (release 2.0)
+----------------------------
+
+The grade changes RTL in ``pls_top`` (the reset gates of the L2 valids and of the register
+link as kit ``AND2x2_ASAP7_75t_SL`` cells with the pin on the last input, a kit
+``BUFx6f_ASAP7_75t_SL`` at every port that a reset gates) and ``pls_clock_gate`` (the
+SLVT clock gate), all with the function of 1.5, and adds the models of those cells to
+``macros/asap7_cells.v``. The bench is locked and unchanged. ``make grade-equal-1.5`` proves
+the grade's RTL of each level equal to the synthesized 1.5 netlist of that level with
+eqcheck, scan held off (the kit cells from Liberty, not as black boxes). ``make
+grade-function-checks`` runs the sign-off's source checks on both grade configurations, the
+top bench's 14 runs at ``+period_ns=0.892``, the four-state runs of ``test=order``,
+``pitch_hold``, ``reset_entry`` and ``reset_ports``, 35 mutants of the grade's changed lines
+(``grade/mutants``: each gate's pin input tied high, a held term bypassed or short of a
+synchronizer stage, ``~test_mode`` or the pin dropped, the two pins swapped, bits crossed, the
+port buffers fed from the wrong gate, the shader port ungated), every one caught by
+``test=reset_ports``, ``reset_entry``, ``lite_reset``, ``core_reset`` or ``errors``, the smoke
+bench, and the scan shift of every chain of both grade netlists with its fault cases. The
+partition's own draw of the sign-off's mutants on the grade's sources leaves mutants 18 and 30
+(constants of ``pls_pack_channel``) alive, 28 of 30 against its bar; no test for them was
+written yet. The cell-name changes (R to SL, the gates' drive) have no mutant that changes
+function with these models, so none was written for them.
+
 Running
 -------
 

@@ -11,6 +11,18 @@ pls_part,setup_slack_ns,0.049254
 pls_part,synth_cells,10054
 pls_part,timed_endpoints,15498
 pls_part,wire_length_um,100156
+pls_part_1120mhz,cell_area_um2,1776.41
+pls_part_1120mhz,core_area_um2,8297.3
+pls_part_1120mhz,die_area_um2,9107.25
+pls_part_1120mhz,excepted_endpoints,0
+pls_part_1120mhz,exceptions,3
+pls_part_1120mhz,hold_slack_ns,0.009697
+pls_part_1120mhz,period_ns,0.892
+pls_part_1120mhz,power_mw,28.345
+pls_part_1120mhz,setup_slack_ns,0.058729
+pls_part_1120mhz,synth_cells,9962
+pls_part_1120mhz,timed_endpoints,15498
+pls_part_1120mhz,wire_length_um,101621
 pls_part_eco4,cell_area_um2,1831.58
 pls_part_eco4,core_area_um2,8297.3
 pls_part_eco4,die_area_um2,9107.25
@@ -64,6 +76,34 @@ pls_top,setup_slack_ns,0.062354
 pls_top,synth_cells,27910
 pls_top,timed_endpoints,59657
 pls_top,wire_length_um,610385
+pls_top_1120mhz,bench_rd_cycles_per_quad,1
+pls_top_1120mhz,bench_rd_latency_cycles,9
+pls_top_1120mhz,bench_rd_latency_min_cycles,9
+pls_top_1120mhz,bench_rmw_cycles_per_quad,2
+pls_top_1120mhz,bench_rmw_distinct_cycles_per_quad,2
+pls_top_1120mhz,bench_rmw_same_pixel_cycles_per_quad,2
+pls_top_1120mhz,bench_tile_cycles_per_pixel,1
+pls_top_1120mhz,bench_tile_load_cycles_per_pixel,1
+pls_top_1120mhz,bench_tile_load_job_cycles_per_pixel,1.015
+pls_top_1120mhz,bench_tile_shading_cycles_per_quad,1
+pls_top_1120mhz,bench_tile_store_cycles_per_pixel,1
+pls_top_1120mhz,bench_tile_store_job_cycles_per_pixel,1.027
+pls_top_1120mhz,bench_wr16_cycles_per_quad,1
+pls_top_1120mhz,bench_wr8_cycles_per_quad,1
+pls_top_1120mhz,bench_wr_cycles_per_quad,1
+pls_top_1120mhz,cell_area_um2,6148.87
+pls_top_1120mhz,core_area_um2,95036.4
+pls_top_1120mhz,die_area_um2,97776
+pls_top_1120mhz,excepted_endpoints,29
+pls_top_1120mhz,exceptions,14
+pls_top_1120mhz,hold_slack_ns,0.011851
+pls_top_1120mhz,max_delays_ns,1.506
+pls_top_1120mhz,period_ns,0.892
+pls_top_1120mhz,power_mw,165.136
+pls_top_1120mhz,setup_slack_ns,0.024971
+pls_top_1120mhz,synth_cells,28169
+pls_top_1120mhz,timed_endpoints,59695
+pls_top_1120mhz,wire_length_um,608894
 pls_top_eco1,bench_rd_cycles_per_quad,1
 pls_top_eco1,bench_rd_latency_cycles,9
 pls_top_eco1,bench_rd_latency_min_cycles,9

@@ -77,6 +77,17 @@ list (`reports/power_changes.tsv`), the scene slacks before and after and the ch
 `make eco5-power-levers` and `eco5-margins` give the record's tables, and `make
 picture-part-eco5` and `picture-eco5` mark the changed cells.
 
+The 1.12 GHz grade lives in `flow/grade.mk`, `grade/` and `scripts/grade_*`. `make grade`
+copies the 1.5 sources to `build/grade/src` with the grade's patches, synthesizes both levels
+(12 s), runs the 1.0 stages with `grade/settings_part.tcl` into
+`build/pnr/pls_part_1120mhz_route` (30 s), the spare stage into `build/pnr/pls_part_1120mhz`
+and its views, the top's stages into `build/pnr/pls_top_1120mhz_route` (3 min), the spare
+stage into `build/pnr/pls_top_1120mhz_spares` and the scripted ECO (`flow/grade_eco.tcl`) into
+`build/pnr/pls_top_1120mhz`, about 5 min in all. `scripts/grade_paths.tcl` lists the worst
+ends of a routed level by slack. `make grade-checks` (5 min) and `make grade-function-checks`
+run its own checks, `make grade-equal-1.5` its proof against 1.5, `make picture-grade` its
+pictures; `make early-grade` runs the early sign-off of both grade levels.
+
 Each layout stage saves its database (`build/pnr/LEVEL/STAGE.odb` and `.def`), and a
 changed input restarts the flow from the stage that reads it.
 

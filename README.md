@@ -1,122 +1,107 @@
 # BICHIR-PLS
 
 BICHIR-PLS is the pixel local storage and format engine of one shader core of a tile-based
-GPU, in ASAP7 at 1.06 GHz. It holds two 32 x 32-pixel tile buffers of 128 bits a pixel,
-serves typed per-pixel reads, writes and read-modify-writes of whole quads from the shader,
-converts between FP32 or int32 and thirteen stored formats, and moves tiles to and from the
-L2 over AXI4 while shading continues in the other buffer. The top `pls_top` holds the shader
-port, steering and merge, descriptors, the register interface and the tile load/store
-engine with four `fakeregfile_128x64`. The partition `pls_part`, placed four times, owns one
-pixel of every 2 x 2 quad and holds four `fakeram_256x64`.
+GPU, in ASAP7. It holds two 32 x 32-pixel tile buffers of 128 bits a pixel, serves typed
+per-pixel reads, writes and read-modify-writes of whole quads from the shader, converts
+between FP32 or int32 and thirteen stored formats, and moves tiles to and from the L2 over
+AXI4 while shading continues in the other buffer. The top `pls_top` holds the shader port,
+steering and merge, descriptors, the register interface and the tile load/store engine with
+four `fakeregfile_128x64`. The partition `pls_part`, placed four times, owns one pixel of every
+2 x 2 quad and holds four `fakeram_256x64`.
 
-![pls_top of release 1.5, run eco-5, with the cells that ECO 5 changed marked](doc/images/pls_top_eco5_power.png)
+![pls_top of release 2.0, the 1.12 GHz grade, run grade-1120](doc/images/pls_top_1120mhz.png)
 
-Release 1.5 is the current release. It is release 1.4 with ECO 5, which recovers power at
-both levels on their routed layouts: traced hold chains that no mode or corner needs come out,
-and cells go to smaller drives, to the kit's delay cells or to slower thresholds in their own
-sites, and at the top the clock leaves one or more sizes down, wherever every path keeps its
-margins. The standard cells' power at TT falls 6.8% in the partition (3.607 to 3.3625 mW) and
-5.1% at the top (17.394 to 16.502 mW), and the engine's from 159.221 to 157.349 mW. The
-function, ports, pins, pin order, outline, spare groups, ID, clocks and modes are those of
-1.4, no cell was added or moved, and every target of 1.4 is met. Release 1.4 was release 1.3
-with ECO 4, which adds groups of spare cells to both levels for a later fix in metal only: 12 groups of 15 cells in each partition
-and 21 at the top, tied off and unused, every flop within 25 um (partition) or 40 um (top) of
-a complete group. Release 1.3 was release 1.2 with ECO 3, which brings the shader port
-and the register link under the reset rule that ECO 2 gave the L2 link: `sh_req_ready` and
-`sh_rsp_valid` are low from the cycle in which `rst_n` falls until the core has left reset,
-and the register link's readies and valids from the cycle in which `axil_rst_n` falls until
-the register interface has left reset. STATUS.error reads with done after a failing job
-whatever register reset came during it, and ID reads 0x504C5304. Release 1.2 was release 1.1
-with ECO 2 (the L2 link's reset entry and STATUS busy and done after a register reset), and
-release 1.1 was release 1.0 with ECO 1 (TILE_PITCH bits 19:4). Each ECO was made on the
-routed layout of the release before as one scripted stage, and the released RTL and scripts
-still rebuild releases 1.0 to 1.4 byte for byte. One whole `make signoff` from a clean
-checkout of commit `bd6529e` built the 1.0 levels, the 1.1, 1.2 and 1.3 tops and both 1.4 and
-1.5 levels, found the 1.0 to 1.4 databases equal to their releases', ran every check of the
-project on every release, and ended with SIGNOFF PASS for both 1.5 levels (runs `part-eco-5`
-and `eco-5`), both 1.4 levels and the 1.0 partition, in 90 min 52 s, with every earlier figure
-in `runs/signoff.csv` repeated.
+The engine comes in two grades with the same function, ID (0x504C5304), outline, notch, pins
+and shader-port pin order, so that either drops in where the other stands:
 
-| release | reset entry of the L2 link | shader port after `rst_n` falls | register link after `axil_rst_n` falls | STATUS after a register reset during a job |
-|---|---|---|---|---|
-| 1.0, 1.1 | the valids may stay high until the core enters reset, 5 or 6 cycles after `rst_n` falls; hold `rst_n` low at least 7 cycles while the L2 port may be busy | `sh_req_ready` and `sh_rsp_valid` may stay high until the core enters reset; a shader core that resets with `rst_n` must leave reset no earlier than the core | `s_axil_rvalid` and `s_axil_bvalid` may stay high until the register interface enters reset | one read at the job's end returns neither busy nor done, and every read does if the job ends while the register interface is in reset; an error response before or during the register reset is lost |
-| 1.2 | the valids are low from the cycle of the fall until the core has left reset; the general minimum of 4 cycles is safe | as 1.0 | as 1.0 | busy until the job's end, done from then on; an error response before or during the register reset is lost |
-| 1.3 to 1.5 | as 1.2 | both low from the cycle of the fall until the core has left reset | readies and valids low from the cycle of the fall until the register interface has left reset; held low in scan test | busy until the job's end, then done, with error if the job had an error response |
+- Release 1.5, the 1.06 GHz grade (`clk` 943 ps, `clk_lite` and `axil_clk` 1,886 ps): release
+  1.0 with ECO 1 to ECO 5, each made on the routed layout of the release before (run records
+  *ECO 1 on release 1.0* to *ECO 5 on release 1.4*; the release history and the figures of
+  1.0 to 1.4 are in the record *Releases 1.0 to 1.5*).
+- Release 2.0, the 1.12 GHz grade (`clk` 892 ps, `clk_lite` and `axil_clk` 1,784 ps): the
+  function of 1.5 built anew at both levels (*BICHIR-PLS specification*, section "1.12 GHz
+  grade"; record *1.12 GHz grade of release 1.5*). Its RTL is 1.5's with the reset gates of
+  the L2 valids and the register link as kit cells whose last input is the reset pin, a kit
+  buffer at every port that a reset gates, and SLVT clock gates, proved equal to 1.5's
+  netlists. Two reset launch rules of the reset controller change (`rst_n` within 250 ps of
+  `clk`, 300 ps at 1.06 GHz; `axil_rst_n` within 600 ps of `axil_clk` at its pin, 915 ps at
+  1.06 GHz; *BICHIR-PLS integration notes*, section "The 1.12 GHz grade"), and the
+  partition's scan outputs take a budget of their own.
+
+The 1.5 figures below come from the whole `make signoff` at commit `bd6529e`; the 2.0 figures
+from the sign-off runs and own checks of the grade's build at commit `5582b32`
+(the partition's sign-off ran on build 8, whose inputs the later builds left unchanged, the
+top's on build 17, the own checks on build 17). Paths through the SRAM macros, their power and the IR drop rest on the
+macros' abstract, typical-only views, so those figures are estimates.
 
 ## Targets and results
 
-The figures of release 1.5 come from the whole run of `make signoff` at commit `bd6529e`
-(record *ECO 5 on release 1.4*), those of 1.4 from the whole run at `b7a2c6c` (record *ECO 4
-on release 1.3*), and those of 1.3 and the 1.0 partition from the whole run at `0b8ba6f`
-(record *ECO 3 on release 1.2*), which the later runs rebuilt byte for byte;
-1.0, 1.1 and 1.2 are in their records (*Whole sign-off run from a clean checkout, and release
-1.0*, *ECO 1 on release 1.0*, *ECO 2 on release 1.1*). Sources are the sign-off reports, flat
-timing and the reset paths' table (`make eco5-checks`, `make eco4-checks`, `make eco3-checks`), the hold-buffer
-trace, the spare check and the testbench runs of the sign-off command. Paths through the SRAM
-macros, their power and the IR drop rest on the macros' abstract, typical-only views, so
-those figures are estimates.
-
-| target | limit | `pls_part` 1.0 to 1.3 | `pls_part` 1.4 | `pls_top` 1.3 | `pls_top` 1.4 | `pls_part` 1.5 | `pls_top` 1.5 | status |
-|---|---|---|---|---|---|---|---|---|
-| core clock, setup | 0.943 ns at SS, 28 ps uncertainty, 5% OCV | +49.3 ps | +49.2 ps | +23.1 ps (`axil_rst_n` to the register link's readies and valids; `clk` paths +40.1 ps) | +23.1 ps (the same path) | +43.6 ps | +23.0 ps (the same path) | met |
-| hold | 8 ps uncertainty, SS and FF, every mode | +12.8 ps | +12.8 ps | +12.3 ps | +12.3 ps | +12.4 ps | +9.4 ps | met |
-| flat timing across both levels | setup and hold, `func`, `shift` and `capture`, SS and FF, at least +20 ps and +5 ps | | | setup +22.68 ps (`axil_rst_n` to the register link; `clk` +33.41 ps), hold +10.51 ps | setup +22.68 ps (the same paths), hold +10.81 ps | | setup +22.57 ps (the same paths; `clk` +28.87 ps), hold +9.48 ps | met |
-| `rst_n` to the L2 valids | 145 ps inside the top (`rst_n` within 300 ps of `clk`, L2 budget 470 ps) | | | 119.7 ps at SS, +25.3 ps | unchanged | | 119.0 ps at SS, +26.0 ps | met |
-| `rst_n` to `sh_req_ready` and `sh_rsp_valid` | 285 ps inside the top (shader budget 330 ps) | | | 138.4 ps at SS, +146.6 ps | unchanged | | 137.8 ps at SS, +147.2 ps | met |
-| `axil_rst_n` to the register link's readies and valids | 93 ps inside the top (one core period, the link's 850 ps) | | | 70.3 ps at SS, +22.7 ps | unchanged | | 70.4 ps at SS, +22.6 ps | met |
-| clock balance across the levels | each partition's mean within 30 ps of the top's, SS and FF | | | +9.1 ps worst (`u_part0` at SS) | +9.1 ps | | -7.7 ps worst (`u_part2` at SS) | met |
-| clock slew at the registers | 60 ps at TT | 31.9 ps | 31.9 ps | 27.0 ps | 27.0 ps | 31.9 ps | 33.2 ps | met |
-| AXI4-Lite clock `clk_lite` | 530 MHz, divided from the core clock | | | flat setup +215.55 ps (SS), hold +17.77 ps (FF) | flat setup +215.18 ps, hold +17.77 ps | | flat setup +121.60 ps, hold +14.26 ps | met |
-| forwarded clock `axil_clk` | the register interface's budgets at its pin | | | flat setup +657.82 ps (SS), hold +19.68 ps (FF) | unchanged | | flat setup +564.99 ps, hold +25.36 ps | met |
-| scan shift | 100 MHz, full scan, clock gating | 2 chains, every flop | 2 chains, every flop but the 24 spare flops | 12 chains, every flop (chain 10 at 2,218) | 12 chains, every flop but the 42 spare flops | as 1.4 | as 1.4 | met (shift simulation of every chain) |
-| port budgets | shader 330 ps, L2 470 ps, AXI4-Lite 850 ps | derived budgets | derived budgets | as limited | as limited | derived budgets | as limited | met |
-| partition utilization | 54% at the floorplan | 53.4% | 53.4% (floorplan of 1.0) | | | 53.4% (floorplan of 1.0) | | met |
-| channels between partitions | at most 12 um | | | 2.16 um | 2.16 um | | 2.16 um | met |
-| layers | partition M1-M6, top to M7, M8-M9 power | M6 | M6 | M7, grid to M9 | M7, grid to M9 | M6 | M7, grid to M9 | met |
-| static IR drop (estimate) | 1% partition, 2% top | 0.59% | 0.59% | 1.16% | 1.16% | 0.59% | 1.15% | met |
-| SLVT share | at most 28% of cells | 2.9% of 11,808 routed cells | 2.9% of 11,988 | 8.5% of 38,095 routed cells | 8.4% of 38,410 | 2.9% of 11,807 | 6.1% of 38,157 | met |
-| hold buffers at the top | fewer than 3,000, each traced | | | 2,531, in 24 classes | 2,531, the same | | 2,278 in 926 chains | met |
-| cells | ceilings 44,000 and 36,000 | 10,054 synthesized | 10,054 synthesized; 11,988 routed with spares, 11,808 without | 27,843 synthesized, 38,095 placed | 27,843 synthesized; 38,410 routed with spares, 38,095 without | 10,054 synthesized; 11,807 routed with spares | 27,843 synthesized; 38,157 routed with spares | met |
-| spare cells (specification, "ECO 4: spare cells") | every flop within 25 um (partition) or 40 um (top) of a complete group | none | 180 in 12 groups, worst flop 23.65 um | none | 315 in 21 groups, worst flop 37.91 um | the same groups, worst flop 23.65 um | the same groups, worst flop 37.91 um | met (spare check) |
-| ECO 3 change (frozen table and goals of its sign-off) | no 1.2 cell moved; at most 27 cells added, 2 removed, 7 resized, 60 nets rerouted | | | 24 cells added, 0 moved, 2 removed, 0 resized, 47 nets rerouted | | |  | met |
-| ECO 4 change (frozen tables and goals of both sign-offs) | no 1.3 cell moved, removed or resized; at most 180 and 315 cells added, 84 and 102 nets rerouted | | 168 cells added as sign-off counts them (the 12 open tie-high cells aside), 33 nets rerouted | | 294 added, 88 rerouted | |  | met |
-| ECO 5 change (frozen tables and goals of both sign-offs) | no 1.4 cell moved or added; at most 181 and 253 cells removed, 1,473 and 5,834 resized, 2,983 and 10,542 nets rerouted | | | | | 0 added, 0 moved, 181 removed, 1,473 resized, 2,602 nets rerouted | 0 added, 0 moved, 253 removed, 5,834 resized, 9,710 nets rerouted | met |
-| standard cells' power at TT (specification, "ECO 5: power recovery"; `power_mw` less `macro_power_mw`) | 5% under 1.4: at most 3.427 mW (partition) and 16.524 mW (top's own cells) | 3.607 mW | 3.607 mW | | 17.394 mW | 3.3625 mW (-6.78%) | 16.502 mW (-5.13%) | met |
-| read and write throughput | 1 quad a cycle | | | 1.000 | 1.000 | | 1.000 | met (testbench) |
-| read-modify-write throughput | 1 quad every 2 cycles | | | 2.000 | 2.000 | | 2.000 | met (testbench) |
-| read latency | at most 11 cycles | | | 9 | 9 | | 9 | met (testbench) |
-| tile traffic | 1 pixel a cycle with shading | | | 1.000 | 1.000 | | 1.000 | met (testbench) |
-| coverage | 90% of lines and branches | 99.7%, 98.9% | 99.7%, 98.9% | 99.9%, 99.5% | 99.9%, 99.5% | 99.7%, 98.9% | 99.9%, 99.5% | met |
-
-The spares leak 0.28% of the partition's standard-cell leakage and 0.07% of the top's
-(`make eco4-spare-leakage`, from each 1.4 run's power at TT).
+| target | limit | `pls_part` 1.5 | `pls_top` 1.5 | `pls_part` 2.0 | `pls_top` 2.0 | status |
+|---|---|---|---|---|---|---|
+| core clock, setup | 1.5: 0.943 ns, 2.0: 0.892 ns, at SS, 28 ps uncertainty, 5% OCV | +43.6 ps | +23.0 ps (`axil_rst_n` to the register link) | +58.7 ps | +25.0 ps (`axil_rst_n` to `s_axil_awready`; `clk` paths +26.3 ps) | met |
+| hold | 8 ps uncertainty, SS and FF, every mode | +12.4 ps | +9.4 ps | +9.7 ps | +11.9 ps | met |
+| flat timing across both levels | setup and hold, `func`, `shift` and `capture`, SS and FF, at least +20 ps and +5 ps | | setup +22.57 ps (`clk` +28.87 ps), hold +9.48 ps | | setup +18.10 ps (`m_axi_wready` to the store queue's staging macro), hold +10.24 ps | 1.5 met; 2.0 setup missed by 1.90 ps (listed) |
+| each clock alone, flat, SS setup / FF hold | as above | | `clk_lite` +121.60 / +14.26 ps, `axil_clk` +564.99 / +25.36 ps | | `clk` +18.10 / +11.82, `clk_lite` +258.08 / +18.67, `axil_clk` +25.23 / +20.55 ps | met but `clk` setup of 2.0 |
+| `rst_n` to the L2 valids | 1.5: 145 ps inside (launch 300 ps); 2.0: 144 ps (launch 250 ps) | | 119.0 ps, +26.0 ps | | 94.8 ps, +49.2 ps | met |
+| `rst_n` to `sh_req_ready` and `sh_rsp_valid` | 1.5: 285 ps; 2.0: 284 ps inside | | 137.8 ps, +147.2 ps | | 158.3 ps, +125.7 ps | met |
+| `axil_rst_n` to the register link's readies and valids | 1.5: 93 ps inside (one core period); 2.0: launch within 600 ps of `axil_clk`, timed against it | | 70.4 ps, +22.6 ps | | 220.2 ps (with the hold delay of its timed input), +25.2 ps | met |
+| clock balance across the levels | each partition's mean within 30 ps of the top's, SS and FF | | -7.7 ps worst | | +15.2 ps worst (`u_part0` at SS) | met |
+| clock slew at the registers | 60 ps at TT | 31.9 ps | 33.2 ps | 32.1 ps | 28.5 ps | met |
+| scan shift | 100 MHz, full scan, clock gating | 2 chains, every flop but the spares | 12 chains, every flop but the spares | 2 chains of 1,161 flops | 12 chains (top's 2,212 to 2,213 flops) | met (shift simulation of every chain) |
+| port budgets | shader 330 ps, L2 470 ps, AXI4-Lite 850 ps | derived | as limited | derived again at 892 ps (links 520 ps, scan outputs 630 ps) | as limited | met |
+| partition outline, top outline, pins, pin order | 1.5's | 105.408 x 86.400 um | L of 383.616 x 254.880 um | equal to 1.5's | equal to 1.5's, pin order and LEF too | met (frozen tables, own checks) |
+| static IR drop (estimate) | 1% partition, 2% top | 0.59% | 1.15% | 0.68% | 1.19% | met |
+| SLVT share | at most 28% of cells | 2.9% of 11,807 | 6.1% of 38,157 | 4.1% of 11,312 | 19.3% of 38,804 | met |
+| hold buffers at the top | fewer than 3,000, each traced | | 2,278 in 926 chains | 887 in 418 chains | 2,922 in 1,213 chains | met |
+| cells | ceilings 44,000 and 36,000 | 10,054 synthesized | 27,843 synthesized | 9,962 synthesized, 11,312 routed | 28,169 synthesized, 38,804 routed | met |
+| spare cells | every flop within 25 um (partition) or 40 um (top) of a complete group | 180 in 12 groups, 23.65 um | 315 in 21 groups, 37.91 um | 165 in 11 groups, 23.97 um | 315 in 21 groups, 39.12 um | met (spare check) |
+| power at TT, standard cells (`power_mw` less `macro_power_mw`) | no target at 2.0 | 3.3625 mW | 16.502 mW | 3.698 mW | 18.99 mW (+15.1% on 1.5, +9.2% on 1.4) | measured |
+| read and write throughput | 1 quad a cycle | | 1.000 | | 1.000 | met (testbench) |
+| read-modify-write throughput | 1 quad every 2 cycles | | 2.000 | | 2.000 | met (testbench) |
+| read latency | at most 11 cycles | | 9 | | 9 | met (testbench) |
+| tile traffic | 1 pixel a cycle with shading | | 1.000 | | 1.000 | met (testbench) |
+| coverage | 90% of lines and branches | 99.7%, 98.9% | 99.9%, 99.5% | 99.7%, 98.9% | 99.9%, 99.5% | met |
 
 ## Closed and open
 
 Closed: the specification with its interface, protocol models and review tables; the
 reference model; the full RTL of both levels, frozen with the outline, notch and pin sides
-(*BICHIR-PLS specification*, section "RTL freeze", which lists the changes made since: the
-divider's clock select, ECO 1, ECO 2 and ECO 3, and the layout-only ECO 4 and ECO 5); the testbenches with coverage and mutants;
-synthesis, floorplans, power grids, placement, scan, clock trees, routing and GDS of both
-levels; the whole sign-off of the partition and of the 1.3 top from one `make signoff` on a
-clean checkout; flat timing with the clock balance between the levels; the trace of every
-hold buffer at the top (run record *Hold buffers, clock balance and margins*); ECO 1, ECO 2
-and ECO 3, each with its review (*BICHIR-PLS design review*, sections "ECO 1" to "ECO 3"),
-patches, netlist change proved equal to the patched RTL and to its synthesis, layout stage and
-own sign-off configuration with a frozen table (run records *ECO 1 on release 1.0*, *ECO 2 on
-release 1.1* and *ECO 3 on release 1.2*); ECO 4, the spare groups of both levels, with its
-plan, review, layout stage, spare check and the sign-off of both 1.4 levels with their frozen
-tables (record *ECO 4 on release 1.3*); ECO 5, the power recovery of both levels, with its
-plan, review, layout stage, the hold-buffer trace of the partition, and the sign-off of both
-1.5 levels with their frozen tables and the power goal (record *ECO 5 on release 1.4*); the
-reset entry of all three links and STATUS after
-a register reset (release 1.3, runs `test=reset_entry` and `test=reset_ports`); the hand-off
-views of both levels, of the 1.1 to 1.5 tops and of the 1.4 and 1.5 partitions, whose LEF
-and pin order equal 1.0's, with the spare lists of 1.4 and 1.5;
-the shader-port pin order for the core team, held to the built one by sign-off.
-`signoff/pending` is empty.
+(*BICHIR-PLS specification*, section "RTL freeze", which lists every change since, the
+grade's among them); the testbenches with coverage and mutants; both levels of release 1.5
+to GDS with their sign-off, own checks and release bars (record *ECO 5 on release 1.4*);
+releases 1.0 to 1.4 rebuilt equal to their digests; the 1.12 GHz grade's plan with its
+review (*BICHIR-PLS design review*, section "1.12 GHz grade"), patches, proof of its RTL
+against 1.5's netlists, build of both levels to GDS with the spare groups, SIGNOFF PASS of
+`pls_part_1120mhz` and `SIGNOFF PASS` of `pls_top_1120mhz` with frozen tables against 1.5,
+and every own check of the grade but the listed miss below: the reset paths against their
+bounds, the clock balance, the hold-buffer traces, the scan shift of every chain, the
+four-state runs, 35 mutants of the changed lines, the pin order, the spare check, the SLVT
+share, the floorplan checks, outline, pins and LEF of both levels against 1.5's, and the
+hand-off views. `signoff/pending` is empty.
 
 Open, or left as it is:
+
+- Release 2.0 is not yet released: one whole `make signoff` from a clean checkout with the
+  grade and one `make release` with the bars of both grade levels have still to run. The
+  grade's figures above come from the runs of its own build, named in the record.
+- Flat setup of the grade misses its +20 ps margin by 1.90 ps: +18.10 ps in `func` at SS on
+  `m_axi_wready` to the read enable of the store queue's staging macro (`u_storeq.u_lo`),
+  with a hold delay cell for the port's 0 ps minimum delay on the same path. Three attempts
+  (record *1.12 GHz grade of release 1.5*): repair to 25 ps (worst +12 to +21 ps, a different
+  class each build), a scripted ECO repairing to 30 ps on the routed wires (nothing repaired,
+  dropped), repair to 40 ps with the partitions' latency views made finite (+18.10 ps).
+  `make grade-flat-timing-miss` holds the miss as listed. The sign-off's own slack of the top
+  passes.
+- The grade asks more of the GPU's reset controller than 1.5: `rst_n` within 250 ps of `clk`
+  (300 ps) and `axil_rst_n` within 600 ps of `axil_clk` at its pin (915 ps), with a hold check
+  on `axil_rst_n` (review rows E104, E105). A controller built for 1.5 does not meet them.
+- The grade's SLVT share at the top is 19.3% of 38,804 against 1.5's 6.1%, from setup repair to
+  40 ps; its power is measured, with no target and no power recovery (review row E118).
+- The partition's own mutant draw on the grade's sources leaves mutants 18 and 30 alive
+  (constants of `pls_pack_channel` in the packing of two formats), 28 of 30 caught against
+  its bar; the partition bench is locked, and no further test was written for them yet.
+- The IR drop of both grades takes the macros' currents from the locked limits (review row
+  E113).
 
 - `test=reset_entry` is a listed miss of releases 1.0 and 1.1, and `test=reset_ports` of
   releases 1.0, 1.1 and 1.2 (*BICHIR-PLS verification*, sections "ECO 2 (release 1.2)" and
@@ -149,7 +134,7 @@ Open, or left as it is:
   macro pins stay buffers. The top's clock leaves clock its registers about 15 ps later at SS
   on the mean, which the balance takes (-7.7 ps worst), and the mean shift is not capped
   (E84). The top's margin on its power goal is small: 16.502 mW against 16.524.
-- The partition's latency files (`pls_part_*.latency`) read `-inf` in releases 1.4 and 1.5,
+- The partition's latency files (`pls_part_*.latency`) read `-inf` in releases 1.4 and 1.5 (the grade's are finite),
   because the spare flops' clock pins are tied low; the top's tree of 1.0 was balanced on the
   1.0 view, and flat timing measures the balance, so nothing reads them now (review row E88).
 - The DRC deck runs on sampled windows, and markers of the rules that stock blocks break too
@@ -188,64 +173,11 @@ Open, or left as it is:
 
 ## Releases
 
-| release | layouts | built by | release bars |
-|---|---|---|---|
-| 1.0 | `part-route-3`, `top-route-3` | one whole `make signoff` from a clean checkout of `83b3dbf`, SIGNOFF PASS at both levels, 21 min 37 s | `make release` at `b2436b3`, SIGNOFF PASS at both levels, 15 min 15 s |
-| 1.1 | `part-route-3`, `eco-1` | one whole `make signoff` from a clean checkout of `e2d1c7c`, SIGNOFF PASS for `pls_part`, the 1.0 `pls_top` and the 1.1 `pls_top`, 37 min 6 s | `make release` at `5106df1`, SIGNOFF PASS for `pls_part`, the 1.0 `pls_top` and the 1.1 `pls_top`, 27 min 34 s |
-| 1.2 | `part-route-3`, `eco-2` | one whole `make signoff` from a clean checkout of `44c43db`, SIGNOFF PASS for `pls_part` and the 1.2 `pls_top`, 34 min 10 s; `make signoff-releases` on that build, SIGNOFF PASS for the 1.0 and 1.1 tops, 21 min 34 s | `make release` at `0147882`, SIGNOFF PASS for `pls_part` and the 1.0, 1.1 and 1.2 `pls_top`, 35 min 5 s |
-| 1.3 | `part-route-3`, `eco-3` | one whole `make signoff` from a clean checkout of `0b8ba6f`, SIGNOFF PASS for `pls_part` and the 1.3 `pls_top`, 63 min 20 s | `make release` at `8059409`, on the build of its repeated whole run, SIGNOFF PASS for `pls_part` and the 1.0, 1.1, 1.2 and 1.3 `pls_top`, 57 min 30 s |
-| 1.4 | `part-eco-4`, `eco-4` | one whole `make signoff` from a clean checkout of `b7a2c6c`, SIGNOFF PASS for the 1.4 `pls_part` and `pls_top` and the 1.0 `pls_part`, 73 min 10 s | `make release` at `b7a2c6c`, on the build of its whole run, SIGNOFF PASS for the 1.0 and 1.4 `pls_part` and the 1.0 to 1.4 `pls_top`, 71 min 11 s |
-| 1.5 | `part-eco-5`, `eco-5` | one whole `make signoff` from a clean checkout of `bd6529e`, SIGNOFF PASS for the 1.5 and 1.4 `pls_part` and `pls_top` and the 1.0 `pls_part`, 90 min 52 s | `make release` at `6339556`, on the build of its whole run, SIGNOFF PASS for the 1.0, 1.4 and 1.5 `pls_part` and the 1.0 to 1.5 `pls_top`, 91 min 26 s |
-
-Release 1.0 (record *Whole sign-off run from a clean checkout, and release 1.0*) is the
-layouts of both levels built from commit `83b3dbf`; the commit `b2436b3` that passed its
-release bars differs from it in documents, run records, `runs/signoff.csv` and the usage text
-of the cell-count script alone.
-
-Release 1.1 (record *ECO 1 on release 1.0*) is the partition of 1.0 and the top of ECO 1,
-built on the 1.0 layouts by the ECO stage (now `flow/top_eco.tcl`) from the committed patches
-and script. It keeps the 1.0 ports, pins, pin order, outline and LEF.
-
-Release 1.2 (record *ECO 2 on release 1.1*) is the partition of 1.0 and the top of ECO 2,
-built on the 1.1 top by the same stage. It keeps the 1.0 ports, pins, pin order, outline and
-LEF, and the 1.1 placement and clock tree. The whole run of `44c43db` rebuilt the 1.0 and 1.1
-databases equal to their releases' digests. Its release bars ran on the build of that whole
-run from the checkout at `0147882`, which adds the run's rows to `runs/signoff.csv`, so the
-lock and the recorded figures were compared for all four configurations. The commits after
-`0147882` change documents, run records, pictures and the picture window of the ECO's cells
-alone.
-
-Release 1.3 (record *ECO 3 on release 1.2*) is the partition of 1.0 and the top of ECO 3,
-built on the 1.2 top by the same stage. It keeps the 1.0 ports, pins, pin order, outline and
-LEF, and the 1.2 placement, but for the two gates of earlier IDs that it removes, and clock
-tree. The whole run of `0b8ba6f` rebuilt the 1.0, 1.1 and 1.2 databases equal to their
-releases' digests. After a machine replacement one whole `make signoff` from a clean
-checkout of `8059409`, which adds that run's rows to `runs/signoff.csv`, repeated it with
-exit status 0 in 56 min 51 s and left `runs/signoff.csv` unchanged, so every recorded figure
-repeated; `make release` on that build passed the release bars of `pls_part` and of the
-1.0, 1.1, 1.2 and 1.3 tops, with the lock and the recorded figures compared for all five.
-The commits after `8059409` change documents and run records alone.
-
-Release 1.4 (record *ECO 4 on release 1.3*) is the partition of ECO 4 and the top of ECO 4,
-each built by the spare stage `flow/eco4_spares.tcl` on the routed 1.3 layout of its level,
-the top with the 1.4 partition. It keeps the 1.3 netlist, placement and clock tree of both
-levels, the spare cells aside, and the 1.0 ports, pins, pin order, outline and LEF of both.
-The whole run of `b7a2c6c` rebuilt the 1.0 to 1.3 databases equal to their releases' digests,
-the 1.3 digests now among them, and left `runs/signoff.csv` unchanged; `make release` on that
-build passed the release bars of all seven configurations, with the lock and the recorded
-figures compared for each. The commits after `b7a2c6c` change documents, run records,
-pictures and the output of `make eco4-spare-leakage`, which also gives the standard cells'
-share, alone.
-
-Release 1.5 (record *ECO 5 on release 1.4*) is the partition of ECO 5 and the top of ECO 5,
-each built by the power stage `flow/eco5_power.tcl` on the routed 1.4 layout of its level, the
-top with the 1.5 partition. It keeps the 1.4 function, ports, pins, pin order, outline,
-spare groups and the placement of every kept cell, and the 1.0 LEF of both levels.
-The whole run of `bd6529e` rebuilt the 1.0 to 1.4 databases equal to their releases'
-digests, the 1.4 digests now among them, and added only the rows of the two 1.5
-configurations to `runs/signoff.csv`; `make release` on that build, from the checkout at
-`6339556` that records those rows, passed the release bars of all nine configurations. The
-commits after `bd6529e` change documents, run records, pictures and `runs/signoff.csv` alone.
+| release | grade | layouts | built by | release bars |
+|---|---|---|---|---|
+| 1.0 to 1.4 | 1.06 GHz | | record *Releases 1.0 to 1.5* | |
+| 1.5 | 1.06 GHz | `part-eco-5`, `eco-5` | one whole `make signoff` from a clean checkout of `bd6529e`, 90 min 52 s | `make release` at `6339556`, all nine configurations, 91 min 26 s |
+| 2.0 | 1.12 GHz | `part-grade-1120`, `grade-1120` | the grade's own build and sign-off runs at `5582b32`; the whole `make signoff` is still to run | not yet run |
 
 ## Building and testing
 
