@@ -1191,9 +1191,12 @@ final build (``grade-1120``) unless a row names another.
      - No test list and no proof that the grade's RTL equals 1.5's; the new kit cells need
        simulation models and must not be black boxes in equivalence.
      - gap
-     - The grade's RTL of both levels is proved equal to the synthesized 1.5 netlists of its
-       level with eqcheck (the kit cells from Liberty), the models of ``AND2x6_ASAP7_75t_SL``
-       and ``ICGx2_ASAP7_75t_SL`` are in ``macros/asap7_cells.v``, and the bench runs on the
+     - The grade partition's RTL is proved equal to the synthesized 1.5 partition with
+       eqcheck (the kit cells from Liberty); at the top the proof against 1.5 ends undecided
+       either way round (no relation found between the registers), which stays open. The
+       models of ``AND2x2_ASAP7_75t_SL``, ``BUFx6f_ASAP7_75t_SL`` and ``ICGx2_ASAP7_75t_SL``
+       are in ``macros/asap7_cells.v``, the bench and 35 mutants of the changed lines run on
+       the grade's RTL, and the sign-off's equivalence compares each grade netlist with the
        grade's RTL.
      - ``make grade-equal-1.5``; sign-off ``equiv``, ``rtl``, ``bench`` and ``gatesim``.
    * - E116

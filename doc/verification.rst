@@ -556,8 +556,11 @@ link as kit ``AND2x2_ASAP7_75t_SL`` cells with the pin on the last input, a kit
 ``BUFx6f_ASAP7_75t_SL`` at every port that a reset gates) and ``pls_clock_gate`` (the
 SLVT clock gate), all with the function of 1.5, and adds the models of those cells to
 ``macros/asap7_cells.v``. The bench is locked and unchanged. ``make grade-equal-1.5`` proves
-the grade's RTL of each level equal to the synthesized 1.5 netlist of that level with
-eqcheck, scan held off (the kit cells from Liberty, not as black boxes). ``make
+the grade partition's RTL equal to the synthesized 1.5 partition with eqcheck, scan held off
+(the kit cells from Liberty, not as black boxes). The same proof at the top ends undecided
+either way round (1.5's netlist against the grade's RTL, and the grade's netlist against
+1.5's RTL): eqcheck finds no relation between the registers, so the top's equality with 1.5
+rests on the review of the patch, the bench and the mutants, and is listed open. ``make
 grade-function-checks`` runs the sign-off's source checks on both grade configurations, the
 top bench's 14 runs at ``+period_ns=0.892``, the four-state runs of ``test=order``,
 ``pitch_hold``, ``reset_entry`` and ``reset_ports``, 35 mutants of the grade's changed lines

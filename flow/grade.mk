@@ -233,12 +233,14 @@ early-part-grade: $(GRADE_PART_PLACED)
 early-top-grade: $(GRADE_TOP_SYNTH) abstract-part-grade
 	$(SIGNOFF) run signoff/pls_top_1120mhz.toml --early $(GRADE_TOP_SYNTH) --out build/signoff/early_pls_top_1120mhz
 
-# the grade's RTL of each level against the synthesized 1.5 netlist of that level, scan held
-# off: the reset gates and the SLVT clock gates leave the function as it was
+# the grade partition's RTL against the synthesized 1.5 partition, scan held off: the SLVT
+# clock gates leave the function as it was. At the top the same proof, either way round (1.5's
+# netlist against the grade's RTL, the grade's netlist against 1.5's RTL), ends undecided:
+# eqcheck finds no relation between the registers of the two clock domains, so it is not run
+# here (README, "Closed and open").
 .PHONY: grade-equal-1.5
-grade-equal-1.5: $(GRADE_SRC)/applied build/pls_part/synth/pls_part.v $(ECO3_SYNTH)
+grade-equal-1.5: $(GRADE_SRC)/applied build/pls_part/synth/pls_part.v
 	$(call prove_equal,pls_part,$(GRADE_BUILD)/equal_1.5/pls_part,build/pls_part/synth/pls_part.v,build/pls_part/synth/stages,$(GRADE_PART_RTL))
-	$(call prove_equal,pls_top,$(GRADE_BUILD)/equal_1.5/pls_top,$(ECO3_SYNTH),$(ECO3_BUILD)/synth/stages,--blackbox pls_part $(GRADE_TOP_RTL))
 
 # pictures of both routed levels of the grade, for the README and the run record
 .PHONY: picture-grade

@@ -84,3 +84,200 @@ failed (``scripts/grade_paths.tcl``).
    * - 12
      - build 9 without the ECO
      - top +20.5 ps: the grade's layout
+   * - 13
+     - ``axil_rst_n`` a timed input of the register link with no bound of its own
+     - the sign-off of build 12 had timed the 600 ps of launch against the bound of one core
+       period to the synchronizer with the forwarded clock's latency added (-331 ps at SS),
+       which laypnr's timing had not; top +15.9 ps (``sh_req_var`` to the shader port's
+       register +13.5 ps)
+   * - 14
+     - top repair to 40 ps
+     - top +21.8 ps on the router's extraction, every class above +21 ps; flat timing
+       +10.98 ps (``sh_req_var[0]`` to ``u_shader_in.port_fields[5]`` through three hold
+       buffers, with the flat reference among the partitions' registers), the partitions'
+       clocks +15 to +22 ps after the top's, from latency views that read -inf
+   * - 15
+     - the partition's latency views without the spare flops (160.80 ps at SS)
+     - top +25.2 ps; the gap buffers leave the partitions within 3.5 ps of the top's mean by
+       the tree builder's estimate; flat timing +18.10 ps; the top's sign-off failed only
+       ``electrical``: an ``INVx1`` of the constant ``scan_en`` tree drove 25 fF with 363 ps
+       of slew at SS against 320 ps, which timing and repair do not see on a constant net
+   * - 16, 17
+     - a scripted ECO behind the spare stage (``flow/grade_eco.tcl``): the case analysis of
+       ``scan_en`` and ``test_mode`` lifted, slew and load repaired on the extracted wires,
+       the constants put back for the reports (build 16 read the constraints again instead,
+       which left the reports wrong but not the layout)
+     - one cell resized, one buffer added; SIGNOFF PASS of ``pls_top_1120mhz``; flat timing
+       +18.10 ps: the grade's layout
+
+The three attempts at the flat margin of +20 ps are builds 6 to 13 (repair to 25 ps: worst
++12 to +21 ps, a different class in each build), build 9 (a scripted repair to 30 ps on the
+routed wires: laypnr's repair of routed timing aims its rounds at 0 ps whatever margin its
+repair is given, and OpenROAD's repair found the one end under 30 ps beyond reach and added
+80 hold buffers) and builds 14 to 17 (repair to 40 ps and finite latency views: +18.10 ps).
+What limits the last: the worst end, ``m_axi_wready`` to the read enable of the store
+queue's staging macro ``u_storeq.u_lo``, carries a hold delay cell for the port's minimum
+delay of 0 ps and the macro's hold, and flat timing takes its reference at the mean of all
+registers, the partitions' among them, which lie +12 to +15 ps after the top's. The
+sign-off's own slack of the same end, with the top's reference, is +26.3 ps.
+
+Sign-off
+--------
+
+The grade's sign-off runs, from the build at commit ``5582b32`` (``runs/signoff.csv`` holds
+their figures)::
+
+   SIGNOFF PASS pls_part_1120mhz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  frozen       3 of 3 items passed
+   PASS  slack        54 of 54 items passed
+   SIGNOFF PASS pls_top_1120mhz: 31 passed; not applicable: antenna, faults, record
+   PASS  frozen       4 of 4 items passed    (ports, pins, pin_order, outline: 0 changes)
+   PASS  levels       1 of 1 items passed    (pls_part: build/signoff/pls_part_1120mhz/report.json says PASS)
+   PASS  slack        54 of 54 items passed  (output_setup/func/SS +24.97 ps, axil_rst_n to
+                                              s_axil_awready; setup/func/SS +26.35 ps, m_axi_wready
+                                              to u_tile.u_storeq.u_lo.u_macro/ren_in)
+   PASS  electrical   19 of 19 items passed
+
+.. figure:: ../doc/images/pls_top_1120mhz.png
+
+   ``pls_top`` of run ``grade-1120`` (``make picture-grade``).
+
+.. figure:: ../doc/images/pls_part_1120mhz.png
+
+   ``pls_part`` of run ``part-grade-1120``.
+
+Against 1.5
+-----------
+
+From the sign-off reports of both grade levels and of the 1.5 levels in the whole run of
+``bd6529e`` (``scripts/grade_compare.py``). Power is at TT with each level's workload of 1.5,
+which runs 5.4% shorter at the faster clock; the grade has no power recovery.
+
+.. list-table:: Sign-off figures, 1.5 (whole run of bd6529e) against the grade
+   :header-rows: 1
+
+   * - figure
+     - ``pls_part`` 1.5
+     - ``pls_part`` 2.0
+     - ``pls_top`` 1.5
+     - ``pls_top`` 2.0
+   * - ``setup_slack_func_SS_ps``
+     - 43.57
+     - 58.73 (+15.16 (+34.8%))
+     - 22.95
+     - 24.97 (+2.016 (+8.8%))
+   * - ``hold_slack_func_FF_ps``
+     - 12.43
+     - 9.697 (-2.737 (-22.0%))
+     - 9.389
+     - 11.85 (+2.462 (+26.2%))
+   * - ``setup_slack_shift_SS_ps``
+     - 6623
+     - 6721 (+97.35 (+1.5%))
+     - 3836
+     - 3812 (-23.97 (-0.6%))
+   * - ``hold_slack_shift_FF_ps``
+     - 12.43
+     - 9.697 (-2.737 (-22.0%))
+     - 9.389
+     - 11.85 (+2.462 (+26.2%))
+   * - ``hold_slack_capture_FF_ps``
+     - 12.43
+     - 9.697 (-2.737 (-22.0%))
+     - 9.389
+     - 11.85 (+2.462 (+26.2%))
+   * - ``clock_latency_ps``
+     - 175.6
+     - 162.3 (-13.31 (-7.6%))
+     - 387.6
+     - 383.5 (-4.047 (-1.0%))
+   * - ``clock_skew_ps``
+     - 13.24
+     - 16.69 (+3.45 (+26.1%))
+     - 231.7
+     - 259.5 (+27.81 (+12.0%))
+   * - ``clock_slew_ps``
+     - 31.88
+     - 32.13 (+0.251 (+0.8%))
+     - 33.2
+     - 28.53 (-4.666 (-14.1%))
+   * - ``synth_cells``
+     - 1.005e+04
+     - 9962 (-92 (-0.9%))
+     - 2.784e+04
+     - 2.817e+04 (+326 (+1.2%))
+   * - ``placed_cells``
+     - 1.181e+04
+     - 1.131e+04 (-495 (-4.2%))
+     - 3.816e+04
+     - 3.88e+04 (+647 (+1.7%))
+   * - ``cell_area_um2``
+     - 1799
+     - 1776 (-23.02 (-1.3%))
+     - 5906
+     - 6149 (+243.3 (+4.1%))
+   * - ``utilisation_pct``
+     - 56.19
+     - 55.92 (-0.2775 (-0.5%))
+     - 45.88
+     - 46.14 (+0.256 (+0.6%))
+   * - ``wire_length_um``
+     - 1.003e+05
+     - 1.016e+05 (+1335 (+1.3%))
+     - 6.141e+05
+     - 6.089e+05 (-5232 (-0.9%))
+   * - ``power_mw``
+     - 27.35
+     - 28.34 (+0.9955 (+3.6%))
+     - 157.3
+     - 165.1 (+7.787 (+4.9%))
+   * - ``macro_power_mw``
+     - 23.99
+     - 24.65 (+0.6595 (+2.7%))
+     - 140.8
+     - 146.1 (+5.294 (+3.8%))
+   * - ``clock_power_mw``
+     - 0.6256
+     - 0.626 (+0.000448 (+0.1%))
+     - 3.104
+     - 3.536 (+0.4315 (+13.9%))
+   * - ``sequential_power_mw``
+     - 1.487
+     - 1.571 (+0.08429 (+5.7%))
+     - 6.507
+     - 7.108 (+0.6003 (+9.2%))
+   * - ``combinational_power_mw``
+     - 1.25
+     - 1.501 (+0.2512 (+20.1%))
+     - 6.89
+     - 8.351 (+1.461 (+21.2%))
+   * - ``internal_power_mw``
+     - 13.47
+     - 14.38 (+0.9108 (+6.8%))
+     - 31.39
+     - 34.18 (+2.797 (+8.9%))
+   * - ``switching_power_mw``
+     - 1.355
+     - 1.437 (+0.08244 (+6.1%))
+     - 8.015
+     - 8.948 (+0.933 (+11.6%))
+   * - ``leakage_power_mw``
+     - 0.5223
+     - 0.5245 (+0.002275 (+0.4%))
+     - 0.5495
+     - 0.624 (+0.07453 (+13.6%))
+   * - ``ir_drop_pct``
+     - 0.588
+     - 0.6809 (+0.09286 (+15.8%))
+     - 1.145
+     - 1.186 (+0.04114 (+3.6%))
+   * - ``workload_ns``
+     - 4814
+     - 4554 (-260.4 (-5.4%))
+     - 9494
+     - 8981 (-513.5 (-5.4%))
+   * - ``standard_cell_power_mw``
+     - 3.362
+     - 3.698 (+0.336 (+10.0%))
+     - 16.5
+     - 18.99 (+2.493 (+15.1%))

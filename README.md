@@ -22,8 +22,9 @@ and shader-port pin order, so that either drops in where the other stands:
   function of 1.5 built anew at both levels (*BICHIR-PLS specification*, section "1.12 GHz
   grade"; record *1.12 GHz grade of release 1.5*). Its RTL is 1.5's with the reset gates of
   the L2 valids and the register link as kit cells whose last input is the reset pin, a kit
-  buffer at every port that a reset gates, and SLVT clock gates, proved equal to 1.5's
-  netlists. Two reset launch rules of the reset controller change (`rst_n` within 250 ps of
+  buffer at every port that a reset gates, and SLVT clock gates; the function is 1.5's (the
+  partition proved equal to 1.5's netlist). Two reset launch rules of the reset controller
+  change (`rst_n` within 250 ps of
   `clk`, 300 ps at 1.06 GHz; `axil_rst_n` within 600 ps of `axil_clk` at its pin, 915 ps at
   1.06 GHz; *BICHIR-PLS integration notes*, section "The 1.12 GHz grade"), and the
   partition's scan outputs take a budget of their own.
@@ -70,8 +71,8 @@ reference model; the full RTL of both levels, frozen with the outline, notch and
 grade's among them); the testbenches with coverage and mutants; both levels of release 1.5
 to GDS with their sign-off, own checks and release bars (record *ECO 5 on release 1.4*);
 releases 1.0 to 1.4 rebuilt equal to their digests; the 1.12 GHz grade's plan with its
-review (*BICHIR-PLS design review*, section "1.12 GHz grade"), patches, proof of its RTL
-against 1.5's netlists, build of both levels to GDS with the spare groups, SIGNOFF PASS of
+review (*BICHIR-PLS design review*, section "1.12 GHz grade"), patches, proof of its
+partition's RTL against 1.5's netlist, build of both levels to GDS with the spare groups, SIGNOFF PASS of
 `pls_part_1120mhz` and `SIGNOFF PASS` of `pls_top_1120mhz` with frozen tables against 1.5,
 and every own check of the grade but the listed miss below: the reset paths against their
 bounds, the clock balance, the hold-buffer traces, the scan shift of every chain, the
@@ -100,6 +101,10 @@ Open, or left as it is:
 - The partition's own mutant draw on the grade's sources leaves mutants 18 and 30 alive
   (constants of `pls_pack_channel` in the packing of two formats), 28 of 30 caught against
   its bar; the partition bench is locked, and no further test was written for them yet.
+- The grade's top RTL is not proved equal to 1.5's: eqcheck ends undecided either way round
+  (no relation found between the registers of the two netlists). Its equality rests on the
+  patch, the bench, four-state runs and 35 mutants of the changed lines; the sign-off's
+  equivalence compares the grade's netlist with the grade's RTL (review row E115).
 - The IR drop of both grades takes the macros' currents from the locked limits (review row
   E113).
 
