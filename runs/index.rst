@@ -301,3 +301,27 @@ and the diagnosis.
      - 0
      - 5,906
      - *ECO 5 on release 1.4*
+   * - part-grade-1120
+     - 5582b32
+     - ``pls_part`` 2.0 (1.12 GHz)
+     - the grade built anew at 892 ps with its spare groups (build 8 of the record), sign-off
+       passed
+     - +58.7
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 1,776
+     - *1.12 GHz grade of release 1.5*
+   * - grade-1120
+     - 5582b32
+     - ``pls_top`` 2.0 (1.12 GHz)
+     - the grade built anew at 892 ps with the partition of ``part-grade-1120``, spare groups
+       and the scripted ECO (build 17), sign-off passed; flat setup +18.10 ps, a listed miss
+     - +25.0
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 6,149
+     - *1.12 GHz grade of release 1.5*

@@ -200,7 +200,11 @@ checks of releases 1.0, 1.1 and 1.2, their four-state runs and the mutants of EC
 ECO 2's changed lines run in `make signoff`, as do the top's spare stage and check. CI also
 traces the hold buffers of the 1.4 partition, with the trace's fault cases. The power stage of
 ECO 5 and its checks run in `make signoff` alone: the partition's stage reads the 1.4 top's
-slack at each partition pin, and CI does not build the top.
+slack at each partition pin, and CI does not build the top. A third lane of CI runs the 1.12
+GHz grade's partition through global placement with its constraint and supply checks and its
+equivalence to the grade's RTL, and the early sign-off of both grade levels, the top's with
+the views of the grade's routed partition; the grade's top build, its function and layout
+checks and its whole sign-off run in `make signoff`.
 
 `make signoff` rebuilds both levels of release 1.0 from a clean `build/` to GDS, applies ECO 1
 to the routed 1.0 top, ECO 2 to the routed 1.1 top, ECO 3 to the routed 1.2 top, ECO 4 to
@@ -221,7 +225,12 @@ the spares' share of each 1.4 level's leakage. After the sign-off runs, `make
 eco5-power-levers` splits each 1.5 level's saving by kind of change and `make eco5-margins`
 gives each level's slack and the endpoints near the margins before and after. `make signoff-releases` runs the whole
 sign-off of the 1.0 to 1.3 tops on that build, and `make release` the release bars of all
-nine configurations. `make model` runs the protocol models, outside CI, with `rumur`.
+eleven configurations, both levels of the 1.12 GHz grade among them. After the releases,
+`make signoff` builds the grade (`make grade`), proves its partition against 1.5
+(`make grade-equal-1.5`), runs `make grade-function-checks` and `make grade-checks` (the
+latter holds the listed miss of flat setup with `make grade-flat-timing-miss`) and the whole
+sign-off of `pls_part_1120mhz` and `pls_top_1120mhz` with `--record`; the grade's hand-off
+views go to `build/grade_work/handoff`. `make model` runs the protocol models, outside CI, with `rumur`.
 `DEVELOPERS.md` gives the build folder, the commands and their times.
 
 The project needs the tools named in `tools/README.rst` (synthesis, place and route,
