@@ -144,8 +144,9 @@ ci-grade:
 # release bars of the 1.0 to 1.3 tops need as their level, and the hand-off views, outside CI;
 # the runs are recorded in runs/signoff.csv. The partition's power recovery (ECO 5) runs here
 # and not in CI, because its port allowances come from the 1.4 top. Then the 1.12 GHz grade:
-# both levels built, its RTL proved against 1.5's netlists, its function and layout checks, and
-# the whole sign-off of both grade levels, whose hand-off views go to build/grade_work/handoff.
+# both levels built and checked against the 2.0 digests, its RTL proved against 1.5's
+# netlists, its function and layout checks, and the whole sign-off of both grade levels, whose
+# hand-off views go to build/grade_work/handoff.
 SIGNOFF_DIR = build/signoff
 
 signoff:
@@ -182,7 +183,7 @@ signoff:
 	$(SIGNOFF) run signoff/pls_part_eco5.toml --record --out $(SIGNOFF_DIR)/pls_part_eco5
 	$(SIGNOFF) run signoff/pls_top_eco5.toml --record --out $(SIGNOFF_DIR)/pls_top_eco5
 	$(MAKE) eco5-power-levers eco5-power-levers-fault eco5-margins
-	$(MAKE) grade grade-equal-1.5
+	$(MAKE) grade grade-equal-1.5 release-digests-2.0 release-digests-2.0-fault
 	$(MAKE) grade-function-checks
 	$(MAKE) grade-checks
 	$(SIGNOFF) run signoff/pls_part_1120mhz.toml --record --out $(SIGNOFF_DIR)/pls_part_1120mhz

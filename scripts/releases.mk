@@ -72,3 +72,46 @@ release-digests-write:
 	    echo "$$release $$file $$(sha256sum $$source | cut -d ' ' -f 1)"; \
 	  done; } > $(RELEASE_DIGESTS).new && mv $(RELEASE_DIGESTS).new $(RELEASE_DIGESTS)
 	@cat $(RELEASE_DIGESTS)
+
+# Release 2.0, the 1.12 GHz grade: both levels' databases must come out of every build of the
+# grade unchanged too. runs/release_digests_2.0.txt holds their digests, written by
+# release-digests-2.0-write from a grade build; make signoff checks them after the grade's build.
+GRADE_DIGESTS = runs/release_digests_2.0.txt
+GRADE_DIGEST_PART = build/pnr/pls_part_1120mhz
+GRADE_DIGEST_TOP = build/pnr/pls_top_1120mhz
+GRADE_RELEASE_FILES = $(foreach dir,$(GRADE_DIGEST_PART) $(GRADE_DIGEST_TOP),$(foreach file,final.def final.v final.odb,$(dir)/$(file)))
+
+.PHONY: release-digests-2.0 release-digests-2.0-fault release-digests-2.0-write
+
+release-digests-2.0: $(GRADE_DIGEST_PART)/final.odb $(GRADE_DIGEST_TOP)/final.odb
+	@mkdir -p build/releases
+	@cp $(GRADE_DIGESTS) build/releases/digests_2.0.txt
+	@$(call digests_check,build/releases/digests_2.0.txt) > build/releases/check_2.0.log 2>&1 \
+	  || { cat build/releases/check_2.0.log; echo "$@: a database of the grade differs from release 2.0"; exit 1; }
+	@sed 's/^/  /' build/releases/check_2.0.log
+	@echo "$@: both levels of the 1.12 GHz grade equal release 2.0's databases"
+
+# the 2.0 list with its last digest changed must fail, on that digest
+release-digests-2.0-fault: $(GRADE_DIGEST_PART)/final.odb $(GRADE_DIGEST_TOP)/final.odb
+	@rm -rf build/releases/fault_2.0
+	@mkdir -p build/releases/fault_2.0
+	@awk '{line[NR] = $$0} !/^#/ {last = NR} END {for (n = 1; n <= NR; n++) {if (n == last) {split(line[n], f, " "); \
+	  d = f[3]; d = substr(d, 1, 63) (substr(d, 64) == "0" ? "1" : "0"); print f[1] " " f[2] " " d} else print line[n]}}' \
+	  $(GRADE_DIGESTS) > build/releases/fault_2.0/changed.txt
+	@if ( $(call digests_check,build/releases/fault_2.0/changed.txt) ) > build/releases/fault_2.0/changed.log 2>&1; then \
+	  echo "$@: the changed list passed"; exit 1; \
+	fi
+	@grep -q 'FAILED$$' build/releases/fault_2.0/changed.log || { echo "$@: the changed list failed, but not on a digest"; exit 1; }
+	@echo "$@: the changed digest fails, as it must: $$(grep -m 1 'FAILED$$' build/releases/fault_2.0/changed.log)"
+
+# the generator, run once on a grade build: RELEASE_BUILD_2.0 names its build folder
+release-digests-2.0-write:
+	@test -n "$(RELEASE_BUILD_2.0)" || { echo "$@: set RELEASE_BUILD_2.0"; exit 1; }
+	@{ echo "# SHA-256 of the released databases of release 2.0, the 1.12 GHz grade: release, file, digest"; \
+	  echo "# written by 'make release-digests-2.0-write' (scripts/releases.mk) from a grade build"; \
+	  for file in $(GRADE_RELEASE_FILES); do \
+	    source=$(RELEASE_BUILD_2.0)/$${file#build/}; \
+	    [ -s $$source ] || { echo "$@: $$source is missing" >&2; exit 1; }; \
+	    echo "2.0 $$file $$(sha256sum $$source | cut -d ' ' -f 1)"; \
+	  done; } > $(GRADE_DIGESTS).new && mv $(GRADE_DIGESTS).new $(GRADE_DIGESTS)
+	@cat $(GRADE_DIGESTS)
