@@ -570,9 +570,16 @@ port buffers fed from the wrong gate, the shader port ungated), every one caught
 ``test=reset_ports``, ``reset_entry``, ``lite_reset``, ``core_reset`` or ``errors``, the smoke
 bench, and the scan shift of every chain of both grade netlists with its fault cases. The
 partition's own draw of the sign-off's mutants on the grade's sources leaves mutants 18 and 30
-(constants of ``pls_pack_channel``) alive, 28 of 30 against its bar; no test for them was
-written yet. The cell-name changes (R to SL, the gates' drive) have no mutant that changes
-function with these models, so none was written for them.
+alive, 28 of 30 against its bar: bit 10 of ``norm_max`` set in the ``WIDTH_2`` arm of
+``g_channel[3]`` (RGB10A2's alpha, which stores bits 1 and 0) and bit 11 of
+``float_infinity`` set in the ``MANTISSA_6`` arm of ``g_channel[1]`` (R11G11B10F's green,
+which stores bits 10 to 0) of pack, read off the draw's netlist (``mutants/rtl.json``: the
+draw numbers the bit within the multiplexer's slice), the same two constants that survive
+the 1.0 partition's draw (table above). Their changed
+bits lie above the field bits that the format stores, so they reach only the SRAM's
+write-data pins in read cycles, which no port and no requirement sees; no test at the ports
+can catch them, and none was written. They stay listed. The cell-name changes (R to SL, the
+gates' drive) have no mutant that changes function with these models, so none was written for them.
 
 Running
 -------

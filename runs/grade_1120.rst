@@ -124,8 +124,9 @@ sign-off's own slack of the same end, with the top's reference, is +26.3 ps.
 Sign-off
 --------
 
-The grade's sign-off runs, from the build at commit ``5582b32`` (``runs/signoff.csv`` holds
-their figures)::
+The grade's sign-off runs, first on the build at commit ``5582b32`` and then in the whole
+``make signoff`` from a clean checkout of ``49f7bec`` (below), which wrote the same figures
+into ``runs/signoff.csv`` (the file came out unchanged)::
 
    SIGNOFF PASS pls_part_1120mhz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    PASS  frozen       3 of 3 items passed
@@ -146,11 +147,215 @@ their figures)::
 
    ``pls_part`` of run ``part-grade-1120``.
 
+The whole run from a clean checkout
+-----------------------------------
+
+``make signoff`` ran once from a fresh clone of ``49f7bec`` with an empty ``HOME`` on a new
+machine (15 cores), with ``build/`` empty: 145 min 23 s, exit 0. It rebuilt every release;
+the 1.0 to 1.5 databases equalled the digests in ``runs/release_digests.txt``, written on the
+machine before; every own check of every release passed but the grade's listed flat-setup
+miss, which ``grade-flat-timing-miss`` holds as listed, and every fault case failed; the
+whole sign-off passed for ``pls_part``, ``pls_part_eco4``, ``pls_top_eco4``, ``pls_part_eco5``,
+``pls_top_eco5``, ``pls_part_1120mhz`` and ``pls_top_1120mhz``. Both grade levels came out of
+it with the same digests as an earlier ``make grade`` in a second build folder on that
+machine (``d07ef59e...`` for the top's ``final.odb``); those digests are now
+``runs/release_digests_2.0.txt``, written by ``make release-digests-2.0-write`` from the
+run's build folder. ``make release-digests-2.0`` checks them in later runs of ``make
+signoff``; it was added after this run, and ran on the second build folder: six of six
+equal, and its fault case failed as it must. Lines of that run's log::
+
+   release-digests: the 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5 databases equal their releases'
+   grade-checks: every check passed and every fault case failed on build/pnr/pls_part_1120mhz and build/pnr/pls_top_1120mhz
+   SIGNOFF PASS pls_part_1120mhz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pls_top_1120mhz: 31 passed; not applicable: antenna, faults, record
+
+``make release`` then ran on the run's build folder (the same checkout). Its result is
+below once it ends; when this record was written the first six configurations had passed
+their release bars (``pls_part``, ``pls_top``, ``pls_top_eco1`` to ``pls_top_eco3`` and
+``pls_part_eco4``).
+
+CI (``.ci/run``) from a fresh clone of ``d4635e5`` with an empty ``HOME``: 38 of 38 steps
+passed in 22 min 4 s, run beside ``make release`` on the same machine; alone, at
+``2871f55``, it took 14 min 26 s.
+
+The grade's own checks in that run, and 1.5's in the same run (``eco5-checks``), with the
+grade's one miss:
+
+.. list-table:: Own checks of the whole run of 49f7bec, 1.5 against the grade
+   :header-rows: 1
+
+   * - check
+     - 1.5
+     - 2.0
+   * - flat setup, ``func`` SS / FF (at least +20 ps)
+     - +22.57 / +51.65 ps
+     - +18.10 (miss, listed) / +81.73 ps
+   * - flat hold, ``func`` SS / FF (at least +5 ps)
+     - +29.28 / +10.14 ps
+     - +23.79 / +11.82 ps
+   * - flat, ``shift`` and ``capture``, setup SS / hold FF
+     - +3,773.09 / +9.48 ps
+     - +3,756.58 / +10.24 ps
+   * - ``clk`` alone, setup SS / hold FF
+     - +28.87 / +10.14 ps
+     - +18.10 / +11.82 ps
+   * - ``clk_lite`` alone, setup SS / hold FF
+     - +121.60 / +14.26 ps
+     - +258.08 / +18.67 ps
+   * - ``axil_clk`` alone, setup SS / hold FF
+     - +564.99 / +25.36 ps
+     - +25.23 / +20.55 ps
+   * - ``rst_n`` to the L2 valids, ``func`` SS
+     - 119.0 ps, +26.0 (145 ps inside)
+     - 94.9 ps, +49.1 (144 ps inside)
+   * - ``rst_n`` to ``sh_req_ready`` / ``sh_rsp_valid``, ``func`` SS
+     - 135.3 / 137.8 ps, +149.7 / +147.2
+     - 156.5 / 158.3 ps, +127.5 / +125.7
+   * - ``axil_rst_n`` to the register link, ``func`` SS
+     - 70.4 ps worst, +22.6 (93 ps inside)
+     - 220.6 ps worst, +25.2 (timed on ``axil_clk`` from 600 ps)
+   * - clock balance, worst partition from the top's mean, SS / FF
+     - -7.7 / +4.5 ps
+     - +15.2 / +9.3 ps
+   * - SLVT share, partition / top
+     - 2.820% of 11,807 / 6.591% of 38,157
+     - 4.146% of 11,312 / 19.276% of 38,804
+   * - hold buffers, partition / top (top under 3,000)
+     - 1,186 in 447 / 2,278 in 926
+     - 887 in 418 / 2,922 in 1,213
+   * - spare groups, partition / top
+     - 180 in 12 / 315 in 21
+     - 165 in 11 / 315 in 21
+   * - scan chains, partition / top's own (shift simulation of every chain)
+     - 1,161 + 1,161 / 2,210 + 2,210 + 2,218 + 2,211
+     - 1,161 + 1,161 / 2,212 + 2,212 + 2,212 + 2,213
+   * - pin order, floorplan, LEF against 1.5
+     - reference
+     - equal (the top's LEF below its head)
+
+Hold buffers by class, from the class tables of both runs of the trace
+(``scripts/grade_hold_compare.py`` on ``hold_summary.rst`` of ``eco5-checks``' after-state and
+of ``grade-hold-buffers``; generated, eight classes by name at each level). 1.5's counts are
+those after ECO 5's power stage, which took 253 hold buffers out of the top (110 to 12 on the
+divided-clock registers into gated ones) and made others delay cells; the grade has no power
+stage. At the top the grade holds 178 more buffers in the same 537 chains of the shader
+port's inputs, which ``shift`` at SS asks for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - from
+     - to
+     - 1.5 buffers (chains)
+     - 2.0 buffers (chains)
+   * - ``pls_part``
+     - port rq
+     - register root
+     - 555 (150)
+     - 458 (150)
+   * - ``pls_part``
+     - register gated
+     - macro
+     - 296 (187)
+     - 156 (146)
+   * - ``pls_part``
+     - port tc
+     - register root
+     - 270 (74)
+     - 218 (73)
+   * - ``pls_part``
+     - port tile
+     - register root
+     - 35 (18)
+     - 18 (18)
+   * - ``pls_part``
+     - register root
+     - register SI root
+     - 3 (3)
+     - 11 (11)
+   * - ``pls_part``
+     - register root
+     - macro
+     - 9 (6)
+     - 6 (6)
+   * - ``pls_part``
+     - register gated
+     - register SI gated
+     - 4 (4)
+     - 9 (9)
+   * - ``pls_part``
+     - port rst_n
+     - register root
+     - 4 (1)
+     - 3 (1)
+   * - ``pls_part``
+     - 4 other classes
+     - 
+     - 10 (4)
+     - 8 (4)
+   * - ``pls_part``
+     - all
+     - 
+     - 1,186 (447)
+     - 887 (418)
+   * - ``pls_top``
+     - port sh
+     - register gated
+     - 1,562 (537)
+     - 1,740 (537)
+   * - ``pls_top``
+     - register gated
+     - macro
+     - 326 (144)
+     - 330 (186)
+   * - ``pls_top``
+     - register divided
+     - register gated
+     - 12 (8)
+     - 286 (126)
+   * - ``pls_top``
+     - port m_axi
+     - register gated
+     - 114 (77)
+     - 177 (116)
+   * - ``pls_top``
+     - port s_axil
+     - register divided
+     - 87 (42)
+     - 89 (43)
+   * - ``pls_top``
+     - register gated
+     - register SI gated
+     - 34 (31)
+     - 68 (67)
+   * - ``pls_top``
+     - register root
+     - macro
+     - 44 (24)
+     - 67 (19)
+   * - ``pls_top``
+     - register gated
+     - register gated
+     - 0 (0)
+     - 47 (41)
+   * - ``pls_top``
+     - 16 other classes
+     - 
+     - 99 (63)
+     - 118 (78)
+   * - ``pls_top``
+     - all
+     - 
+     - 2,278 (926)
+     - 2,922 (1,213)
+
 Against 1.5
 -----------
 
 From the sign-off reports of both grade levels and of the 1.5 levels in the whole run of
-``bd6529e`` (``scripts/grade_compare.py``). Power is at TT with each level's workload of 1.5,
+``bd6529e`` (``scripts/grade_compare.py``); the whole run of ``49f7bec`` wrote the same
+figures for all four. Power is at TT with each level's workload of 1.5,
 which runs 5.4% shorter at the faster clock; the grade has no power recovery.
 
 .. list-table:: Sign-off figures, 1.5 (whole run of bd6529e) against the grade

@@ -305,7 +305,8 @@ and the diagnosis.
      - 5582b32
      - ``pls_part`` 2.0 (1.12 GHz)
      - the grade built anew at 892 ps with its spare groups (build 8 of the record), sign-off
-       passed
+       passed; rebuilt equal (same digests and figures) in the whole run from a clean
+       checkout of 49f7bec
      - +58.7
      - 0
      - +9.7 (FF)
@@ -317,7 +318,8 @@ and the diagnosis.
      - 5582b32
      - ``pls_top`` 2.0 (1.12 GHz)
      - the grade built anew at 892 ps with the partition of ``part-grade-1120``, spare groups
-       and the scripted ECO (build 17), sign-off passed; flat setup +18.10 ps, a listed miss
+       and the scripted ECO (build 17), sign-off passed; flat setup +18.10 ps, a listed miss;
+       rebuilt equal in the whole run from a clean checkout of 49f7bec
      - +25.0
      - 0
      - +11.9 (FF)

@@ -234,8 +234,8 @@ those figures are estimates.
      - 2.9% of 11,988
      - 8.5% of 38,095 routed cells
      - 8.4% of 38,410
-     - 2.9% of 11,807
-     - 6.1% of 38,157
+     - 2.8% of 11,807
+     - 6.6% of 38,157
      - met
    * - hold buffers at the top
      - fewer than 3,000, each traced

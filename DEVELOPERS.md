@@ -17,15 +17,16 @@ a file's date does (`scripts/stamp.sh`), so a kept `build/` is reused safely.
 
 | command | what it does | time on 8 threads |
 |---|---|---|
-| `make ci` | the test command: source checks of both levels' current sources (the partition and the 1.3 top), unit tests, the 1.3 bench, four-state runs and mutants of ECO 3's changed lines, the smoke benches of 1.1 to 1.3, the listed misses of `test=reset_entry` on 1.0 and 1.1 and of `test=reset_ports` on 1.0 to 1.2, synthesis, the partition to its routed views and its spare stage with the spare check, early sign-off, floorplan and pin-order checks | 14 minutes from a fresh clone (32 steps) |
+| `make ci` | the test command: source checks of both levels' current sources (the partition and the 1.3 top), unit tests, the 1.3 bench, four-state runs and mutants of ECO 3's changed lines, the smoke benches of 1.1 to 1.3, the listed misses of `test=reset_entry` on 1.0 and 1.1 and of `test=reset_ports` on 1.0 to 1.2, synthesis, the partition to its routed views and its spare stage with the spare check, early sign-off, floorplan and pin-order checks; in a third lane the 1.12 GHz grade's partition through global placement with its checks and equivalence, and early sign-off of both grade levels | 14 min 26 s from a fresh clone alone, 22 min beside `make release` (38 steps) |
 | `make final-part` | `pls_part` from synthesis to GDS | under 1 minute |
 | `make final-top` | `pls_top` from synthesis to GDS, with the partition's views | 4 to 5 minutes |
 | `make flat-timing` | timing across both levels, every mode at SS and FF, with the clock balance table | 1 minute |
 | `make hold-buffers` | the top's hold buffers traced to their paths and classed | under 1 minute |
-| `make release-digests` | the 1.0 layouts of both levels and the 1.1, 1.2 and 1.3 tops against the digests of their releases in `runs/release_digests.txt` | seconds |
-| `make signoff` | everything from a clean `build/`: both 1.0 layouts, the 1.1, 1.2 and 1.3 tops on them, both 1.4 levels, the digests, the source checks of releases 1.0 to 1.2, the project's own checks of every release, sign-off of both 1.4 levels and of the 1.0 partition, the hand-off views | 73 minutes (run record *ECO 4 on release 1.3*) |
+| `make release-digests` | the layouts of releases 1.0 to 1.5 against the digests of their releases in `runs/release_digests.txt` | seconds |
+| `make release-digests-2.0` | both levels of the 1.12 GHz grade against release 2.0's digests in `runs/release_digests_2.0.txt` (`make release-digests-2.0-write RELEASE_BUILD_2.0=DIR` writes them) | seconds |
+| `make signoff` | everything from a clean `build/`: both 1.0 layouts, the 1.1, 1.2 and 1.3 tops on them, both levels of 1.4 and 1.5, the digests, the source checks of releases 1.0 to 1.2, the project's own checks of every release, the whole sign-off of both levels of 1.4, 1.5 and the 1.12 GHz grade and of the 1.0 partition, the grade's build, digests, proof and checks, the hand-off views | 145 minutes (run record *1.12 GHz grade of release 1.5*) |
 | `make signoff-releases` | the whole sign-off of the 1.0 to 1.3 tops on the layouts of `make signoff` | not run for releases 1.3 and 1.4; the 1.0 and 1.1 tops took 22 minutes in the run of ECO 2, a top about 13 minutes on this machine |
-| `make release` | the release bars of `pls_part` and of the 1.0, 1.1, 1.2 and 1.3 tops, and of both 1.4 levels, on the layouts of `make signoff` | 71 minutes (release 1.4, seven configurations) |
+| `make release` | the release bars of `pls_part`, of the 1.0 to 1.3 tops and of both levels of 1.4, 1.5 and the 1.12 GHz grade, on the layouts of `make signoff` | about 2 hours for eleven configurations |
 
 ECO 1 (release 1.1) has its own targets, all on the routed 1.0 top:
 

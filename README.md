@@ -29,10 +29,11 @@ and shader-port pin order, so that either drops in where the other stands:
   1.06 GHz; *BICHIR-PLS integration notes*, section "The 1.12 GHz grade"), and the
   partition's scan outputs take a budget of their own.
 
-The 1.5 figures below come from the whole `make signoff` at commit `bd6529e`; the 2.0 figures
-from the sign-off runs and own checks of the grade's build at commit `5582b32`
-(the partition's sign-off ran on build 8, whose inputs the later builds left unchanged, the
-top's on build 17, the own checks on build 17). Paths through the SRAM macros, their power and the IR drop rest on the
+The figures below come from the whole `make signoff` from a clean checkout of commit
+`49f7bec` (record *1.12 GHz grade of release 1.5*, section "The whole run from a clean
+checkout"), which rebuilt the 1.5 layouts equal to their digests with the same sign-off
+figures as the earlier run of 1.5 at `bd6529e`, and the grade's layouts equal to those of its
+build at `5582b32`. Paths through the SRAM macros, their power and the IR drop rest on the
 macros' abstract, typical-only views, so those figures are estimates.
 
 ## Targets and results
@@ -43,16 +44,16 @@ macros' abstract, typical-only views, so those figures are estimates.
 | hold | 8 ps uncertainty, SS and FF, every mode | +12.4 ps | +9.4 ps | +9.7 ps | +11.9 ps | met |
 | flat timing across both levels | setup and hold, `func`, `shift` and `capture`, SS and FF, at least +20 ps and +5 ps | | setup +22.57 ps (`clk` +28.87 ps), hold +9.48 ps | | setup +18.10 ps (`m_axi_wready` to the store queue's staging macro), hold +10.24 ps | 1.5 met; 2.0 setup missed by 1.90 ps (listed) |
 | each clock alone, flat, SS setup / FF hold | as above | | `clk_lite` +121.60 / +14.26 ps, `axil_clk` +564.99 / +25.36 ps | | `clk` +18.10 / +11.82, `clk_lite` +258.08 / +18.67, `axil_clk` +25.23 / +20.55 ps | met but `clk` setup of 2.0 |
-| `rst_n` to the L2 valids | 1.5: 145 ps inside (launch 300 ps); 2.0: 144 ps (launch 250 ps) | | 119.0 ps, +26.0 ps | | 94.8 ps, +49.2 ps | met |
+| `rst_n` to the L2 valids | 1.5: 145 ps inside (launch 300 ps); 2.0: 144 ps (launch 250 ps) | | 119.0 ps, +26.0 ps | | 94.9 ps, +49.1 ps (worst of three) | met |
 | `rst_n` to `sh_req_ready` and `sh_rsp_valid` | 1.5: 285 ps; 2.0: 284 ps inside | | 137.8 ps, +147.2 ps | | 158.3 ps, +125.7 ps | met |
-| `axil_rst_n` to the register link's readies and valids | 1.5: 93 ps inside (one core period); 2.0: launch within 600 ps of `axil_clk`, timed against it | | 70.4 ps, +22.6 ps | | 220.2 ps (with the hold delay of its timed input), +25.2 ps | met |
+| `axil_rst_n` to the register link's readies and valids | 1.5: 93 ps inside (one core period); 2.0: launch within 600 ps of `axil_clk`, timed against it | | 70.4 ps, +22.6 ps | | 220.6 ps worst (with the hold delay of its timed input), +25.2 ps | met |
 | clock balance across the levels | each partition's mean within 30 ps of the top's, SS and FF | | -7.7 ps worst | | +15.2 ps worst (`u_part0` at SS) | met |
 | clock slew at the registers | 60 ps at TT | 31.9 ps | 33.2 ps | 32.1 ps | 28.5 ps | met |
 | scan shift | 100 MHz, full scan, clock gating | 2 chains, every flop but the spares | 12 chains, every flop but the spares | 2 chains of 1,161 flops | 12 chains (top's 2,212 to 2,213 flops) | met (shift simulation of every chain) |
 | port budgets | shader 330 ps, L2 470 ps, AXI4-Lite 850 ps | derived | as limited | derived again at 892 ps (links 520 ps, scan outputs 630 ps) | as limited | met |
 | partition outline, top outline, pins, pin order | 1.5's | 105.408 x 86.400 um | L of 383.616 x 254.880 um | equal to 1.5's | equal to 1.5's, pin order and LEF too | met (frozen tables, own checks) |
 | static IR drop (estimate) | 1% partition, 2% top | 0.59% | 1.15% | 0.68% | 1.19% | met |
-| SLVT share | at most 28% of cells | 2.9% of 11,807 | 6.1% of 38,157 | 4.1% of 11,312 | 19.3% of 38,804 | met |
+| SLVT share | at most 28% of cells | 2.8% of 11,807 | 6.6% of 38,157 | 4.1% of 11,312 | 19.3% of 38,804 | met |
 | hold buffers at the top | fewer than 3,000, each traced | | 2,278 in 926 chains | 887 in 418 chains | 2,922 in 1,213 chains | met |
 | cells | ceilings 44,000 and 36,000 | 10,054 synthesized | 27,843 synthesized | 9,962 synthesized, 11,312 routed | 28,169 synthesized, 38,804 routed | met |
 | spare cells | every flop within 25 um (partition) or 40 um (top) of a complete group | 180 in 12 groups, 23.65 um | 315 in 21 groups, 37.91 um | 165 in 11 groups, 23.97 um | 315 in 21 groups, 39.12 um | met (spare check) |
@@ -70,7 +71,8 @@ reference model; the full RTL of both levels, frozen with the outline, notch and
 (*BICHIR-PLS specification*, section "RTL freeze", which lists every change since, the
 grade's among them); the testbenches with coverage and mutants; both levels of release 1.5
 to GDS with their sign-off, own checks and release bars (record *ECO 5 on release 1.4*);
-releases 1.0 to 1.4 rebuilt equal to their digests; the 1.12 GHz grade's plan with its
+releases 1.0 to 1.5 rebuilt equal to their digests, on a new machine of the kind that
+wrote them; the 1.12 GHz grade's plan with its
 review (*BICHIR-PLS design review*, section "1.12 GHz grade"), patches, proof of its
 partition's RTL against 1.5's netlist, build of both levels to GDS with the spare groups, SIGNOFF PASS of
 `pls_part_1120mhz` and `SIGNOFF PASS` of `pls_top_1120mhz` with frozen tables against 1.5,
@@ -78,13 +80,15 @@ and every own check of the grade but the listed miss below: the reset paths agai
 bounds, the clock balance, the hold-buffer traces, the scan shift of every chain, the
 four-state runs, 35 mutants of the changed lines, the pin order, the spare check, the SLVT
 share, the floorplan checks, outline, pins and LEF of both levels against 1.5's, and the
-hand-off views. `signoff/pending` is empty.
+hand-off views; one whole `make signoff` from a clean checkout with both grades, whose grade
+layouts are now release 2.0's digests (`runs/release_digests_2.0.txt`). `signoff/pending` is
+empty.
 
 Open, or left as it is:
 
-- Release 2.0 is not yet released: one whole `make signoff` from a clean checkout with the
-  grade and one `make release` with the bars of both grade levels have still to run. The
-  grade's figures above come from the runs of its own build, named in the record.
+- `make release` on the build of the whole run of `49f7bec` had passed the release bars of
+  the first six of its eleven configurations when these figures were written; its result is
+  in the record *1.12 GHz grade of release 1.5*.
 - Flat setup of the grade misses its +20 ps margin by 1.90 ps: +18.10 ps in `func` at SS on
   `m_axi_wready` to the read enable of the store queue's staging macro (`u_storeq.u_lo`),
   with a hold delay cell for the port's 0 ps minimum delay on the same path. Three attempts
@@ -96,11 +100,13 @@ Open, or left as it is:
 - The grade asks more of the GPU's reset controller than 1.5: `rst_n` within 250 ps of `clk`
   (300 ps) and `axil_rst_n` within 600 ps of `axil_clk` at its pin (915 ps), with a hold check
   on `axil_rst_n` (review rows E104, E105). A controller built for 1.5 does not meet them.
-- The grade's SLVT share at the top is 19.3% of 38,804 against 1.5's 6.1%, from setup repair to
+- The grade's SLVT share at the top is 19.3% of 38,804 against 1.5's 6.6%, from setup repair to
   40 ps; its power is measured, with no target and no power recovery (review row E118).
 - The partition's own mutant draw on the grade's sources leaves mutants 18 and 30 alive
-  (constants of `pls_pack_channel` in the packing of two formats), 28 of 30 caught against
-  its bar; the partition bench is locked, and no further test was written for them yet.
+  (constants of `pls_pack_channel` in the packing of RGB10A2 and R11G11B10F), 28 of 30 caught
+  against its bar. They are the two constants that survive the 1.0 partition's draw: their
+  changed bits are never stored and reach only the SRAM's write-data pins in read cycles, so
+  no port test can catch them (*BICHIR-PLS verification*, section "Coverage and mutants").
 - The grade's top RTL is not proved equal to 1.5's: eqcheck ends undecided either way round
   (no relation found between the registers of the two netlists). Its equality rests on the
   patch, the bench, four-state runs and 35 mutants of the changed lines; the sign-off's
@@ -182,7 +188,7 @@ Open, or left as it is:
 |---|---|---|---|---|
 | 1.0 to 1.4 | 1.06 GHz | | record *Releases 1.0 to 1.5* | |
 | 1.5 | 1.06 GHz | `part-eco-5`, `eco-5` | one whole `make signoff` from a clean checkout of `bd6529e`, 90 min 52 s | `make release` at `6339556`, all nine configurations, 91 min 26 s |
-| 2.0 | 1.12 GHz | `part-grade-1120`, `grade-1120` | the grade's own build and sign-off runs at `5582b32`; the whole `make signoff` is still to run | not yet run |
+| 2.0 | 1.12 GHz | `part-grade-1120`, `grade-1120` | one whole `make signoff` from a clean checkout of `49f7bec`, 145 min 23 s, with every release before | `make release` on that build: see the record |
 
 ## Building and testing
 
@@ -208,7 +214,7 @@ checks and its whole sign-off run in `make signoff`.
 
 `make signoff` rebuilds both levels of release 1.0 from a clean `build/` to GDS, applies ECO 1
 to the routed 1.0 top, ECO 2 to the routed 1.1 top, ECO 3 to the routed 1.2 top, ECO 4 to
-the routed 1.0 partition and 1.3 top and ECO 5 to both 1.4 levels, and checks the 1.0 to 1.4
+the routed 1.0 partition and 1.3 top and ECO 5 to both 1.4 levels, and checks the 1.0 to 1.5
 databases against the digests of their releases (`runs/release_digests.txt`). It then runs the source checks of releases
 1.0 to 1.2, the project's own checks on every release (four-state runs, scan shift
 simulations, flat timing with its clock balance table, the hold-buffer classes, the pin
@@ -226,7 +232,8 @@ eco5-power-levers` splits each 1.5 level's saving by kind of change and `make ec
 gives each level's slack and the endpoints near the margins before and after. `make signoff-releases` runs the whole
 sign-off of the 1.0 to 1.3 tops on that build, and `make release` the release bars of all
 eleven configurations, both levels of the 1.12 GHz grade among them. After the releases,
-`make signoff` builds the grade (`make grade`), proves its partition against 1.5
+`make signoff` builds the grade (`make grade`), checks both grade levels against the 2.0
+digests (`make release-digests-2.0`, `runs/release_digests_2.0.txt`), proves its partition against 1.5
 (`make grade-equal-1.5`), runs `make grade-function-checks` and `make grade-checks` (the
 latter holds the listed miss of flat setup with `make grade-flat-timing-miss`) and the whole
 sign-off of `pls_part_1120mhz` and `pls_top_1120mhz` with `--record`; the grade's hand-off
