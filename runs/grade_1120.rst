@@ -169,10 +169,13 @@ equal, and its fault case failed as it must. Lines of that run's log::
    SIGNOFF PASS pls_part_1120mhz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF PASS pls_top_1120mhz: 31 passed; not applicable: antenna, faults, record
 
-``make release`` then ran on the run's build folder (the same checkout). Its result is
-below once it ends; when this record was written the first six configurations had passed
-their release bars (``pls_part``, ``pls_top``, ``pls_top_eco1`` to ``pls_top_eco3`` and
-``pls_part_eco4``).
+``make release`` then ran on the run's build folder (the same checkout): exit 0 in 138 min
+55 s, SIGNOFF PASS with the release bars (``record`` included) for all eleven configurations,
+``pls_part``, ``pls_top``, ``pls_top_eco1`` to ``pls_top_eco3``, both levels of 1.4 and 1.5,
+and::
+
+   SIGNOFF PASS pls_part_1120mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS pls_top_1120mhz: 32 passed; not applicable: antenna, faults
 
 CI (``.ci/run``) from a fresh clone of ``d4635e5`` with an empty ``HOME``: 38 of 38 steps
 passed in 22 min 4 s, run beside ``make release`` on the same machine; alone, at

@@ -26,7 +26,7 @@ a file's date does (`scripts/stamp.sh`), so a kept `build/` is reused safely.
 | `make release-digests-2.0` | both levels of the 1.12 GHz grade against release 2.0's digests in `runs/release_digests_2.0.txt` (`make release-digests-2.0-write RELEASE_BUILD_2.0=DIR` writes them) | seconds |
 | `make signoff` | everything from a clean `build/`: both 1.0 layouts, the 1.1, 1.2 and 1.3 tops on them, both levels of 1.4 and 1.5, the digests, the source checks of releases 1.0 to 1.2, the project's own checks of every release, the whole sign-off of both levels of 1.4, 1.5 and the 1.12 GHz grade and of the 1.0 partition, the grade's build, digests, proof and checks, the hand-off views | 145 minutes (run record *1.12 GHz grade of release 1.5*) |
 | `make signoff-releases` | the whole sign-off of the 1.0 to 1.3 tops on the layouts of `make signoff` | not run for releases 1.3 and 1.4; the 1.0 and 1.1 tops took 22 minutes in the run of ECO 2, a top about 13 minutes on this machine |
-| `make release` | the release bars of `pls_part`, of the 1.0 to 1.3 tops and of both levels of 1.4, 1.5 and the 1.12 GHz grade, on the layouts of `make signoff` | about 2 hours for eleven configurations |
+| `make release` | the release bars of `pls_part`, of the 1.0 to 1.3 tops and of both levels of 1.4, 1.5 and the 1.12 GHz grade, on the layouts of `make signoff` | 139 minutes for eleven configurations (run record *1.12 GHz grade of release 1.5*) |
 
 ECO 1 (release 1.1) has its own targets, all on the routed 1.0 top:
 

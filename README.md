@@ -81,14 +81,12 @@ bounds, the clock balance, the hold-buffer traces, the scan shift of every chain
 four-state runs, 35 mutants of the changed lines, the pin order, the spare check, the SLVT
 share, the floorplan checks, outline, pins and LEF of both levels against 1.5's, and the
 hand-off views; one whole `make signoff` from a clean checkout with both grades, whose grade
-layouts are now release 2.0's digests (`runs/release_digests_2.0.txt`). `signoff/pending` is
-empty.
+layouts are now release 2.0's digests (`runs/release_digests_2.0.txt`), and `make release` on
+its build, SIGNOFF PASS with the release bars for all eleven configurations. `signoff/pending`
+is empty.
 
 Open, or left as it is:
 
-- `make release` on the build of the whole run of `49f7bec` had passed the release bars of
-  the first six of its eleven configurations when these figures were written; its result is
-  in the record *1.12 GHz grade of release 1.5*.
 - Flat setup of the grade misses its +20 ps margin by 1.90 ps: +18.10 ps in `func` at SS on
   `m_axi_wready` to the read enable of the store queue's staging macro (`u_storeq.u_lo`),
   with a hold delay cell for the port's 0 ps minimum delay on the same path. Three attempts
@@ -188,7 +186,7 @@ Open, or left as it is:
 |---|---|---|---|---|
 | 1.0 to 1.4 | 1.06 GHz | | record *Releases 1.0 to 1.5* | |
 | 1.5 | 1.06 GHz | `part-eco-5`, `eco-5` | one whole `make signoff` from a clean checkout of `bd6529e`, 90 min 52 s | `make release` at `6339556`, all nine configurations, 91 min 26 s |
-| 2.0 | 1.12 GHz | `part-grade-1120`, `grade-1120` | one whole `make signoff` from a clean checkout of `49f7bec`, 145 min 23 s, with every release before | `make release` on that build: see the record |
+| 2.0 | 1.12 GHz | `part-grade-1120`, `grade-1120` | one whole `make signoff` from a clean checkout of `49f7bec`, 145 min 23 s, with every release before | `make release` on that build, all eleven configurations SIGNOFF PASS with their release bars, 138 min 55 s |
 
 ## Building and testing
 
