@@ -1412,3 +1412,227 @@ the kept port buffers), and ECO 4's spare stage behind routing. The partition's 
 grade's partition. Sign-off configurations ``pls_part_1120mhz`` and ``pls_top_1120mhz``
 include the grade's limits and hold a ``[frozen]`` table against the 1.5 ``final.def`` of
 their level that keeps ports, pins and outline, and at the top also the pin order.
+
+ECO 6: metal-only change
+------------------------
+
+Releases 1.5 and 2.0 answer a write to ID or STATUS with OKAY and change nothing. ECO 6
+refuses such a write with SLVERR, still without changing anything, and moves the ID to
+``0x504C5305`` so that software can tell the stepping apart. Both grades take the same change
+as a metal-only ECO on their routed tops, with the spare groups that ECO 4's spare stage laid
+in each: release 1.6 on the 1.5 top and release 2.1 on the 2.0 top. No cell is added, moved,
+resized or removed, the partitions of both grades are the released ones, and no port, pin,
+clock, mode or constraint changes.
+
+The change in RTL terms
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``pls_regs``, the write decode's arm for ``ADDR_ID`` and ``ADDR_STATUS`` sets
+``write_refused`` to 1 instead of 0, and ``ID_VALUE`` becomes ``32'h504C5305``. The write to
+0x00 or 0x08 is mapped, so ``write_resp`` becomes SLVERR, whatever the strobes are (a bad
+strobe gave SLVERR already).
+
+.. list-table::
+   :header-rows: 1
+
+   * - output or register
+     - 1.5 and 2.0
+     - 1.6 and 2.1
+   * - ``s_axil_bresp`` of a write to 0x00 or 0x08 with all strobes set
+     - OKAY
+     - SLVERR
+   * - ``s_axil_rdata`` of a read of 0x00
+     - ``0x504C5304``
+     - ``0x504C5305`` (bit 0 set)
+   * - every other output and register
+     - unchanged
+     - unchanged
+
+``write_taken`` falls for these writes. It enables the register update, whose arm for
+``ADDR_ID`` and ``ADDR_STATUS`` writes nothing, and ``write_start_taken``, which also needs
+``write_start`` and so an address of 0x0C. The job flags and ``start_request`` follow
+``write_start_taken`` alone. ``write_fire``, and with it the handshake, ``s_axil_bvalid`` and the
+readies, does not depend on the response. So only ``s_axil_bresp[1]`` of these writes and bit 0
+of an ID read differ, and both come from one register each: ``s_axil_bresp[1]`` and
+``s_axil_rdata[0]`` of ``u_regs``.
+
+Nets by query
+~~~~~~~~~~~~~
+
+``scripts/eco6_plan.py`` finds the joins in each released netlist. It reads the routed
+netlist and the kit's Liberty functions, and simulates the fan-in of each register on 16,384
+random vectors, a quarter of them on the addresses that the change decodes. The new next
+state is the old one ORed with the decode gated by the register's load condition (the write
+handshake out of reset, or the read handshake). The script looks first for an existing net
+that already is the new next state, and then for a cell pin within three levels of the
+register whose net, ORed with the decode, gives it. The decode must be an existing net (made
+with a ``NOR2`` and an ``INV``) or the AND of two (an ``AOI21`` and an ``INV``). Fewest cells
+win, then the shortest wire. The simulation only chooses; sign-off's equivalence check proves
+each ECO netlist against the patched RTL. The two netlists differ, so each top has its own
+joins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - register
+     - what the query found
+     - joins
+   * - 1.5
+     - ``s_axil_bresp[1]``
+     - next state by ``AO32`` ``_32179_``; the write response bit on its ``B2`` (net
+       ``_10093_``); the decode of 0x00 or 0x08 as the AND of ``_08519_`` (``write_addr[2]``
+       low) and ``_10004_`` (``write_addr[7:4]`` and ``[1:0]`` zero)
+     - ``AOI21`` (``A1`` ``_08519_``, ``A2`` ``_10004_``, ``B`` ``_10093_``) and ``INV`` into
+       ``_32179_/B2``
+   * - 1.5
+     - ``s_axil_rdata[0]``
+     - ``D`` on ``eco1_net_read_data0``, from ECO 1's clear gate ``eco1_read_data_clear0``,
+       which zeroes bit 0 of an ID read; its input ``_13217_`` is the read data bit of 1.0,
+       whose ID had bit 0 set
+     - ``D`` moved to ``_13217_``, no cell; ECO 1's two gates stay in place without a load
+   * - 2.0
+     - ``s_axil_bresp[1]``
+     - next state by ``AO32`` ``_32392_``; the write response bit on ``B2`` (net ``_12100_``);
+       the decode as the AND of ``_08527_`` (``write_addr[2]`` low) and ``_12010_``
+     - ``AOI21`` (``_08527_``, ``_12010_``, ``_12100_``) and ``INV`` into ``_32392_/B2``
+   * - 2.0
+     - ``s_axil_rdata[0]``
+     - next state by ``AO332`` ``_32414_``, whose ``A2`` and ``A3`` carry the read data bit of
+       every address but STATUS (net ``_13198_``, gated there by the read handshake); the ID
+       select (``read_addr`` equal to 0x00) is net ``_13172_``
+     - ``NOR2`` (``_13172_``, ``_13198_``) and ``INV`` into ``_32414_/A2`` and ``A3``
+
+Spares and groups
+~~~~~~~~~~~~~~~~~
+
+One group serves the whole change of a top. The script takes, among the complete groups
+whose wire to the pins that they join is 150 um or less in all, the one whose loss leaves the
+fewest flops beyond 40 um of another complete group, and then the shortest wire. The budget
+holds because every path that the change joins is on ``clk_lite``, with more than 400 ps of
+setup slack at SS (below): with the kit's wire values and the x1 spares' slopes of section
+*ECO 4: spare cells*, 150 um costs 100 to 195 ps at SS. The wire is the Manhattan distance from
+the group's centre to each cell that the change joins, out and back counted once each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - group and centre (um)
+     - spares used
+     - wire (um)
+     - cost at SS (ps)
+     - flops beyond reach without the group
+   * - 1.5
+     - ``g03`` at 46.42, 28.20
+     - ``aoi21``, ``inv0``
+     - 16.1
+     - 11 to 21
+     - 0
+   * - 2.0
+     - ``g03`` at 55.25, 30.74
+     - ``aoi21``, ``inv0``, ``nor2``, ``inv1``
+     - 49.4 and 61.9
+     - 34 to 64 and 42 to 81
+     - 1 (``u_tile.u_axi.write_beat[0]``)
+
+At the 2.0 top the nearest group, ``g02``, is 58 um from the pins but its loss would leave 11
+flops beyond reach. The two groups whose loss leaves none, ``g06`` and ``g08``, lie 740 um and
+more away, and no reserve group of either top (review row E66) is within the budget. After the
+change ``g03`` is incomplete at both tops. The spare check of each ECO top names the used spares
+and measures the reach of the remaining complete groups. The flops that it finds beyond reach
+have no target, and their count goes into the run record and the integration notes.
+
+Timing
+~~~~~~
+
+The joined registers and their fan-in are on ``clk_lite``. Worst slack at the two registers on
+the released tops, from their extracted wires (setup at SS, hold at FF, functional mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - ``s_axil_bresp[1]`` setup
+     - ``s_axil_rdata[0]`` setup
+     - ``s_axil_bresp[1]`` hold
+     - ``s_axil_rdata[0]`` hold
+   * - 1.5
+     - 439.4
+     - 467.4
+     - 67.0
+     - 74.1
+   * - 2.0
+     - 531.6
+     - 583.3
+     - 70.2
+     - 62.9
+
+Two x1 gates add about 30 ps at SS, and the wire at most 81 ps, so setup keeps more than 300 ps.
+The new gates only lengthen these paths, so hold at FF can only improve, and the shift mode
+adds nothing, since ``scan_en`` holds every flop on its scan input there. Every other wire is
+held, so a path elsewhere changes only by the coupling of the new wires. Flat timing of each
+ECO top with its grade's released partition is run again in every mode at SS and FF, each clock
+alone: 1.6 must keep +20 ps of setup and +5 ps of hold, and 2.1 must not make the grade's listed
+flat setup miss (``m_axi_wready`` to the store queue's staging macro, +18.10 ps) worse.
+
+Layers and masks
+~~~~~~~~~~~~~~~~
+
+The change uses M2 to M4 and the vias V1 to V3, as section *ECO 4: spare cells* planned. Each
+V1 lands on a cell's M1 pin, inside its shape, so the M1 mask keeps its shapes. The masks that
+change are V1, M2, V2, M3, V3 and M4; every base layer, M1 and everything from V4 up (the
+top's pins on M4, M6 and M7 are held as pins, its straps on M5 to M9) stay. The top has no metal
+fill; its filler and decap cells are base-layer cells and stay where they are.
+
+The router moves neighbours and ignores fixed wires, so the changed nets are routed in a
+session of their own, read from DEF. There every other net becomes special, and the nets with
+any wire within 20 um of the change keep all their shapes as special wires, which the router
+treats as obstructions. Global and detailed routing then see only the changed nets, on M2 to
+M4, and their wiring is spliced into the released DEF in place of theirs. Every other net's
+wiring is the released text, so the nets rerouted are exactly the changed nets. The kit has no
+antenna rule (review row E77), so the charge on the new wires into the spares' x1 inputs is not
+checked; the run record gives their lengths.
+
+Scan
+~~~~
+
+The spares used are gates. No flop changes and no chain is stitched again, so every chain keeps
+its released order and length, and the shift of every chain is simulated on each ECO netlist.
+The project has no test patterns, so the capture coverage of the new gates, and of ECO 1's two
+gates at the 1.5 top, which lose their load, is not measured.
+
+Goals and sign-off
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.6
+     - 2.1
+   * - cells added, removed, moved, resized
+     - 0
+     - 0
+   * - nets rerouted
+     - 8: the tie net ``spare_g03_low_logic``, ``_08519_``, ``_10004_``, ``_10093_``, the new
+       ``eco6_write_n`` and ``eco6_write``, ``eco1_net_read_data0`` and ``_13217_``
+     - 10: the tie net, ``_08527_``, ``_12010_``, ``_12100_``, ``_13172_``, ``_13198_``, and
+       the new ``eco6_write_n``, ``eco6_write``, ``eco6_read_n``, ``eco6_read``
+
+Sign-off configurations ``pls_top_eco6`` and ``pls_top_1120mhz_eco6`` include the limits of
+their grade, take the released partition of their grade, and hold a ``[frozen]`` table against
+the released top's ``final.def`` that keeps ports, pins, pin order, outline, base layers and
+the clock tree, and the wires, vias and fill of M5 to M9 and V4 to V8. Their goals are the
+figures above. The project's own checks of each ECO top are those of its release, and a
+comparison of every GDS layer below V1 with the released GDS, whose fault case moves one cell.
+
+Tests
+~~~~~
+
+The RTL, model and testbench changes are patches in ``eco/``, applied after those of ECO 1 to
+ECO 3 to copies of 1.5's sources and of the grade's. The register test expects SLVERR for
+writes to ID and STATUS (with and without full strobes, and while a job runs), a good write on
+either side of a refused one, a start right after a refused write, back-to-back writes to ID
+and BUF_SEL, a write to ID in the first cycle after ``axil_rst_n`` ends, a read of ID beside a
+write to it, and the new ID. Every changed RTL line has mutants.
