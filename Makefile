@@ -214,3 +214,6 @@ release:
 
 # the 1.12 GHz grade, last, because its rules name the RTL lists above
 -include flow/grade.mk
+
+# ECO 6 on both grades, after the grade whose names its rules use
+-include flow/eco6.mk
