@@ -3,7 +3,8 @@
 # change"). The partitions of both grades are the released ones. The joins are found by query
 # in each released netlist (scripts/eco6_plan.py), made by flow/eco6_netlist.tcl, routed on M2
 # to M4 with every other wire held (flow/eco6_route.tcl), spliced into the released DEF
-# (scripts/eco6_splice.py) and extracted and timed (flow/eco6_final.tcl).
+# (scripts/eco6_splice.py) and extracted and timed (flow/eco6_final.tcl). No chain changes, so
+# the released chain report stands for the ECO top.
 ECO6_DIR ?= build/pnr/pls_top_eco6
 ECO6_GRADE_DIR ?= build/pnr/pls_top_1120mhz_eco6
 ECO6_KIT_LEFS = $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
@@ -36,6 +37,7 @@ $(1)/final.def: $(1)/final.sha
 	python3 scripts/eco6_splice.py $(2)/final.def $(1)/eco6_routed.def $(1)/reports/eco6_nets.txt $(1)/spliced.def
 	mv $(1)/spliced.def $$@
 	$$(call layout_stage,$(3),flow/eco6_final.tcl,$(1)/logs/final.log)
+	cp $(2)/reports/scan_chains.txt $(1)/reports/scan_chains.txt
 
 $(1)/final.gds.sha: $(1)/final.def $(5) FORCE
 	@scripts/stamp.sh $$@ -s "$(4)" $(1)/final.def $(5) flow/gds_merge.py
