@@ -146,7 +146,10 @@ ci-grade:
 # and not in CI, because its port allowances come from the 1.4 top. Then the 1.12 GHz grade:
 # both levels built and checked against the 2.0 digests, its RTL proved against 1.5's
 # netlists, its function and layout checks, and the whole sign-off of both grade levels, whose
-# hand-off views go to build/grade_work/handoff.
+# hand-off views go to build/grade_work/handoff. Last, ECO 6 on both grades' tops: the patched
+# sources, their syntheses, both ECO tops and their digests, the source checks and benches of
+# the patched RTL, the own checks of both tops with their hand-off views, and the whole sign-off
+# of pls_top_eco6 and pls_top_1120mhz_eco6.
 SIGNOFF_DIR = build/signoff
 
 signoff:
@@ -158,6 +161,8 @@ signoff:
 	rm -rf $(ECO5_PART_DIR) $(ECO5_DIR) $(ECO5_WORK) $(ECO5_FLAT_DIR) build/hold_part_fault
 	rm -rf $(GRADE_BUILD) $(GRADE_PART_ROUTE) $(GRADE_PART_DIR) $(GRADE_TOP_ROUTE) $(GRADE_TOP_DIR) $(GRADE_WORK) \
 	  $(GRADE_FLAT_DIR)
+	rm -rf build/eco6 build/eco6_grade $(ECO6_DIR) $(ECO6_GRADE_DIR) build/eco6_work build/eco6_grade_work \
+	  build/flat_timing_eco6 build/flat_timing_eco6_grade
 	$(MAKE) final-part abstract-part final-top
 	$(MAKE) eco1-src synth-eco1 eco1-top eco2-src synth-eco2 eco2-top eco3-src synth-eco3 eco3-top
 	$(MAKE) part-eco4 abstract-part-eco4 eco4-top
@@ -188,6 +193,13 @@ signoff:
 	$(MAKE) grade-checks
 	$(SIGNOFF) run signoff/pls_part_1120mhz.toml --record --out $(SIGNOFF_DIR)/pls_part_1120mhz
 	$(SIGNOFF) run signoff/pls_top_1120mhz.toml --record --out $(SIGNOFF_DIR)/pls_top_1120mhz
+	$(MAKE) eco6-src eco6-grade-src synth-eco6 synth-eco6-grade eco6-tops release-digests-eco6 release-digests-eco6-fault
+	$(MAKE) eco6-function eco6-grade-function eco6-bench eco6-grade-bench eco6-bench-four-state \
+	  eco6-grade-bench-four-state eco6-top-smoke eco6-grade-top-smoke eco6-mutants-changed
+	$(MAKE) eco6-checks
+	$(MAKE) eco6-grade-checks
+	$(SIGNOFF) run signoff/pls_top_eco6.toml --record --out $(SIGNOFF_DIR)/pls_top_eco6
+	$(SIGNOFF) run signoff/pls_top_1120mhz_eco6.toml --record --out $(SIGNOFF_DIR)/pls_top_1120mhz_eco6
 
 # the whole sign-off of the 1.0 to 1.3 tops, on the layouts that the sign-off target built
 signoff-releases:
@@ -197,8 +209,8 @@ signoff-releases:
 	$(SIGNOFF) run signoff/pls_top_eco3.toml --record --out $(SIGNOFF_DIR)/pls_top_eco3
 
 # the release bars on the layouts that the sign-off target built: the 1.0 partition, the 1.0
-# top, the ECO tops of releases 1.1, 1.2 and 1.3, both 1.4 and 1.5 levels, and both levels of
-# the 1.12 GHz grade (release 2.0)
+# top, the ECO tops of releases 1.1, 1.2 and 1.3, both 1.4 and 1.5 levels, both levels of the
+# 1.12 GHz grade (release 2.0), and the ECO 6 tops of releases 1.6 and 2.1
 release:
 	$(SIGNOFF) run signoff/pls_part.toml --release --out $(SIGNOFF_DIR)/release_pls_part
 	$(SIGNOFF) run signoff/pls_top.toml --release --out $(SIGNOFF_DIR)/release_pls_top
@@ -211,6 +223,8 @@ release:
 	$(SIGNOFF) run signoff/pls_top_eco5.toml --release --out $(SIGNOFF_DIR)/release_pls_top_eco5
 	$(SIGNOFF) run signoff/pls_part_1120mhz.toml --release --out $(SIGNOFF_DIR)/release_pls_part_1120mhz
 	$(SIGNOFF) run signoff/pls_top_1120mhz.toml --release --out $(SIGNOFF_DIR)/release_pls_top_1120mhz
+	$(SIGNOFF) run signoff/pls_top_eco6.toml --release --out $(SIGNOFF_DIR)/release_pls_top_eco6
+	$(SIGNOFF) run signoff/pls_top_1120mhz_eco6.toml --release --out $(SIGNOFF_DIR)/release_pls_top_1120mhz_eco6
 
 # the 1.12 GHz grade, last, because its rules name the RTL lists above
 -include flow/grade.mk

@@ -62,3 +62,14 @@ picture-eco6: $(ECO6_DIR)/final.def
 picture-eco6-grade: $(ECO6_GRADE_DIR)/final.def
 	PICTURE_CELLS=$(abspath $(ECO6_GRADE_DIR)/reports/eco6_cells.txt) \
 	  $(call picture,$(GRADE_TOP_LEFS),$(ECO6_GRADE_DIR)/final.def,$(ECO6_GRADE_DIR)/eco6_cells.png,800)
+
+# sign-off's source checks of the patched sources of each grade
+.PHONY: eco6-function eco6-grade-function
+
+eco6-function: eco6-src
+	$(SIGNOFF) run signoff/pls_top_eco6.toml --only lock,design,bench,mutants,coverage -j $(ECO1_SIGNOFF_JOBS) \
+	  --out build/signoff/eco6_function
+
+eco6-grade-function: eco6-grade-src
+	$(SIGNOFF) run signoff/pls_top_1120mhz_eco6.toml --only lock,design,bench,mutants,coverage -j $(ECO1_SIGNOFF_JOBS) \
+	  --out build/signoff/eco6_grade_function

@@ -115,3 +115,45 @@ release-digests-2.0-write:
 	    echo "2.0 $$file $$(sha256sum $$source | cut -d ' ' -f 1)"; \
 	  done; } > $(GRADE_DIGESTS).new && mv $(GRADE_DIGESTS).new $(GRADE_DIGESTS)
 	@cat $(GRADE_DIGESTS)
+
+# Releases 1.6 and 2.1, ECO 6 on the 1.5 and the 2.0 top: both ECO tops' databases must come
+# out of every build unchanged. runs/release_digests_eco6.txt holds their digests, written by
+# release-digests-eco6-write from a build; make signoff checks them after both ECO tops.
+ECO6_DIGESTS = runs/release_digests_eco6.txt
+ECO6_RELEASE_FILES = $(foreach file,final.def final.v final.odb,1.6=build/pnr/pls_top_eco6/$(file)) \
+  $(foreach file,final.def final.v final.odb,2.1=build/pnr/pls_top_1120mhz_eco6/$(file))
+
+.PHONY: release-digests-eco6 release-digests-eco6-fault release-digests-eco6-write
+
+release-digests-eco6: build/pnr/pls_top_eco6/final.def build/pnr/pls_top_1120mhz_eco6/final.def
+	@mkdir -p build/releases
+	@cp $(ECO6_DIGESTS) build/releases/digests_eco6.txt
+	@$(call digests_check,build/releases/digests_eco6.txt) > build/releases/check_eco6.log 2>&1 \
+	  || { cat build/releases/check_eco6.log; echo "$@: an ECO 6 top differs from its release"; exit 1; }
+	@sed 's/^/  /' build/releases/check_eco6.log
+	@echo "$@: both ECO 6 tops equal the databases of releases 1.6 and 2.1"
+
+# the list with its last digest changed must fail, on that digest
+release-digests-eco6-fault: build/pnr/pls_top_eco6/final.def build/pnr/pls_top_1120mhz_eco6/final.def
+	@rm -rf build/releases/fault_eco6
+	@mkdir -p build/releases/fault_eco6
+	@awk '{line[NR] = $$0} !/^#/ {last = NR} END {for (n = 1; n <= NR; n++) {if (n == last) {split(line[n], f, " "); \
+	  d = f[3]; d = substr(d, 1, 63) (substr(d, 64) == "0" ? "1" : "0"); print f[1] " " f[2] " " d} else print line[n]}}' \
+	  $(ECO6_DIGESTS) > build/releases/fault_eco6/changed.txt
+	@if ( $(call digests_check,build/releases/fault_eco6/changed.txt) ) > build/releases/fault_eco6/changed.log 2>&1; then \
+	  echo "$@: the changed list passed"; exit 1; \
+	fi
+	@grep -q 'FAILED$$' build/releases/fault_eco6/changed.log || { echo "$@: the changed list failed, but not on a digest"; exit 1; }
+	@echo "$@: the changed digest fails, as it must: $$(grep -m 1 'FAILED$$' build/releases/fault_eco6/changed.log)"
+
+# the generator, run once on a build: RELEASE_BUILD_ECO6 names its build folder
+release-digests-eco6-write:
+	@test -n "$(RELEASE_BUILD_ECO6)" || { echo "$@: set RELEASE_BUILD_ECO6"; exit 1; }
+	@{ echo "# SHA-256 of the released databases of releases 1.6 and 2.1 (ECO 6): release, file, digest"; \
+	  echo "# written by 'make release-digests-eco6-write' (scripts/releases.mk) from a build"; \
+	  for entry in $(ECO6_RELEASE_FILES); do \
+	    release=$${entry%%=*}; file=$${entry#*=}; source=$(RELEASE_BUILD_ECO6)/$${file#build/}; \
+	    [ -s $$source ] || { echo "$@: $$source is missing" >&2; exit 1; }; \
+	    echo "$$release $$file $$(sha256sum $$source | cut -d ' ' -f 1)"; \
+	  done; } > $(ECO6_DIGESTS).new && mv $(ECO6_DIGESTS).new $(ECO6_DIGESTS)
+	@cat $(ECO6_DIGESTS)
