@@ -436,7 +436,8 @@ All signals are on ``axil_clk``, and ``axil_rst_n`` is the link's ARESETn. Addre
 8 bits, data 32 bits. Write strobes other than all ones are refused with SLVERR. The slave
 takes one write (address and data together) and one read at a time. An unmapped address
 gives DECERR, reads return 0 then. An address that is not a multiple of 4 is unmapped. A
-write to ID or STATUS changes nothing and is answered with OKAY. There are no AxPROT ports.
+write to ID or STATUS changes nothing and is answered with SLVERR (from releases 1.6 and 2.1;
+earlier releases answer it with OKAY). There are no AxPROT ports.
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +465,7 @@ write to ID or STATUS changes nothing and is answered with OKAY. There are no Ax
    * - 0x00
      - ID
      - read
-     - 0x504C5303 (release 1.2, see below)
+     - 0x504C5305 (releases 1.6 and 2.1, see below)
    * - 0x04
      - BUF_SEL
      - read, write
@@ -518,16 +519,24 @@ write to ID or STATUS changes nothing and is answered with OKAY. There are no Ax
      - 0x504C5303
      - as 1.1
      - 1,048,560 bytes
-   * - 1.3
+   * - 1.3, 1.4, 1.5 and 2.0
      - 0x504C5304
      - as 1.1
      - 1,048,560 bytes
+   * - 1.6 and 2.1
+     - 0x504C5305
+     - as 1.1
+     - 1,048,560 bytes
 
-Software tells the releases apart by ID. Release 1.2 also changes the reset entry of the L2
+Software tells the releases apart by ID. Releases 1.4 and 1.5 change no register, and 2.0 is
+1.5 at 1.12 GHz, so they keep the ID of 1.3. Releases 1.6 and 2.1 are the same change on the
+1.06 GHz and the 1.12 GHz grade, and a driver tells those two apart by the clock that it was
+given, not by ID. Release 1.2 also changes the reset entry of the L2
 link and STATUS at the end of a job after a register reset, and release 1.3 the reset entry
 of the shader port and the register link and STATUS.error after a register reset (sections
 "Clocks and resets" and "Reset of one domain alone"). A 1.0 driver that writes bits 19:16 of TILE_PITCH
-with anything but 0 gets a different row step on 1.1.
+with anything but 0 gets a different row step on 1.1. From releases 1.6 and 2.1, a write to ID
+or STATUS is answered with SLVERR, whatever its strobes, and still changes nothing.
 
 A DESC write with bit 31 set and a bad format code, a bad channel code, an offset that is not
 a multiple of the size or a variable that runs past byte 15 is refused with SLVERR and

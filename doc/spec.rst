@@ -1490,7 +1490,8 @@ joins:
      - ``D`` on ``eco1_net_read_data0``, from ECO 1's clear gate ``eco1_read_data_clear0``,
        which zeroes bit 0 of an ID read; its input ``_13217_`` is the read data bit of 1.0,
        whose ID had bit 0 set
-     - ``D`` moved to ``_13217_``, no cell; ECO 1's two gates stay in place without a load
+     - ``D`` moved to ``_13217_``, no cell; ECO 1's ``AND2`` loses its load, and with it the
+       ``NAND2`` that drives it, so both stay in place as dead logic
    * - 2.0
      - ``s_axil_bresp[1]``
      - next state by ``AO32`` ``_32392_``; the write response bit on ``B2`` (net ``_12100_``);
@@ -1569,12 +1570,17 @@ the released tops, from their extracted wires (setup at SS, hold at FF, function
      - 62.9
 
 Two x1 gates add about 30 ps at SS, and the wire at most 81 ps, so setup keeps more than 300 ps.
-The new gates only lengthen these paths, so hold at FF can only improve, and the shift mode
-adds nothing, since ``scan_en`` holds every flop on its scan input there. Every other wire is
-held, so a path elsewhere changes only by the coupling of the new wires. Flat timing of each
-ECO top with its grade's released partition is run again in every mode at SS and FF, each clock
-alone: 1.6 must keep +20 ps of setup and +5 ps of hold, and 2.1 must not make the grade's listed
-flat setup miss (``m_axi_wready`` to the store queue's staging macro, +18.10 ps) worse.
+Hold is not improved everywhere. At the 1.5 top the read join takes ECO 1's ``AND2`` out of
+every path into ``s_axil_rdata[0]``, which loses one gate delay of hold, and the write join
+replaces four cells behind ``_08519_`` by three. ``_08519_`` (1.5) and ``_08527_`` (2.0) also
+drive a scan input (of ``buf_sel`` and of ``tile_ctrl[4]``), so a shift path is rerouted too.
+Each changed net is routed again whole, with one load more or less, so every path through it
+gets new wire (``_08519_``, ``_10004_`` and ``_10093_`` lead to about 250 ``clk_lite``
+endpoints at the 1.5 top). These are measured, not argued: flat timing of each ECO top with its
+grade's released partition is run again in every mode at SS and FF, each clock alone, and the
+run record gives the slack at the two registers and the two scan hops before and after. 1.6
+must keep +20 ps of setup and +5 ps of hold, and 2.1 must not make the grade's listed flat
+setup miss (``m_axi_wready`` to the store queue's staging macro, +18.10 ps) worse.
 
 Layers and masks
 ~~~~~~~~~~~~~~~~
@@ -1587,8 +1593,8 @@ fill; its filler and decap cells are base-layer cells and stay where they are.
 
 The router moves neighbours and ignores fixed wires, so the changed nets are routed in a
 session of their own, read from DEF. There every other net becomes special, and the nets with
-any wire within 20 um of the change keep all their shapes as special wires, which the router
-treats as obstructions. Global and detailed routing then see only the changed nets, on M2 to
+any wire in the box that holds every pin of the changed nets, widened by 20 um, keep all their
+shapes as special wires, which the router treats as obstructions. Global and detailed routing then see only the changed nets, on M2 to
 M4, and their wiring is spliced into the released DEF in place of theirs. Every other net's
 wiring is the released text, so the nets rerouted are exactly the changed nets. The kit has no
 antenna rule (review row E77), so the charge on the new wires into the spares' x1 inputs is not
@@ -1599,8 +1605,10 @@ Scan
 
 The spares used are gates. No flop changes and no chain is stitched again, so every chain keeps
 its released order and length, and the shift of every chain is simulated on each ECO netlist.
-The project has no test patterns, so the capture coverage of the new gates, and of ECO 1's two
-gates at the 1.5 top, which lose their load, is not measured.
+The project has no test patterns, so the capture coverage of the new gates is not measured.
+ECO 1's two gates at the 1.5 top drive nothing observable after the change, so their stuck-at
+faults cannot be detected; they still load ``_13217_``, the read handshake and the ID select
+as before.
 
 Goals and sign-off
 ~~~~~~~~~~~~~~~~~~
