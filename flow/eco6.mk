@@ -8,7 +8,7 @@
 ECO6_DIR ?= build/pnr/pls_top_eco6
 ECO6_GRADE_DIR ?= build/pnr/pls_top_1120mhz_eco6
 ECO6_KIT_LEFS = $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
-ECO6_STAGE = flow/eco6_netlist.tcl flow/eco6_route.tcl flow/eco6_final.tcl scripts/eco6_plan.py \
+ECO6_STAGE = flow/eco6_netlist.tcl flow/eco6_route.tcl flow/eco6_final.tcl flow/eco6_wires.tcl scripts/eco6_plan.py \
   scripts/eco6_splice.py scripts/spare_check.py flow/spares_top.tcl flow/gds_merge.py
 
 ECO6_ENV = LEVEL=top SDC=$(ECO3_SDC) RESULTS=$(ECO6_DIR) RELEASE=$(ECO5_DIR) PARTITION_VIEWS=$(ECO5_PART_VIEWS)

@@ -2,6 +2,7 @@
 # JOINS moves one pin to a net; spare inputs leave their tie nets and outputs leave nothing, so
 # no cell is added, moved, resized or removed. Every net whose pins change is listed for routing.
 source flow/common.tcl
+source flow/eco6_wires.tcl
 set release [setting RELEASE build/pnr/pls_top_eco5]
 read_db $release/final.odb
 set block [ord::get_db_block]
@@ -75,6 +76,7 @@ dict for {name change} $changed {
 }
 close $listing
 puts "eco6: [dict size $changed] nets change their pins"
+report_changed_wires $block $results/reports/eco6_wires_before.tsv
 
 set listing [open $results/reports/eco6_cells.txt w]
 dict for {name master} $cells {
