@@ -3,12 +3,13 @@
 # change"). The partitions of both grades are the released ones. The joins are found by query
 # in each released netlist (scripts/eco6_plan.py), made by flow/eco6_netlist.tcl, routed on M2
 # to M4 with every other wire held (flow/eco6_route.tcl), spliced into the released DEF
-# (scripts/eco6_splice.py) and extracted and timed (flow/eco6_final.tcl). No chain changes, so
-# the released chain report stands for the ECO top.
+# and put on the released database again with the routed wires (flow/eco6_final.tcl), whose
+# DEF must equal the released DEF with the routed nets spliced in (scripts/eco6_splice.py).
+# No chain changes, so the released chain report stands for the ECO top.
 ECO6_DIR ?= build/pnr/pls_top_eco6
 ECO6_GRADE_DIR ?= build/pnr/pls_top_1120mhz_eco6
 ECO6_KIT_LEFS = $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
-ECO6_STAGE = flow/eco6_netlist.tcl flow/eco6_route.tcl flow/eco6_final.tcl flow/eco6_wires.tcl scripts/eco6_plan.py \
+ECO6_STAGE = flow/eco6_netlist.tcl flow/eco6_route.tcl flow/eco6_final.tcl flow/eco6_wires.tcl flow/eco6_procs.tcl scripts/eco6_plan.py \
   scripts/eco6_splice.py scripts/spare_check.py flow/spares_top.tcl flow/gds_merge.py
 
 ECO6_ENV = LEVEL=top SDC=$(ECO3_SDC) RESULTS=$(ECO6_DIR) RELEASE=$(ECO5_DIR) PARTITION_VIEWS=$(ECO5_PART_VIEWS)
@@ -34,9 +35,11 @@ $(1)/final.def: $(1)/final.sha
 	$$(call layout_stage,$(3),flow/eco6_route.tcl,$(1)/logs/route.log)
 	@test ! -s $(1)/reports/eco6_drt_violations.rpt || { echo "$$@: the router left violations"; \
 	  head -20 $(1)/reports/eco6_drt_violations.rpt; exit 1; }
-	python3 scripts/eco6_splice.py $(2)/final.def $(1)/eco6_routed.def $(1)/reports/eco6_nets.txt $(1)/spliced.def
-	mv $(1)/spliced.def $$@
-	$$(call layout_stage,$(3),flow/eco6_final.tcl,$(1)/logs/final.log)
+	python3 scripts/eco6_splice.py $(2)/final.def $(1)/eco6_routed.def $(1)/reports/eco6_nets.txt \
+	  $(1)/reports/eco6_spliced.def
+	$$(call layout_stage,JOINS=$(1)/reports/eco6_joins.tsv $(3),flow/eco6_final.tcl,$(1)/logs/final.log)
+	cmp $(1)/reports/eco6_spliced.def $$@ || { echo "$$@: the database's DEF is not the released DEF with the \
+	  routed nets spliced in"; exit 1; }
 	cp $(2)/reports/scan_chains.txt $(1)/reports/scan_chains.txt
 
 $(1)/final.gds.sha: $(1)/final.def $(5) FORCE

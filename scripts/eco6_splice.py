@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """The changed nets' entries of a routed DEF put in place of theirs in another DEF of the same design."""
 import argparse
+import bisect
 import sys
 
 
@@ -62,7 +63,10 @@ def main():
         if key not in routed:
             fail(f"{name} is not among the routed nets of {arguments.routed}")
         if key not in entries:
-            order.append(key)
+            # the DEF writer lists nets by name, so a new net goes to its place by name
+            if order != sorted(order):
+                fail(f"{arguments.base} does not list its nets by name, so {name} has no place")
+            bisect.insort(order, key)
             added += 1
         entries[key] = routed[key]
     with open(arguments.output, "w") as handle:
