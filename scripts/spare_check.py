@@ -189,7 +189,7 @@ def signal_pins(macro, direction):
 
 # routed DEF
 
-def read_components(lines, count, units, macros, flop_masters):
+def read_components(lines, count, units, macros, flop_masters, masters=None):
     components = {}
     unknown = collections.Counter()
     statement = []
@@ -209,6 +209,8 @@ def read_components(lines, count, units, macros, flop_masters):
         if master not in macros:
             unknown[master] += 1
         component["flop"] = any(fnmatch.fnmatchcase(master, pattern) for pattern in flop_masters)
+        if masters is not None:
+            masters[name] = master
         if component["flop"] or SPARE.match(name):
             components[name] = component
         else:
@@ -356,7 +358,7 @@ def keep_net(net, spares, nets, pin_nets, wildcards, supplies):
         nets[name] = net
 
 
-def read_def(path, macros, flop_masters):
+def read_def(path, macros, flop_masters, masters=None):
     if not os.path.isfile(path):
         fail(f"DEF {path} is missing")
     design = units = components = None
@@ -389,7 +391,7 @@ def read_def(path, macros, flop_masters):
                 if keyword == "COMPONENTS":
                     if units is None:
                         fail("COMPONENTS come before UNITS")
-                    components = read_components(lines, int(words[1]), units, macros, flop_masters)
+                    components = read_components(lines, int(words[1]), units, macros, flop_masters, masters)
                     spares = {name: component for name, component in components.items()
                               if component is not None and SPARE.match(name)}
                 else:
@@ -405,12 +407,29 @@ def read_def(path, macros, flop_masters):
         if keyword not in sections:
             fail(f"{path} has no {keyword} section")
     return {"design": design, "units": units, "components": components, "spares": spares, "nets": nets,
-            "pin_nets": pin_nets, "wildcards": wildcards, "supplies": supplies}
+            "pin_nets": pin_nets, "wildcards": wildcards, "supplies": supplies, "masters": masters}
+
+
+def read_used(path):
+    if not os.path.isfile(path):
+        fail(f"used list {path} is missing")
+    used = set()
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            name = line.strip()
+            if not SPARE.match(name):
+                fail(f"{path} line {number}: '{name}' is not a spare instance")
+            if name in used:
+                fail(f"{path} line {number}: {name} is listed twice")
+            used.add(name)
+    if not used:
+        fail(f"used list {path} is empty")
+    return used
 
 
 # checks
 
-def check_groups(level, mix, problems):
+def check_groups(level, mix, problems, used=()):
     groups = collections.defaultdict(dict)
     for name, component in level["spares"].items():
         group, role = SPARE.match(name).groups()
@@ -420,6 +439,7 @@ def check_groups(level, mix, problems):
         if component["place"] is None:
             problems.append(f"FAIL spare {name}: not placed")
         groups[group][role] = component
+    used_groups = {SPARE.match(name).group(1) for name in used}
     complete = []
     for group in sorted(groups, key=group_number):
         cells = groups[group]
@@ -436,7 +456,7 @@ def check_groups(level, mix, problems):
             if unplaced:
                 reasons.append("unplaced " + ", ".join(unplaced))
             problems.append(f"FAIL group {group}: incomplete, " + "; ".join(reasons))
-        else:
+        elif group not in used_groups:
             complete.append(group)
     centres = {}
     for group in complete:
@@ -445,7 +465,7 @@ def check_groups(level, mix, problems):
     return groups, centres
 
 
-def check_reach(level, centres, reach, flop_masters, problems):
+def check_reach(level, centres, reach, flop_masters, problems, beyond_fails=True):
     flops = {name: component for name, component in level["components"].items()
              if component is not None and component["flop"] and not SPARE.match(name)}
     reached = collections.Counter()
@@ -480,21 +500,72 @@ def check_reach(level, centres, reach, flop_masters, problems):
             worst = (nearest[0], name, nearest[1])
         if not within:
             beyond.append((nearest[0], name, nearest[1]))
-    if beyond:
-        beyond.sort(reverse=True)
+    beyond.sort(reverse=True)
+    if beyond and beyond_fails:
         problems.append(f"FAIL reach: {len(beyond)} of {len(flops)} flops beyond {reach:g} um of every complete group")
         for distance, name, group in beyond[:20]:
             problems.append(f"FAIL reach {name}: {distance:.3f} um from {group}")
         if len(beyond) > 20:
             problems.append(f"FAIL reach: and {len(beyond) - 20} more")
-    return flops, worst, reached, sole
+    return flops, worst, reached, sole, beyond
 
 
 def pin_places(level, instance, pin):
     return level["pin_nets"].get((instance, pin), []) + level["wildcards"].get(pin, [])
 
 
-def check_ties(level, macros, groups, mix, tie_of, problems):
+def check_used(level, macros, instance, inputs, outputs, problems, figures):
+    nets = level["nets"]
+    supplies = level["supplies"]
+
+    def direction(item):
+        instance, pin = item
+        if instance == "PIN":
+            return "PORT"
+        master = level["masters"].get(instance)
+        return macros[master]["pins"].get(pin, {}).get("direction") if master in macros else None
+
+    def others(net, pin, wanted):
+        if net not in nets:
+            return []
+        return [item for item in nets[net]["pins"] if item != (instance, pin) and direction(item) in wanted]
+
+    found = []
+    tied = unloaded = 0
+    for pin in inputs:
+        figures["used inputs"] += 1
+        places = pin_places(level, instance, pin)
+        if not places:
+            found.append(f"FAIL used input {instance}/{pin}: no net")
+        if len(places) > 1:
+            found.append(f"FAIL used input {instance}/{pin}: on {len(places)} nets, {', '.join(places)}")
+        for net in places:
+            if net in supplies:
+                found.append(f"FAIL used input {instance}/{pin}: on the supply net {net}")
+            elif TIE_NET.match(net):
+                tied += 1
+                found.append(f"FAIL used input {instance}/{pin}: on the tie net {net}")
+            elif not others(net, pin, ("OUTPUT", "INOUT", "PORT")):
+                found.append(f"FAIL used input {instance}/{pin}: on {net}, which nothing drives")
+    for pin in outputs:
+        figures["used outputs"] += 1
+        places = pin_places(level, instance, pin)
+        if not places:
+            unloaded += 1
+            found.append(f"FAIL used output {instance}/{pin}: no net")
+        for net in places:
+            if net in supplies or TIE_NET.match(net):
+                found.append(f"FAIL used output {instance}/{pin}: on {'the supply net' if net in supplies else 'the tie net'} "
+                             f"{net}")
+            elif not others(net, pin, ("INPUT", "INOUT", "PORT")):
+                unloaded += 1
+                found.append(f"FAIL used output {instance}/{pin}: on {net} without a load")
+    if tied == len(inputs) and unloaded == len(outputs):
+        problems.append(f"FAIL used {instance}: still a spare, every input on a tie net and every output without a load")
+    problems.extend(found)
+
+
+def check_ties(level, macros, groups, mix, tie_of, problems, used=()):
     nets = level["nets"]
     supplies = level["supplies"]
     tie_role_of = {role: kind for kind, role in tie_of.items()}
@@ -518,6 +589,11 @@ def check_ties(level, macros, groups, mix, tie_of, problems):
                        if pin["use"] not in SUPPLY_USES and pin["direction"] not in ("INPUT", "OUTPUT", "INOUT")]
             if unknown:
                 problems.append(f"FAIL spare {instance}: {cell['master']} pins without a direction: {', '.join(unknown)}")
+
+            # a used spare has left its tie for functional nets
+            if instance in used:
+                check_used(level, macros, instance, inputs, outputs, problems, figures)
+                continue
 
             # inputs on their own group's tie
             if inputs and kind == "none":
@@ -605,9 +681,15 @@ def check_ties(level, macros, groups, mix, tie_of, problems):
 
 # report
 
+def beyond_lines(beyond, flops, reach):
+    lines = [f"beyond: {len(beyond)} of {len(flops)} flops beyond {reach:g} um of every remaining complete group"]
+    lines += [f"beyond {name}: {distance:.3f} um from {group}" for distance, name, group in beyond]
+    return lines
+
+
 def write_outputs(arguments, level, mix, tie_of, reach, flop_masters, groups, centres, reach_result, figures,
-                  problems):
-    flops, worst, reached, sole = reach_result
+                  problems, used=()):
+    flops, worst, reached, sole, beyond = reach_result
     spares = level["spares"]
     report = os.path.join(arguments.output, "spare_check.txt")
     listing = os.path.join(arguments.output, "spare_list.tsv")
@@ -622,6 +704,10 @@ def write_outputs(arguments, level, mix, tie_of, reach, flop_masters, groups, ce
         "",
         "cells by type",
     ]
+    used_groups = sorted({SPARE.match(name).group(1) for name in used}, key=group_number)
+    if used:
+        lines[4:4] = [f"used spares {len(used)}: {' '.join(sorted(used))}",
+                      f"groups no longer complete: {' '.join(used_groups)}"]
     lines += [f"  {master:<24} {number:>5}" for master, number in sorted(by_master.items())]
     lines += ["", "cells by role"]
     lines += [f"  {role:<24} {by_role[role]:>5}" for role in mix]
@@ -634,6 +720,8 @@ def write_outputs(arguments, level, mix, tie_of, reach, flop_masters, groups, ce
         if group in centres:
             cx, cy = centres[group]
             lines.append(f"{group} {cx:.3f} {cy:.3f} {len(groups[group])} {reached[group]} {sole[group]}")
+        elif group in used_groups:
+            lines.append(f"{group} used - {len(groups[group])} - -")
         else:
             lines.append(f"{group} incomplete - {len(groups[group])} - -")
     lines += [
@@ -642,6 +730,10 @@ def write_outputs(arguments, level, mix, tie_of, reach, flop_masters, groups, ce
         f"on their own group's tie, {figures['outputs open']} of {figures['outputs']} outputs open",
         "",
     ]
+    if used:
+        lines[-1:-1] = [f"used: {figures['used inputs']} inputs and {figures['used outputs']} outputs of the used "
+                        f"spares on functional nets"]
+        lines += beyond_lines(beyond, flops, reach) + [""]
     lines += problems
     lines.append(f"result: {'FAIL, ' + str(len(problems)) + ' problems' if problems else 'PASS'}")
     with open(report, "w") as handle:
@@ -656,7 +748,9 @@ def write_outputs(arguments, level, mix, tie_of, reach, flop_masters, groups, ce
             for role in mix:
                 cell = groups[group][role]
                 kind = mix[role][1]
-                if role in tie_role_of:
+                if cell["name"] in used:
+                    net = "used"
+                elif role in tie_role_of:
                     net = f"spare_{group}_low_{tie_role_of[role]}"
                 elif kind != "none":
                     net = f"spare_{group}_low_{kind}"
@@ -674,6 +768,9 @@ def main():
     parser.add_argument("settings", help="the level's spare settings (flow/spares_LEVEL.tcl)")
     parser.add_argument("output", help="folder for spare_check.txt and spare_list.tsv")
     parser.add_argument("lefs", nargs="+", help="LEF files of every master in the DEF")
+    parser.add_argument("--used", metavar="FILE",
+                        help="spares that a metal-only ECO took, one instance a line; their groups are no longer "
+                             "complete, and flops beyond the reach of the other groups are listed, not failed")
     arguments = parser.parse_args()
 
     # old results never outlive a failed run
@@ -684,26 +781,33 @@ def main():
             os.remove(path)
 
     mix, tie_of, reach, flop_masters = spare_settings(arguments.settings)
+    used = read_used(arguments.used) if arguments.used else set()
     macros = read_lefs(arguments.lefs)
     for role, (master, kind) in mix.items():
         if master not in macros:
             fail(f"the {role} cell {master} is in no LEF")
-    level = read_def(arguments.def_file, macros, flop_masters)
+    level = read_def(arguments.def_file, macros, flop_masters, {} if used else None)
 
-    problems = []
-    groups, centres = check_groups(level, mix, problems)
+    problems = [f"FAIL used {name}: no such spare in the DEF" for name in sorted(used - set(level["spares"]))]
+    used &= set(level["spares"])
+    groups, centres = check_groups(level, mix, problems, used)
     if not groups:
         problems.append("FAIL group: no spare cell in the DEF")
-    reach_result = check_reach(level, centres, reach, flop_masters, problems)
-    figures = check_ties(level, macros, groups, mix, tie_of, problems)
+    reach_result = check_reach(level, centres, reach, flop_masters, problems, beyond_fails=not arguments.used)
+    figures = check_ties(level, macros, groups, mix, tie_of, problems, used)
     report, listing = write_outputs(arguments, level, mix, tie_of, reach, flop_masters, groups, centres,
-                                    reach_result, figures, problems)
+                                    reach_result, figures, problems, used)
 
-    flops, worst, reached, sole = reach_result
+    flops, worst, reached, sole, beyond = reach_result
     print(f"spare check of {level['design']}: {len(level['spares'])} spare cells in {len(groups)} groups, "
           f"{len(centres)} complete, {len(flops)} flops")
+    if arguments.used:
+        used_groups = sorted({SPARE.match(name).group(1) for name in used}, key=group_number)
+        print(f"used {len(used)}: {' '.join(sorted(used))}; groups no longer complete: {' '.join(used_groups) or 'none'}")
     if worst:
         print(f"worst reach {worst[0]:.3f} um of {reach:g} um: {worst[1]} from {worst[2]}")
+    if arguments.used:
+        print("\n".join(beyond_lines(beyond, flops, reach)))
     for line in problems[:40]:
         print(line)
     if len(problems) > 40:
