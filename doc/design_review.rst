@@ -1221,3 +1221,155 @@ final build (``grade-1120``) unless a row names another.
      - note
      - Text fixed; the ``ID`` stays 0x504C5304, since the function is the same.
      - This table.
+
+ECO 6
+-----
+
+The plan of ECO 6 (*BICHIR-PLS specification*, section "ECO 6: metal-only change") was read
+against the specification, the interface and the patched RTL by a reader who had no part in
+it. The reader traced both released netlists and the query's reports, evaluated the joined
+cones with the kit's Liberty functions on random vectors against the RTL before and after the
+change, and read no DEF. Sixteen findings came back, eleven of them cases that hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E120
+     - A write to ID with a bad strobe. ``_10093_`` (1.5) and ``_12100_`` (2.0) equal the
+       RTL's ``write_resp[1]`` on every vector; a bad strobe already sets it, so the OR with
+       the decode gives SLVERR either way, and ``s_axil_bresp[0]`` (not mapped) stays 0.
+     - holds
+     - None.
+     - The ECO 6 register test (``test=errors``, strobe 0x3); sign-off ``equiv`` of both ECO
+       tops.
+   * - E121
+     - A write to STATUS while a job runs. The decodes ``_08519_ & _10004_`` and
+       ``_08527_ & _12010_`` are true for exactly 0x00 and 0x08 of the 256 addresses. Inside
+       the netlist the old ``write_taken`` still rises for this write, because the register
+       update keeps ``_10093_``, but the arm of ID and STATUS writes nothing and a start needs
+       0x0C.
+     - holds
+     - None.
+     - ``test=errors`` (STATUS and ID written during a store); ``equiv``.
+   * - E122
+     - A TILE_CTRL start right after a refused write: ``start_request`` and the job flags
+       follow ``write_start_taken`` alone, and ``write_open`` opens again only after
+       ``s_axil_bvalid`` falls, as in 1.5.
+     - holds
+     - None.
+     - ``test=errors`` (refused ID write, then a start).
+   * - E123
+     - Back-to-back writes to ID and BUF_SEL: ``write_addr`` is held while ``write_open`` is
+       1, so each handshake decodes its own write; for BUF_SEL the decode is 0.
+     - holds
+     - None.
+     - ``test=errors`` (ID then BUF_SEL, BUF_SEL read back and followed by the shader traffic).
+   * - E124
+     - Resets: the ECO netlist gives ``stage2 & (fire ? write_resp[1] | decode : q)``. In the
+       first cycle after ``axil_rst_n`` ends ``write_open`` is 0, so the write is served one
+       edge later with SLVERR; a fall in mid-write clears the response with the synchronizer,
+       and ECO 3's gate holds ``s_axil_bvalid`` low.
+     - holds
+     - None.
+     - ``test=lite_reset`` (ID write in the first cycle after the reset);
+       ``test=reset_ports``.
+   * - E125
+     - A read of ID beside a write to ID: separate registers and cones. ``_13172_`` is exactly
+       ``read_addr`` equal to 0. At 1.5, ``_13217_`` gives the new read data on every address,
+       with STATUS bit 0 from ECO 2's ``busy``; at 2.0 the new ``A2`` and ``A3`` equal
+       ``_13172_ | _13198_`` under the read handshake on ``A1``.
+     - holds
+     - None.
+     - ``test=errors`` (read and write of ID on one edge); ``equiv``.
+   * - E126
+     - The plan said that the new gates only lengthen the joined paths, so hold could only
+       improve. At 1.5 the read join takes ECO 1's ``AND2`` out of every path into
+       ``s_axil_rdata[0]`` (the hold loop through ``_28262_`` and ``_32201_/B1`` loses a gate),
+       the write join replaces four cells behind ``_08519_`` by three, and ``_08519_`` and
+       ``_08527_`` drive the scan inputs of ``buf_sel`` and ``tile_ctrl[4]``, so shift paths are
+       rerouted too.
+     - minor
+     - The specification now measures instead: flat timing of each ECO top in every mode at
+       SS and FF, with the two registers and the two scan hops before and after in the run
+       record.
+     - ``make eco6-checks`` and ``eco6-grade-checks`` (flat timing); run record *ECO 6 on
+       releases 1.5 and 2.0*.
+   * - E127
+     - Whole nets are routed again: ``_08519_``, ``_10004_`` and ``_10093_`` lead to about 250
+       ``clk_lite`` endpoints at 1.5, so every path through them gets new wire and one more
+       load, not only coupling. A changed net that used M5 or above would lose those wires,
+       and a held window too small for a net's far loads could let new wire cross released
+       wire unseen.
+     - major
+     - The held window is the box of every pin of every changed net, widened by 20 um, so no
+       pin of a changed net lies outside it. The frozen table holds M5 to M9 and V4 to V8, and
+       the router's report on the changed nets must be empty before the splice. The spliced
+       layout is judged by sign-off's DRC and LVS. The plan's timing text names the whole-net
+       reroute.
+     - Sign-off ``frozen``, ``drc``, ``lvs`` of both ECO tops; the stage's wire report
+       (``reports/eco6_wires_before.tsv``, ``eco6_wires.tsv``).
+   * - E128
+     - The M1 mask claim. ``VIA12``'s M1 rectangle is 18 by 22 nm and M1 pin bars are 18 nm
+       wide, so a V1 on a horizontal bar (``AOI21x1`` ``A1`` and ``B``) adds 2 nm of M1 above
+       and below the pin. Nothing in the kit's settings keeps V1 off such bars, and removing
+       released V1 vias of rerouted nets could change M1 too.
+     - major
+     - The own comparison of every GDS layer below V1 with the released GDS, M1 included,
+       decides it. On both ECO tops every one of the 21 layers below V1 is equal after merging,
+       M1 among them: the 1.6 top has one M1 shape more than 1.5, which lies inside a pin.
+     - ``make eco6-checks`` and ``eco6-grade-checks`` (GDS layers below V1, with the fault case
+       of a cell moved by one site).
+   * - E129
+     - Ties: every input of a used spare gets a functional net, ``spare_g03_low_logic`` keeps
+       17 of its 21 loads at 1.5 and 14 at 2.0, the new outputs drive only the new nets, and
+       the nets left behind keep loads (``_10093_`` 3, ``_12100_`` 4, ``_13198_`` the ``NOR2``).
+     - holds
+     - None.
+     - The spare check after the ECO with the used spares named.
+   * - E130
+     - The same change in two netlists: each net named in the plan's table is what the plan
+       says. In both tops the ``AO32``'s ``A3`` is the hold term under ``~fire``, harmless
+       because ``B1`` carries the handshake.
+     - holds
+     - None.
+     - ``equiv`` of both ECO tops.
+   * - E131
+     - A spare at the full wire budget of 150 um costs at most 195 ps and two gates about
+       30 ps, under the 439.4 and 531.6 ps of setup slack. Slew and load of x1 cells on long
+       wires are left to sign-off.
+     - holds
+     - None.
+     - Sign-off ``electrical`` and ``slack``; flat timing.
+   * - E132
+     - Antenna: the kit has no rule, and the record should give the new lengths of the
+       rerouted existing nets too, not only the new wires.
+     - minor
+     - The stage reports every changed net's wire by layer before and after.
+     - ``reports/eco6_wires_before.tsv`` and ``eco6_wires.tsv``; run record.
+   * - E133
+     - Equivalence: the register next states match; the internal ``write_taken`` nets differ
+       from the RTL's, which leaves the proof decidable; the spare flops are unmatched state,
+       as in 1.4 and 1.5.
+     - holds
+     - None.
+     - Sign-off ``equiv`` and ``rtl`` of both ECO tops.
+   * - E134
+     - At 1.5 only ``eco1_read_data_clear0`` loses its load; ``eco1_read_id_strobe`` still
+       drives it. Both are dead logic, still load ``_13217_``, the read handshake and the ID
+       select, and their stuck-at faults cannot be observed. LVS sees a net with a driver and
+       no load.
+     - minor
+     - The specification says so.
+     - Sign-off ``structure`` and ``lvs`` of ``pls_top_eco6``.
+   * - E135
+     - Scan: no ``CLK``, ``SE`` or ``SI`` pin moves, so every chain keeps its order and length
+       (apart from the rerouted hops of row E126).
+     - holds
+     - None.
+     - Scan shift of every chain on both ECO netlists.
