@@ -106,7 +106,7 @@ early-top: build/pls_top/synth/pls_top.v | abstract-part
 # run behind the partition route, and the hold-buffer trace of its 1.4 database behind them;
 # the top's spare stage, both levels' power recovery (ECO 5), whose partition stage needs the
 # 1.4 top, and their checks run in make signoff.
-CI_SIMULATION = function-part eco3-function conv-test part-test tile-test eco3-bench eco3-bench-four-state \
+CI_SIMULATION = function-part eco3-function eco6-function-ci conv-test part-test tile-test eco3-bench eco3-bench-four-state \
   eco1-top-smoke eco2-top-smoke eco3-top-smoke reset-entry-1.0 reset-entry-1.1 \
   reset-ports-1.0 reset-ports-1.1 reset-ports-1.2
 CI_FLOW = check-design-files synth-part place-part check-placed-part eq-part early-part \

@@ -67,7 +67,12 @@ picture-eco6-grade: $(ECO6_GRADE_DIR)/final.def
 	  $(call picture,$(GRADE_TOP_LEFS),$(ECO6_GRADE_DIR)/final.def,$(ECO6_GRADE_DIR)/eco6_cells.png,800)
 
 # sign-off's source checks of the patched sources of each grade
-.PHONY: eco6-function eco6-grade-function
+.PHONY: eco6-function eco6-grade-function eco6-function-ci
+
+# the part that CI runs, on the 1.6 sources: lock, design and the bench
+eco6-function-ci: eco6-src
+	$(SIGNOFF) run signoff/pls_top_eco6.toml --only lock,design,bench -j $(ECO1_SIGNOFF_JOBS) \
+	  --out build/signoff/eco6_function_ci
 
 eco6-function: eco6-src
 	$(SIGNOFF) run signoff/pls_top_eco6.toml --only lock,design,bench,mutants,coverage -j $(ECO1_SIGNOFF_JOBS) \
