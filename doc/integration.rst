@@ -545,11 +545,11 @@ net), which the hand-off carries. The partition's places are in the partition's 
 coordinates, and each copy at the top has all 180 cells, under its instance name.
 
 A fix made with the spares starts from ``final.odb``, which holds the spares' ``dont_touch``,
-keeps every cell where it is and changes M2 to M4 and the vias V1 to V3 only. In the router's
-incremental mode, with the signal layers set to M2 to M4, the input of the spare is taken off
-its tie net, the wires of the tie net and of every net whose pins change are removed, and
-those nets are routed again. The sign-off of such a change keeps ``base_layers`` in its ``[frozen]`` table and
-names these layers. One wire of the full reach into an x1 spare adds about 17 to 32 ps
+keeps every cell where it is and changes M2 to M4 and the vias V1 to V3 only. ECO 6 made the
+first such fix (section "Releases 1.6 and 2.1" below): the spare's inputs leave the tie net,
+and every net whose pins change is routed again on M2 to M4 in a session where every other
+wire is held, so that no neighbour moves. The sign-off of such a change keeps ``base_layers``
+in its ``[frozen]`` table and holds the wires of M5 and above. One wire of the full reach into an x1 spare adds about 17 to 32 ps
 (partition) or 27 to 52 ps (top) at SS, an estimate from the kit's wire values and Liberty
 slopes, so a fix on a path with less than about 30 ps (partition) or 50 ps (top) of setup
 slack takes an x2 or x4 spare or a nearer group (*BICHIR-PLS specification*, section "ECO 4:
@@ -640,3 +640,40 @@ reset controller that cannot meet 600 ps on ``axil_rst_n`` must register the res
 reset is asynchronous, and the gates hold the outputs low with no edge for the master to
 take. ``axil_rst_n`` has a hold check in ``func`` at the grade, with a minimum delay of 0 ps
 after the edge, as the link's other inputs.
+
+Releases 1.6 and 2.1 (ECO 6)
+----------------------------
+
+Release 1.6 is the 1.5 top and release 2.1 the 2.0 top with one metal-only change: a write to
+ID or STATUS is answered with SLVERR and still changes nothing, and ID reads 0x504C5305
+(*BICHIR-PLS interface*, section "Register interface"). Each keeps its grade's partition,
+clocks, constraints and reset rules unchanged, so 1.6 drops in where 1.5 stands and 2.1 where
+2.0 stands.
+
+The change uses spare gates of group ``g03`` at each top and moves pins of existing cells. No
+cell is added, moved, resized or removed. The masks that change are V1, M2, V2, M3, V3 and M4;
+every base layer and M1 (compared as drawn in the GDS) and every mask from V4 up stay as
+released. The top's LEF, its pins and the shader-port pin order are the released ones, checked
+against them. The partitions' views are those of 1.5 and 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - spares used
+     - groups left complete
+     - flops beyond 40 um of a complete group
+   * - 1.6
+     - ``spare_g03_aoi21``, ``spare_g03_inv0``
+     - 20 of 21
+     - none
+   * - 2.1
+     - ``spare_g03_aoi21``, ``spare_g03_inv0``, ``spare_g03_nor2``, ``spare_g03_inv1``
+     - 20 of 21
+     - ``u_tile.u_axi.write_beat[0]`` (41.5 um from ``g05``)
+
+The hand-off views of each ECO top (``make eco6-checks`` and ``eco6-grade-checks``) carry the
+spare list after the change. At the 1.6 top ECO 1's ``eco1_read_data_clear0`` and
+``eco1_read_id_strobe`` no longer drive anything observable; they stay in place. Scan chains,
+their order and lengths are the released ones.
+

@@ -581,6 +581,40 @@ write-data pins in read cycles, which no port and no requirement sees; no test a
 can catch them, and none was written. They stay listed. The cell-name changes (R to SL, the
 gates' drive) have no mutant that changes function with these models, so none was written for them.
 
+ECO 6 (releases 1.6 and 2.1)
+----------------------------
+
+ECO 6 answers a write to ID or STATUS with SLVERR and reads ID as 0x504C5305, on both grades.
+Its patches (``eco/eco6_*.patch``) go onto copies of 1.5's sources (``make eco6-src``, in
+``build/eco6/src``) and of the grade's (``make eco6-grade-src``, in ``build/eco6_grade/src``);
+the RTL, model and bench are the same in both. The model's write response takes the new rule.
+In ``test=errors`` the writes to ID and STATUS expect SLVERR, with full strobes and with 0x3,
+and again while a store runs with STATUS still busy; a refused STATUS write lies between two
+good TILE_BASE writes, which both take effect; ID and then BUF_SEL are written back to back,
+and BUF_SEL is read back and followed by the shader traffic; a refused ID write comes right
+before a TILE_CTRL start, whose job runs; a STATUS write after an error job leaves done and
+error set; and a read and a write of ID are taken on one edge, the read returning 0x504C5305
+and the write SLVERR. ``test=lite_reset`` writes ID in the first cycle after ``axil_rst_n``
+rises and expects SLVERR at the first ready. The smoke bench expects the new ID and SLVERR for
+writes to ID and STATUS. No run's name changes.
+
+``make eco6-bench`` and ``eco6-grade-bench`` run all 14 runs at each grade's period,
+``eco6-bench-four-state`` and ``eco6-grade-bench-four-state`` the four-state runs of ECO 3 and
+``test=errors``, and ``eco6-mutants-changed`` the 11 mutants in ``eco/mutants6`` (the arm back
+to 0, only ID or only STATUS refused, refused as DECERR, refused only while busy or only while
+idle, only for non-zero data, the refusal reaching BUF_SEL, and three ID bits), each killed by
+``test=errors``, and all but two (only ID refused, refused only while busy) also by
+``test=lite_reset``. A mutant that lets
+``write_taken`` ignore the refusal cannot be written in the changed lines; tried once on the
+``write_taken`` line, it survives every run, because it changes nothing at the ports (the arm
+of ID and STATUS stores nothing and a start needs 0x0C). The ECO 6 bench fails on the unpatched
+1.5 RTL (``test=errors`` with 14 errors, ``test=lite_reset`` on the write after the reset).
+The sign-off runs the bench on the RTL and on each ECO netlist, and proves each ECO netlist
+equal to the resynthesized patched RTL. Line coverage of 1.6 is 99.8%: the register update's
+empty arm for ID and STATUS can no longer be reached, since ``write_taken`` stays low for those
+writes. The arm stays, because without it the default arm would write a descriptor. CI runs the lock, design and bench checks of the 1.6
+sources (``make eco6-function-ci``); the rest runs in ``make signoff``.
+
 Running
 -------
 

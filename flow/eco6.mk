@@ -58,12 +58,15 @@ eco6-top: $(ECO6_DIR)/final.gds
 eco6-grade-top: $(ECO6_GRADE_DIR)/final.gds
 eco6-tops: eco6-top eco6-grade-top
 
+# each ECO top whole, and a window round group g03 with the cells that the change joins marked
 picture-eco6: $(ECO6_DIR)/final.def
-	PICTURE_CELLS=$(abspath $(ECO6_DIR)/reports/eco6_cells.txt) \
+	$(call picture,$(ECO5_TOP_LEFS),$(ECO6_DIR)/final.def,$(ECO6_DIR)/final_small.png,600)
+	PICTURE_AREA="25 5 75 55" PICTURE_CELLS=$(abspath $(ECO6_DIR)/reports/eco6_cells.txt) \
 	  $(call picture,$(ECO5_TOP_LEFS),$(ECO6_DIR)/final.def,$(ECO6_DIR)/eco6_cells.png,800)
 
 picture-eco6-grade: $(ECO6_GRADE_DIR)/final.def
-	PICTURE_CELLS=$(abspath $(ECO6_GRADE_DIR)/reports/eco6_cells.txt) \
+	$(call picture,$(GRADE_TOP_LEFS),$(ECO6_GRADE_DIR)/final.def,$(ECO6_GRADE_DIR)/final_small.png,600)
+	PICTURE_AREA="30 5 80 55" PICTURE_CELLS=$(abspath $(ECO6_GRADE_DIR)/reports/eco6_cells.txt) \
 	  $(call picture,$(GRADE_TOP_LEFS),$(ECO6_GRADE_DIR)/final.def,$(ECO6_GRADE_DIR)/eco6_cells.png,800)
 
 # sign-off's source checks of the patched sources of each grade

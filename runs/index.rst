@@ -327,3 +327,29 @@ and the diagnosis.
      - 0
      - 6,149
      - *1.12 GHz grade of release 1.5*
+   * - eco-6
+     - c5a6541
+     - ``pls_top`` 1.6 (1.06 GHz)
+     - ECO 6 on the 1.5 top, metal only: 2 spares of ``g03`` and one ``D`` moved, 8 nets routed
+       again on M2 to M4 with every other wire held; sign-off passed all but ``rebuilt`` and
+       ``record`` on the development build; flat setup +22.57 ps, hold +9.48 ps
+     - +23.0
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 5,906
+     - *ECO 6 on releases 1.5 and 2.0*
+   * - grade-eco-6
+     - c5a6541
+     - ``pls_top`` 2.1 (1.12 GHz)
+     - ECO 6 on the 2.0 top, metal only: 4 spares of ``g03``, 10 nets routed again on M2 to M4
+       with every other wire held; frozen and goals passed; flat setup +18.10 ps (the grade's
+       listed miss, not worse), hold +10.24 ps
+     - +18.10 (flat)
+     - 0
+     - +10.24 (flat, FF)
+     - 0
+     - 0
+     - 6,149
+     - *ECO 6 on releases 1.5 and 2.0*

@@ -446,6 +446,48 @@ Open, or left as it is:
   in the partition and four at the top reach no flop that another misses, and are kept as
   reserve (E66).
 
+Open at release 2.0 and after
+-----------------------------
+
+The items above stay open in every later release. The 1.12 GHz grade (release 2.0, record
+*1.12 GHz grade of release 1.5*) and ECO 6 (releases 1.6 and 2.1, record *ECO 6 on releases
+1.5 and 2.0*) add these:
+
+- Flat setup of the grade misses its +20 ps margin by 1.90 ps: +18.10 ps in ``func`` at SS on
+  ``m_axi_wready`` to the read enable of the store queue's staging macro (``u_storeq.u_lo``),
+  with a hold delay cell for the port's 0 ps minimum delay on the same path. Three attempts
+  (repair to 25 ps, a scripted ECO repairing to 30 ps on the routed wires, repair to 40 ps with
+  the partitions' latency views made finite) left it there. ``make grade-flat-timing-miss``
+  holds the miss as listed, and release 2.1 keeps it at +18.10 ps. The sign-off's own slack of
+  the top passes.
+- The grade asks more of the GPU's reset controller than 1.5: ``rst_n`` within 250 ps of
+  ``clk`` (300 ps) and ``axil_rst_n`` within 600 ps of ``axil_clk`` at its pin (915 ps), with a
+  hold check on ``axil_rst_n`` (review rows E104, E105). A controller built for 1.5 does not
+  meet them.
+- The grade's SLVT share at the top is 19.3% of 38,804 cells against 1.5's 6.6%, from setup
+  repair to 40 ps; its power is measured, with no target and no power recovery (review row
+  E118).
+- The partition's own mutant draw on the grade's sources leaves mutants 18 and 30 alive
+  (constants of ``pls_pack_channel`` in the packing of RGB10A2 and R11G11B10F), 28 of 30 caught
+  against its bar. They are the two constants that survive the 1.0 partition's draw and
+  cannot be caught at any port (*BICHIR-PLS verification*, section "Coverage and mutants").
+- The grade's top RTL is not proved equal to 1.5's: eqcheck ends undecided either way round.
+  Its equality rests on the patch, the bench, four-state runs and 35 mutants of the changed
+  lines; the sign-off's equivalence compares the grade's netlist with the grade's RTL (review
+  row E115).
+- The IR drop of both grades takes the macros' currents from the locked limits (review row
+  E113).
+- ECO 6 uses group ``g03`` at both tops. At 2.1 one flop, ``u_tile.u_axi.write_beat[0]``, is
+  then 41.5 um from the nearest complete group; no group whose loss left none was within the
+  plan's wire budget.
+- At 1.6 ECO 1's two gates of the ID's bit 0 are dead logic; their faults cannot be detected,
+  and the capture coverage of the new gates is not measured, since the project has no test
+  patterns (review rows E134, E135).
+- The charge on the new wires into the spares' inputs is not checked, since the kit has no
+  antenna rule (review row E77); the longest is 3.75 um.
+- The hold margins at the two joined registers of 1.6 fall by 6.6 and 10.6 ps (to 60.4 and
+  63.5 ps at FF), as review row E126 found.
+
 Release history
 ---------------
 
@@ -531,3 +573,13 @@ digests, the 1.4 digests now among them, and added only the rows of the two 1.5
 configurations to ``runs/signoff.csv``; ``make release`` on that build, from the checkout at
 ``6339556`` that records those rows, passed the release bars of all nine configurations. The
 commits after ``bd6529e`` change documents, run records, pictures and ``runs/signoff.csv`` alone.
+
+Release 2.0 (record *1.12 GHz grade of release 1.5*) is both levels of the 1.12 GHz grade,
+built anew from 1.5's sources with the grade's patches and settings.
+
+Releases 1.6 and 2.1 (record *ECO 6 on releases 1.5 and 2.0*) are the 1.5 and the 2.0 top with
+ECO 6, a metal-only change with the spare groups, each built by the ECO 6 stage on the
+released routed top with its grade's released partition. They keep every cell, placement,
+the clock tree, ports, pins, pin order, outline and LEF of their release, and every mask but
+V1 to M4. ``runs/release_digests_eco6.txt`` holds their digests, which ``make signoff`` checks.
+

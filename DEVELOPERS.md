@@ -23,6 +23,7 @@ a file's date does (`scripts/stamp.sh`), so a kept `build/` is reused safely.
 | `make flat-timing` | timing across both levels, every mode at SS and FF, with the clock balance table | 1 minute |
 | `make hold-buffers` | the top's hold buffers traced to their paths and classed | under 1 minute |
 | `make release-digests` | the layouts of releases 1.0 to 1.5 against the digests of their releases in `runs/release_digests.txt` | seconds |
+| `make release-digests-eco6` | both ECO 6 tops against the digests of releases 1.6 and 2.1 in `runs/release_digests_eco6.txt` (`make release-digests-eco6-write RELEASE_BUILD_ECO6=DIR` writes them) | seconds |
 | `make release-digests-2.0` | both levels of the 1.12 GHz grade against release 2.0's digests in `runs/release_digests_2.0.txt` (`make release-digests-2.0-write RELEASE_BUILD_2.0=DIR` writes them) | seconds |
 | `make signoff` | everything from a clean `build/`: both 1.0 layouts, the 1.1, 1.2 and 1.3 tops on them, both levels of 1.4 and 1.5, the digests, the source checks of releases 1.0 to 1.2, the project's own checks of every release, the whole sign-off of both levels of 1.4, 1.5 and the 1.12 GHz grade and of the 1.0 partition, the grade's build, digests, proof and checks, the hand-off views | 145 minutes (run record *1.12 GHz grade of release 1.5*) |
 | `make signoff-releases` | the whole sign-off of the 1.0 to 1.3 tops on the layouts of `make signoff` | not run for releases 1.3 and 1.4; the 1.0 and 1.1 tops took 22 minutes in the run of ECO 2, a top about 13 minutes on this machine |
@@ -88,6 +89,24 @@ stage into `build/pnr/pls_top_1120mhz_spares` and the scripted ECO (`flow/grade_
 ends of a routed level by slack. `make grade-checks` (5 min) and `make grade-function-checks`
 run its own checks, `make grade-equal-1.5` its proof against 1.5, `make picture-grade` its
 pictures; `make early-grade` runs the early sign-off of both grade levels.
+
+ECO 6 (releases 1.6 and 2.1) is a metal-only change on both grades' routed tops. `make
+eco6-src` and `eco6-grade-src` copy 1.5's and the grade's sources to `build/eco6/src` and
+`build/eco6_grade/src` with `eco/eco6_*.patch` applied, and `synth-eco6` and
+`synth-eco6-grade` synthesize them as the references of the equivalence (10 s each). `make
+eco6-top` and `eco6-grade-top` (`flow/eco6.mk`) run the stage on the released top into
+`build/pnr/pls_top_eco6` and `build/pnr/pls_top_1120mhz_eco6`: `scripts/eco6_plan.py` finds
+the joins and the group (`reports/eco6_plan.txt`, `eco6_joins.tsv`), `flow/eco6_netlist.tcl`
+makes them, `flow/eco6_route.tcl` routes the changed nets on M2 to M4 with every other wire
+held, and `flow/eco6_final.tcl` puts them on the released database, whose DEF must equal the
+released DEF with those nets spliced in (`scripts/eco6_splice.py`); both tops take about a
+minute. `make eco6-bench`, `eco6-grade-bench`, `eco6-bench-four-state`,
+`eco6-grade-bench-four-state`, `eco6-top-smoke`, `eco6-grade-top-smoke` and
+`eco6-mutants-changed` (4 min) test the patched sources, `eco6-function` and
+`eco6-grade-function` run the sign-off's source checks, `eco6-checks` and `eco6-grade-checks`
+(about 5 min each) the own checks with their hand-off views in `build/eco6_work/handoff` and
+`build/eco6_grade_work/handoff`, `release-digests-eco6` compares both tops with
+`runs/release_digests_eco6.txt`, and `picture-eco6` and `picture-eco6-grade` draw them.
 
 Each layout stage saves its database (`build/pnr/LEVEL/STAGE.odb` and `.def`), and a
 changed input restarts the flow from the stage that reads it.
