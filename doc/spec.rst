@@ -368,6 +368,13 @@ report, a review or a failing test, and is recorded in the run records.
        against a bound of 42 ps; the RVT clock gate's setup was the largest item of the L2
        wready path to the store queue's read gate
      - *1.12 GHz grade* (``grade-1120``)
+   * - ``pls_regs``
+     - ECO 6 for releases 1.6 and 2.1: a write to ID or STATUS answered with SLVERR, ``ID``
+       0x504C5305. Made as patches after ECO 3's (and the grade's) on copies of both grades'
+       sources, and as a metal-only ECO with the spare groups on the routed 1.5 and 2.0 tops
+       (section *ECO 6: metal-only change*)
+     - a driver that writes ID or STATUS by mistake saw OKAY
+     - *ECO 6 on releases 1.5 and 2.0* (``eco-6``, ``grade-eco-6``)
 
 ECO 1: TILE_PITCH bits 19:4
 ---------------------------
