@@ -41,6 +41,27 @@ group a top. The spares stay in their places.
      - ``eco6_write_n``, ``eco6_write``, ``eco6_read_n``, ``eco6_read``
      - 1 of 8,849: ``u_tile.u_axi.write_beat[0]``, 41.465 um from ``g05``
 
+The used spares' lower-left corners (um), from the spare list after the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``spare_g03_aoi21``
+     - ``spare_g03_inv0``
+     - ``spare_g03_nor2``
+     - ``spare_g03_inv1``
+   * - ``eco-6``
+     - 45.576, 28.350
+     - 45.954, 28.080
+     - not used
+     - not used
+   * - ``grade-eco-6``
+     - 54.864, 31.050
+     - 55.782, 30.510
+     - 54.918, 31.320
+     - 54.648, 31.050
+
 The spare check after the ECO (``make eco6-checks``, ``eco6-grade-checks``) names the used
 spares, finds ``g03`` no longer complete and 20 complete groups left at each top, and writes the
 spare list of the hand-off. The reach beyond 40 um has no target after a metal-only change.
