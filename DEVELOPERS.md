@@ -17,7 +17,7 @@ a file's date does (`scripts/stamp.sh`), so a kept `build/` is reused safely.
 
 | command | what it does | time on 8 threads |
 |---|---|---|
-| `make ci` | the test command: source checks of both levels' current sources (the partition and the 1.3 top), unit tests, the 1.3 bench, four-state runs and mutants of ECO 3's changed lines, the smoke benches of 1.1 to 1.3, the listed misses of `test=reset_entry` on 1.0 and 1.1 and of `test=reset_ports` on 1.0 to 1.2, synthesis, the partition to its routed views and its spare stage with the spare check, early sign-off, floorplan and pin-order checks; in a third lane the 1.12 GHz grade's partition through global placement with its checks and equivalence, and early sign-off of both grade levels | 14 min 26 s from a fresh clone alone, 22 min beside `make release` (38 steps) |
+| `make ci` | the test command: source checks of both levels' current sources (the partition and the 1.3 top), unit tests, the 1.3 bench, four-state runs and mutants of ECO 3's changed lines, the lock, design and bench checks of the 1.6 sources, the smoke benches of 1.1 to 1.3, the listed misses of `test=reset_entry` on 1.0 and 1.1 and of `test=reset_ports` on 1.0 to 1.2, synthesis, the partition to its routed views and its spare stage with the spare check, early sign-off, floorplan and pin-order checks; in a third lane the 1.12 GHz grade's partition through global placement with its checks and equivalence, and early sign-off of both grade levels | 19 min 22 s from a fresh clone of `36788ce` beside a whole `make signoff` and a top's sign-off (39 steps); 14 min 26 s alone at `2871f55` (38 steps) |
 | `make final-part` | `pls_part` from synthesis to GDS | under 1 minute |
 | `make final-top` | `pls_top` from synthesis to GDS, with the partition's views | 4 to 5 minutes |
 | `make flat-timing` | timing across both levels, every mode at SS and FF, with the clock balance table | 1 minute |
