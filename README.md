@@ -24,17 +24,17 @@ its grade's unchanged partition:
 The grade changes two reset launch rules of the GPU's reset controller (*BICHIR-PLS
 integration notes*, section "The 1.12 GHz grade"). Figures of the partitions and of 2.0 come
 from the whole `make signoff` from a clean checkout of `49f7bec`; figures of 1.6 and 2.1 from
-the development build of ECO 6 at `c5a6541` (record *ECO 6 on releases 1.5 and 2.0*), and the
-whole sign-off of 1.6 from that build before its final database was made from the released
-one. Paths through the SRAM macros, their power and the IR drop rest on the macros' abstract,
+the development build of ECO 6 at `c5a6541` and its whole sign-off runs (record *ECO 6 on
+releases 1.5 and 2.0*; the run of 1.6 came before its final database was made from the
+released one). Paths through the SRAM macros, their power and the IR drop rest on the macros' abstract,
 typical-only views, so those figures are estimates.
 
 ## Targets and results
 
 | target | limit | `pls_part` 1.5 | `pls_top` 1.6 | `pls_part` 2.0 | `pls_top` 2.1 | status |
 |---|---|---|---|---|---|---|
-| core clock, setup | 943 or 892 ps at SS, 28 ps uncertainty, 5% OCV | +43.6 ps | +23.0 ps | +58.7 ps | flat +18.10 ps on `clk` (sign-off of 2.0: +25.0 ps) | met; see flat timing |
-| hold | 8 ps uncertainty, SS and FF, every mode | +12.4 ps | +9.4 ps | +9.7 ps | flat +10.24 ps | met |
+| core clock, setup | 943 or 892 ps at SS, 28 ps uncertainty, 5% OCV | +43.6 ps | +23.0 ps | +58.7 ps | +25.0 ps | met |
+| hold | 8 ps uncertainty, SS and FF, every mode | +12.4 ps | +9.4 ps | +9.7 ps | +11.9 ps | met |
 | flat timing across both levels | every mode, SS and FF, at least +20 ps setup and +5 ps hold, each clock alone | | setup +22.57 ps, hold +9.48 ps | | setup +18.10 ps (`m_axi_wready` to the store queue's staging macro), hold +10.24 ps | 1.6 met; 2.1 setup missed by 1.90 ps, listed, not worse than 2.0 |
 | reset paths against their bounds | specification, sections "Reset bounds" and "1.12 GHz grade" | | 30 paths, least slack 10.8 ps | | 30 paths, least slack 10.2 ps | met |
 | clock balance across the levels | within 30 ps, SS and FF | | 7.7 ps worst | | 15.2 ps worst | met |
@@ -42,12 +42,12 @@ typical-only views, so those figures are estimates.
 | port budgets | shader 330 ps, L2 470 ps, AXI4-Lite 850 ps | derived | as limited | derived at 892 ps | as limited | met |
 | outline, notch, pins, pin order, LEF | frozen at RTL freeze | 105.408 x 86.400 um | L of 383.616 x 254.880 um, LEF equal to 1.5's | as 1.5 | as 2.0, LEF equal | met |
 | metal-only change | no cell added, moved, resized or removed; base layers, M1 and V4 up unchanged | | 0 cells, 8 nets, 21 of 21 GDS layers below V1 equal | | 0 cells, 10 nets, 21 of 21 equal | met (frozen, own GDS check) |
-| static IR drop (estimate) | 1% partition, 2% top | 0.59% | 1.15% | 0.68% | 1.19% at 2.0; 2.1 not yet run | met |
+| static IR drop (estimate) | 1% partition, 2% top | 0.59% | 1.15% | 0.68% | 1.19% | met |
 | SLVT share | at most 28% of cells | 2.8% | 6.6% | 4.1% | 19.3% | met |
-| cells | ceilings 44,000 and 36,000 | 10,054 synthesized | 27,796 synthesized | 9,962 synthesized | 27,916 synthesized (synthesis report) | met |
+| cells | ceilings 44,000 and 36,000 | 10,054 synthesized | 27,796 synthesized | 9,962 synthesized | 27,908 synthesized | met |
 | spare groups | every flop within 25 or 40 um of a complete group | 12 groups, 23.65 um | 20 complete of 21, every flop reached | 11 groups, 23.97 um | 20 complete of 21, one flop at 41.5 um | met at release; after the change no target |
 | throughput and latency | 1 quad a cycle, RMW every 2, read within 11 cycles, tile 1 pixel a cycle | | 1.000, 2.000, 9, 1.000 | | 1.000, 2.000, 9, 1.000 | met (testbench) |
-| coverage | 90% of lines and branches | 99.7%, 98.9% | 99.8%, 99.3% | 99.7%, 98.9% | not yet run on the 2.1 sources | met where run |
+| coverage | 90% of lines and branches | 99.7%, 98.9% | 99.8%, 99.3% | 99.7%, 98.9% | 99.8%, 99.3% | met |
 
 ## Closed and open
 
@@ -56,11 +56,12 @@ typical-only views, so those figures are estimates.
 - Closed for the 1.12 GHz grade (release 2.0): record *1.12 GHz grade of release 1.5*.
 - Closed for ECO 6: plan (*BICHIR-PLS specification*, section "ECO 6: metal-only change"),
   review (*BICHIR-PLS design review*, section "ECO 6"), patches, both ECO tops with their own
-  checks, the whole sign-off of 1.6 on the development build, and the digests of 1.6 and 2.1
-  (record *ECO 6 on releases 1.5 and 2.0*).
-- Open, ECO 6: the whole sign-off of `pls_top_1120mhz_eco6` (2.1), one whole `make signoff`
-  from a clean checkout with ECO 6, and `make release` with the ECO 6 configurations have not
-  yet run to the end; until they do, releases 1.6 and 2.1 are not signed off.
+  checks, the whole sign-off of both ECO tops on the development build (every check passed
+  but `record`, which needs a run with `--record`), and the digests of 1.6 and 2.1 (record
+  *ECO 6 on releases 1.5 and 2.0*).
+- Open, ECO 6: one whole `make signoff` from a clean checkout with ECO 6, which records both
+  configurations, and `make release` with them have not yet run to the end; until they do,
+  releases 1.6 and 2.1 are not signed off.
 - Open and left as they are: record *Releases 1.0 to 1.5*, sections "Closed and open at release
   1.5" and "Open at release 2.0 and after" (among them the grade's flat setup miss of 1.90 ps,
   its reset launch rules, the top RTL's proof against 1.5 and the listed misses of earlier
