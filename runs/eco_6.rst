@@ -309,8 +309,25 @@ with the resynthesized patched RTL, LVS, DRC, slack, electrical and frozen passe
 
 Coverage of the 1.6 sources reads 99.8% of lines and 99.3% of branches; the new miss is the
 register update's empty arm for ID and STATUS (``pls_regs.sv`` line 211 of the patched copy),
-which ``write_taken`` no longer reaches. The whole sign-off of both ECO 6 configurations with
-``--record`` runs in ``make signoff``.
+which ``write_taken`` no longer reaches.
+
+The whole sign-off of ``pls_top_1120mhz_eco6`` on the same build, from the final database as
+committed, passed every check but ``record`` (19 min):
+
+::
+
+    PASS  frozen       16 of 16 items passed, 195 s
+    PASS  lvs          7 of 7 items passed, 421 s
+    PASS  drc          3 of 3 items passed, 1137 s
+    PASS  goals        12 of 12 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for pls_top_1120mhz_eco6: run once with
+            --record, and commit it
+    figures: ... synth_cells=27908 ... setup_slack_ns=0.024967 hold_slack_ns=0.011851 ...
+
+Its slack equals 2.0's (+25.0 and +11.9 ps), IR drop reads 1.19%, and coverage reads as at
+1.6. The whole sign-off of both ECO 6 configurations with ``--record`` runs in ``make
+signoff``.
 
 Not checked
 -----------

@@ -344,11 +344,11 @@ and the diagnosis.
      - c5a6541
      - ``pls_top`` 2.1 (1.12 GHz)
      - ECO 6 on the 2.0 top, metal only: 4 spares of ``g03``, 10 nets routed again on M2 to M4
-       with every other wire held; frozen and goals passed; flat setup +18.10 ps (the grade's
-       listed miss, not worse), hold +10.24 ps
-     - +18.10 (flat)
+       with every other wire held; sign-off passed all but ``record`` on the development
+       build; flat setup +18.10 ps (the grade's listed miss, not worse), hold +10.24 ps
+     - +25.0
      - 0
-     - +10.24 (flat, FF)
+     - +11.9 (FF)
      - 0
      - 0
      - 6,149
