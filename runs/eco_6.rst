@@ -294,10 +294,11 @@ on ``register write 0x00 = 0x00000000 strobe 1111: response 0, expected 2``.
 Sign-off
 --------
 
-The whole sign-off of ``pls_top_eco6`` on the development build, before the final database
-was made from the released one, passed every check but two: ``rebuilt`` (the pin-order file
-was not yet written) and ``record`` (no recorded figures before ``--record``). Equivalence
-with the resynthesized patched RTL, LVS, DRC, slack, electrical and frozen passed:
+The whole sign-off of ``pls_top_eco6`` on the development build, first on a final database
+read from the spliced DEF and again (20 min) on the final database as committed, passed every
+check but ``record``, which needs a run with ``--record``; in the first run ``rebuilt`` also
+failed, because the pin-order file was not yet written. Equivalence with the resynthesized
+patched RTL, LVS, DRC, slack, electrical and frozen passed:
 
 ::
 

@@ -24,9 +24,8 @@ its grade's unchanged partition:
 The grade changes two reset launch rules of the GPU's reset controller (*BICHIR-PLS
 integration notes*, section "The 1.12 GHz grade"). Figures of the partitions and of 2.0 come
 from the whole `make signoff` from a clean checkout of `49f7bec`; figures of 1.6 and 2.1 from
-the development build of ECO 6 at `c5a6541` and its whole sign-off runs (record *ECO 6 on
-releases 1.5 and 2.0*; the run of 1.6 came before its final database was made from the
-released one). Paths through the SRAM macros, their power and the IR drop rest on the macros' abstract,
+the development build of ECO 6 at `c5a6541` and the whole sign-off runs of both ECO tops on
+it (record *ECO 6 on releases 1.5 and 2.0*). Paths through the SRAM macros, their power and the IR drop rest on the macros' abstract,
 typical-only views, so those figures are estimates.
 
 ## Targets and results
