@@ -331,8 +331,8 @@ and the diagnosis.
      - c5a6541
      - ``pls_top`` 1.6 (1.06 GHz)
      - ECO 6 on the 1.5 top, metal only: 2 spares of ``g03`` and one ``D`` moved, 8 nets routed
-       again on M2 to M4 with every other wire held; sign-off passed all but ``rebuilt`` and
-       ``record`` on the development build; flat setup +22.57 ps, hold +9.48 ps
+       again on M2 to M4 with every other wire held; sign-off passed all but ``record`` on the
+       development build; flat setup +22.57 ps, hold +9.48 ps
      - +23.0
      - 0
      - +9.4 (FF)
