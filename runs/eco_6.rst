@@ -330,6 +330,19 @@ Its slack equals 2.0's (+25.0 and +11.9 ps), IR drop reads 1.19%, and coverage r
 1.6. The whole sign-off of both ECO 6 configurations with ``--record`` runs in ``make
 signoff``.
 
+The run from a clean checkout
+-----------------------------
+
+One whole ``make signoff`` from a fresh clone of ``3b3703e`` with an empty ``HOME`` was started
+and stopped by hand after 84 min, at its first whole sign-off (``pls_part``), because the rest
+(about two and a half hours, ECO 6 last) could not end within the working session. Up to there
+it had rebuilt releases 1.0 to 1.5 equal to their digests (``release-digests: the 1.0, 1.1,
+1.2, 1.3, 1.4 and 1.5 databases equal their releases'``), and run the source checks of 1.0 to
+1.2, the four-state runs, scan shift, flat timing, pin order and hand-off of 1.0, and the
+checks of ECO 1 to ECO 3, every one passing and every fault case failing. The ECO 6 part of
+``make signoff``, and ``make release`` with the two ECO 6 configurations, have not yet run from
+a clean checkout.
+
 Not checked
 -----------
 
