@@ -327,8 +327,15 @@ committed, passed every check but ``record`` (19 min):
     figures: ... synth_cells=27908 ... setup_slack_ns=0.024967 hold_slack_ns=0.011851 ...
 
 Its slack equals 2.0's (+25.0 and +11.9 ps), IR drop reads 1.19%, and coverage reads as at
-1.6. The whole sign-off of both ECO 6 configurations with ``--record`` runs in ``make
-signoff``.
+1.6.
+
+Both configurations then ran again with ``--record`` on the same build, one after the other
+(19 min each), and passed, their figures written to ``runs/signoff.csv``:
+
+::
+
+    SIGNOFF PASS pls_top_eco6: 31 passed; not applicable: antenna, faults, record
+    SIGNOFF PASS pls_top_1120mhz_eco6: 31 passed; not applicable: antenna, faults, record
 
 The run from a clean checkout
 -----------------------------

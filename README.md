@@ -24,8 +24,8 @@ its grade's unchanged partition:
 The grade changes two reset launch rules of the GPU's reset controller (*BICHIR-PLS
 integration notes*, section "The 1.12 GHz grade"). Figures of the partitions and of 2.0 come
 from the whole `make signoff` from a clean checkout of `49f7bec`; figures of 1.6 and 2.1 from
-the development build of ECO 6 at `c5a6541` and the whole sign-off runs of both ECO tops on
-it (record *ECO 6 on releases 1.5 and 2.0*). Paths through the SRAM macros, their power and the IR drop rest on the macros' abstract,
+the development build of ECO 6 at `c5a6541` and the recorded whole sign-off of both ECO tops
+on it, whose figures are in `runs/signoff.csv` (record *ECO 6 on releases 1.5 and 2.0*). Paths through the SRAM macros, their power and the IR drop rest on the macros' abstract,
 typical-only views, so those figures are estimates.
 
 ## Targets and results
@@ -55,12 +55,12 @@ typical-only views, so those figures are estimates.
 - Closed for the 1.12 GHz grade (release 2.0): record *1.12 GHz grade of release 1.5*.
 - Closed for ECO 6: plan (*BICHIR-PLS specification*, section "ECO 6: metal-only change"),
   review (*BICHIR-PLS design review*, section "ECO 6"), patches, both ECO tops with their own
-  checks, the whole sign-off of both ECO tops on the development build (every check passed
-  but `record`, which needs a run with `--record`), and the digests of 1.6 and 2.1 (record
-  *ECO 6 on releases 1.5 and 2.0*).
-- Open, ECO 6: one whole `make signoff` from a clean checkout with ECO 6, which records both
-  configurations, and `make release` with them have not yet run to the end; until they do,
-  releases 1.6 and 2.1 are not signed off.
+  checks, SIGNOFF PASS of `pls_top_eco6` (1.6) and `pls_top_1120mhz_eco6` (2.1) with
+  `--record` on the development build, and the digests of 1.6 and 2.1 (record *ECO 6 on
+  releases 1.5 and 2.0*).
+- Open, ECO 6: one whole `make signoff` from a clean checkout with ECO 6 (a run was stopped
+  by hand at 84 min, everything up to it passing) and `make release` over every
+  configuration; the release bars of the two ECO 6 configurations are in the record.
 - Open and left as they are: record *Releases 1.0 to 1.5*, sections "Closed and open at release
   1.5" and "Open at release 2.0 and after" (among them the grade's flat setup miss of 1.90 ps,
   its reset launch rules, the top RTL's proof against 1.5 and the listed misses of earlier
