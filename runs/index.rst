@@ -344,7 +344,8 @@ and the diagnosis.
      - c5a6541
      - ``pls_top`` 2.1 (1.12 GHz)
      - ECO 6 on the 2.0 top, metal only: 4 spares of ``g03``, 10 nets routed again on M2 to M4
-       with every other wire held; SIGNOFF PASS with ``--record`` on the development build; flat setup +18.10 ps (the grade's listed miss, not worse), hold +10.24 ps
+       with every other wire held; SIGNOFF PASS with ``--record`` on the development build;
+       flat setup +18.10 ps (the grade's listed miss, not worse), hold +10.24 ps
      - +25.0
      - 0
      - +11.9 (FF)
