@@ -25,7 +25,8 @@ The grade changes two reset launch rules of the GPU's reset controller (*BICHIR-
 integration notes*, section "The 1.12 GHz grade"). Figures of the partitions and of 2.0 come
 from the whole `make signoff` from a clean checkout of `49f7bec`; figures of 1.6 and 2.1 from
 the development build of ECO 6 at `c5a6541` and the recorded whole sign-off of both ECO tops
-on it, whose figures are in `runs/signoff.csv` (record *ECO 6 on releases 1.5 and 2.0*). Paths through the SRAM macros, their power and the IR drop rest on the macros' abstract,
+on it, whose figures are in `runs/signoff.csv` (record *ECO 6 on releases 1.5 and 2.0*).
+Paths through the SRAM macros, their power and the IR drop rest on the macros' abstract,
 typical-only views, so those figures are estimates.
 
 ## Targets and results
@@ -35,7 +36,7 @@ typical-only views, so those figures are estimates.
 | core clock, setup | 943 or 892 ps at SS, 28 ps uncertainty, 5% OCV | +43.6 ps | +23.0 ps | +58.7 ps | +25.0 ps | met |
 | hold | 8 ps uncertainty, SS and FF, every mode | +12.4 ps | +9.4 ps | +9.7 ps | +11.9 ps | met |
 | flat timing across both levels | every mode, SS and FF, at least +20 ps setup and +5 ps hold, each clock alone | | setup +22.57 ps, hold +9.48 ps | | setup +18.10 ps (`m_axi_wready` to the store queue's staging macro), hold +10.24 ps | 1.6 met; 2.1 setup missed by 1.90 ps, listed, not worse than 2.0 |
-| reset paths against their bounds | specification, sections "Reset bounds" and "1.12 GHz grade" | | 30 paths, least slack 10.8 ps | | 30 paths, least slack 10.2 ps | met |
+| reset paths against their bounds | the specification's bounds of each grade | | 30 paths, least slack 10.8 ps | | 30 paths, least slack 10.2 ps | met |
 | clock balance across the levels | within 30 ps, SS and FF | | 7.7 ps worst | | 15.2 ps worst | met |
 | scan shift | 100 MHz, full scan, clock gating | 2 chains | 12 chains, 11,551 bits | 2 chains | 12 chains, 11,491 bits | met (shift of every chain) |
 | port budgets | shader 330 ps, L2 470 ps, AXI4-Lite 850 ps | derived | as limited | derived at 892 ps | as limited | met |
