@@ -145,7 +145,14 @@ Reset of one domain alone
    * - ``rst_n`` low, ``axil_rst_n`` high
      - Every request and response held in the core is dropped, and no response is returned for
        them. The in-flight counts return to 0. A running tile job ends: STATUS.busy falls,
-       STATUS.aborted rises, and the job is never restarted. Descriptors, BUF_SEL and the
+       STATUS.aborted rises, and the job is never restarted. STATUS.error keeps its value.
+       An error response that the L2 port takes more than one ``clk`` cycle before ``rst_n``
+       falls always sets it, and one taken later may be lost. A job whose last B response
+       (store) or last tile acknowledge from a partition (load) is taken fewer than N
+       ``clk`` cycles before ``rst_n`` falls may read aborted instead of done, because the
+       register file takes the job's end a few cycles after the core. N is 1 when that
+       response is taken at a rising edge of ``axil_clk``, and 2 when it is taken at the
+       ``clk`` edge between two rising edges of ``axil_clk``. Descriptors, BUF_SEL and the
        tile-job registers keep their values. ``sh_req_ready``, ``m_axi_arvalid``,
        ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_rready``, ``m_axi_bready``,
        ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low while the
@@ -256,12 +263,15 @@ is offered when ``rst_n`` falls is withdrawn in that cycle without a handshake, 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With ``sh_rsp_ready`` held at 1 and no tile traffic on the same partition bank, a read
-accepted at edge 0 is offered as a response from edge 9 on (10 for a four-channel
-format when ``CONV_CH`` is below 4), never later than edge 11. The port takes one quad read
-or one whole-word write per cycle (every variable of 8 or 16 bytes), and one narrower write
-(a read-modify-write) every two cycles, for any mix of pixels. At ``CONV_CH`` below 4 a
-four-channel format takes two cycles per quad.
+With ``sh_rsp_ready`` held at 1, and no tile traffic and no read-modify-write ahead of it in
+flight on the same partition bank, a read accepted at edge 0 is offered as a response from
+edge 9 on (10 for a four-channel format when ``CONV_CH`` is below 4), never later than edge
+11. Requests that need more partition cycles than the cycles between their acceptances (an
+RMW takes its bank for two) wait in the partition's input queue, and a read behind them is
+offered later. The port takes one quad read or one whole-word write per cycle (every
+variable of 8 or 16 bytes), and one narrower write (a read-modify-write) every two cycles,
+for any mix of pixels. At ``CONV_CH`` below 4 a four-channel format takes two cycles per
+quad. A four-channel read-modify-write at ``CONV_CH`` below 4 also takes two cycles.
 
 Requests on one pixel
 ~~~~~~~~~~~~~~~~~~~~~
@@ -275,11 +285,10 @@ Descriptors and the shading-buffer select
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A request is bound at acceptance to the descriptor of ``sh_req_var`` and to the shading
-buffer, as they stand in that cycle. A descriptor or BUF_SEL write takes effect for the
-requests accepted in the cycle after its B response is offered on ``s_axil_bvalid`` and
-later. Requests accepted earlier, including those still waiting in the port's registers, use
-the old values. In the cycles between the register write and its B response, the binding of a
-newly accepted request is free (old or new).
+buffer, as they stand in that cycle. For a descriptor or BUF_SEL write, a request accepted at
+or before the ``clk`` edge at which ``s_axil_bvalid`` rises uses the old value, and one
+accepted at a later edge the new. A request that still waits in the port's registers keeps
+the values it was bound to.
 
 Pixel format rules
 ------------------
@@ -433,11 +442,13 @@ Register interface (AXI4-Lite slave)
 ------------------------------------
 
 All signals are on ``axil_clk``, and ``axil_rst_n`` is the link's ARESETn. Addresses are
-8 bits, data 32 bits. Write strobes other than all ones are refused with SLVERR. The slave
-takes one write (address and data together) and one read at a time. An unmapped address
-gives DECERR, reads return 0 then. An address that is not a multiple of 4 is unmapped. A
-write to ID or STATUS changes nothing and is answered with SLVERR (from releases 1.6 and 2.1;
-earlier releases answer it with OKAY). There are no AxPROT ports.
+8 bits, data 32 bits. The slave takes one write (address and data together) and one read at a
+time, each independently of the other, so a read and a write can be in progress together. An
+unmapped address gives DECERR, whatever the strobes, and a read of it returns 0. An address
+that is not a multiple of 4 is unmapped. A write to a mapped address with strobes other than
+all ones is refused with SLVERR. A write to ID or STATUS changes nothing and is answered with
+SLVERR (from releases 1.6 and 2.1; earlier releases answer it with OKAY). A write answered
+with SLVERR or DECERR changes no register. There are no AxPROT ports.
 
 .. list-table::
    :header-rows: 1
@@ -474,7 +485,9 @@ earlier releases answer it with OKAY). There are no AxPROT ports.
      - STATUS
      - read
      - bit 0 busy, bit 1 done, bit 2 error, bit 3 aborted, bit 16 buffer 0 has requests
-       in flight, bit 17 buffer 1 has requests in flight (reset 0)
+       in flight, bit 17 buffer 1 has requests in flight (reset 0). Bits 16 and 17 show the
+       in-flight counts as they stood after the ``clk`` edge two before the edge at which
+       ``s_axil_rvalid`` rises
    * - 0x0C
      - TILE_CTRL
      - read, write
@@ -484,7 +497,7 @@ earlier releases answer it with OKAY). There are no AxPROT ports.
    * - 0x10
      - TILE_BASE_LO
      - read, write
-     - bits 31:4 address bits 31:4; bits 3:0 read 0 (reset 0)
+     - bits 31:4 address bits 31:4 (reset 0)
    * - 0x14
      - TILE_BASE_HI
      - read, write
@@ -492,13 +505,14 @@ earlier releases answer it with OKAY). There are no AxPROT ports.
    * - 0x18
      - TILE_PITCH
      - read, write
-     - bits 19:4 row pitch in bytes (release 1.1, see below); bits 31:20 and 3:0 read 0
-       (reset 0)
+     - bits 19:4 row pitch in bytes (reset 0), from release 1.1 (see below)
    * - 0x40 + 4v
      - DESC v (v = 0 to 15)
      - read, write
      - bits 3:0 format code, bits 5:4 channel count code, bits 11:8 byte offset, bit 31
        valid (reset 0)
+
+Bits that no field names read 0, and writes to them are ignored.
 
 .. list-table:: Registers that differ between releases
    :header-rows: 1
@@ -538,13 +552,13 @@ of the shader port and the register link and STATUS.error after a register reset
 with anything but 0 gets a different row step on 1.1. From releases 1.6 and 2.1, a write to ID
 or STATUS is answered with SLVERR, whatever its strobes, and still changes nothing.
 
-A DESC write with bit 31 set and a bad format code, a bad channel code, an offset that is not
-a multiple of the size or a variable that runs past byte 15 is refused with SLVERR and
-changes nothing. A DESC write with bit 31 clear is always taken. Writes to BUF_SEL,
-TILE_BASE_LO, TILE_BASE_HI and TILE_PITCH while STATUS.busy is 1 are refused with SLVERR, as
-is a TILE_CTRL write with start set while busy, or with start set and an invalid surface
-format or (without whole pixel) an invalid descriptor for its variable. A TILE_CTRL write
-with start clear only stores the fields.
+A DESC write with bit 31 set and a bad format code, a bad channel code, an offset that is
+not a multiple of the size or a variable that runs past byte 15 is refused with SLVERR. A
+DESC write with bit 31 clear is always taken. Writes to BUF_SEL, TILE_BASE_LO, TILE_BASE_HI
+and TILE_PITCH while STATUS.busy is 1 are refused with SLVERR, as is a TILE_CTRL write with
+start set while busy, or with start set and an invalid surface format or (without whole
+pixel) an invalid descriptor for its variable. A TILE_CTRL write with start clear only
+stores the fields, and a refused start stores none of them.
 
 Tile jobs
 ~~~~~~~~~
@@ -559,13 +573,16 @@ the surface format's size (16 with whole pixel). Addresses are taken modulo 2^40
 or a pixel past the top of the address space goes on at address 0. Because 2^40 is a
 multiple of 4 KB, no burst crosses that point.
 
-Without whole pixel, a store writes for each pixel the pack into the surface format of what a
-shader read of the variable would return, and a load writes the variable with what a shader
-write would, given the unpack of the surface pixel. Other bytes of the pixel are kept. With
-whole pixel, the 16 bytes are copied unchanged. When every write burst has its B response
-(store) or every pixel is written (load), busy falls and done rises. An error response on
-the L2 port sets error; the job still runs to its end. Done and error are cleared by the next
-start, and by a register reset once STATUS has shown the job's done.
+Without whole pixel, a store writes for each pixel the pack into the surface format of what
+a shader read of the variable would return, and a load writes the variable with what a
+shader write would, given the unpack of the surface pixel. Each channel passes between the
+variable's and the surface's formats as its 32 bits, with no conversion between integer and
+float (a UINT8 variable holding 5, stored to a FLOAT32 surface, gives 0x00000005). Other
+bytes of the pixel are kept. With whole pixel, the 16 bytes are copied unchanged. When every
+write burst has its B response (store) or every pixel is written (load), busy falls and done
+rises. An error response on the L2 port sets error; the job still runs to its end. Done and
+error are cleared by the next start, and by a register reset once STATUS has shown the job's
+done.
 
 Shader requests to the buffer of a running job are served, and their order against the
 job's accesses to the same pixel is free. A tile job's result is defined only when no
@@ -585,7 +602,7 @@ placements share one set of constraints.
      - meaning
    * - clock, reset, test
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[1:0]``, ``scan_out[1:0]``
-     - ``rst_n`` is synchronous to ``clk``
+     - ``rst_n`` is synchronous to ``clk`` and low for at least two cycles
    * - request link
      - ``rq_valid``, ``rq_write``, ``rq_en``, ``rq_buf``, ``rq_quad[7:0]``, ``rq_fmt[3:0]``,
        ``rq_chan[1:0]``, ``rq_offset[3:0]``, ``rq_data[127:0]``
@@ -605,7 +622,7 @@ placements share one set of constraints.
    * - tile command
      - ``tc_valid``, ``tc_quad[7:0]``, ``tc_data[63:0]``
      - a pixel read takes one beat; a pixel write takes two beats (bits 63:0, then 127:64),
-       each with its quad
+       each with its quad. The second beat of a write may follow after idle cycles
    * - tile command credit
      - ``tc_credit`` out
      - one pulse for each pixel that leaves the tile queue; the sender starts with

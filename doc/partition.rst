@@ -203,23 +203,27 @@ Tile port
 
 Tile commands enter through registers into a queue of ``TC_CREDITS`` (2) pixels, which also
 holds the half-filled pixel of a write between its two beats. ``tc_credit`` pulses when a
-pixel leaves the queue: at its grant for a read or a plain write, and after its write-back for
+pixel leaves the queue: at its grant for a read or a plain write, and with its write-back for
 an RMW. ``tile_write``, ``tile_buf`` and ``tile_mask`` are registered, and the banks and the
 RMW halves of a pixel are decoded from them a cycle later. A read needs both banks of the
 buffer, and a write needs the banks of the halves where the mask is set.
 
 A tile access is offered to the arbiter when its pixel is complete, no tile write-back is
-pending, the port did not issue in the previous cycle, and a tile response credit is held. The
-credit is taken at the grant. A read returns bits 63 to 0 at the edge after its SRAM access
-and bits 127 to 64 at the next. A plain write returns its zero beat at the edge after its
-access, and an RMW at the edge after its write-back. Because a read answers in two beats, the
-port issues at most one pixel every other cycle, which is twice the rate that the tile engine
-sends to one partition.
+pending, the port did not issue in the previous cycle, and one of the ``TR_CREDITS`` (2) tile
+response credits is held. The credit is taken at the grant. A read returns bits 63 to 0 at
+the edge after its SRAM access and bits 127 to 64 at the next. A write returns its zero beat
+at the edge after its access, plain or RMW. For an RMW that is the edge that latches its
+write-back, and ``tc_credit`` pulses at the same edge. Because a read answers in two beats,
+the port issues at most one pixel every other cycle, which is twice the rate that the tile
+engine sends to one partition.
 
 The tile command loop is five cycles for a read: a pixel sent at edge ``k`` is complete at
 ``k + 2``, granted and popped in the next cycle, and the top may send again on the returned
-credit at ``k + 5``. Two credits therefore carry a pixel every 2.5 cycles, against the one
-every four cycles that the tile engine sends to each partition.
+credit at ``k + 5``, so the command credits alone would carry a read every 2.5 cycles. A
+tile response credit taken at a grant is usable again six cycles later when the top pulses
+``tr_credit`` in the cycle after the second beat, so with ``TR_CREDITS`` (2) reads then run at
+one pixel every three cycles, still above the one every four cycles that the tile engine
+sends to each partition.
 
 Clock gating
 ------------

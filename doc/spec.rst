@@ -148,7 +148,8 @@ Request pipeline and latency
 ----------------------------
 
 Edges are counted from the acceptance edge of a read on the shader port (edge 0, which loads
-the port register), with ``sh_rsp_ready`` at 1 and no tile access on the bank.
+the port register), with ``sh_rsp_ready`` at 1, and no tile access and no read-modify-write
+ahead of the read in flight on its partition bank.
 
 .. list-table::
    :header-rows: 1
@@ -182,8 +183,9 @@ the port register), with ``sh_rsp_ready`` at 1 and no tile access on the bank.
      - top
 
 A read is therefore offered at edge 9, or at edge 10 for a four-channel format when
-``CONV_CH`` is below 4. The limit is 11. The longest link, from the west strip to
-``u_part3``, is buffered and not registered.
+``CONV_CH`` is below 4. The limit is 11 under these conditions, and *BICHIR-PLS interface*,
+section "Latency and throughput", gives the wait of a read behind read-modify-writes. The
+longest link, from the west strip to ``u_part3``, is buffered and not registered.
 
 A write that covers whole 64-bit words (a variable of 8 or 16 bytes) is a plain write. A
 narrower write is a read-modify-write (RMW): the word is read at issue, merged on the SRAM
@@ -209,9 +211,10 @@ Buffer ownership
 
 The top counts the requests in flight for each buffer, from acceptance to the response
 handshake. The shading buffer is BUF_SEL as it stands at acceptance. A BUF_SEL or
-descriptor write applies to requests accepted after its B response. A tile pass on buffer
-``b`` moves no data until ``b`` has no request in flight, and a store or load of one buffer
-runs while shading continues on the other.
+descriptor write applies to requests accepted after the ``clk`` edge at which its B response
+is offered (*BICHIR-PLS interface*, section "Descriptors and the shading-buffer select"). A
+tile pass on buffer ``b`` moves no data until ``b`` has no request in flight, and a store or
+load of one buffer runs while shading continues on the other.
 
 Error behaviour
 ---------------
@@ -225,16 +228,16 @@ Error behaviour
      - ``sh_rsp_err``, zero data, no storage change
    * - descriptor write with a bad format, channel code, alignment or overrun
      - SLVERR, register unchanged
-   * - AXI4-Lite write with a partial strobe
+   * - AXI4-Lite write with a partial strobe to a mapped address
      - SLVERR, nothing changed
    * - AXI4-Lite access to an unmapped address
-     - DECERR, reads return 0
+     - DECERR whatever the strobes, nothing changed, reads return 0
    * - tile start while busy, or with an invalid surface format or descriptor
      - SLVERR, no job
    * - L2 response with an error code or an unexpected ID
      - STATUS.error; the job runs to its end
    * - core reset during a tile job
-     - the job ends, STATUS.aborted, never restarted
+     - the job ends, STATUS.aborted, STATUS.error kept, never restarted
 
 Power and layers
 ----------------
@@ -726,8 +729,9 @@ Behaviour
   end (one ``clk_lite`` edge after it), whether or not software has read them;
   ``error_held`` falls on the middle edge after ``done_flag`` rises, as ``done_held`` does.
   ``error_held`` and ``error_early`` are reset by the core's distributed reset alone, as
-  ``done_held`` is, so a core reset clears a failing job's error with the job, and the next
-  job starts clean.
+  ``done_held`` is, so a core reset clears the core's held error (``error_held``) with the
+  job, and the next job starts clean. STATUS.error, a bit of the register file, keeps its
+  value through a core reset (*BICHIR-PLS interface*, section "Reset of one domain alone").
 - A core reset while the register file is in reset, before it has taken a job's end, loses
   the job's outcome: the core's held done and error are reset, and STATUS.aborted is a bit of
   the register file, held at 0 in its reset. STATUS then reads 0, as if no job had run; the

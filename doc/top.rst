@@ -287,8 +287,10 @@ These registers have no reset and hold no valid data unless their valid flag, wh
 Latency
 -------
 
-Edges are counted from the acceptance edge of a read, with ``sh_rsp_ready`` at 1 and no tile
-access on the bank.
+Edges are counted from the acceptance edge of a read, with ``sh_rsp_ready`` at 1, and no tile
+access and no read-modify-write ahead of the read in flight on its partition bank (the bound
+and the wait behind read-modify-writes are in *BICHIR-PLS interface*, section "Latency and
+throughput").
 
 .. list-table::
    :header-rows: 1
