@@ -106,7 +106,7 @@ early-top: build/pls_top/synth/pls_top.v | abstract-part
 # run behind the partition route, and the hold-buffer trace of its 1.4 database behind them;
 # the top's spare stage, both levels' power recovery (ECO 5), whose partition stage needs the
 # 1.4 top, and their checks run in make signoff.
-CI_SIMULATION = function-part eco3-function eco6-function-ci conv-test part-test tile-test eco3-bench eco3-bench-four-state \
+CI_SIMULATION = function-part eco3-function eco7-function-ci conv-test part-test tile-test eco3-bench eco3-bench-four-state \
   eco1-top-smoke eco2-top-smoke eco3-top-smoke reset-entry-1.0 reset-entry-1.1 \
   reset-ports-1.0 reset-ports-1.1 reset-ports-1.2
 CI_FLOW = check-design-files synth-part place-part check-placed-part eq-part early-part \
@@ -149,7 +149,7 @@ ci-grade:
 # hand-off views go to build/grade_work/handoff. Last, ECO 6 on both grades' tops: the patched
 # sources, their syntheses, both ECO tops and their digests, the source checks and benches of
 # the patched RTL, the own checks of both tops with their hand-off views, and the whole sign-off
-# of pls_top_eco6 and pls_top_1120mhz_eco6.
+# of pls_top_eco6 and pls_top_1120mhz_eco6. ECO 7 follows on the ECO 6 tops in the same order.
 SIGNOFF_DIR = build/signoff
 
 signoff:
@@ -163,6 +163,8 @@ signoff:
 	  $(GRADE_FLAT_DIR)
 	rm -rf build/eco6 build/eco6_grade $(ECO6_DIR) $(ECO6_GRADE_DIR) build/eco6_work build/eco6_grade_work \
 	  build/flat_timing_eco6 build/flat_timing_eco6_grade
+	rm -rf build/eco7 build/eco7_grade $(ECO7_DIR) $(ECO7_GRADE_DIR) build/eco7_work build/eco7_grade_work \
+	  build/flat_timing_eco7 build/flat_timing_eco7_grade
 	$(MAKE) final-part abstract-part final-top
 	$(MAKE) eco1-src synth-eco1 eco1-top eco2-src synth-eco2 eco2-top eco3-src synth-eco3 eco3-top
 	$(MAKE) part-eco4 abstract-part-eco4 eco4-top
@@ -200,6 +202,13 @@ signoff:
 	$(MAKE) eco6-grade-checks
 	$(SIGNOFF) run signoff/pls_top_eco6.toml --record --out $(SIGNOFF_DIR)/pls_top_eco6
 	$(SIGNOFF) run signoff/pls_top_1120mhz_eco6.toml --record --out $(SIGNOFF_DIR)/pls_top_1120mhz_eco6
+	$(MAKE) eco7-src eco7-grade-src synth-eco7 synth-eco7-grade eco7-tops release-digests-eco7 release-digests-eco7-fault
+	$(MAKE) eco7-function eco7-grade-function eco7-bench eco7-grade-bench eco7-bench-four-state \
+	  eco7-grade-bench-four-state eco7-top-smoke eco7-grade-top-smoke eco7-mutants-changed
+	$(MAKE) eco7-checks
+	$(MAKE) eco7-grade-checks
+	$(SIGNOFF) run signoff/pls_top_eco7.toml --record --out $(SIGNOFF_DIR)/pls_top_eco7
+	$(SIGNOFF) run signoff/pls_top_1120mhz_eco7.toml --record --out $(SIGNOFF_DIR)/pls_top_1120mhz_eco7
 
 # the whole sign-off of the 1.0 to 1.3 tops, on the layouts that the sign-off target built
 signoff-releases:
@@ -210,7 +219,8 @@ signoff-releases:
 
 # the release bars on the layouts that the sign-off target built: the 1.0 partition, the 1.0
 # top, the ECO tops of releases 1.1, 1.2 and 1.3, both 1.4 and 1.5 levels, both levels of the
-# 1.12 GHz grade (release 2.0), and the ECO 6 tops of releases 1.6 and 2.1
+# 1.12 GHz grade (release 2.0), the ECO 6 tops of releases 1.6 and 2.1 and the ECO 7 tops of
+# releases 1.7 and 2.2
 release:
 	$(SIGNOFF) run signoff/pls_part.toml --release --out $(SIGNOFF_DIR)/release_pls_part
 	$(SIGNOFF) run signoff/pls_top.toml --release --out $(SIGNOFF_DIR)/release_pls_top
@@ -225,9 +235,12 @@ release:
 	$(SIGNOFF) run signoff/pls_top_1120mhz.toml --release --out $(SIGNOFF_DIR)/release_pls_top_1120mhz
 	$(SIGNOFF) run signoff/pls_top_eco6.toml --release --out $(SIGNOFF_DIR)/release_pls_top_eco6
 	$(SIGNOFF) run signoff/pls_top_1120mhz_eco6.toml --release --out $(SIGNOFF_DIR)/release_pls_top_1120mhz_eco6
+	$(SIGNOFF) run signoff/pls_top_eco7.toml --release --out $(SIGNOFF_DIR)/release_pls_top_eco7
+	$(SIGNOFF) run signoff/pls_top_1120mhz_eco7.toml --release --out $(SIGNOFF_DIR)/release_pls_top_1120mhz_eco7
 
 # the 1.12 GHz grade, last, because its rules name the RTL lists above
 -include flow/grade.mk
 
-# ECO 6 on both grades, after the grade whose names its rules use
+# ECO 6 and ECO 7 on both grades, after the grade whose names their rules use
 -include flow/eco6.mk
+-include flow/eco7.mk

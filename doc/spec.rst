@@ -378,6 +378,14 @@ report, a review or a failing test, and is recorded in the run records.
        (section *ECO 6: metal-only change*)
      - a driver that writes ID or STATUS by mistake saw OKAY
      - *ECO 6 on releases 1.5 and 2.0* (``eco-6``, ``grade-eco-6``)
+   * - ``pls_top``
+     - ECO 7 for releases 1.7 and 2.2: the register file is reset by ``axil_rst_n``
+       synchronized on ``clk`` as well as on ``clk_lite``. Made as a patch after ECO 6's on
+       copies of both grades' sources, and as an ECO on the routed 1.6 and 2.1 tops (section
+       *ECO 7: register file reset at power-up*)
+     - in 1.0 to 1.6 and 2.0 to 2.1 the register file can meet its first ``clk_lite`` edge
+       after power-up before its reset has acted, and start a tile job from its power-up state
+     - *ECO 7 on releases 1.6 and 2.1* (``eco-7``, ``grade-eco-7``)
 
 ECO 1: TILE_PITCH bits 19:4
 ---------------------------
@@ -1655,3 +1663,72 @@ writes to ID and STATUS (with and without full strobes, and while a job runs), a
 either side of a refused one, a start right after a refused write, back-to-back writes to ID
 and BUF_SEL, a write to ID in the first cycle after ``axil_rst_n`` ends, a read of ID beside a
 write to it, and the new ID. Every changed RTL line has mutants.
+
+
+ECO 7: register file reset at power-up
+--------------------------------------
+
+``clk_lite`` is held low from the first core edge in reset, so at power-up the register
+file and its reset synchronizer ``u_lite_reset`` may have had no edge when the core leaves
+reset. The first ``clk_lite`` edge then comes with the core's first edge out of reset, and
+the register file runs for that edge on its power-up state. A copy of a TILE_CTRL write with
+start set in ``write_open`` and the write registers, with the synchronizer's second stage at 1,
+sends ``start_request`` to the core, which starts a job on whatever TILE_BASE and TILE_PITCH
+hold. The register reset that follows clears the registers but not the job.
+
+ECO 7 adds a second synchronizer of ``axil_rst_n`` on ``clk``, ``u_lite_early_reset``, which
+runs while the core is in reset, and resets the register file with the AND of both
+synchronized resets. In the power-up order of *BICHIR-PLS integration notes*, section
+"Resets", ``axil_rst_n`` is low for at least four ``clk`` cycles before the core leaves reset,
+so the new synchronizer's output is low at the first ``clk_lite`` edge and the register file
+is reset at that edge. ``pls_lite_cross`` takes ``start_request`` only at a middle edge, the
+first of which follows that ``clk_lite`` edge, so no state from before the register reset
+reaches the core. The same holds for ``done_seen``; descriptors, BUF_SEL and the job fields
+reach the core only through a job or a shader request, and no shader request is accepted
+before the register interface is out of reset.
+
+What each reset alone does is kept:
+
+- A core reset alone leaves ``axil_rst_n`` high, so the new synchronizer stays high and the
+  register file keeps its state, as before.
+- A register reset alone resets the register file one ``clk_lite`` edge earlier than before,
+  since the ``clk`` synchronizer sees the fall within two ``clk`` cycles. A write taken at
+  that edge may or may not take effect, as before.
+- At the release of ``axil_rst_n`` the ``clk`` synchronizer rises no later than ``u_lite_reset``
+  (both sample the pin on the same ``clk`` edges, and ``u_lite_reset`` needs two ``clk_lite``
+  edges), so the register file leaves reset with ``u_lite_reset`` as before, and the
+  register link's readies and valids, which stay gated by ``axil_rst_n`` and ``u_lite_reset``
+  alone, open at the same edge.
+
+The change in layout
+~~~~~~~~~~~~~~~~~~~~
+
+Each grade takes the change as an ECO on its released routed top, with the shared ECO stage
+``flow/top_eco.tcl`` and ``eco/eco7_netlist.tcl``, which finds every object by query: two
+``SDFHx1`` flops on the ``clk`` leaf nearest to ``u_lite_reset`` with an inverter between
+them, inserted in the scan chain behind ``u_lite_reset.stage2``, and an ``OR2`` of both
+second stages' complements, which takes over the register file's part of the reset tree.
+Loads of that tree whose fan-out reaches a port of the register link stay on the plain
+synchronizer (on the 2.1 top one ``AND3`` pin, through a new inverter). New cells go to free
+sites with every released cell locked, hold is padded on the changed ends, and the changed
+nets are routed again. The partitions of both grades are the released ones.
+
+At the 1.12 GHz grade ``axil_rst_n`` is timed as an input of the register link, launched on
+``axil_clk`` within 600 ps. Its path into the new synchronizer's first stage is captured on the
+next ``clk`` edge and gets the bound of one core period that ``rst_n``'s synchronizer has, as
+a patch on the grade's functional constraints; at 1.06 GHz that bound already covers the pin.
+
+Goals for each top: no released cell moved or removed, at most 12 cells added and 4
+resized, at most 60 nets routed again, the grade's limits met, and the flat-timing margins of
+the release kept (1.6: +20 ps setup, +5 ps hold; 2.1: its listed setup miss no worse than
++18.10 ps). Sign-off configurations ``pls_top_eco7`` and ``pls_top_1120mhz_eco7`` hold a
+``[frozen]`` table against the released top that keeps ports, pins, pin order, outline,
+placement and the clock tree but for the two new flops.
+
+Tests
+~~~~~
+
+The testbench patch adds ``test=power_up``: a power-up in the documented order from the
+start state above, with no register access, which must show no L2 valid and STATUS 0 after
+the register reset. It runs in both simulators and on both grades, and fails on the sources
+without the change. Every changed RTL line has mutants.

@@ -110,6 +110,8 @@ def read_constraints(path):
                 end = "any"
             elif re.fullmatch(r"\[all_registers( -\w+)*\]", options["-to"]):
                 end = "registers"
+            elif re.fullmatch(r"\[get_pins (-hierarchical )?[^\s\[\]{}$]+\]", options["-to"]):
+                end = "pins"
             else:
                 end = port_list(options["-to"], variables)
             if start is None or end is None:
@@ -142,7 +144,7 @@ def expected(constraints, start, end):
     bounds, outputs, inputs = constraints
     given = latest(inputs, start, "input")
     input_delay = given[0] if given else 0.0
-    named = [bound for bound in bounds if matches(bound[1], start, "input") and bound[2] not in ("any", "registers")
+    named = [bound for bound in bounds if matches(bound[1], start, "input") and bound[2] not in ("any", "registers", "pins")
              and matches(bound[2], end, "output")]
     general = [bound for bound in bounds if matches(bound[1], start, "input") and bound[2] == "any"]
     if named or general:

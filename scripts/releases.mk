@@ -157,3 +157,45 @@ release-digests-eco6-write:
 	    echo "$$release $$file $$(sha256sum $$source | cut -d ' ' -f 1)"; \
 	  done; } > $(ECO6_DIGESTS).new && mv $(ECO6_DIGESTS).new $(ECO6_DIGESTS)
 	@cat $(ECO6_DIGESTS)
+
+# Releases 1.7 and 2.2, ECO 7 on the 1.6 and the 2.1 top: both ECO tops' databases must come
+# out of every build unchanged. runs/release_digests_eco7.txt holds their digests, written by
+# release-digests-eco7-write from a build; make signoff checks them after both ECO tops.
+ECO7_DIGESTS = runs/release_digests_eco7.txt
+ECO7_RELEASE_FILES = $(foreach file,final.def final.v final.odb,1.7=build/pnr/pls_top_eco7/$(file)) \
+  $(foreach file,final.def final.v final.odb,2.2=build/pnr/pls_top_1120mhz_eco7/$(file))
+
+.PHONY: release-digests-eco7 release-digests-eco7-fault release-digests-eco7-write
+
+release-digests-eco7: build/pnr/pls_top_eco7/final.def build/pnr/pls_top_1120mhz_eco7/final.def
+	@mkdir -p build/releases
+	@cp $(ECO7_DIGESTS) build/releases/digests_eco7.txt
+	@$(call digests_check,build/releases/digests_eco7.txt) > build/releases/check_eco7.log 2>&1 \
+	  || { cat build/releases/check_eco7.log; echo "$@: an ECO 7 top differs from its release"; exit 1; }
+	@sed 's/^/  /' build/releases/check_eco7.log
+	@echo "$@: both ECO 7 tops equal the databases of releases 1.7 and 2.2"
+
+# the list with its last digest changed must fail, on that digest
+release-digests-eco7-fault: build/pnr/pls_top_eco7/final.def build/pnr/pls_top_1120mhz_eco7/final.def
+	@rm -rf build/releases/fault_eco7
+	@mkdir -p build/releases/fault_eco7
+	@awk '{line[NR] = $$0} !/^#/ {last = NR} END {for (n = 1; n <= NR; n++) {if (n == last) {split(line[n], f, " "); \
+	  d = f[3]; d = substr(d, 1, 63) (substr(d, 64) == "0" ? "1" : "0"); print f[1] " " f[2] " " d} else print line[n]}}' \
+	  $(ECO7_DIGESTS) > build/releases/fault_eco7/changed.txt
+	@if ( $(call digests_check,build/releases/fault_eco7/changed.txt) ) > build/releases/fault_eco7/changed.log 2>&1; then \
+	  echo "$@: the changed list passed"; exit 1; \
+	fi
+	@grep -q 'FAILED$$' build/releases/fault_eco7/changed.log || { echo "$@: the changed list failed, but not on a digest"; exit 1; }
+	@echo "$@: the changed digest fails, as it must: $$(grep -m 1 'FAILED$$' build/releases/fault_eco7/changed.log)"
+
+# the generator, run once on a build: RELEASE_BUILD_ECO7 names its build folder
+release-digests-eco7-write:
+	@test -n "$(RELEASE_BUILD_ECO7)" || { echo "$@: set RELEASE_BUILD_ECO7"; exit 1; }
+	@{ echo "# SHA-256 of the released databases of releases 1.7 and 2.2 (ECO 7): release, file, digest"; \
+	  echo "# written by 'make release-digests-eco7-write' (scripts/releases.mk) from a build"; \
+	  for entry in $(ECO7_RELEASE_FILES); do \
+	    release=$${entry%%=*}; file=$${entry#*=}; source=$(RELEASE_BUILD_ECO7)/$${file#build/}; \
+	    [ -s $$source ] || { echo "$@: $$source is missing" >&2; exit 1; }; \
+	    echo "$$release $$file $$(sha256sum $$source | cut -d ' ' -f 1)"; \
+	  done; } > $(ECO7_DIGESTS).new && mv $(ECO7_DIGESTS).new $(ECO7_DIGESTS)
+	@cat $(ECO7_DIGESTS)

@@ -1,0 +1,143 @@
+include = "signoff/pls_top_1120mhz.limits.toml"
+design = "eco/design_eco7_grade.json"
+
+[files]
+synth = "build/eco7_grade/synth/pls_top.v"
+def = "build/pnr/pls_top_1120mhz_eco7/final.def"
+gds = "build/pnr/pls_top_1120mhz_eco7/final.gds"
+
+# the routed 2.1 top is the start. ECO 7 adds the register file's second reset synchronizer, its
+# inverter and gate, and hold buffers, each placed in a free site with every 2.1 cell locked
+# (specification, section "ECO 7: register file reset at power-up"). The two new flops are
+# sinks of a clk leaf, which the comparison counts as clock tree changes.
+[frozen]
+start = "build/pnr/pls_top_1120mhz_eco6/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_lite_early_reset.stage1$_DFF_P_", "u_lite_early_reset.stage2$_DFF_P_"]
+reason = "the register file's second reset synchronizer is two new flops on the nearest clk leaf"
+
+[[mode]]
+name = "func"
+sdc = ["build/eco7_grade/src/constraints/pls_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/eco7_grade/src/constraints/pls_top_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["build/eco7_grade/src/constraints/pls_top_capture.sdc"]
+
+# scan capture runs on the tester clock, as shift does
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# scan pins in functional mode, where the chains end in ordinary flops
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+# axil_rst_n at the grade: launched on axil_clk by the reset controller, at the pin within
+# 600 ps of the edge of axil_clk at its pin (specification, section "1.12 GHz grade")
+[[timing.port]]
+name = "axil_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.600]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# the pin order that the core team gets, against the one the final top brings
+[[rebuilt]]
+committed = "doc/shader_pin_order.txt"
+built = "build/eco7_grade_work/checks/pin_order/shader_pin_order.txt"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "pls_part"
+lef = "build/pnr/pls_part_1120mhz/abstract/pls_part.lef"
+gds = "build/pnr/pls_part_1120mhz/final.gds"
+lib = { slow = "build/pnr/pls_part_1120mhz/abstract/pls_part_SS.lib", typical = "build/pnr/pls_part_1120mhz/abstract/pls_part_TT.lib", fast = "build/pnr/pls_part_1120mhz/abstract/pls_part_FF.lib" }
+report = "build/signoff/pls_part_1120mhz/report.json"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after the floorplan, stitches the top's four chains by location after placement and joins each partition's two chains to their ports"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arid", "m_axi_awid", "m_axi_arsize", "m_axi_awsize", "m_axi_arburst", "m_axi_awburst", "m_axi_wstrb"]
+reason = "reads use ID 0 and writes ID 1, every burst is INCR of full 16-byte beats, and write strobes are all ones"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "each enters two-flop reset synchronizers under a bound of one core period (axil_rst_n both the register interface's on axil_clk and the register file's second one on clk); rst_n is outside any clock, and axil_rst_n is launched on axil_clk, against which its path to the register link's reset gates is timed"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift", "capture"]
+reason = "in scan test the tester drives both resets on clk, into the same synchronizers"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]"]
+reason = "bursts start on 16-byte beats and are at most 16 beats long, so the low address bits and the high length bits are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rresp[0]", "m_axi_bresp[0]", "m_axi_rlast"]
+reason = "an error response is told by the high bit of RRESP and BRESP, and the master counts read beats itself"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "scan_en holds every flop on D in the functional mode, so scan_in reaches only the SI pins of the partitions' first chain flops, which ignore it; the chains are timed in the shift mode"
+
+# the plan's goals (specification, section "ECO 7: register file reset at power-up"): no cell
+# moved or removed, a few cells added and resized, and only the nets that the change touches
+# routed again with their neighbours
+[[goal]]
+figure = "cells_added"
+max = 12
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 4
+
+[[goal]]
+figure = "nets_rerouted"
+max = 60
