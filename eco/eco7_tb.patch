@@ -13,17 +13,20 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
  module pls_tb;
  
    timeunit 1ns;
-@@ -275,6 +283,43 @@
+@@ -275,6 +283,36 @@
      end
    end
  
 +  // start state of the power_up run, which the resets do not reach in time. The core's reset
 +  // flops and the divider are 0, so axil_clk has no edge before the core is in reset, and the
-+  // register file holds a TILE_CTRL write that starts a whole-pixel store. The synchronizers
-+  // are set in pls_tb_sync_start, and every other flop keeps its power-up value.
++  // register file holds a TILE_CTRL write that starts a whole-pixel store. The flops are set
++  // in modules bound into the RTL's modules (pls_tb_core_start, pls_tb_sync_start), which a
++  // netlist run does not have, so there the run starts from the netlist's own start state;
++  // every other flop keeps its power-up value.
 +  bit power_up_watch = 0;
 +
 +  bind pls_reset_sync pls_tb_sync_start power_up_state ();
++  bind pls_regs pls_tb_core_start power_up_state ();
 +
 +  initial begin
 +    string name;
@@ -32,16 +35,6 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
 +      l2_ready_in_reset = 1;
 +      l2.reset_model();
 +      shader.hold_responses = 1;
-+      `deposit(dut.core_rst_early_n, 1'b0);
-+      `deposit(dut.core_rst_late_n, 1'b0);
-+      `deposit(dut.core_rst_n, 1'b0);
-+      `deposit(dut.u_clock_div.divided, 1'b0);
-+      `deposit(dut.u_regs.write_open, 1'b1);
-+      `deposit(dut.u_regs.write_addr, REG_TILE_CTRL);
-+      `deposit(dut.u_regs.write_data, 32'h00000009);
-+      `deposit(dut.u_regs.write_strb, 4'hF);
-+      `deposit(dut.u_regs.busy_flag, 1'b0);
-+      `deposit(dut.u_lite_cross.busy_held, 1'b0);
 +    end
 +  end
 +
@@ -57,7 +50,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
    // reset state of each domain. The core sees its pin five or six edges late, so bit i of the
    // history holds the pin as sampled i edges before the last edge; the register domain counts
    // its own edges.
-@@ -2161,6 +2206,21 @@
+@@ -2161,6 +2199,21 @@
        read_back(1'b1);
      endtask
  
@@ -79,7 +72,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
      // reset entry of the L2 link, and STATUS around the end of a job after a register reset
      static function string entry_point_name(input int point);
        case (point)
-@@ -4239,7 +4299,7 @@
+@@ -4239,7 +4292,7 @@
      $assertoff(0, dut);
  
      // both resets from time zero; the register reset outlasts the core reset by enough axil_clk edges
@@ -88,7 +81,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
      #(period_ns / 4.0);
      rst_n = 1'b1;
      wait (lite_low_edges >= 6);
-@@ -4262,6 +4322,7 @@
+@@ -4262,6 +4315,7 @@
        "order": bench::order_test();
        "pitch": bench::pitch_test();
        "pitch_hold": bench::pitch_hold_test();
@@ -96,7 +89,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
        default: fail($sformatf("no test named %s", test_name));
      endcase
  
-@@ -4279,3 +4340,24 @@
+@@ -4279,3 +4333,45 @@
    end
  
  endmodule
@@ -117,6 +110,27 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
 +        `deposit(pls_reset_sync.stage1, 1'b1);
 +        `deposit(pls_reset_sync.stage2, 1'b1);
 +      end
++    end
++  end
++
++endmodule
++
++// core and register file flops in the power_up run, reached from the top of the bench
++module pls_tb_core_start;
++
++  initial begin
++    string name;
++    if ($value$plusargs("test=%s", name) && name == "power_up") begin
++      `deposit(pls_tb.dut.core_rst_early_n, 1'b0);
++      `deposit(pls_tb.dut.core_rst_late_n, 1'b0);
++      `deposit(pls_tb.dut.core_rst_n, 1'b0);
++      `deposit(pls_tb.dut.u_clock_div.divided, 1'b0);
++      `deposit(pls_tb.dut.u_regs.write_open, 1'b1);
++      `deposit(pls_tb.dut.u_regs.write_addr, 8'h0C);
++      `deposit(pls_tb.dut.u_regs.write_data, 32'h00000009);
++      `deposit(pls_tb.dut.u_regs.write_strb, 4'hF);
++      `deposit(pls_tb.dut.u_regs.busy_flag, 1'b0);
++      `deposit(pls_tb.dut.u_lite_cross.busy_held, 1'b0);
 +    end
 +  end
 +
