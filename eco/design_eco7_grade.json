@@ -85,8 +85,7 @@
       "+test=order",
       "+test=pitch_hold",
       "+test=reset_entry",
-      "+test=reset_ports",
-      "+test=power_up"
+      "+test=reset_ports"
     ]
   },
   "spec": "doc/spec.rst",

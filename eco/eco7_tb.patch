@@ -1,32 +1,14 @@
-diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
+diff -ruN a/tb/pls_tb.sv b/tb/pls_tb.sv
 --- a/tb/pls_tb.sv
 +++ b/tb/pls_tb.sv
-@@ -1,3 +1,11 @@
-+// a flop's start value, set by force and release as the standard deposits it. The two-state
-+// simulator loses the value at a release in the same step, so it takes a plain write.
-+`ifdef VERILATOR
-+`define deposit(target, value) target = value
-+`else
-+`define deposit(target, value) begin force target = value; release target; end
-+`endif
-+
- module pls_tb;
- 
-   timeunit 1ns;
-@@ -275,6 +283,36 @@
+@@ -275,6 +275,30 @@
      end
    end
  
-+  // start state of the power_up run, which the resets do not reach in time. The core's reset
-+  // flops and the divider are 0, so axil_clk has no edge before the core is in reset, and the
-+  // register file holds a TILE_CTRL write that starts a whole-pixel store. The flops are set
-+  // in modules bound into the RTL's modules (pls_tb_core_start, pls_tb_sync_start), which a
-+  // netlist run does not have, so there the run starts from the netlist's own start state;
-+  // every other flop keeps its power-up value.
++  // the power_up run's start state is set by tb/pls_tb_power_up.sv, which only the project's
++  // own bench compiles; without it the run starts from the simulator's start state
 +  bit power_up_watch = 0;
 +
-+  bind pls_reset_sync pls_tb_sync_start power_up_state ();
-+  bind pls_regs pls_tb_core_start power_up_state ();
 +
 +  initial begin
 +    string name;
@@ -50,7 +32,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
    // reset state of each domain. The core sees its pin five or six edges late, so bit i of the
    // history holds the pin as sampled i edges before the last edge; the register domain counts
    // its own edges.
-@@ -2161,6 +2199,21 @@
+@@ -2161,6 +2185,21 @@
        read_back(1'b1);
      endtask
  
@@ -72,7 +54,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
      // reset entry of the L2 link, and STATUS around the end of a job after a register reset
      static function string entry_point_name(input int point);
        case (point)
-@@ -4239,7 +4292,7 @@
+@@ -4239,7 +4278,7 @@
      $assertoff(0, dut);
  
      // both resets from time zero; the register reset outlasts the core reset by enough axil_clk edges
@@ -81,7 +63,7 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
      #(period_ns / 4.0);
      rst_n = 1'b1;
      wait (lite_low_edges >= 6);
-@@ -4262,6 +4315,7 @@
+@@ -4262,6 +4301,7 @@
        "order": bench::order_test();
        "pitch": bench::pitch_test();
        "pitch_hold": bench::pitch_hold_test();
@@ -89,10 +71,25 @@ diff -ru a/tb/pls_tb.sv b/tb/pls_tb.sv
        default: fail($sformatf("no test named %s", test_name));
      endcase
  
-@@ -4279,3 +4333,45 @@
-   end
- 
- endmodule
+diff -ruN a/tb/pls_tb_power_up.sv b/tb/pls_tb_power_up.sv
+--- a/tb/pls_tb_power_up.sv
++++ b/tb/pls_tb_power_up.sv
+@@ -0,0 +1,57 @@
++// a flop's start value, set by force and release as the standard deposits it. The two-state
++// simulator loses the value at a release in the same step, so it takes a plain write.
++`ifdef VERILATOR
++`define deposit(target, value) target = value
++`else
++`define deposit(target, value) begin force target = value; release target; end
++`endif
++
++// start state of the power_up run, which the resets do not reach in time. The core's reset
++// flops and the divider are 0, so axil_clk has no edge before the core is in reset, and the
++// register file holds a TILE_CTRL write that starts a whole-pixel store; every other flop
++// keeps its power-up value. The modules are bound into the RTL's modules, which a netlist
++// does not have.
++bind pls_reset_sync pls_tb_sync_start power_up_state ();
++bind pls_regs pls_tb_core_start power_up_state ();
 +
 +// reset synchronizers in the power_up run. The core's has taken rst_n, and every other one
 +// holds 1, as if axil_rst_n had not reached it.

@@ -7,14 +7,16 @@ ECO7_SRC = $(ECO7_BUILD)/src
 ECO7_PATCHES = $(filter-out eco/eco7_grade_%,$(sort $(wildcard eco/eco7_*.patch)))
 ECO7_GRADE_PATCHES = $(sort $(wildcard eco/eco7_*.patch))
 ECO7_RTL = $(patsubst rtl/%,$(ECO7_SRC)/rtl/%,$(TOP_RTL))
-ECO7_TB = $(patsubst tb/%,$(ECO7_SRC)/tb/%,$(BENCH_TB))
+# the project's bench also compiles the power_up run's start state, which reaches inside the
+# RTL and so stays out of the sign-off's bench
+ECO7_TB = $(patsubst tb/%,$(ECO7_SRC)/tb/%,$(BENCH_TB)) $(ECO7_SRC)/tb/pls_tb_power_up.sv
 ECO7_SDC = $(ECO7_SRC)/constraints/pls_top_func.sdc
 ECO7_SYNTH = $(ECO7_BUILD)/synth/pls_top.v
 
 ECO7_GRADE_BUILD = build/eco7_grade
 ECO7_GRADE_SRC = $(ECO7_GRADE_BUILD)/src
 ECO7_GRADE_RTL = $(patsubst rtl/%,$(ECO7_GRADE_SRC)/rtl/%,$(TOP_RTL))
-ECO7_GRADE_TB = $(patsubst tb/%,$(ECO7_GRADE_SRC)/tb/%,$(BENCH_TB))
+ECO7_GRADE_TB = $(patsubst tb/%,$(ECO7_GRADE_SRC)/tb/%,$(BENCH_TB)) $(ECO7_GRADE_SRC)/tb/pls_tb_power_up.sv
 ECO7_GRADE_SDC = $(ECO7_GRADE_SRC)/constraints/pls_top_func.sdc
 ECO7_GRADE_SYNTH = $(ECO7_GRADE_BUILD)/synth/pls_top.v
 
