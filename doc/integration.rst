@@ -334,7 +334,7 @@ Resets
 ------
 
 Both resets are active low and may change at any time, because each enters a two-flop
-synchronizer on its own clock. Each is the ARESETn of its link, so the far end must be reset
+synchronizer on its own clock (``axil_rst_n`` from releases 1.7 and 2.2 also one on ``clk``). Each is the ARESETn of its link, so the far end must be reset
 with it, and transfers outstanding at a reset are dropped at both ends.
 
 In release 1.2 ``rst_n`` also reaches ``m_axi_arvalid``, ``m_axi_awvalid`` and
@@ -405,6 +405,13 @@ released in this order:
 #. Send no shader request before the register interface is out of reset, because its
    ``s_axil_*`` outputs and the descriptors are unknown until then. A request to a
    descriptor that has not been written returns ``sh_rsp_err``.
+
+In releases 1.7 and 2.2 ``axil_rst_n`` also enters a synchronizer on ``clk``, which runs while
+the core is in reset, and the register file is reset by either, so in this order it is reset
+at the first ``axil_clk`` edge. In earlier releases that first edge can find the register file
+in its power-up state, which can start a tile job on whatever TILE_BASE and TILE_PITCH hold;
+on those releases STATUS must be read before the first register write, and an unexpected job
+left to end.
 
 After power-up either reset may be asserted alone. What each does alone is given in
 *BICHIR-PLS interface*, section "Reset of one domain alone". While the core is in reset the
@@ -677,3 +684,15 @@ spare list after the change. At the 1.6 top ECO 1's ``eco1_read_data_clear0`` an
 ``eco1_read_id_strobe`` no longer drive anything observable; they stay in place. Scan chains,
 their order and lengths are the released ones.
 
+Releases 1.7 and 2.2 (ECO 7)
+----------------------------
+
+Release 1.7 is the 1.6 top and release 2.2 the 2.1 top with the register file's second reset
+synchronizer (section "Resets"). Each keeps its grade's partition, pins, pin order, outline,
+LEF and clock rules, and the ID of 1.6 and 2.1 (0x504C5305), so software cannot tell 1.7 from
+1.6 by ID. The change adds two scan flops on a ``clk`` leaf, an inverter and an ``OR2`` at
+each top, one more inverter at 2.2 for a gate of the register link, and hold buffers (two at
+1.7, four at 2.2); no released cell moves. The chain that
+holds ``u_lite_reset`` is two flops longer. At 2.2 the constraints give the path from
+``axil_rst_n`` into the new synchronizer the bound of one core period that ``rst_n`` has; the
+reset controller's rules are unchanged. The spare groups are those of 1.6 and 2.1.

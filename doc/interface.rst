@@ -537,7 +537,7 @@ Bits that no field names read 0, and writes to them are ignored.
      - 0x504C5304
      - as 1.1
      - 1,048,560 bytes
-   * - 1.6 and 2.1
+   * - 1.6, 2.1, 1.7 and 2.2
      - 0x504C5305
      - as 1.1
      - 1,048,560 bytes
@@ -545,7 +545,8 @@ Bits that no field names read 0, and writes to them are ignored.
 Software tells the releases apart by ID. Releases 1.4 and 1.5 change no register, and 2.0 is
 1.5 at 1.12 GHz, so they keep the ID of 1.3. Releases 1.6 and 2.1 are the same change on the
 1.06 GHz and the 1.12 GHz grade, and a driver tells those two apart by the clock that it was
-given, not by ID. Release 1.2 also changes the reset entry of the L2
+given, not by ID. Releases 1.7 and 2.2 keep that ID: they change only the register file's
+reset at power-up (*BICHIR-PLS integration notes*, section "Resets"). Release 1.2 also changes the reset entry of the L2
 link and STATUS at the end of a job after a register reset, and release 1.3 the reset entry
 of the shader port and the register link and STATUS.error after a register reset (sections
 "Clocks and resets" and "Reset of one domain alone"). A 1.0 driver that writes bits 19:16 of TILE_PITCH

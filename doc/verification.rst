@@ -640,3 +640,34 @@ Open points
   time. A trial run that did (a 4-cycle reset at each of several R beats of a load) overflowed
   the load queue; *BICHIR-PLS interface*, section "Clocks and resets", gives the limit that
   avoids it.
+
+ECO 7 (releases 1.7 and 2.2)
+----------------------------
+
+ECO 7 resets the register file with ``axil_rst_n`` synchronized on ``clk`` as well as on
+``clk_lite``. Its patches (``eco/eco7_*.patch``) go onto copies of the ECO 6 sources of both
+grades (``make eco7-src`` and ``eco7-grade-src``); the grade's copy also takes a constraints
+patch. ``test=power_up`` powers the top up in the documented order with no register access,
+from a start state set at time 0: the core's reset flops and the divider at 0, both stages of
+every other reset synchronizer at 1, and in the register file a TILE_CTRL write with start
+set (whole pixel, store, buffer 0) waiting in ``write_open`` and its copies. In the four-state
+run every other flop starts unknown. The run fails on any L2 valid that is high or unknown
+from time 0, on any L2 handshake, and unless STATUS reads 0 with OKAY right after the
+register reset and 400 cycles later. Without the change it fails on 1.6 and 2.1 in both
+simulators (an AW valid at cycle 19, STATUS 0x00000001, 29 AW handshakes and 411 W beats).
+
+``make eco7-bench`` and ``eco7-grade-bench`` run all 15 runs at each grade's period,
+``eco7-bench-four-state`` and ``eco7-grade-bench-four-state`` the four-state runs of ECO 6 and
+``test=power_up``, and ``eco7-mutants-changed`` five mutants in ``eco/mutants7`` (the register
+file reset by either synchronizer alone, the new synchronizer on ``clk_lite`` or fed by
+``rst_n``, OR in place of AND), each killed by ``test=power_up``, ``test=lite_reset`` or
+``test=core_reset``. Two mutants survive every run and are listed: a single synchronizer
+stage, and the pin used unsynchronized. Both only move the entry of a register reset one or
+two ``clk`` edges earlier, which the interface leaves free, since a transfer in progress at the
+reset may or may not take effect; their faults are metastability and, for the second, the pin
+reaching register-file flops in scan, which no RTL simulation shows. ``make
+eco7-mutants-surviving`` fails once a run catches either. The test covers only the start
+state above; a power-up with the core's synchronizer at 1 or unknown, in which ``clk_lite``
+runs for a few edges before the core reset arrives, is not simulated. CI runs the lock, design
+and bench checks of the 1.7 sources (``make eco7-function-ci``); the rest runs in ``make
+signoff``.

@@ -41,12 +41,12 @@ eco7-tops: eco7-top eco7-grade-top
 
 picture-eco7: $(ECO7_DIR)/final.odb
 	$(call picture,$(ECO5_TOP_LEFS),$(ECO7_DIR)/final.def,$(ECO7_DIR)/final_small.png,600)
-	PICTURE_AREA="0 0 120 80" PICTURE_CELLS=$(abspath $(ECO7_DIR)/reports/eco7_cells.txt) \
+	PICTURE_AREA="20 0 60 30" PICTURE_CELLS=$(abspath $(ECO7_DIR)/reports/eco7_cells.txt) \
 	  $(call picture,$(ECO5_TOP_LEFS),$(ECO7_DIR)/final.def,$(ECO7_DIR)/eco7_cells.png,800)
 
 picture-eco7-grade: $(ECO7_GRADE_DIR)/final.odb
 	$(call picture,$(GRADE_TOP_LEFS),$(ECO7_GRADE_DIR)/final.def,$(ECO7_GRADE_DIR)/final_small.png,600)
-	PICTURE_AREA="0 0 120 80" PICTURE_CELLS=$(abspath $(ECO7_GRADE_DIR)/reports/eco7_cells.txt) \
+	PICTURE_AREA="20 0 60 30" PICTURE_CELLS=$(abspath $(ECO7_GRADE_DIR)/reports/eco7_cells.txt) \
 	  $(call picture,$(GRADE_TOP_LEFS),$(ECO7_GRADE_DIR)/final.def,$(ECO7_GRADE_DIR)/eco7_cells.png,800)
 
 .PHONY: eco7-function eco7-grade-function eco7-function-ci

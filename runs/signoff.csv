@@ -301,3 +301,31 @@ pls_top_eco6,setup_slack_ns,0.022955
 pls_top_eco6,synth_cells,27796
 pls_top_eco6,timed_endpoints,59695
 pls_top_eco6,wire_length_um,614135
+pls_top_eco7,bench_rd_cycles_per_quad,1
+pls_top_eco7,bench_rd_latency_cycles,9
+pls_top_eco7,bench_rd_latency_min_cycles,9
+pls_top_eco7,bench_rmw_cycles_per_quad,2
+pls_top_eco7,bench_rmw_distinct_cycles_per_quad,2
+pls_top_eco7,bench_rmw_same_pixel_cycles_per_quad,2
+pls_top_eco7,bench_tile_cycles_per_pixel,1
+pls_top_eco7,bench_tile_load_cycles_per_pixel,1
+pls_top_eco7,bench_tile_load_job_cycles_per_pixel,1.015
+pls_top_eco7,bench_tile_shading_cycles_per_quad,1
+pls_top_eco7,bench_tile_store_cycles_per_pixel,1
+pls_top_eco7,bench_tile_store_job_cycles_per_pixel,1.027
+pls_top_eco7,bench_wr16_cycles_per_quad,1
+pls_top_eco7,bench_wr8_cycles_per_quad,1
+pls_top_eco7,bench_wr_cycles_per_quad,1
+pls_top_eco7,cell_area_um2,5906.5
+pls_top_eco7,core_area_um2,95036.4
+pls_top_eco7,die_area_um2,97776
+pls_top_eco7,excepted_endpoints,43
+pls_top_eco7,exceptions,14
+pls_top_eco7,hold_slack_ns,0.008453
+pls_top_eco7,max_delays_ns,1.558
+pls_top_eco7,period_ns,0.943
+pls_top_eco7,power_mw,157.352
+pls_top_eco7,setup_slack_ns,0.022955
+pls_top_eco7,synth_cells,27885
+pls_top_eco7,timed_endpoints,59707
+pls_top_eco7,wire_length_um,614167

@@ -115,7 +115,7 @@ eco7-mutants-changed: eco7-src
 # the listed survivors, each of which must still survive every run
 eco7-mutants-surviving: eco7-src
 	@mkdir -p $(ECO7_BUILD)/surviving
-	@$(call eco_mutants,$(ECO7_SRC),$(ECO7_BUILD)/surviving,$(ECO7_RTL),$(ECO7_TB),$(ECO7_MUTANTS_SURVIVING),$(ECO7_BENCH_RUNS),$(ECO7_MUTANT_SECONDS)) \
+	@( $(call eco_mutants,$(ECO7_SRC),$(ECO7_BUILD)/surviving,$(ECO7_RTL),$(ECO7_TB),$(ECO7_MUTANTS_SURVIVING),$(ECO7_BENCH_RUNS),$(ECO7_MUTANT_SECONDS)) ) \
 	  > $(ECO7_BUILD)/surviving/mutants.log 2>&1; cat $(ECO7_BUILD)/surviving/mutants.log; \
 	for patch in $(ECO7_MUTANTS_SURVIVING); do \
 	  grep -q "^$$(basename $$patch .patch): SURVIVES" $(ECO7_BUILD)/surviving/mutants.log || \

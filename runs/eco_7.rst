@@ -1,0 +1,162 @@
+ECO 7 on releases 1.6 and 2.1
+=============================
+
+At power-up ``clk_lite`` has no edge while the core is in reset, so the register file can meet
+its first edge on its power-up state. With a TILE_CTRL write with start set waiting in
+``write_open`` and the write copies, and both stages of ``u_lite_reset`` at 1, that edge sends
+``start_request`` to the core, which runs a whole-pixel store of buffer 0 to whatever
+TILE_BASE holds; the register reset that follows clears the registers but not the job. ECO 7
+resets the register file with ``axil_rst_n`` synchronized on ``clk`` as well
+(*BICHIR-PLS specification*, section "ECO 7: register file reset at power-up"). Run ``eco-7``
+is the 1.6 top with the change, released as 1.7; run ``grade-eco-7`` is the 2.1 top with it,
+released as 2.2. Both keep their grade's released partition and come from ``make eco7-top`` and
+``make eco7-grade-top`` on the released databases, about 40 s each on 8 threads.
+
+.. image:: ../doc/images/pls_top_1120mhz_eco7_cells.png
+   :width: 400
+
+The picture shows run ``grade-eco-7`` in a window of 40 x 30 um at the south edge, with the
+new cells marked (``make picture-eco7-grade``; the 1.7 window is
+``doc/images/pls_top_eco7_cells.png``).
+
+The test
+--------
+
+``test=power_up`` (patch ``eco/eco7_tb.patch``) sets the reported start state at time 0 and
+powers up in the documented order with no register access. On the 1.6 sources, with the bench
+patch alone:
+
+.. code-block:: text
+
+   test=power_up  FAIL  BENCH FAIL cycle 19: m_axi_arvalid 0 m_axi_awvalid 1 m_axi_wvalid 0
+                        after a power-up with no register access
+   BENCH FAIL cycle 40: STATUS 0x00000001 in the first read after power-up, expected 0
+   BENCH FAIL cycle 446: 0 AR and 29 AW handshakes and 411 W beats after a power-up with no
+                        register access
+   four-state: BENCH FAIL 10 errors
+
+2.1 fails the same way. With the change both grades pass it in both simulators, with every
+other bench run, the four-state runs and the smoke benches. Five mutants of the changed lines
+are killed; two (one synchronizer stage, the pin unsynchronized) survive every run and are
+listed, since they only move a register reset's entry earlier, which the interface leaves free.
+
+The layout change
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clk leaf of the new flops
+     - cells added
+     - released nets changed
+     - loads kept on the plain synchronizer
+   * - ``eco-7``
+     - ``clknet_leaf_76_clk``, 11.2 um away
+     - 6: two ``SDFHx1``, ``INVx1``, ``OR2x2``, two ``HB1xp67`` for hold on scan hops
+     - 4: the reset net ``_08728_``, the clk leaf, the scan enable leaf, the pin's net
+     - none
+   * - ``grade-eco-7``
+     - ``clknet_leaf_57_clk``, 16.3 um away
+     - 9: as 1.7, an ``INVx2`` for the kept load, four ``HB1xp67``
+     - 5: as 1.7 and ``net56840``
+     - ``_29264_`` pin C, an ``AND3`` of the register link's readies
+
+In each top two loads of the synchronizer's output net carry the whole register-file reset
+tree (505 and 522 flop-pin ends in ``u_regs``, by a trace of the released netlists); both
+moved to the new ``OR2``. The scan chain behind
+``u_lite_reset.stage2`` takes the two new flops, so it is two flops longer. Ends that the
+change reaches (262 and 264, the whole fan-out of the new cells), from the stage's reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - at global route, least setup / hold (ps)
+     - after routing, least setup / hold (ps)
+   * - ``eco-7``
+     - +64.2 / -11.4 (``u_lite_early_reset.stage1`` SI)
+     - +96.2 / +10.4
+   * - ``grade-eco-7``
+     - -32.6 / -25.8 (both at ``u_lite_early_reset.stage1``)
+     - -25.6 / +11.1
+
+At the grade, ``axil_rst_n`` is an input of the register link, launched on ``axil_clk`` within
+600 ps, and its path into the new first stage is captured on the next ``clk`` edge, 892 ps
+later, which left -25.6 ps. That stage is a synchronizer's, so the grade's constraints give the
+path the bound of one core period that ``rst_n``'s synchronizer has
+(``eco/eco7_grade_constraints.patch``). The stage reads the constraints before the new flops
+exist, so its own report still shows the path on the clock and swapped the flop to SLVT;
+flat timing and sign-off read the bound.
+
+Own checks
+----------
+
+``make eco7-checks`` and ``eco7-grade-checks`` on this build; each check has its fault case,
+and each fault case fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 1.7
+     - 2.2
+   * - flat timing, least setup / hold
+     - +22.57 ps (func SS) / +9.48 ps (shift FF), as 1.6
+     - +18.10 ps (the listed miss, not worse) / +10.24 ps, as 2.1
+   * - clock balance, worst
+     - 7.7 ps
+     - 15.2 ps
+   * - reset paths
+     - 30, least slack 10.8 ps
+     - 30, least slack 10.2 ps
+   * - scan shift
+     - SCAN PASS, 12 chains, 11,573 bits; chain 10 two flops longer
+     - SCAN PASS, 12 chains, 11,501 bits; chain 8 two flops longer
+   * - SLVT share
+     - 6.590%
+     - 19.274%
+   * - pin order, LEF
+     - as released
+     - as released
+
+Sign-off
+--------
+
+The whole sign-off of ``pls_top_eco7`` with ``--record`` on this build (commit ``d8a71b8``):
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 182 s
+           note: clock_tree: frozen.except allows 2 changes
+   PASS  equiv        6 of 6 items passed, 216 s
+   PASS  slack        54 of 54 items passed, 283 s
+   PASS  ir           2 of 2 items passed, 774 s
+   PASS  drc          3 of 3 items passed, 1161 s
+   PASS  goals        12 of 12 items passed, 0 s
+   SIGNOFF PASS pls_top_eco7: 31 passed; not applicable: antenna, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.6 (``eco-6``)
+     - 1.7 (``eco-7``)
+   * - setup / hold slack
+     - +23.0 / +9.4 ps
+     - +23.0 / +8.5 ps
+   * - cells added, moved, removed, resized
+     - 0, 0, 0, 0
+     - 6, 0, 0, 0 (goals 12, 0, 0, 4)
+   * - nets routed again
+     - 8
+     - 12 (goal 60)
+   * - IR drop (estimate)
+     - 1.15%
+     - 1.145%
+   * - synthesized cells
+     - 27,796
+     - 27,885
+   * - line and branch coverage
+     - 99.8%, 99.3%
+     - 99.8%, 99.3%

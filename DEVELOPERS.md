@@ -17,7 +17,7 @@ a file's date does (`scripts/stamp.sh`), so a kept `build/` is reused safely.
 
 | command | what it does | time on 8 threads |
 |---|---|---|
-| `make ci` | the test command: source checks of both levels' current sources (the partition and the 1.3 top), unit tests, the 1.3 bench, four-state runs and mutants of ECO 3's changed lines, the lock, design and bench checks of the 1.6 sources, the smoke benches of 1.1 to 1.3, the listed misses of `test=reset_entry` on 1.0 and 1.1 and of `test=reset_ports` on 1.0 to 1.2, synthesis, the partition to its routed views and its spare stage with the spare check, early sign-off, floorplan and pin-order checks; in a third lane the 1.12 GHz grade's partition through global placement with its checks and equivalence, and early sign-off of both grade levels | 19 min 22 s from a fresh clone of `36788ce` beside a whole `make signoff` and a top's sign-off (39 steps); 14 min 26 s alone at `2871f55` (38 steps) |
+| `make ci` | the test command: source checks of both levels' current sources (the partition and the 1.3 top), unit tests, the 1.3 bench, four-state runs and mutants of ECO 3's changed lines, the lock, design and bench checks of the 1.7 sources, the smoke benches of 1.1 to 1.3, the listed misses of `test=reset_entry` on 1.0 and 1.1 and of `test=reset_ports` on 1.0 to 1.2, synthesis, the partition to its routed views and its spare stage with the spare check, early sign-off, floorplan and pin-order checks; in a third lane the 1.12 GHz grade's partition through global placement with its checks and equivalence, and early sign-off of both grade levels | 19 min 22 s from a fresh clone of `36788ce` beside a whole `make signoff` and a top's sign-off (39 steps); 14 min 26 s alone at `2871f55` (38 steps) |
 | `make final-part` | `pls_part` from synthesis to GDS | under 1 minute |
 | `make final-top` | `pls_top` from synthesis to GDS, with the partition's views | 4 to 5 minutes |
 | `make flat-timing` | timing across both levels, every mode at SS and FF, with the clock balance table | 1 minute |
@@ -107,6 +107,22 @@ minute. `make eco6-bench`, `eco6-grade-bench`, `eco6-bench-four-state`,
 (about 5 min each) the own checks with their hand-off views in `build/eco6_work/handoff` and
 `build/eco6_grade_work/handoff`, `release-digests-eco6` compares both tops with
 `runs/release_digests_eco6.txt`, and `picture-eco6` and `picture-eco6-grade` draw them.
+
+ECO 7 (releases 1.7 and 2.2) changes the RTL of both grades' tops: the register file is reset
+by `axil_rst_n` synchronized on `clk` as well. `make eco7-src` and `eco7-grade-src` copy the ECO 6
+sources to `build/eco7/src` and `build/eco7_grade/src` with `eco/eco7_*.patch` applied (the
+grade's copy also `eco/eco7_grade_constraints.patch`), and `synth-eco7` and `synth-eco7-grade`
+synthesize them as the references of the equivalence. `make eco7-top` and `eco7-grade-top`
+(`flow/eco7.mk`) run the shared ECO stage `flow/top_eco.tcl` with `eco/eco7_netlist.tcl` on the
+released 1.6 and 2.1 tops into `build/pnr/pls_top_eco7` and `build/pnr/pls_top_1120mhz_eco7`,
+about 40 s each. `make eco7-bench`, `eco7-grade-bench`, `eco7-bench-four-state`,
+`eco7-grade-bench-four-state`, `eco7-top-smoke` and `eco7-grade-top-smoke` test the patched
+sources (the bench compiles `tb/pls_tb_power_up.sv` for `test=power_up`), `eco7-mutants-changed`
+and `eco7-mutants-surviving` run the mutants in `eco/mutants7`, `eco7-function` and
+`eco7-grade-function` the sign-off's source checks, `eco7-checks` and `eco7-grade-checks` the own
+checks with their hand-off views in `build/eco7_work/handoff` and `build/eco7_grade_work/handoff`,
+`release-digests-eco7` compares both tops with `runs/release_digests_eco7.txt`, and
+`picture-eco7` and `picture-eco7-grade` draw them.
 
 Each layout stage saves its database (`build/pnr/LEVEL/STAGE.odb` and `.def`), and a
 changed input restarts the flow from the stage that reads it.
