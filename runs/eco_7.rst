@@ -84,8 +84,11 @@ change reaches (262 and 264, the whole fan-out of the new cells), from the stage
 At the grade, ``axil_rst_n`` is an input of the register link, launched on ``axil_clk`` within
 600 ps, and its path into the new first stage is captured on the next ``clk`` edge, 892 ps
 later, which left -25.6 ps. That stage is a synchronizer's, so the grade's constraints give the
-path the bound of one core period that ``rst_n``'s synchronizer has
-(``eco/eco7_grade_constraints.patch``). The stage reads the constraints before the new flops
+path a bound (``eco/eco7_grade_constraints.patch``). The first bound, one core period (892 ps)
+as ``rst_n``'s synchronizer has, failed the sign-off's slack by 363 ps at SS, since the pin's
+600 ps of input delay after the forwarded clock count against it; the project's flat timing
+had passed it. The bound is now the link's clock period (1,784 ps), the period that the path
+into ``u_lite_reset`` has, and the database is the same byte for byte. The stage reads the constraints before the new flops
 exist, so its own report still shows the path on the clock and swapped the flop to SLVT;
 flat timing and sign-off read the bound.
 
@@ -160,3 +163,23 @@ The whole sign-off of ``pls_top_eco7`` with ``--record`` on this build (commit `
    * - line and branch coverage
      - 99.8%, 99.3%
      - 99.8%, 99.3%
+
+Weaknesses and what was not checked
+-----------------------------------
+
+- ``lite_early_n`` can change on a ``clk`` edge that also raises ``clk_lite``, where every
+  other ``clk``-domain signal that the register file reads changes on middle edges only. In
+  RTL simulation the register file then sees the new value at that edge, in the netlist one
+  ``clk_lite`` edge later, so RTL and gates can differ by one edge in when a register reset
+  alone takes effect. The interface leaves that entry free, and the path is timed; release
+  still follows ``u_lite_reset``. Not changed.
+- Two mutants of the changed lines survive and are listed (*BICHIR-PLS verification*,
+  section "ECO 7 (releases 1.7 and 2.2)").
+- ``test=power_up`` covers the reported start state only, and runs in the project's bench:
+  the sign-off's bench allows no reach inside the design and at most twelve runs, so it
+  keeps ECO 6's twelve.
+- The ECO stage reads the constraints before it adds the new flops, so its grade report shows
+  the synchronizer's input on the clock (-25.6 ps) and swapped that flop to SLVT; flat timing
+  and sign-off read the bound.
+- The spare check was not run again on either ECO 7 top; the new cells use free sites only.
+- No whole ``make signoff`` from a clean checkout and no ``make release`` ran with ECO 7.

@@ -353,3 +353,16 @@ and the diagnosis.
      - 0
      - 6,149
      - *ECO 6 on releases 1.5 and 2.0*
+   * - eco-7
+     - d8a71b8
+     - ``pls_top`` 1.7 (1.06 GHz)
+     - ECO 7 on the 1.6 top: the register file's second reset synchronizer, 6 cells added in
+       free sites with every 1.6 cell locked, 12 nets routed again; SIGNOFF PASS with
+       ``--record``; flat setup +22.57 ps, hold +9.48 ps
+     - +23.0
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 5,907
+     - *ECO 7 on releases 1.6 and 2.1*
