@@ -694,5 +694,5 @@ LEF and clock rules, and the ID of 1.6 and 2.1 (0x504C5305), so software cannot 
 each top, one more inverter at 2.2 for a gate of the register link, and hold buffers (two at
 1.7, four at 2.2); no released cell moves. The chain that
 holds ``u_lite_reset`` is two flops longer. At 2.2 the constraints bound the path from
-``axil_rst_n`` into the new synchronizer by the period of ``axil_clk``, as the path into the
-register interface's own synchronizer; the reset controller's rules are unchanged. The spare groups are those of 1.6 and 2.1.
+``axil_rst_n`` into the new synchronizer by one core period, which the 600 ps launch rule
+misses, so 2.2 is not signed off; the reset controller's rules are unchanged. The spare groups are those of 1.6 and 2.1.

@@ -1714,11 +1714,12 @@ sites with every released cell locked, hold is padded on the changed ends, and t
 nets are routed again. The partitions of both grades are the released ones.
 
 At the 1.12 GHz grade ``axil_rst_n`` is timed as an input of the register link, launched on
-``axil_clk`` within 600 ps. Its path into the new synchronizer's first stage would be captured
-on the next ``clk`` edge, half a period of the link's clock after the launch. The first stage
-is a synchronizer's, so a patch on the grade's functional constraints gives that path the
-period of the link's clock (1,784 ps, latency ignored), which the path into ``u_lite_reset``
-also has; at 1.06 GHz the bound of one core period on both reset pins already covers it.
+``axil_clk`` within 600 ps. Its path into the new synchronizer's first stage is captured on the
+next ``clk`` edge, half a period of the link's clock after the launch. A patch on the grade's
+functional constraints gives it the bound of one core period that ``rst_n``'s synchronizer
+has, with latency ignored; the 600 ps of input delay count against that bound, and the path
+misses it (see *ECO 7 on releases 1.6 and 2.1*). At 1.06 GHz the bound of one core period on
+both reset pins already covers the path, with no input delay.
 
 Goals for each top: no released cell moved or removed, at most 12 cells added and 4
 resized, at most 60 nets routed again, the grade's limits met, and the flat-timing margins of

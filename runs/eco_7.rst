@@ -84,13 +84,29 @@ change reaches (262 and 264, the whole fan-out of the new cells), from the stage
 At the grade, ``axil_rst_n`` is an input of the register link, launched on ``axil_clk`` within
 600 ps, and its path into the new first stage is captured on the next ``clk`` edge, 892 ps
 later, which left -25.6 ps. That stage is a synchronizer's, so the grade's constraints give the
-path a bound (``eco/eco7_grade_constraints.patch``). The first bound, one core period (892 ps)
-as ``rst_n``'s synchronizer has, failed the sign-off's slack by 363 ps at SS, since the pin's
+path a bound (``eco/eco7_grade_constraints.patch``). The bound of one core period (892 ps)
+that ``rst_n``'s synchronizer has fails the sign-off's slack by 363 ps at SS, since the pin's
 600 ps of input delay after the forwarded clock count against it; the project's flat timing
-had passed it. The bound is now the link's clock period (1,784 ps), the period that the path
-into ``u_lite_reset`` has, and the database is the same byte for byte. The stage reads the constraints before the new flops
-exist, so its own report still shows the path on the clock and swapped the flop to SLVT;
-flat timing and sign-off read the bound.
+passed it. The link's clock period (1,784 ps), the period that the path into ``u_lite_reset``
+has, passed slack in a second whole sign-off but failed its sdc check, since the limits allow
+no ``set_max_delay`` above 892 ps, so it is not taken and the patch keeps one core period.
+Release 2.2 is therefore not signed off. At the grade the pin is launched on ``axil_clk`` and
+timed, so it needs no synchronizer on ``clk``: the next step is to take the pin itself into the
+register file's reset at the grade, timed as a link input (both runs of the database were the
+same byte for byte).
+
+.. code-block:: text
+
+   (bound of 892 ps)
+   FAIL  slack        51 of 54 items passed, 192 s
+           fail setup/func/SS: -0.36293 ns (at least 0), axil_rst_n to u_lite_early_reset.stage1$_DFF_P_/D
+   (bound of 1,784 ps)
+   FAIL  sdc          31 of 32 items passed, 685 s
+           fail limits/func: set_max_delay: 1.784 (at most 0.892)
+   SIGNOFF FAIL pls_top_1120mhz_eco7 (not signed off): 30 passed; failed: sdc
+
+The stage reads the constraints before the new flops exist, so its own report shows the path
+on the clock and swapped the flop to SLVT; flat timing and sign-off read the bound.
 
 Own checks
 ----------

@@ -33,7 +33,7 @@ typical-only views, so those figures are estimates.
 
 | target | limit | `pls_part` 1.5 | `pls_top` 1.7 | `pls_part` 2.0 | `pls_top` 2.2 | status |
 |---|---|---|---|---|---|---|
-| core clock, setup | 943 or 892 ps at SS, 28 ps uncertainty, 5% OCV | +43.6 ps | +23.0 ps | +58.7 ps | +25.0 ps | met |
+| core clock, setup | 943 or 892 ps at SS, 28 ps uncertainty, 5% OCV | +43.6 ps | +23.0 ps | +58.7 ps | -363 ps on `axil_rst_n` into the new synchronizer; +25.0 ps with that end under a link period | 1.7 met; 2.2 missed on one end |
 | hold | 8 ps uncertainty, SS and FF, every mode | +12.4 ps | +8.5 ps | +9.7 ps | +10.7 ps | met |
 | flat timing across both levels | every mode, SS and FF, at least +20 ps setup and +5 ps hold, each clock alone | | setup +22.57 ps, hold +9.48 ps | | setup +18.10 ps (`m_axi_wready` to the store queue's staging macro), hold +10.24 ps | 1.7 met; 2.2 setup missed by 1.90 ps, listed, not worse than 2.0 |
 | reset paths against their bounds | the specification's bounds of each grade | | 30 paths, least slack 10.8 ps | | 30 paths, least slack 10.2 ps | met |
