@@ -334,7 +334,7 @@ Resets
 ------
 
 Both resets are active low and may change at any time, because each enters a two-flop
-synchronizer on its own clock (``axil_rst_n`` from releases 1.7 and 2.2 also one on ``clk``). Each is the ARESETn of its link, so the far end must be reset
+synchronizer on its own clock (``axil_rst_n`` in release 1.7 also one on ``clk``). Each is the ARESETn of its link, so the far end must be reset
 with it, and transfers outstanding at a reset are dropped at both ends.
 
 In release 1.2 ``rst_n`` also reaches ``m_axi_arvalid``, ``m_axi_awvalid`` and
@@ -406,9 +406,10 @@ released in this order:
    ``s_axil_*`` outputs and the descriptors are unknown until then. A request to a
    descriptor that has not been written returns ``sh_rsp_err``.
 
-In releases 1.7 and 2.2 ``axil_rst_n`` also enters a synchronizer on ``clk``, which runs while
-the core is in reset, and the register file is reset by either, so in this order it is reset
-at the first ``axil_clk`` edge. In earlier releases that first edge can find the register file
+In release 1.7 ``axil_rst_n`` also enters a synchronizer on ``clk``, which runs while the core
+is in reset, and in release 2.2, where the pin is launched on ``axil_clk``, it reaches the
+register file's reset directly. The register file is reset by either path, so in this order
+it is reset at the first ``axil_clk`` edge. In earlier releases that first edge can find the register file
 in its power-up state, which can start a tile job on whatever TILE_BASE and TILE_PITCH hold;
 on those releases STATUS must be read before the first register write, and an unexpected job
 left to end.
@@ -424,7 +425,8 @@ Every flop of both levels is on a scan chain, and every clock gate takes ``scan_
 test enable. ``test_mode`` is 1 throughout a test. It runs the register interface on
 ``clk`` and forwards ``clk`` on ``axil_clk``. The reset synchronizers have no test bypass.
 Their stages are on the chains, so the tester sets each domain's reset by shifting, and the
-reset pins reach only the first stages.
+reset pins reach only the first stages (in release 2.2 ``axil_rst_n`` also reaches the
+register file's reset logic, as a timed input).
 
 .. list-table:: Modes
    :header-rows: 1
@@ -687,12 +689,11 @@ their order and lengths are the released ones.
 Releases 1.7 and 2.2 (ECO 7)
 ----------------------------
 
-Release 1.7 is the 1.6 top and release 2.2 the 2.1 top with the register file's second reset
-synchronizer (section "Resets"). Each keeps its grade's partition, pins, pin order, outline,
+Release 1.7 is the 1.6 top and release 2.2 the 2.1 top with the register file reset at
+power-up (section "Resets"). Each keeps its grade's partition, pins, pin order, outline,
 LEF and clock rules, and the ID of 1.6 and 2.1 (0x504C5305), so software cannot tell 1.7 from
-1.6 by ID. The change adds two scan flops on a ``clk`` leaf, an inverter and an ``OR2`` at
-each top, one more inverter at 2.2 for a gate of the register link, and hold buffers (two at
-1.7, four at 2.2); no released cell moves. The chain that
-holds ``u_lite_reset`` is two flops longer. At 2.2 the constraints bound the path from
-``axil_rst_n`` into the new synchronizer by one core period, which the 600 ps launch rule
-misses, so 2.2 is not signed off; the reset controller's rules are unchanged. The spare groups are those of 1.6 and 2.1.
+1.6 by ID. At 1.7 the change adds two scan flops on a ``clk`` leaf, an inverter, an ``OR2`` and
+two hold buffers, and the chain that holds ``u_lite_reset`` is two flops longer. At 2.2 it adds
+an inverter of the pin, an ``OR2`` and an inverter for a gate of the register link; the chains
+are as released, and the pin's path into the register file is timed as a
+link input. No released cell moves, and the reset controller's rules are unchanged. The spare groups are those of 1.6 and 2.1.

@@ -1678,7 +1678,9 @@ hold. The register reset that follows clears the registers but not the job.
 
 ECO 7 adds a second synchronizer of ``axil_rst_n`` on ``clk``, ``u_lite_early_reset``, which
 runs while the core is in reset, and resets the register file with the AND of both
-synchronized resets. In the power-up order of *BICHIR-PLS integration notes*, section
+synchronized resets. At the 1.12 GHz grade the pin is launched on ``axil_clk`` and timed as an
+input of the link, so there the pin itself takes the place of the second synchronizer (a
+patch for the grade alone). In the power-up order of *BICHIR-PLS integration notes*, section
 "Resets", ``axil_rst_n`` is low for at least four ``clk`` cycles before the core leaves reset,
 so the new synchronizer's output is low at the first ``clk_lite`` edge and the register file
 is reset at that edge. ``pls_lite_cross`` takes ``start_request`` only at a middle edge, the
@@ -1704,29 +1706,31 @@ The change in layout
 ~~~~~~~~~~~~~~~~~~~~
 
 Each grade takes the change as an ECO on its released routed top, with the shared ECO stage
-``flow/top_eco.tcl`` and ``eco/eco7_netlist.tcl``, which finds every object by query: two
-``SDFHx1`` flops on the ``clk`` leaf nearest to ``u_lite_reset`` with an inverter between
-them, inserted in the scan chain behind ``u_lite_reset.stage2``, and an ``OR2`` of both
-second stages' complements, which takes over the register file's part of the reset tree.
+``flow/top_eco.tcl`` and ``eco/eco7_netlist.tcl``, which finds every object by query. At 1.06
+GHz it adds two ``SDFHx1`` flops on the ``clk`` leaf nearest to ``u_lite_reset`` with an
+inverter between them, inserted in the scan chain behind ``u_lite_reset.stage2``, and an
+``OR2`` of both second stages' complements, which takes over the register file's part of the
+reset tree. At the grade an inverter of the pin takes the second stage's place.
 Loads of that tree whose fan-out reaches a port of the register link stay on the plain
 synchronizer (on the 2.1 top one ``AND3`` pin, through a new inverter). New cells go to free
 sites with every released cell locked, hold is padded on the changed ends, and the changed
 nets are routed again. The partitions of both grades are the released ones.
 
 At the 1.12 GHz grade ``axil_rst_n`` is timed as an input of the register link, launched on
-``axil_clk`` within 600 ps. Its path into the new synchronizer's first stage is captured on the
-next ``clk`` edge, half a period of the link's clock after the launch. A patch on the grade's
-functional constraints gives it the bound of one core period that ``rst_n``'s synchronizer
-has, with latency ignored; the 600 ps of input delay count against that bound, and the path
-misses it (see *ECO 7 on releases 1.6 and 2.1*). At 1.06 GHz the bound of one core period on
-both reset pins already covers the path, with no input delay.
+``axil_clk`` within 600 ps. A synchronizer on ``clk`` would take it on the next ``clk`` edge,
+half a period of the link's clock after the launch, and the 600 ps of input delay count
+against the bound of one core period that such a path may have. The pin's path into the
+register file's reset is instead a path of the link's clock, with the link's period and its
+hold check, as the path into ``u_lite_reset`` is; in scan test the pin also reaches the
+register file's reset, timed there as any input. At 1.06 GHz the bound of one core period on
+both reset pins covers the path into the new synchronizer.
 
 Goals for each top: no released cell moved or removed, at most 12 cells added and 4
 resized, at most 60 nets routed again, the grade's limits met, and the flat-timing margins of
 the release kept (1.6: +20 ps setup, +5 ps hold; 2.1: its listed setup miss no worse than
 +18.10 ps). Sign-off configurations ``pls_top_eco7`` and ``pls_top_1120mhz_eco7`` hold a
 ``[frozen]`` table against the released top that keeps ports, pins, pin order, outline,
-placement and the clock tree but for the two new flops.
+placement and the clock tree (at 1.06 GHz but for the two new flops).
 
 Tests
 ~~~~~

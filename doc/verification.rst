@@ -645,9 +645,10 @@ ECO 7 (releases 1.7 and 2.2)
 ----------------------------
 
 ECO 7 resets the register file with ``axil_rst_n`` synchronized on ``clk`` as well as on
-``clk_lite``. Its patches (``eco/eco7_*.patch``) go onto copies of the ECO 6 sources of both
-grades (``make eco7-src`` and ``eco7-grade-src``); the grade's copy also takes a constraints
-patch. ``test=power_up`` powers the top up in the documented order with no register access,
+``clk_lite``, and at the 1.12 GHz grade with the pin itself in place of the ``clk``
+synchronizer. Its patches (``eco/eco7_*.patch``) go onto copies of the ECO 6
+sources of both grades (``make eco7-src`` and ``eco7-grade-src``); the grade's copy also takes
+``eco/eco7_rtl_grade.patch``. ``test=power_up`` powers the top up in the documented order with no register access,
 from a start state set at time 0: the core's reset flops and the divider at 0, both stages of
 every other reset synchronizer at 1, and in the register file a TILE_CTRL write with start
 set (whole pixel, store, buffer 0) waiting in ``write_open`` and its copies. In the four-state
@@ -662,10 +663,12 @@ simulators (an AW valid at cycle 19, STATUS 0x00000001, 29 AW handshakes and 411
 file reset by either synchronizer alone, the new synchronizer on ``clk_lite`` or fed by
 ``rst_n``, OR in place of AND), each killed by ``test=power_up``, ``test=lite_reset`` or
 ``test=core_reset``. Two mutants survive every run and are listed: a single synchronizer
-stage, and the pin used unsynchronized. Both only move the entry of a register reset one or
-two ``clk`` edges earlier, which the interface leaves free, since a transfer in progress at the
-reset may or may not take effect; their faults are metastability and, for the second, the pin
-reaching register-file flops in scan, which no RTL simulation shows. ``make
+stage, and the pin used unsynchronized (the grade's form).
+Both only move the entry of a register reset one or two ``clk`` edges earlier, which the
+interface leaves free, since a transfer in progress at the reset may or may not take effect;
+at 1.06 GHz, where the pin may change at any time, their faults are metastability and, for
+the second, the pin reaching register-file flops in scan, which no RTL simulation shows. The
+mutants run on the 1.06 GHz copy. ``make
 eco7-mutants-surviving`` fails once a run catches either. The test covers only the start
 state above; a power-up with the core's synchronizer at 1 or unknown, in which ``clk_lite``
 runs for a few edges before the core reset arrives, is not simulated. CI runs the lock, design

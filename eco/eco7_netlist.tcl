@@ -93,43 +93,48 @@ proc reaches_port {inst} {
   return [expr {[llength $ports] > 0}]
 }
 
-# the early synchronizer on a clk leaf beside the register reset, on the scan chain behind it
-set chain_next {}
-foreach iterm [$reset_net getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-    set chain_next [list [[$iterm getInst] getName] SI]
+# the early reset: at the 1.12 GHz grade the pin itself; otherwise a synchronizer on a clk leaf
+# beside the register reset, on the scan chain behind it
+if {[setting EARLY_RESET sync] eq "pin"} {
+  eco_cell eco7_pin_reset INVx1_ASAP7_75t_R [list A $pin_net Y eco7_early2_n]
+} else {
+  set chain_next {}
+  foreach iterm [$reset_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      set chain_next [list [[$iterm getInst] getName] SI]
+    }
   }
-}
-if {$chain_next eq ""} {
-  error "eco7: no chain flop behind u_lite_reset.stage2"
-}
+  if {$chain_next eq ""} {
+    error "eco7: no chain flop behind u_lite_reset.stage2"
+  }
 
-lassign [$stage2 getLocation] stage2_x stage2_y
-set leaf {}
-set leaf_distance 1e12
-foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
-    continue
+  lassign [$stage2 getLocation] stage2_x stage2_y
+  set leaf {}
+  set leaf_distance 1e12
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL" || ![regexp {^clknet_leaf_[0-9]+_clk$} [$clock getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $stage2_x) + abs($y - $stage2_y)}]
+    if {$distance < $leaf_distance} {
+      set leaf [$clock getName]
+      set leaf_distance $distance
+    }
   }
-  set clock [[$inst findITerm CLK] getNet]
-  if {$clock eq "NULL" || ![regexp {^clknet_leaf_[0-9]+_clk$} [$clock getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set distance [expr {abs($x - $stage2_x) + abs($y - $stage2_y)}]
-  if {$distance < $leaf_distance} {
-    set leaf [$clock getName]
-    set leaf_distance $distance
-  }
-}
-puts "eco7: clk leaf $leaf, [format %.3f [expr {$leaf_distance / 1000.0}]] um from the register reset"
+  puts "eco7: clk leaf $leaf, [format %.3f [expr {$leaf_distance / 1000.0}]] um from the register reset"
 
-set early1 [eco_cell {u_lite_early_reset.stage1$_DFF_P_} SDFHx1_ASAP7_75t_R \
-  [list CLK $leaf D $pin_net SE $scan_enable SI [$reset_net getName] QN eco7_early1_n]]
-eco_cell eco7_early_invert INVx1_ASAP7_75t_R {A eco7_early1_n Y eco7_early1}
-set early2 [eco_cell {u_lite_early_reset.stage2$_DFF_P_} SDFHx1_ASAP7_75t_R \
-  [list CLK $leaf D eco7_early1 SE $scan_enable SI eco7_early1_n QN eco7_early2_n]]
-eco_move {*}$chain_next eco7_early2_n
+  set early1 [eco_cell {u_lite_early_reset.stage1$_DFF_P_} SDFHx1_ASAP7_75t_R \
+    [list CLK $leaf D $pin_net SE $scan_enable SI [$reset_net getName] QN eco7_early1_n]]
+  eco_cell eco7_early_invert INVx1_ASAP7_75t_R {A eco7_early1_n Y eco7_early1}
+  set early2 [eco_cell {u_lite_early_reset.stage2$_DFF_P_} SDFHx1_ASAP7_75t_R \
+    [list CLK $leaf D eco7_early1 SE $scan_enable SI eco7_early1_n QN eco7_early2_n]]
+  eco_move {*}$chain_next eco7_early2_n
+}
 
 # the register file's reset is active high on the new gate; loads deep in the tree that gate a
 # port go back to the plain synchronizer in their own polarity

@@ -47,26 +47,26 @@ The layout change
    :header-rows: 1
 
    * - run
-     - clk leaf of the new flops
+     - the register file's second reset
      - cells added
      - released nets changed
      - loads kept on the plain synchronizer
    * - ``eco-7``
-     - ``clknet_leaf_76_clk``, 11.2 um away
+     - synchronizer on ``clknet_leaf_76_clk``, 11.2 um away
      - 6: two ``SDFHx1``, ``INVx1``, ``OR2x2``, two ``HB1xp67`` for hold on scan hops
      - 4: the reset net ``_08728_``, the clk leaf, the scan enable leaf, the pin's net
      - none
    * - ``grade-eco-7``
-     - ``clknet_leaf_57_clk``, 16.3 um away
-     - 9: as 1.7, an ``INVx2`` for the kept load, four ``HB1xp67``
-     - 5: as 1.7 and ``net56840``
+     - the pin, through an ``INVx1``
+     - 3: ``INVx1``, ``OR2x2``, ``INVx2`` for the kept load
+     - 3: the reset net ``_08736_``, ``net56840``, the pin's net ``net64160``
      - ``_29264_`` pin C, an ``AND3`` of the register link's readies
 
 In each top two loads of the synchronizer's output net carry the whole register-file reset
 tree (505 and 522 flop-pin ends in ``u_regs``, by a trace of the released netlists); both
-moved to the new ``OR2``. The scan chain behind
-``u_lite_reset.stage2`` takes the two new flops, so it is two flops longer. Ends that the
-change reaches (262 and 264, the whole fan-out of the new cells), from the stage's reports:
+moved to the new ``OR2``. At 1.7 the scan chain behind ``u_lite_reset.stage2`` takes the two
+new flops, so it is two flops longer. Ends that the change reaches (262 and 260, the whole
+fan-out of the new cells), from the stage's reports:
 
 .. list-table::
    :header-rows: 1
@@ -78,35 +78,40 @@ change reaches (262 and 264, the whole fan-out of the new cells), from the stage
      - +64.2 / -11.4 (``u_lite_early_reset.stage1`` SI)
      - +96.2 / +10.4
    * - ``grade-eco-7``
-     - -32.6 / -25.8 (both at ``u_lite_early_reset.stage1``)
-     - -25.6 / +11.1
+     -
+     - +25.3 (``s_axil_awready``) / +22.6
 
-At the grade, ``axil_rst_n`` is an input of the register link, launched on ``axil_clk`` within
-600 ps, and its path into the new first stage is captured on the next ``clk`` edge, 892 ps
-later, which left -25.6 ps. That stage is a synchronizer's, so the grade's constraints give the
-path a bound (``eco/eco7_grade_constraints.patch``). The bound of one core period (892 ps)
-that ``rst_n``'s synchronizer has fails the sign-off's slack by 363 ps at SS, since the pin's
-600 ps of input delay after the forwarded clock count against it; the project's flat timing
-passed it. The link's clock period (1,784 ps), the period that the path into ``u_lite_reset``
-has, passed slack in a second whole sign-off but failed its sdc check, since the limits allow
-no ``set_max_delay`` above 892 ps, so it is not taken and the patch keeps one core period.
-Release 2.2 is therefore not signed off. At the grade the pin is launched on ``axil_clk`` and
-timed, so it needs no synchronizer on ``clk``: the next step is to take the pin itself into the
-register file's reset at the grade, timed as a link input (both runs of the database were the
-same byte for byte).
+The grade took four runs. Its ``axil_rst_n`` is an input of the register link, launched on
+``axil_clk`` within 600 ps:
+
+#. The 1.7 form, a synchronizer on ``clk``, with the bound of one core period (892 ps) on the
+   pin's path into it, as ``rst_n``'s synchronizer has. The pin's 600 ps of input delay after
+   the forwarded clock count against that bound, and the sign-off's slack failed by 363 ps at
+   SS; the project's flat timing passed it.
+#. The same with the link's period (1,784 ps), the period that the path into
+   ``u_lite_reset`` has: slack passed, and the sdc check failed, since the limits allow no
+   ``set_max_delay`` above 892 ps. Not taken.
+#. The pin itself into the register file's reset, timed as a link input, through a ``NOR2``
+   with ``test_mode``: the crossings check failed on the configuration's ``[[crossing]]``,
+   which still named ``axil_rst_n`` as a reset that only synchronizers take, and flat timing
+   read the grade's listed setup miss at +18.09 ps, 0.01 ps worse than 2.1, after the router
+   touched ``test_mode``. Stopped.
+#. The pin itself through an inverter, with ``axil_rst_n`` out of the reset crossing (it is a
+   timed input of the link at the grade): flat timing reads the listed miss at +18.10 ps, as
+   2.1.
 
 .. code-block:: text
 
-   (bound of 892 ps)
+   (run 1)
    FAIL  slack        51 of 54 items passed, 192 s
            fail setup/func/SS: -0.36293 ns (at least 0), axil_rst_n to u_lite_early_reset.stage1$_DFF_P_/D
-   (bound of 1,784 ps)
+   (run 2)
    FAIL  sdc          31 of 32 items passed, 685 s
            fail limits/func: set_max_delay: 1.784 (at most 0.892)
-   SIGNOFF FAIL pls_top_1120mhz_eco7 (not signed off): 30 passed; failed: sdc
-
-The stage reads the constraints before the new flops exist, so its own report shows the path
-on the clock and swapped the flop to SLVT; flat timing and sign-off read the bound.
+   (run 3)
+   FAIL  crossings    6 of 7 items passed, 137 s
+           fail reset/rst_n: axil_rst_n to u_regs.aborted_flag: stage 1 of 2 (u_regs.aborted_flag)
+           must feed one flip-flop of its own clock and nothing else, ...
 
 Own checks
 ----------
@@ -131,10 +136,10 @@ and each fault case fails.
      - 30, least slack 10.2 ps
    * - scan shift
      - SCAN PASS, 12 chains, 11,573 bits; chain 10 two flops longer
-     - SCAN PASS, 12 chains, 11,501 bits; chain 8 two flops longer
+     - SCAN PASS, 12 chains, 11,491 bits; chains as released
    * - SLVT share
      - 6.590%
-     - 19.274%
+     - 19.275%
    * - pin order, LEF
      - as released
      - as released

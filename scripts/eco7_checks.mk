@@ -104,40 +104,40 @@ eco7-grade-reset-paths:
 	@$(call eco7_released,$(ECO7_GRADE_AS_RELEASE),grade-reset-paths grade-reset-paths-fault,$(ECO7_GRADE_CHECK_DIR)/logs/reset_paths.log)
 	@echo "$@: $$($(call eco7_least_slack,$(ECO7_GRADE_CHECK_DIR)/reset_paths/reset_paths.txt)), and every fault case fails"
 
-# Scan shift of every chain. The chains are the release's but for the one through the register
-# reset synchronizer, which holds the two new flops.
-# $(call eco7_chains,CHAINS,RELEASED_CHAINS)
+# Scan shift of every chain. The chains are the release's but, at 1.7, for the one through the
+# register reset synchronizer, which holds the two new flops (ADDED), and at 2.2 all as released.
+# $(call eco7_chains,CHAINS,RELEASED_CHAINS,ADDED)
 eco7_chains = $(call eco1_inputs,$(1) $(2)) && \
-	  paste -d ' ' $(2) $(1) | awk ' \
+	  paste -d ' ' $(2) $(1) | awk -v added=$(3) ' \
 	  NF != 8 || $$1 != "chain" || $$5 != "chain" || $$2 != $$6 || $$4 != "flops" || $$8 != "flops" \
 	    {print "unread line: " $$0; bad = 1; next} \
-	  $$7 == $$3 {same++; next} $$7 == $$3 + 2 {longer++; next} {print "chain " $$2 " " $$3 " to " $$7 " flops"; bad = 1} \
-	  END {if (bad || longer != 1 || !same) {print "not the release'"'"'s chains with one two flops longer"; exit 1}}'
+	  $$7 == $$3 {same++; next} added > 0 && $$7 == $$3 + added {longer++; next} \
+	  {print "chain " $$2 " " $$3 " to " $$7 " flops"; bad = 1} \
+	  END {if (bad || longer != (added > 0) || !same) {print "not the release'"'"'s chains with " added " flops added"; exit 1}}'
 
-# $(call eco7_chains_checked,ECO_DIR,RELEASE_DIR,FOLDER): the chains, and a copy with the longer
-# chain one flop longer still, which must fail
+# $(call eco7_chains_checked,ECO_DIR,RELEASE_DIR,FOLDER,ADDED): the chains, and a copy with the
+# first chain one flop longer still, which must fail
 define eco7_chains_checked
-@$(call eco7_chains,$(1)/reports/scan_chains.txt,$(2)/reports/scan_chains.txt)
+@$(call eco7_chains,$(1)/reports/scan_chains.txt,$(2)/reports/scan_chains.txt,$(4))
 @mkdir -p $(3)
-@paste -d ' ' $(2)/reports/scan_chains.txt $(1)/reports/scan_chains.txt | \
-	  awk '$$7 == $$3 + 2 {$$7 = $$7 + 1} {print $$5, $$6, $$7, $$8}' > $(3)/chains_fault.txt
-@if $(call eco7_chains,$(3)/chains_fault.txt,$(2)/reports/scan_chains.txt) > $(3)/chains_fault.log; then \
-	  echo "$@: a chain three flops longer passed"; exit 1; \
+@awk 'NR == 1 {$$3 = $$3 + 1} {print}' $(1)/reports/scan_chains.txt > $(3)/chains_fault.txt
+@if $(call eco7_chains,$(3)/chains_fault.txt,$(2)/reports/scan_chains.txt,$(4)) > $(3)/chains_fault.log; then \
+	  echo "$@: a chain one flop longer passed"; exit 1; \
 	fi
-@echo "$@: a chain three flops longer fails, as it must: $$(head -1 $(3)/chains_fault.log)"
+@echo "$@: a chain one flop longer fails, as it must: $$(head -1 $(3)/chains_fault.log)"
 endef
 
 eco7-scan-sim:
-	$(call eco7_chains_checked,$(ECO7_DIR),$(ECO6_DIR),$(ECO7_CHECK_DIR)/chains)
+	$(call eco7_chains_checked,$(ECO7_DIR),$(ECO6_DIR),$(ECO7_CHECK_DIR)/chains,2)
 	@$(call eco7_released,$(ECO7_AS_RELEASE) ECO4_CHAINS=$(ECO7_DIR)/reports/scan_chains.txt,eco5-scan-sim-top eco5-scan-sim-fault,$(ECO7_CHECK_DIR)/logs/scan.log)
 	@echo "$@: $$(grep -m 1 '^SCAN PASS' $(ECO7_CHECK_DIR)/scan/top/run.log) on $(ECO7_DIR)/final.v, the top's \
 	$$(grep -c '^chain' $(ECO7_DIR)/reports/scan_chains.txt) chains with one two flops longer than released, and every fault case fails"
 
 eco7-grade-scan-sim:
-	$(call eco7_chains_checked,$(ECO7_GRADE_DIR),$(ECO6_GRADE_DIR),$(ECO7_GRADE_CHECK_DIR)/chains)
+	$(call eco7_chains_checked,$(ECO7_GRADE_DIR),$(ECO6_GRADE_DIR),$(ECO7_GRADE_CHECK_DIR)/chains,0)
 	@$(call eco7_released,$(ECO7_GRADE_AS_RELEASE),grade-scan-sim-top grade-scan-sim-fault,$(ECO7_GRADE_CHECK_DIR)/logs/scan.log)
 	@echo "$@: $$(grep -m 1 '^SCAN PASS' $(ECO7_GRADE_WORK)/scan/top/run.log) on $(ECO7_GRADE_DIR)/final.v, the top's \
-	$$(grep -c '^chain' $(ECO7_GRADE_DIR)/reports/scan_chains.txt) chains with one two flops longer than released, and every fault case fails"
+	$$(grep -c '^chain' $(ECO7_GRADE_DIR)/reports/scan_chains.txt) chains as released, and every fault case fails"
 
 # pin order, written where the sign-off configurations read the built order
 eco7-pin-order:

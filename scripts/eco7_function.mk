@@ -4,7 +4,7 @@
 
 ECO7_BUILD = build/eco7
 ECO7_SRC = $(ECO7_BUILD)/src
-ECO7_PATCHES = $(filter-out eco/eco7_grade_%,$(sort $(wildcard eco/eco7_*.patch)))
+ECO7_PATCHES = $(filter-out eco/eco7_grade_% %_grade.patch,$(sort $(wildcard eco/eco7_*.patch)))
 ECO7_GRADE_PATCHES = $(sort $(wildcard eco/eco7_*.patch))
 ECO7_RTL = $(patsubst rtl/%,$(ECO7_SRC)/rtl/%,$(TOP_RTL))
 # the project's bench also compiles the power_up run's start state, which reaches inside the

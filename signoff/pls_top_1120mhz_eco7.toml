@@ -6,15 +6,13 @@ synth = "build/eco7_grade/synth/pls_top.v"
 def = "build/pnr/pls_top_1120mhz_eco7/final.def"
 gds = "build/pnr/pls_top_1120mhz_eco7/final.gds"
 
-# the routed 2.1 top is the start. ECO 7 adds the register file's second reset synchronizer, its
-# inverter and gate, and hold buffers, each placed in a free site with every 2.1 cell locked
-# (specification, section "ECO 7: register file reset at power-up"). The two new flops are
-# sinks of a clk leaf, which the comparison counts as clock tree changes.
+# the routed 2.1 top is the start. At this grade ECO 7 takes axil_rst_n itself into the register
+# file's reset, through an inverter and an OR2, and one inverter keeps a gate of the
+# register link on the plain synchronizer; each new cell is placed in a free site with every 2.1
+# cell locked (specification, section "ECO 7: register file reset at power-up").
 [frozen]
 start = "build/pnr/pls_top_1120mhz_eco6/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_lite_early_reset.stage1$_DFF_P_", "u_lite_early_reset.stage2$_DFF_P_"]
-reason = "the register file's second reset synchronizer is two new flops on the nearest clk leaf"
 
 [[mode]]
 name = "func"
@@ -92,9 +90,9 @@ reason = "reads use ID 0 and writes ID 1, every burst is INCR of full 16-byte be
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "axil_rst_n"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "each enters two-flop reset synchronizers under a bound of one core period (axil_rst_n both the register interface's on axil_clk and the register file's second one on clk); rst_n is outside any clock, and axil_rst_n is launched on axil_clk, against which its path to the register link's reset gates is timed"
+reason = "rst_n is outside any clock and enters the core's two-flop reset synchronizer under a bound of one core period; axil_rst_n is launched on axil_clk and timed as an input of the register link, into its synchronizer, the register link's reset gates and the register file's reset"
 
 [[crossing]]
 scheme = "other"
