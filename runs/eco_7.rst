@@ -199,8 +199,48 @@ Weaknesses and what was not checked
 - ``test=power_up`` covers the reported start state only, and runs in the project's bench:
   the sign-off's bench allows no reach inside the design and at most twelve runs, so it
   keeps ECO 6's twelve.
-- The ECO stage reads the constraints before it adds the new flops, so its grade report shows
-  the synchronizer's input on the clock (-25.6 ps) and swapped that flop to SLVT; flat timing
-  and sign-off read the bound.
+- The project's flat timing passed the grade's first form, whose input path the sign-off
+  failed by 363 ps; the two read the pin's input delay under ``-ignore_clock_latency``
+  differently. Not mended.
+- At 2.2 ``axil_rst_n`` reaches the register file's reset logic in scan capture as a timed
+  input; the scan shift check passes, and no test pattern was generated for it.
 - The spare check was not run again on either ECO 7 top; the new cells use free sites only.
 - No whole ``make signoff`` from a clean checkout and no ``make release`` ran with ECO 7.
+
+The whole sign-off of ``pls_top_1120mhz_eco7`` with ``--record`` on the same build, with the
+grade's fourth form (commit ``1e69408``):
+
+.. code-block:: text
+
+   PASS  crossings    7 of 7 items passed, 132 s
+   PASS  slack        54 of 54 items passed, 172 s
+   PASS  frozen       6 of 6 items passed, 188 s
+   PASS  sdc          32 of 32 items passed, 704 s
+   PASS  drc          3 of 3 items passed, 862 s
+   PASS  goals        12 of 12 items passed, 0 s
+   SIGNOFF PASS pls_top_1120mhz_eco7: 31 passed; not applicable: antenna, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.1 (``grade-eco-6``)
+     - 2.2 (``grade-eco-7``)
+   * - setup / hold slack
+     - +25.0 / +11.9 ps
+     - +25.0 / +11.9 ps
+   * - cells added, moved, removed, resized
+     - 0, 0, 0, 0
+     - 3, 0, 0, 0 (goals 12, 0, 0, 4)
+   * - nets routed again
+     - 10
+     - 8 (goal 60)
+   * - IR drop (estimate)
+     - 1.19%
+     - 1.19%
+   * - synthesized cells
+     - 27,908
+     - 27,995
+   * - line and branch coverage
+     - 99.8%, 99.3%
+     - 99.8%, 99.3%

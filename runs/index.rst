@@ -366,3 +366,19 @@ and the diagnosis.
      - 0
      - 5,907
      - *ECO 7 on releases 1.6 and 2.1*
+   * - grade-eco-7
+     - 1e69408
+     - ``pls_top`` 2.2 (1.12 GHz)
+     - ECO 7 on the 2.1 top in its fourth form: the pin itself into the register file's reset,
+       3 cells added in free sites with every 2.1 cell locked, 8 nets routed again; SIGNOFF
+       PASS with ``--record``; flat setup +18.10 ps (the grade's listed miss, not worse), hold
+       +10.24 ps. The first three forms failed: a synchronizer on ``clk`` missed its bound by
+       363 ps, a longer bound broke the SDC limit, and a gate with ``test_mode`` failed the
+       crossings configuration and moved the listed miss by 0.01 ps
+     - +25.0
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 6,149
+     - *ECO 7 on releases 1.6 and 2.1*

@@ -132,6 +132,34 @@ pls_top_1120mhz_eco6,setup_slack_ns,0.024967
 pls_top_1120mhz_eco6,synth_cells,27908
 pls_top_1120mhz_eco6,timed_endpoints,59695
 pls_top_1120mhz_eco6,wire_length_um,608998
+pls_top_1120mhz_eco7,bench_rd_cycles_per_quad,1
+pls_top_1120mhz_eco7,bench_rd_latency_cycles,9
+pls_top_1120mhz_eco7,bench_rd_latency_min_cycles,9
+pls_top_1120mhz_eco7,bench_rmw_cycles_per_quad,2
+pls_top_1120mhz_eco7,bench_rmw_distinct_cycles_per_quad,2
+pls_top_1120mhz_eco7,bench_rmw_same_pixel_cycles_per_quad,2
+pls_top_1120mhz_eco7,bench_tile_cycles_per_pixel,1
+pls_top_1120mhz_eco7,bench_tile_load_cycles_per_pixel,1
+pls_top_1120mhz_eco7,bench_tile_load_job_cycles_per_pixel,1.015
+pls_top_1120mhz_eco7,bench_tile_shading_cycles_per_quad,1
+pls_top_1120mhz_eco7,bench_tile_store_cycles_per_pixel,1
+pls_top_1120mhz_eco7,bench_tile_store_job_cycles_per_pixel,1.027
+pls_top_1120mhz_eco7,bench_wr16_cycles_per_quad,1
+pls_top_1120mhz_eco7,bench_wr8_cycles_per_quad,1
+pls_top_1120mhz_eco7,bench_wr_cycles_per_quad,1
+pls_top_1120mhz_eco7,cell_area_um2,6149.06
+pls_top_1120mhz_eco7,core_area_um2,95036.4
+pls_top_1120mhz_eco7,die_area_um2,97776
+pls_top_1120mhz_eco7,excepted_endpoints,29
+pls_top_1120mhz_eco7,exceptions,14
+pls_top_1120mhz_eco7,hold_slack_ns,0.011851
+pls_top_1120mhz_eco7,max_delays_ns,1.506
+pls_top_1120mhz_eco7,period_ns,0.892
+pls_top_1120mhz_eco7,power_mw,165.136
+pls_top_1120mhz_eco7,setup_slack_ns,0.024979
+pls_top_1120mhz_eco7,synth_cells,27995
+pls_top_1120mhz_eco7,timed_endpoints,59695
+pls_top_1120mhz_eco7,wire_length_um,609005
 pls_top_eco1,bench_rd_cycles_per_quad,1
 pls_top_eco1,bench_rd_latency_cycles,9
 pls_top_eco1,bench_rd_latency_min_cycles,9

@@ -111,7 +111,7 @@ minute. `make eco6-bench`, `eco6-grade-bench`, `eco6-bench-four-state`,
 ECO 7 (releases 1.7 and 2.2) changes the RTL of both grades' tops: the register file is reset
 by `axil_rst_n` synchronized on `clk` as well. `make eco7-src` and `eco7-grade-src` copy the ECO 6
 sources to `build/eco7/src` and `build/eco7_grade/src` with `eco/eco7_*.patch` applied (the
-grade's copy also `eco/eco7_grade_constraints.patch`), and `synth-eco7` and `synth-eco7-grade`
+grade's copy also `eco/eco7_rtl_grade.patch`, the pin itself in place of the `clk` synchronizer), and `synth-eco7` and `synth-eco7-grade`
 synthesize them as the references of the equivalence. `make eco7-top` and `eco7-grade-top`
 (`flow/eco7.mk`) run the shared ECO stage `flow/top_eco.tcl` with `eco/eco7_netlist.tcl` on the
 released 1.6 and 2.1 tops into `build/pnr/pls_top_eco7` and `build/pnr/pls_top_1120mhz_eco7`,
