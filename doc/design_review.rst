@@ -1123,7 +1123,7 @@ final build (``grade-1120``) unless a row names another.
      - gap
      - Stated as a change of the grade in the integration notes and the README's open list;
        144 is 892 less 28, 250 and 470.
-     - Integration notes, section "The 1.12 GHz grade".
+     - Integration notes, section "The 1.12 GHz grade (release 2.0)".
    * - E105
      - ``axil_rst_n``'s launch rule is not a drop-in: the first rule (250 ps) asked far more
        than 1.5's 915 ps; ``axil_clk`` stops while the core is in reset; the reference of the

@@ -101,17 +101,25 @@ of ``axil_clk`` and reaches the pin within 915 ps of the edge. A fall at any oth
 still taken, but the outputs may change anywhere in that cycle and fall one cycle later, so
 the master treats the link as in reset from the edge at which it takes its reset low.
 
-The register file itself runs until its reset arrives two ``axil_clk`` edges after the fall.
-A write whose readies were raised at the edge before the fall, or at the first edge after
-it, is taken inside at the next edge if the master's valids are still high there, as those
-of a master that resets on its clock are, while the port shows no handshake. Its register
-changes act until the register file resets one or two edges later. A TILE_CTRL start
-outlives the reset: the job runs to its end with the parameters held before the reset,
-STATUS shows it busy and then done, and the writes that busy refuses are refused meanwhile.
-A DESC or BUF_SEL write binds the shader requests accepted in the one or two ``axil_clk``
-cycles before the reset arrives. After a reset of the register link a driver therefore polls
-STATUS.busy until it reads 0 before it programs a register, and before it reuses memory that
-a job may use.
+The register file itself runs until it is reset. A write whose readies were raised at the edge
+before the fall, or at the first edge after it, is taken inside at the next edge, while the
+port shows no handshake, if the master's valids are still high there (as those of a master
+that resets on its clock are) and the register file is not reset at that edge. Up to releases
+1.6 and 2.1 the register file is reset at the third ``axil_clk`` edge after the fall, its
+reset having arrived at the second, so such a write is taken and its register changes act
+until then. In release 1.7 it is reset at the second edge after the fall in the gates and at
+the first in simulation of the RTL (there the register file's clock comes from a divider flop,
+so it samples the new ``clk`` synchronizer after that synchronizer's change at the first
+edge): such a write may or may not be taken, and a start that is taken runs to its end. In
+release 2.2, with ``axil_rst_n`` launched as the grade requires (*BICHIR-PLS integration
+notes*, section "The 1.12 GHz grade (release 2.0)"), it is reset at the first edge after the
+fall in the gates as in the RTL, so such a write is never taken there. A TILE_CTRL start that
+is taken outlives the reset: the job runs to its end with the parameters held before the
+reset, STATUS shows it busy and then done, and the writes that busy refuses are refused
+meanwhile. A DESC or BUF_SEL write that is taken binds the shader requests accepted until the
+register file is reset. After a reset of the register link a driver therefore polls
+STATUS.busy until it reads 0 before it programs a register, and before it reuses memory that a
+job may use.
 
 .. list-table:: Reset entry of the shader port and the register link by release
    :header-rows: 1
@@ -263,15 +271,18 @@ is offered when ``rst_n`` falls is withdrawn in that cycle without a handshake, 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With ``sh_rsp_ready`` held at 1, and no tile traffic and no read-modify-write ahead of it in
-flight on the same partition bank, a read accepted at edge 0 is offered as a response from
+With ``sh_rsp_ready`` held at 1, a read accepted at edge 0 is offered as a response from
 edge 9 on (10 for a four-channel format when ``CONV_CH`` is below 4), never later than edge
-11. Requests that need more partition cycles than the cycles between their acceptances (an
-RMW takes its bank for two) wait in the partition's input queue, and a read behind them is
-offered later. The port takes one quad read or one whole-word write per cycle (every
-variable of 8 or 16 bytes), and one narrower write (a read-modify-write) every two cycles,
-for any mix of pixels. At ``CONV_CH`` below 4 a four-channel format takes two cycles per
-quad. A four-channel read-modify-write at ``CONV_CH`` below 4 also takes two cycles.
+11, when no request ahead of it in flight takes more than one partition cycle (a
+read-modify-write, or a four-channel read when ``CONV_CH`` is below 4) and no tile traffic
+is on a partition bank that it or a request ahead of it in flight uses. In flight means
+from acceptance to the response handshake. Every request enters every partition, and a
+partition issues requests in order, so a read behind read-modify-writes to any word or
+pixel, or behind a request that waits for a tile access to its bank, can be offered later.
+The port takes one quad read or one whole-word write per cycle (every variable of 8 or 16
+bytes), and one narrower write (a read-modify-write) every two cycles, for any mix of pixels.
+At ``CONV_CH`` below 4 a four-channel format takes two cycles per quad. A four-channel
+read-modify-write at ``CONV_CH`` below 4 also takes two cycles.
 
 Requests on one pixel
 ~~~~~~~~~~~~~~~~~~~~~

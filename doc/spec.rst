@@ -148,8 +148,10 @@ Request pipeline and latency
 ----------------------------
 
 Edges are counted from the acceptance edge of a read on the shader port (edge 0, which loads
-the port register), with ``sh_rsp_ready`` at 1, and no tile access and no read-modify-write
-ahead of the read in flight on its partition bank.
+the port register), for a read that meets the conditions of *BICHIR-PLS interface*, section
+"Latency and throughput": ``sh_rsp_ready`` held at 1, no request ahead of it in flight that
+takes more than one partition cycle, and no tile traffic on a partition bank that it or a
+request ahead of it in flight uses.
 
 .. list-table::
    :header-rows: 1
@@ -183,9 +185,9 @@ ahead of the read in flight on its partition bank.
      - top
 
 A read is therefore offered at edge 9, or at edge 10 for a four-channel format when
-``CONV_CH`` is below 4. The limit is 11 under these conditions, and *BICHIR-PLS interface*,
-section "Latency and throughput", gives the wait of a read behind read-modify-writes. The
-longest link, from the west strip to ``u_part3``, is buffered and not registered.
+``CONV_CH`` is below 4. The limit is 11 under these conditions; the same section of the
+interface gives why a read behind other requests can wait longer. The longest link, from the
+west strip to ``u_part3``, is buffered and not registered.
 
 A write that covers whole 64-bit words (a variable of 8 or 16 bytes) is a plain write. A
 narrower write is a read-modify-write (RMW): the word is read at issue, merged on the SRAM
@@ -1689,13 +1691,18 @@ reaches the core. The same holds for ``done_seen``; descriptors, BUF_SEL and the
 reach the core only through a job or a shader request, and no shader request is accepted
 before the register interface is out of reset.
 
-What each reset alone does is kept:
+What each reset alone does:
 
 - A core reset alone leaves ``axil_rst_n`` high, so the new synchronizer stays high and the
   register file keeps its state, as before.
-- A register reset alone resets the register file one ``clk_lite`` edge earlier than before,
-  since the ``clk`` synchronizer sees the fall within two ``clk`` cycles. A write taken at
-  that edge may or may not take effect, as before.
+- A register reset alone resets the register file earlier than before, when the third
+  ``axil_clk`` edge after the fall reset it. At 1.06 GHz the ``clk`` synchronizer's output
+  falls at the first ``axil_clk`` edge after the fall (or at the next ``clk`` edge, if its
+  first stage misses the ``clk`` edge between), and the register file takes it at the second
+  edge in the gates, where the path is timed with its hold check, and at the first in
+  simulation of the RTL. At the 1.12 GHz grade, with the pin launched as the grade requires,
+  the register file takes it at the first edge in both. *BICHIR-PLS interface*, section
+  "Clocks and resets", gives which writes in progress are taken.
 - At the release of ``axil_rst_n`` the ``clk`` synchronizer rises no later than ``u_lite_reset``
   (both sample the pin on the same ``clk`` edges, and ``u_lite_reset`` needs two ``clk_lite``
   edges), so the register file leaves reset with ``u_lite_reset`` as before, and the

@@ -287,10 +287,11 @@ These registers have no reset and hold no valid data unless their valid flag, wh
 Latency
 -------
 
-Edges are counted from the acceptance edge of a read, with ``sh_rsp_ready`` at 1, and no tile
-access and no read-modify-write ahead of the read in flight on its partition bank (the bound
-and the wait behind read-modify-writes are in *BICHIR-PLS interface*, section "Latency and
-throughput").
+Edges are counted from the acceptance edge of a read that meets the conditions of
+*BICHIR-PLS interface*, section "Latency and throughput": ``sh_rsp_ready`` held at 1, no
+request ahead of it in flight that takes more than one partition cycle, and no tile traffic
+on a partition bank that it or a request ahead of it in flight uses. The bound, and why a
+read behind other requests can wait longer, are given there.
 
 .. list-table::
    :header-rows: 1

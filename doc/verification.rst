@@ -204,8 +204,10 @@ slower, than the sustained rate.
      - 2.0
    * - ``rd_latency_cycles``
      - the largest number of edges from the acceptance edge to the edge after which the
-       response is first offered, over reads with ``sh_rsp_ready`` held at 1, no
-       read-modify-write ahead of them and no tile traffic on their buffer (the smallest is
+       response is first offered, over the reads that the run times: reads in streams of
+       reads and whole-word writes on one buffer, with ``sh_rsp_ready`` held at 1 and tile
+       traffic only on the other buffer, so that they meet the conditions of *BICHIR-PLS
+       interface*, section "Latency and throughput" (the smallest is
        ``rd_latency_min_cycles``)
      - 11
    * - ``tile_cycles_per_pixel``
@@ -663,13 +665,15 @@ simulators (an AW valid at cycle 19, STATUS 0x00000001, 29 AW handshakes and 411
 file reset by either synchronizer alone, the new synchronizer on ``clk_lite`` or fed by
 ``rst_n``, OR in place of AND), each killed by ``test=power_up``, ``test=lite_reset`` or
 ``test=core_reset``. Two mutants survive every run and are listed: a single synchronizer
-stage, and the pin used unsynchronized (the grade's form).
-Both only move the entry of a register reset one or two ``clk`` edges earlier, which the
-interface leaves free, since a transfer in progress at the reset may or may not take effect;
-at 1.06 GHz, where the pin may change at any time, their faults are metastability and, for
-the second, the pin reaching register-file flops in scan, which no RTL simulation shows. The
-mutants run on the 1.06 GHz copy. ``make
-eco7-mutants-surviving`` fails once a run catches either. The test covers only the start
+stage, and the pin used unsynchronized (the grade's form). For a fall of ``axil_rst_n`` just
+after an ``axil_clk`` edge both reset the register file in simulation of the RTL at the same
+edge as 1.7 does there, the first after the fall. They reset it one ``clk_lite`` edge earlier
+than 1.7 in the gates, and in the RTL too for a fall just after a ``clk`` edge between two
+``axil_clk`` edges. That changes only whether a write in progress at the reset is taken,
+which *BICHIR-PLS interface*, section "Clocks and resets", leaves open at 1.7. At 1.06 GHz,
+where the pin may change at any time, their faults are metastability and, for the second,
+the pin reaching register-file flops in scan, which no RTL simulation shows. The mutants run
+on the 1.06 GHz copy. ``make eco7-mutants-surviving`` fails once a run catches either. The test covers only the start
 state above; a power-up with the core's synchronizer at 1 or unknown, in which ``clk_lite``
 runs for a few edges before the core reset arrives, is not simulated. CI runs the lock, design
 and bench checks of the 1.7 sources (``make eco7-function-ci``); the rest runs in ``make

@@ -38,7 +38,8 @@ patch alone:
 2.1 fails the same way. With the change both grades pass it in both simulators, with every
 other bench run, the four-state runs and the smoke benches. Five mutants of the changed lines
 are killed; two (one synchronizer stage, the pin unsynchronized) survive every run and are
-listed, since they only move a register reset's entry earlier, which the interface leaves free.
+listed, since they change only whether a write in progress at a register reset is taken,
+which the interface leaves open at 1.7.
 
 The layout change
 -----------------
@@ -191,8 +192,9 @@ Weaknesses and what was not checked
 - ``lite_early_n`` can change on a ``clk`` edge that also raises ``clk_lite``, where every
   other ``clk``-domain signal that the register file reads changes on middle edges only. In
   RTL simulation the register file then sees the new value at that edge, in the netlist one
-  ``clk_lite`` edge later, so RTL and gates can differ by one edge in when a register reset
-  alone takes effect. The interface leaves that entry free, and the path is timed; release
+  ``clk_lite`` edge later (the path is timed with its hold check), so RTL and gates differ by
+  one edge in when a register reset alone takes effect; *BICHIR-PLS interface*, section
+  "Clocks and resets", gives both edges and which writes in progress are taken. Release
   still follows ``u_lite_reset``. Not changed.
 - Two mutants of the changed lines survive and are listed (*BICHIR-PLS verification*,
   section "ECO 7 (releases 1.7 and 2.2)").

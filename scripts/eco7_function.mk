@@ -25,10 +25,10 @@ ECO7_SIM4_RUNS ?= $(ECO6_SIM4_RUNS) test=power_up
 ECO7_GRADE_BENCH_RUNS ?= $(ECO6_GRADE_BENCH_RUNS) test=power_up
 ECO7_GRADE_SIM4_RUNS ?= $(ECO6_GRADE_SIM4_RUNS) test=power_up
 
-# Two mutants only move a register reset's entry one or two clk edges earlier, which the
-# interface leaves free (a transfer in progress at the reset may or may not take effect), so no
-# legal port behaviour tells them apart; they are listed, and their target fails once a run
-# catches one.
+# Two mutants reset the register file one clk_lite edge earlier than 1.7 in the gates, and in
+# the RTL only for a fall between two axil_clk edges; that changes only whether a write in
+# progress at the reset is taken, which the interface leaves open at 1.7, so no legal port
+# behaviour tells them apart. They are listed, and their target fails once a run catches one.
 ECO7_MUTANTS_SURVIVING = eco/mutants7/04_early_reset_one_stage.patch eco/mutants7/05_early_reset_unsynchronized.patch
 ECO7_MUTANTS ?= $(filter-out $(ECO7_MUTANTS_SURVIVING),$(sort $(wildcard eco/mutants7/*.patch)))
 ECO7_MUTANT_RUNS ?= test=power_up test=lite_reset test=core_reset

@@ -22,7 +22,7 @@ ECO on the released ECO 6 top beside its grade's unchanged partition:
 | 1.12 GHz | 892 ps; 1,784 ps | 2.0 (`part-grade-1120`) | 2.2 (`grade-eco-7`) | 2.0 (record *1.12 GHz grade of release 1.5*), 2.1 (record *ECO 6 on releases 1.5 and 2.0*) |
 
 The grade changes two reset launch rules of the GPU's reset controller (*BICHIR-PLS
-integration notes*, section "The 1.12 GHz grade"). Figures of the partitions and of 2.0 come
+integration notes*, section "The 1.12 GHz grade (release 2.0)"). Figures of the partitions and of 2.0 come
 from the whole `make signoff` from a clean checkout of `49f7bec`; figures of 1.7 and 2.2 from
 the development build of ECO 7 (1.7 at `d8a71b8`, 2.2 at `1e69408`) and the recorded whole
 sign-off of both ECO tops on it, whose figures are in `runs/signoff.csv` (record *ECO 7 on releases 1.6 and 2.1*).
@@ -71,8 +71,8 @@ typical-only views, so those figures are estimates.
   configuration; the release bars of the ECO 6 and ECO 7 configurations have not run on a
   recorded build.
 - Open, ECO 7: two mutants of the changed lines survive every bench run and are listed (one
-  synchronizer stage, the pin unsynchronized), since they only move a register reset's entry,
-  which the interface leaves free; the power-up test covers one start state; 1.7 and 2.2 keep
+  synchronizer stage, the pin unsynchronized), since they change only whether a write in
+  progress at a register reset is taken, which the interface leaves open; the power-up test covers one start state; 1.7 and 2.2 keep
   the ID of 1.6 and 2.1. Releases before 1.7 and 2.2 keep the fault, and the integration
   notes give the software rule for them.
 - Open and left as they are: record *Releases 1.0 to 1.5*, sections "Closed and open at release
