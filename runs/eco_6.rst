@@ -346,9 +346,10 @@ and stopped by hand after 84 min, at its first whole sign-off (``pls_part``), be
 it had rebuilt releases 1.0 to 1.5 equal to their digests (``release-digests: the 1.0, 1.1,
 1.2, 1.3, 1.4 and 1.5 databases equal their releases'``), and run the source checks of 1.0 to
 1.2, the four-state runs, scan shift, flat timing, pin order and hand-off of 1.0, and the
-checks of ECO 1 to ECO 3, every one passing and every fault case failing. The ECO 6 part of
-``make signoff``, and ``make release`` with the two ECO 6 configurations, have not yet run from
-a clean checkout.
+checks of ECO 1 to ECO 3, every one passing and every fault case failing. The whole run with
+ECO 6 and ECO 7, from a clean checkout of ``a6eb68e``, is in record *ECO 7 on releases 1.6 and
+2.1*, section "The whole run from a clean checkout"; ``make release`` with the two ECO 6
+configurations has not run.
 
 Not checked
 -----------

@@ -207,7 +207,9 @@ Weaknesses and what was not checked
 - At 2.2 ``axil_rst_n`` reaches the register file's reset logic in scan capture as a timed
   input; the scan shift check passes, and no test pattern was generated for it.
 - The spare check was not run again on either ECO 7 top; the new cells use free sites only.
-- No whole ``make signoff`` from a clean checkout and no ``make release`` ran with ECO 7.
+- ``make release`` over every configuration did not run with ECO 7; of the ECO 6 and ECO 7
+  configurations only the release bars of 1.7 and 2.2 ran, by hand, on the build of the whole
+  run (section "The whole run from a clean checkout").
 
 The whole sign-off of ``pls_top_1120mhz_eco7`` with ``--record`` on the same build, with the
 grade's fourth form (commit ``1e69408``):
@@ -246,3 +248,55 @@ grade's fourth form (commit ``1e69408``):
    * - line and branch coverage
      - 99.8%, 99.3%
      - 99.8%, 99.3%
+
+The whole run from a clean checkout
+-----------------------------------
+
+``make signoff`` ran once from a fresh clone of ``a6eb68e`` (ECO 7 and the documents after
+it), with an empty ``HOME`` and ``build/`` empty, on this machine (15 cores): 4 h 30 min 11 s, exit 0. It rebuilt every release; the databases of
+1.0 to 1.5, 2.0, 1.6, 2.1, 1.7 and 2.2 equalled the digests of ``runs/release_digests*.txt``
+(each digest check with its fault case); every own check passed and every fault case failed,
+but the grade's listed flat-setup miss (+18.10 ps at 2.0, 2.1 and 2.2, held as listed); both
+ECO 7 benches with ``test=power_up``, the four-state runs and the smoke benches passed, and
+the five ECO 7 mutants were killed. The lock was compared in every whole sign-off, and
+``runs/signoff.csv`` came out unchanged from ``--record``, so every recorded figure was made
+again:
+
+.. code-block:: text
+
+   SIGNOFF PASS pls_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pls_part_eco4: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pls_top_eco4: 31 passed; not applicable: antenna, faults, record
+   SIGNOFF PASS pls_part_eco5: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pls_top_eco5: 31 passed; not applicable: antenna, faults, record
+   SIGNOFF PASS pls_part_1120mhz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pls_top_1120mhz: 31 passed; not applicable: antenna, faults, record
+   SIGNOFF PASS pls_top_eco6: 31 passed; not applicable: antenna, faults, record
+   SIGNOFF PASS pls_top_1120mhz_eco6: 31 passed; not applicable: antenna, faults, record
+   SIGNOFF PASS pls_top_eco7: 31 passed; not applicable: antenna, faults, record
+   SIGNOFF PASS pls_top_1120mhz_eco7: 31 passed; not applicable: antenna, faults, record
+
+``pls_top_eco7`` gave setup +22.955 ps and hold +8.453 ps with 27,885 synthesized cells, and
+``pls_top_1120mhz_eco7`` setup +24.979 ps and hold +11.851 ps with 27,995, as on the
+development build.
+
+On that build the release bars of the two current releases ran by hand, one after the other,
+with the commands of ``make release``: ``signoff run signoff/pls_top_eco7.toml --release``
+(12 min 28 s) and ``signoff run signoff/pls_top_1120mhz_eco7.toml --release`` (14 min 11 s).
+Each compared its figures with the recorded row:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 148 s
+   PASS  frozen       7 of 7 items passed, 169 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS pls_top_eco7: 32 passed; not applicable: antenna, faults
+   PASS  slack        54 of 54 items passed, 142 s
+   PASS  frozen       6 of 6 items passed, 145 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS pls_top_1120mhz_eco7: 32 passed; not applicable: antenna, faults
+
+The whole ``make release`` (fifteen configurations, about three hours) did not run, so the
+release bars of the other thirteen, 1.6 and 2.1 among them, have not run on this build.

@@ -25,7 +25,7 @@ a file's date does (`scripts/stamp.sh`), so a kept `build/` is reused safely.
 | `make release-digests` | the layouts of releases 1.0 to 1.5 against the digests of their releases in `runs/release_digests.txt` | seconds |
 | `make release-digests-eco6` | both ECO 6 tops against the digests of releases 1.6 and 2.1 in `runs/release_digests_eco6.txt` (`make release-digests-eco6-write RELEASE_BUILD_ECO6=DIR` writes them) | seconds |
 | `make release-digests-2.0` | both levels of the 1.12 GHz grade against release 2.0's digests in `runs/release_digests_2.0.txt` (`make release-digests-2.0-write RELEASE_BUILD_2.0=DIR` writes them) | seconds |
-| `make signoff` | everything from a clean `build/`: both 1.0 layouts, the 1.1, 1.2 and 1.3 tops on them, both levels of 1.4 and 1.5, the digests, the source checks of releases 1.0 to 1.2, the project's own checks of every release, the whole sign-off of both levels of 1.4, 1.5 and the 1.12 GHz grade and of the 1.0 partition, the grade's build, digests, proof and checks, the hand-off views | 145 minutes (run record *1.12 GHz grade of release 1.5*) |
+| `make signoff` | everything from a clean `build/`: both 1.0 layouts, the 1.1, 1.2 and 1.3 tops on them, both levels of 1.4 and 1.5, the digests, the source checks of releases 1.0 to 1.2, the project's own checks of every release, the whole sign-off of both levels of 1.4, 1.5 and the 1.12 GHz grade and of the 1.0 partition, the grade's build, digests, proof and checks, the hand-off views, then ECO 6 and ECO 7 on both grades with their digests, benches, mutants, own checks and the whole sign-off of the four ECO tops | 4 h 30 min from a fresh clone of `a6eb68e` (run record *ECO 7 on releases 1.6 and 2.1*); 145 minutes before ECO 6 (run record *1.12 GHz grade of release 1.5*) |
 | `make signoff-releases` | the whole sign-off of the 1.0 to 1.3 tops on the layouts of `make signoff` | not run for releases 1.3 and 1.4; the 1.0 and 1.1 tops took 22 minutes in the run of ECO 2, a top about 13 minutes on this machine |
 | `make release` | the release bars of `pls_part`, of the 1.0 to 1.3 tops and of both levels of 1.4, 1.5 and the 1.12 GHz grade, on the layouts of `make signoff` | 139 minutes for eleven configurations (run record *1.12 GHz grade of release 1.5*) |
 

@@ -22,10 +22,11 @@ ECO on the released ECO 6 top beside its grade's unchanged partition:
 | 1.12 GHz | 892 ps; 1,784 ps | 2.0 (`part-grade-1120`) | 2.2 (`grade-eco-7`) | 2.0 (record *1.12 GHz grade of release 1.5*), 2.1 (record *ECO 6 on releases 1.5 and 2.0*) |
 
 The grade changes two reset launch rules of the GPU's reset controller (*BICHIR-PLS
-integration notes*, section "The 1.12 GHz grade (release 2.0)"). Figures of the partitions and of 2.0 come
-from the whole `make signoff` from a clean checkout of `49f7bec`; figures of 1.7 and 2.2 from
-the development build of ECO 7 (1.7 at `d8a71b8`, 2.2 at `1e69408`) and the recorded whole
-sign-off of both ECO tops on it, whose figures are in `runs/signoff.csv` (record *ECO 7 on releases 1.6 and 2.1*).
+integration notes*, section "The 1.12 GHz grade (release 2.0)"). Every figure below comes
+from the whole `make signoff` from a clean checkout of `a6eb68e`, which rebuilt every release
+equal to its digests and wrote `runs/signoff.csv` unchanged (record *ECO 7 on releases 1.6 and
+2.1*, section "The whole run from a clean checkout"); the same figures were first made on the
+development builds (1.7 at `d8a71b8`, 2.2 at `1e69408`).
 Paths through the SRAM macros, their power and the IR drop rest on the macros' abstract,
 typical-only views, so those figures are estimates.
 
@@ -66,10 +67,12 @@ typical-only views, so those figures are estimates.
   and 2.2 (record *ECO 7 on releases 1.6 and 2.1*). At 1.7 a second synchronizer of
   `axil_rst_n` on `clk` resets the register file; at 2.2, where the pin is launched on
   `axil_clk` and timed, the pin itself does.
-- Open, ECO 6 and ECO 7: one whole `make signoff` from a clean checkout (a run with ECO 6 was
-  stopped by hand at 84 min, everything up to it passing), and `make release` over every
-  configuration; the release bars of the ECO 6 and ECO 7 configurations have not run on a
-  recorded build.
+- Closed for ECO 6 and ECO 7: one whole `make signoff` from a clean checkout of `a6eb68e`
+  (4 h 30 min, exit 0, SIGNOFF PASS of all eleven levels that it signs off, every digest
+  equal), and on its build the release bars of 1.7 and 2.2 (SIGNOFF PASS, `record` 30 of
+  30 items), run by hand.
+- Open, ECO 6 and ECO 7: `make release` over every configuration has not run with ECO 6 or
+  ECO 7, so the release bars of 1.6 and 2.1 have not run on a recorded build.
 - Open, ECO 7: two mutants of the changed lines survive every bench run and are listed (one
   synchronizer stage, the pin unsynchronized), since they change only whether a write in
   progress at a register reset is taken, which the interface leaves open; the power-up test covers one start state; 1.7 and 2.2 keep
